@@ -1,0 +1,76 @@
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR      ?= $(PLATFORM_DIR)/lib/NLDM
+
+include $(DESIGN_CONFIG)
+
+export PLATFORM_DIR
+export BUILD_DIR = build/$(DESIGN_NAME)
+
+# RVT first: the first library sets the units and the flops
+corner_libs = $(foreach vt,$(ASAP7_USE_VT), \
+                $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) \
+              $(foreach vt,$(filter-out SLVT,$(ASAP7_USE_VT)), \
+                $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+export LIB_FILES = $(call corner_libs,SS)
+export MACRO_LIB_FILES = $(filter-out build/%,$(ADDITIONAL_LIBS))
+export TECH_LEF     = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export SC_LEF_FILES = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+                      $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                      $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+export ADDITIONAL_LEFS ?=
+export ADDITIONAL_LIBS ?=
+export PLACE_SITE   = asap7sc7p5t
+export MAKE_TRACKS  = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+export SET_RC_TCL   = $(PLATFORM_DIR)/setRC.tcl
+export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
+
+# DFFHQx4 has no scan twin, so flops must map to DFFHQN
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# an absent constraints file falls back to the placeholder in the build folder
+export SDC_HELPER_DIR = /opt/signoff
+export SYNTH_SDC_FILE := $(firstword $(wildcard $(SDC_FILE)) $(BUILD_DIR)/min.sdc)
+export SYNTH_BLACKBOXES = $(BLOCKS)
+export SYNTH_THREADS   ?= 4
+export SYNTH_EFFORT    ?= 2
+export SYNTH_LEAK_PRICE ?= 0.04
+export NUM_CORES       ?= 4
+
+SYNTH  = gatesyn
+PNR    = laypnr
+VIEWER = openroad
+
+.PHONY: synth place image views congestion
+
+synth: $(BUILD_DIR)/synth.v
+
+$(BUILD_DIR)/synth.v: $(VERILOG_FILES) $(SYNTH_SDC_FILE) tools/synth.tcl $(DESIGN_CONFIG)
+	mkdir -p $(BUILD_DIR)
+	$(SYNTH) --run-record $(BUILD_DIR)/synth.record.json tools/synth.tcl > $(BUILD_DIR)/synth.log 2>&1 || (tail -40 $(BUILD_DIR)/synth.log; exit 1)
+	python3 flow/scripts/cell_mix.py $(BUILD_DIR)/synth.v | tee $(BUILD_DIR)/synth_mix.txt
+
+place: $(BUILD_DIR)/placed.def
+
+$(BUILD_DIR)/placed.def: $(BUILD_DIR)/synth.v $(FLOORPLAN_TCL) $(PDN_TCL) flow/scripts/place.tcl $(DESIGN_CONFIG) $(filter build/%,$(ADDITIONAL_LEFS))
+	$(PNR) -exit flow/scripts/place.tcl > $(BUILD_DIR)/place.log 2>&1 || (tail -40 $(BUILD_DIR)/place.log; exit 1)
+	$(MAKE) -f tools/flow.mk image
+
+image:
+	QT_QPA_PLATFORM=offscreen $(VIEWER) -exit flow/scripts/save_image.tcl > $(BUILD_DIR)/image.log 2>&1
+	python3 flow/scripts/density_map.py $(BUILD_DIR)/placed.def $(BUILD_DIR)/placed_density.png 2.16 \
+	  $(SC_LEF_FILES) $(ADDITIONAL_LEFS) | tee $(BUILD_DIR)/placed_density.txt
+
+views: $(foreach corner,ss tt ff,$(BUILD_DIR)/views/$(DESIGN_NAME)_$(corner).lib)
+
+# one session for each corner, so that each view holds its own corner's delays
+$(BUILD_DIR)/views/$(DESIGN_NAME)_%.lib: $(BUILD_DIR)/placed.def flow/scripts/views.tcl
+	mkdir -p $(BUILD_DIR)/views
+	VIEW_CORNER=$* VIEW_LIB_FILES="$(call corner_libs,$(shell echo $* | tr a-z A-Z))" \
+	  $(PNR) -exit flow/scripts/views.tcl > $(BUILD_DIR)/views_$*.log 2>&1 || (tail -20 $(BUILD_DIR)/views_$*.log; exit 1)
+
+congestion: $(BUILD_DIR)/placed.def flow/scripts/congestion.tcl
+	$(PNR) -exit flow/scripts/congestion.tcl > $(BUILD_DIR)/congestion.log 2>&1 || (tail -20 $(BUILD_DIR)/congestion.log; exit 1)
+	grep -E 'GRT-|^M[0-9] |^Total|Layer' $(BUILD_DIR)/congestion.log
