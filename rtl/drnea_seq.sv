@@ -1,0 +1,924 @@
+module drnea_seq
+  import drnea_pkg::*;
+  import drnea_ucode_pkg::*;
+(
+  input  logic               clk,
+  input  logic               rst_n,
+
+  input  logic               q_valid,
+  input  logic               q_ctx,
+  input  logic [4:0]         q_links,
+  input  logic [4:0]         q_col0,
+  input  logic [3:0]         q_ncols,
+  input  logic [15:0]        q_tag,
+  output logic               q_take,
+
+  input  logic [143:0]       table0,
+  input  logic [143:0]       table1,
+  input  logic [1:0]         table_valid,
+  input  logic [71:0]        cfg_base_acc,
+  output logic               running,
+  output logic               run_ctx,
+  output logic [1:0]         ctx_in_use,
+  input  logic               out_busy,
+  input  logic               res_busy,
+
+  output logic [LANES-1:0]   op_valid,
+  output logic [LANES*2-1:0] op_src_kind,
+  output logic [LANES*3-1:0] op_src_vec,
+  output logic [LANES*3-1:0] op_src_elem,
+  output logic [LANES-1:0]   op_first,
+  output logic [LANES*2-1:0] op_wb_kind,
+  output logic [LANES*3-1:0] op_wb_vec,
+  output logic [LANES*3-1:0] op_wb_elem,
+  output logic [LANES-1:0]   op_cond,
+  output logic [4:0]         op_link,
+  output logic [4:0]         op_col0,
+  output logic               op_pass_start,
+  output logic               op_res_strobe,
+  output logic [LANES*7-1:0] op_coef_idx,
+
+  output logic [LANES-1:0]   st_valid,
+  output logic [LANES*8-1:0] st_a,
+  output logic [LANES*8-1:0] st_b,
+  output logic [LANES-1:0]   st_first,
+  output logic [LANES*8-1:0] st_w,
+  output logic               ld_start,
+  output logic [1:0]         ld_kind,
+  output logic [4:0]         ld_link,
+  output logic [4:0]         ld_parent,
+  output logic               ld_par_fwd,
+  output logic               ld_leaf,
+  output logic               ld_leaf_fwd,
+  output logic               ld_last,
+  output logic               swap,
+  output logic               wr_start,
+  output logic [4:0]         wr_link,
+  output logic [71:0]        base_acc,
+  output logic               pass_start,
+  input  logic               st_sat,
+  input  logic               st_ovf,
+
+  output logic               stream_start,
+  output logic [7:0]         stream_base,
+  output logic [4:0]         stream_words,
+  output logic               pop,
+  output logic               push_desc,
+  output logic [7:0]         push_base,
+  output logic [4:0]         push_tuples,
+  output logic               push,
+  output logic [11:0]        active,
+
+  output logic               res_write,
+  output logic [4:0]         res_link,
+
+  output logic [11:0]        tile_clk_en,
+  input  logic [11:0]        tile_res_sat,
+  input  logic [11:0]        tile_res_ovf,
+
+  output logic               done_valid,
+  output logic               done_ctx,
+  output logic [4:0]         done_links,
+  output logic [4:0]         done_col0,
+  output logic [3:0]         done_ncols,
+  output logic [2:0]         done_reason,
+  output logic               done_ovf,
+  output logic               done_sat,
+  output logic [15:0]        done_tag,
+  input  logic               done_ready,
+  output logic               ev_refused
+);
+
+  localparam logic [4:0] BASE = 5'd31;
+  localparam int WAKE_CYCLES = 4;
+  // the idle templates are one row, but the loads for link 0 need this many cycles
+  localparam logic [7:0] LOAD_CYCLES = 8'd16;
+  // from the end of the last step to the last push, result write and sticky flag
+  localparam logic [3:0] DRAIN_CYCLES = 4'd8;
+  localparam int TT_AW = $clog2(TT_ROWS);
+  localparam int ST_AW = $clog2(ST_ROWS);
+  localparam int OP_W = TOP_W - 1;
+
+  // step kinds
+  localparam logic [2:0] K_LOAD = 3'd0, K_LEAD = 3'd1, K_RESTORE = 3'd2, K_FWD = 3'd3,
+                         K_SAVE = 3'd4, K_FORM = 3'd5, K_BWD = 3'd6;
+
+  // pass control
+  typedef enum logic [2:0] {S_IDLE, S_CHECK, S_WALK, S_WAKE, S_RUN, S_DRAIN, S_DONE} pass_state_t;
+
+  pass_state_t state;
+  logic [143:0] joints;
+  logic         joints_valid;
+  logic [4:0]   links;
+  logic [4:0]   col0;
+  logic [3:0]   ncols;
+  logic [15:0]  tag;
+  logic [2:0]   reason;
+  logic [2:0]   wake_count;
+  logic [3:0]   drain_count;
+  logic         walk_start;
+  logic         walk_done;
+  logic         order_error;
+  logic         open_error;
+  logic         count_error;
+  logic         steps_done;
+
+  assign q_take = state == S_IDLE && q_valid;
+  assign count_error = links == 5'd0 || links > 5'd24 || ncols == 4'd0 || ncols > 4'd12
+                    || {1'b0, col0} + {2'b00, ncols} > {1'b0, links};
+  assign walk_start = state == S_CHECK && joints_valid && !count_error;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      state <= S_IDLE;
+    else
+      case (state)
+        S_IDLE:  if (q_valid) state <= S_CHECK;
+        S_CHECK: state <= walk_start ? S_WALK : S_DONE;
+        S_WALK:  if (walk_done) state <= (order_error || open_error) ? S_DONE : S_WAKE;
+        S_WAKE:  if (wake_count == 3'(WAKE_CYCLES - 1)) state <= S_RUN;
+        S_RUN:   if (steps_done) state <= S_DRAIN;
+        S_DRAIN: if (drain_count == DRAIN_CYCLES && !res_busy) state <= S_DONE;
+        default: if (done_ready) state <= S_IDLE;
+      endcase
+
+  always_ff @(posedge clk)
+    if (q_take) begin
+      joints <= q_ctx ? table1 : table0;
+      links <= q_links;
+      col0 <= q_col0;
+      ncols <= q_ncols;
+      tag <= q_tag;
+      base_acc <= cfg_base_acc;
+    end
+
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      run_ctx <= 1'b0;
+      joints_valid <= 1'b0;
+    end else if (q_take) begin
+      run_ctx <= q_ctx;
+      joints_valid <= table_valid[q_ctx];
+    end
+
+  // refusal reason, lowest code first
+  always_ff @(posedge clk)
+    if (!rst_n || q_take)
+      reason <= 3'd0;
+    else if (state == S_CHECK && !joints_valid)
+      reason <= 3'd1;
+    else if (state == S_CHECK && count_error)
+      reason <= 3'd2;
+    else if (state == S_WALK && walk_done && order_error)
+      reason <= 3'd3;
+    else if (state == S_WALK && walk_done && open_error)
+      reason <= 3'd4;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      ev_refused <= 1'b0;
+    else
+      ev_refused <= (state == S_CHECK && !walk_start) || (state == S_WALK && walk_done && (order_error || open_error));
+
+  always_ff @(posedge clk)
+    if (!rst_n || state != S_WAKE)
+      wake_count <= '0;
+    else
+      wake_count <= wake_count + 3'd1;
+
+  always_ff @(posedge clk)
+    if (!rst_n || state != S_DRAIN)
+      drain_count <= '0;
+    else if (drain_count != DRAIN_CYCLES)
+      drain_count <= drain_count + 4'd1;
+
+  assign running = state != S_IDLE;
+  assign ctx_in_use = running ? (run_ctx ? 2'b10 : 2'b01) : 2'b00;
+
+  // tile clocks, from the end of the walks to the hand-over
+  always_ff @(posedge clk)
+    if (!rst_n || (state == S_DONE && done_ready))
+      tile_clk_en <= '0;
+    else if (state == S_WALK && walk_done && !order_error && !open_error)
+      for (int t = 0; t < 12; t++)
+        tile_clk_en[t] <= 4'(t) < ncols;
+
+  assign active = tile_clk_en;
+
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      op_pass_start <= 1'b0;
+      pass_start <= 1'b0;
+    end else begin
+      op_pass_start <= state == S_WAKE && wake_count == 3'(WAKE_CYCLES - 1);
+      pass_start <= op_pass_start;
+    end
+
+  // hand-over
+  always_ff @(posedge clk)
+    if (!rst_n || state == S_CHECK) begin
+      done_ovf <= 1'b0;
+      done_sat <= 1'b0;
+    end else if (state == S_DRAIN && drain_count == DRAIN_CYCLES && !res_busy) begin
+      done_ovf <= st_ovf || |(tile_res_ovf & active);
+      done_sat <= st_sat || |(tile_res_sat & active);
+    end
+
+  assign done_valid = state == S_DONE;
+  assign done_ctx = run_ctx;
+  assign done_links = links;
+  assign done_col0 = col0;
+  assign done_ncols = ncols;
+  assign done_reason = reason;
+  assign done_tag = tag;
+
+  // parent table walks
+  logic [4:0] rd_link;
+  logic [4:0] rd_parent;
+  logic       rd_type;
+  logic       rd_branch;
+  logic       rd_leaf;
+  logic       rd_last;
+  logic       rd_slot;
+  logic       rd_half;
+  logic       rd_save;
+  logic       rd_restore;
+  logic       rd_parent_branch;
+  logic       rd_parent_slot;
+  logic       rd_parent_half;
+
+  drnea_seq_walk u_walk (
+    .clk,
+    .rst_n,
+    .start(walk_start),
+    .links,
+    .joints,
+    .done(walk_done),
+    .order_error,
+    .open_error,
+    .rd_link,
+    .rd_parent,
+    .rd_type,
+    .rd_branch,
+    .rd_leaf,
+    .rd_last,
+    .rd_slot,
+    .rd_half,
+    .rd_save,
+    .rd_restore,
+    .rd_parent_branch,
+    .rd_parent_slot,
+    .rd_parent_half
+  );
+
+  // step planner: reads the link of the step, the state unit's task and the
+  // task after it, one a cycle, then writes the next step descriptor
+  typedef enum logic [2:0] {P_IDLE, P_READ_LINK, P_READ_TASK, P_READ_NEXT, P_MAKE, P_FULL, P_END} plan_state_t;
+  typedef enum logic [2:0] {PH_LOAD, PH_LEAD, PH_FWD, PH_BWD, PH_END} phase_t;
+  localparam logic [1:0] SUB_PRE = 2'd0, SUB_MAIN = 2'd1, SUB_POST = 2'd2;
+
+  plan_state_t plan_state;
+  phase_t      phase;
+  logic [1:0]  sub;
+  logic [4:0]  link;
+  logic [5:0]  task_index;
+  logic [5:0]  task_count;
+  logic        write_pending;
+  logic [4:0]  write_link;
+  logic        launch;
+
+  // the step's own link
+  logic [4:0]  link_parent;
+  logic        link_prismatic;
+  logic        link_last;
+  logic        link_slot;
+  logic        link_half;
+  logic        link_save;
+  logic        link_restore;
+  logic        link_parent_slot;
+  logic        link_parent_half;
+
+  // the state unit's task
+  logic [4:0]  task_link_index;
+  logic [4:0]  task_parent;
+  logic        task_prismatic;
+  logic        task_branch;
+  logic        task_leaf;
+  logic        task_last;
+  logic        task_slot;
+  logic        task_parent_branch;
+  logic        task_parent_slot;
+
+  // the task after it, loaded during the step
+  logic [4:0]  next_link;
+  logic [4:0]  next_parent;
+  logic        next_leaf;
+  logic        next_last;
+
+  assign task_count = {links, 1'b0};
+
+  function automatic logic [4:0] task_link(input logic [5:0] index, input logic [4:0] count);
+    if (index < {1'b0, count})
+      return index[4:0];
+    if (index < {count, 1'b0})
+      return 5'({count, 1'b0} - 6'd1 - index);
+    return 5'd0;
+  endfunction
+
+  always_comb
+    case (plan_state)
+      P_READ_TASK: rd_link = task_link(task_index, links);
+      P_READ_NEXT: rd_link = task_link(task_index + 6'd1, links);
+      default:     rd_link = link;
+    endcase
+
+  always_ff @(posedge clk) begin
+    if (plan_state == P_READ_LINK) begin
+      link_parent <= rd_parent;
+      link_prismatic <= rd_type;
+      link_last <= rd_last;
+      link_slot <= rd_slot;
+      link_half <= rd_half;
+      link_save <= rd_save;
+      link_restore <= rd_restore;
+      link_parent_slot <= rd_parent_slot;
+      link_parent_half <= rd_parent_half;
+    end
+    if (plan_state == P_READ_TASK) begin
+      task_link_index <= rd_link;
+      task_parent <= rd_parent;
+      task_prismatic <= rd_type;
+      task_branch <= rd_branch;
+      task_leaf <= rd_leaf;
+      task_last <= rd_last;
+      task_slot <= rd_slot;
+      task_parent_branch <= rd_parent_branch;
+      task_parent_slot <= rd_parent_slot;
+    end
+    if (plan_state == P_READ_NEXT) begin
+      next_link <= rd_link;
+      next_parent <= rd_parent;
+      next_leaf <= rd_leaf;
+      next_last <= rd_last;
+    end
+  end
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      plan_state <= P_IDLE;
+    else
+      case (plan_state)
+        P_IDLE:      if (op_pass_start) plan_state <= P_READ_LINK;
+        P_READ_LINK: plan_state <= P_READ_TASK;
+        P_READ_TASK: plan_state <= P_READ_NEXT;
+        P_READ_NEXT: plan_state <= P_MAKE;
+        P_MAKE:      plan_state <= P_FULL;
+        P_FULL:      if (launch) plan_state <= (phase == PH_END) ? P_END : P_READ_LINK;
+        default:     if (state != S_RUN) plan_state <= P_IDLE;
+      endcase
+
+  // backward slot tracking: slots 0 and 1 carry a chain, 2 and 3 the running
+  // sums of branch links; the state unit's copy runs one link ahead of the tiles
+  logic       track_valid;
+  logic [1:0] track_g;
+  logic [1:0] track_target;
+  logic       track_last;
+  logic       track_parent_link;
+  logic       track_form;
+  logic       leaf_slot;
+  logic [1:0] new_g;
+  logic [1:0] new_target;
+  logic       new_form;
+
+  assign leaf_slot = track_valid && (track_g == 2'd0 || (track_parent_link && track_target == 2'd0));
+  assign new_g = task_branch ? {1'b1, task_slot}
+               : task_leaf ? {1'b0, leaf_slot} : track_target;
+  assign new_target = task_parent_branch ? {1'b1, task_parent_slot} : {1'b0, new_g == 2'd0};
+  assign new_form = task_leaf && !(track_valid && !track_last);
+
+  // next step
+  typedef struct packed {
+    logic [7:0] length;
+    logic [8:0] tile_row;
+    logic [7:0] tile_rows;
+    logic [8:0] state_row;
+    logic [7:0] state_rows;
+    logic       wait_result;
+    logic       final_step;
+  } step_head_t;
+
+  typedef struct packed {
+    logic [4:0] link;
+    logic [2:0] base_r0;
+    logic [2:0] base_r1;
+    logic [2:0] base_r2;
+    logic       r0_zero;
+    logic       r1_no_write;
+    logic       add_fin;
+    logic       add_zero;
+    logic       leaf_load;
+    logic       stream_en;
+    logic [7:0] stream_base;
+    logic [4:0] stream_words;
+    logic       push_en;
+    logic [7:0] push_base;
+    logic [4:0] push_tuples;
+    logic [7:0] state_g;
+    logic [7:0] state_target;
+    logic [7:0] state_add;
+    logic       state_target_zero;
+    logic       state_add_zero;
+    logic       load_en;
+    logic [1:0] load_kind;
+    logic [4:0] load_link;
+    logic [4:0] load_parent;
+    logic       load_par_fwd;
+    logic       load_leaf;
+    logic       load_leaf_fwd;
+    logic       load_last;
+    logic       swap_en;
+    logic       write_en;
+    logic [4:0] write_link;
+  } step_t;
+
+  logic [2:0] plan_kind;
+  step_head_t plan_head;
+  step_head_t next_head;
+  step_t      plan;
+  step_t      next_step;
+  logic       next_valid;
+
+  function automatic logic [7:0] times9(input logic [4:0] value);
+    return {value, 3'b000} + {3'b000, value};
+  endfunction
+
+  function automatic logic [7:0] slot_address(input logic [1:0] slot);
+    return 8'(SS_RSLOT) + {4'b0000, slot, 2'b00} + {5'b00000, slot, 1'b0};
+  endfunction
+
+  logic       task_forward;
+  logic       next_forward;
+  logic       next_exists;
+  logic [2:0] tile_template;
+  logic [2:0] state_template;
+  logic [7:0] tile_rows;
+  logic [7:0] state_rows;
+  logic       state_works;
+
+  assign task_forward = task_index < {1'b0, links};
+  assign next_forward = task_index + 6'd1 < {1'b0, links};
+  assign next_exists = task_index + 6'd1 < task_count;
+
+  always_comb begin
+    plan = '0;
+    plan_head = '0;
+    plan_kind = K_LOAD;
+    plan.link = link;
+    tile_template = 3'(TT_IDLE);
+    state_template = 3'(ST_IDLE);
+    state_works = 1'b0;
+
+    case (phase)
+      PH_LOAD: begin
+        plan_kind = K_LOAD;
+        plan.load_en = 1'b1;
+        plan.load_kind = 2'd1;
+        plan.load_link = 5'd0;
+        plan.load_parent = BASE;
+        plan.swap_en = 1'b1;
+      end
+      PH_LEAD: begin
+        plan_kind = K_LEAD;
+        state_works = 1'b1;
+      end
+      PH_FWD: begin
+        if (sub == SUB_PRE && link_restore) begin
+          plan_kind = K_RESTORE;
+          tile_template = 3'(TT_RESTORE);
+          plan.base_r1 = {link_parent_half, 2'b00};
+          plan.stream_en = 1'b1;
+          plan.stream_base = link_parent_slot ? 8'd234 : 8'd216;
+          plan.stream_words = 5'd18;
+        end else if (sub == SUB_POST) begin
+          plan_kind = K_SAVE;
+          tile_template = 3'(TT_SAVE);
+          plan.base_r0 = {link_half, 2'b00};
+          plan.push_en = 1'b1;
+          plan.push_base = link_slot ? 8'd234 : 8'd216;
+          plan.push_tuples = 5'd24;
+        end else begin
+          plan_kind = K_FWD;
+          tile_template = link_prismatic ? 3'(TT_FWD_PRI) : 3'(TT_FWD_REV);
+          plan.base_r0 = {link_parent_half, 2'b00};
+          plan.base_r1 = {link_half, 2'b00};
+          plan.r0_zero = link_parent == BASE;
+          plan.push_en = 1'b1;
+          plan.push_base = times9(link);
+          plan.push_tuples = 5'd12;
+          state_works = 1'b1;
+        end
+      end
+      PH_BWD: begin
+        plan.r1_no_write = link_parent == BASE;
+        plan.add_fin = link_last;
+        plan.add_zero = link_parent == BASE;
+        plan.base_r0 = {track_g, 1'b0};
+        plan.base_r1 = {track_target, 1'b0};
+        plan.stream_words = 5'd9;
+        plan_head.wait_result = link == links - 5'd1 && sub == SUB_PRE;
+        if (sub == SUB_PRE && track_form) begin
+          plan_kind = K_FORM;
+          tile_template = 3'(TT_FORM);
+          plan.base_r2 = {track_g, 1'b0};
+          plan.leaf_load = 1'b1;
+          plan.stream_en = 1'b1;
+          plan.stream_base = times9(link);
+        end else begin
+          plan_kind = K_BWD;
+          tile_template = link_prismatic ? 3'(TT_BWD_PRI) : 3'(TT_BWD_REV);
+          plan.base_r2 = {new_g, 1'b0};
+          plan.leaf_load = link != 5'd0 && task_leaf && !link_last;
+          plan.stream_en = link_last || plan.leaf_load;
+          plan.stream_base = link_last ? times9(link_parent) : times9(link - 5'd1);
+          plan_head.final_step = link == 5'd0;
+          state_works = link != 5'd0;
+        end
+      end
+      default: ;
+    endcase
+
+    // state unit: the task, the loads for the task after it, the writes of the task before it
+    if (state_works) begin
+      plan.swap_en = 1'b1;
+      if (task_forward)
+        state_template = task_prismatic ? 3'(ST_FWD_PRI) : 3'(ST_FWD_REV);
+      else
+        state_template = task_prismatic ? 3'(ST_BWD_PRI) : 3'(ST_BWD_REV);
+      plan.state_g = task_leaf ? 8'(SS_FLEAF) : slot_address(new_g);
+      plan.state_target = slot_address(new_target);
+      plan.state_add = task_last ? 8'(SS_FPAR) : slot_address(new_target);
+      plan.state_target_zero = task_parent == BASE;
+      plan.state_add_zero = task_parent == BASE;
+      plan.load_en = next_exists;
+      plan.load_kind = next_forward ? 2'd1 : 2'd2;
+      plan.load_link = next_link;
+      plan.load_parent = next_parent;
+      plan.load_par_fwd = next_forward && next_parent == task_link_index;
+      plan.load_leaf = !next_forward && next_leaf;
+      plan.load_leaf_fwd = !next_forward && task_forward && next_leaf;
+      plan.load_last = !next_forward && next_last;
+    end
+    plan.write_en = write_pending;
+    plan.write_link = write_link;
+
+    tile_rows = 8'(TT_LEN[tile_template]);
+    state_rows = 8'(ST_LEN[state_template]);
+    plan_head.tile_row = 9'(TT_BASE[tile_template]);
+    plan_head.tile_rows = tile_rows;
+    plan_head.state_row = 9'(ST_BASE[state_template]);
+    plan_head.state_rows = state_rows;
+    plan_head.length = (tile_rows > state_rows) ? tile_rows : state_rows;
+    if (phase == PH_LOAD)
+      plan_head.length = LOAD_CYCLES;
+  end
+
+  // planner position
+  always_ff @(posedge clk)
+    if (!rst_n || op_pass_start) begin
+      phase <= PH_LOAD;
+      sub <= SUB_PRE;
+      link <= '0;
+      task_index <= '0;
+      write_pending <= 1'b0;
+      track_valid <= 1'b0;
+      track_form <= 1'b0;
+    end else if (plan_state == P_MAKE) begin
+      write_pending <= state_works && task_forward;
+      if (state_works)
+        task_index <= task_index + 6'd1;
+      if (state_works && !task_forward) begin
+        track_valid <= 1'b1;
+        track_form <= new_form;
+      end
+      case (phase)
+        PH_LOAD: phase <= PH_LEAD;
+        PH_LEAD: phase <= PH_FWD;
+        PH_FWD:
+          if (plan_kind == K_RESTORE)
+            sub <= SUB_MAIN;
+          else if (plan_kind == K_FWD && link_save)
+            sub <= SUB_POST;
+          else if (link == links - 5'd1) begin
+            phase <= PH_BWD;
+            sub <= SUB_PRE;
+          end else begin
+            link <= link + 5'd1;
+            sub <= SUB_PRE;
+          end
+        PH_BWD:
+          if (plan_kind == K_FORM)
+            sub <= SUB_MAIN;
+          else if (link == 5'd0)
+            phase <= PH_END;
+          else begin
+            link <= link - 5'd1;
+            sub <= SUB_PRE;
+          end
+        default: ;
+      endcase
+    end
+
+  always_ff @(posedge clk)
+    if (plan_state == P_MAKE) begin
+      if (state_works && task_forward)
+        write_link <= task_link_index;
+      if (state_works && !task_forward) begin
+        track_g <= new_g;
+        track_target <= new_target;
+        track_last <= task_last;
+        track_parent_link <= task_parent != BASE;
+      end
+    end
+
+  always_ff @(posedge clk)
+    if (!rst_n || launch)
+      next_valid <= 1'b0;
+    else if (plan_state == P_MAKE)
+      next_valid <= 1'b1;
+
+  always_ff @(posedge clk)
+    if (plan_state == P_MAKE) begin
+      next_head <= plan_head;
+      next_step <= plan;
+    end
+
+  // playback, address stage (cycle t-2)
+  logic             address_run;
+  logic             address_first;
+  logic [7:0]       address_left;
+  logic [TT_AW-1:0] tile_address;
+  logic [7:0]       tile_left;
+  logic [ST_AW-1:0] state_address;
+  logic [7:0]       state_left;
+  logic             address_end;
+  logic             final_launched;
+
+  assign address_end = address_run && address_left == 8'd1;
+  assign launch = state == S_RUN && next_valid && (!address_run || address_end)
+               && !(next_head.wait_result && out_busy);
+  assign steps_done = final_launched && !address_run;
+
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      address_run <= 1'b0;
+      address_first <= 1'b0;
+      address_left <= '0;
+      tile_left <= '0;
+      state_left <= '0;
+      final_launched <= 1'b0;
+    end else begin
+      address_first <= launch;
+      if (launch) begin
+        address_run <= 1'b1;
+        address_left <= next_head.length;
+        tile_left <= next_head.tile_rows;
+        state_left <= next_head.state_rows;
+      end else begin
+        if (address_end)
+          address_run <= 1'b0;
+        if (address_run)
+          address_left <= address_left - 8'd1;
+        if (tile_left != 8'd0)
+          tile_left <= tile_left - 8'd1;
+        if (state_left != 8'd0)
+          state_left <= state_left - 8'd1;
+      end
+      if (state != S_RUN)
+        final_launched <= 1'b0;
+      else if (launch && next_head.final_step)
+        final_launched <= 1'b1;
+    end
+
+  always_ff @(posedge clk)
+    if (launch) begin
+      tile_address <= TT_AW'(next_head.tile_row);
+      state_address <= ST_AW'(next_head.state_row);
+    end else begin
+      if (tile_left > 8'd1)
+        tile_address <= tile_address + TT_AW'(1);
+      if (state_left > 8'd1)
+        state_address <= state_address + ST_AW'(1);
+    end
+
+  // playback, row stage (cycle t-1)
+  logic [3+OP_W*LANES-1:0] tile_row;
+  logic [SOP_W*LANES-1:0]  state_row;
+  logic                    row_run;
+  logic                    row_first;
+  logic                    row_last;
+  logic                    tile_on;
+  logic                    state_on;
+  step_t                   step;
+  logic [TROW_W-1:0]       tile_rom_row;
+
+  assign tile_rom_row = TT_ROM[tile_address];
+
+  always_ff @(posedge clk) begin
+    tile_row[2:0] <= tile_rom_row[2:0];
+    for (int l = 0; l < LANES; l++)
+      tile_row[3 + OP_W*l +: OP_W] <= tile_rom_row[3 + TOP_W*l +: OP_W];
+    state_row <= ST_ROM[state_address];
+  end
+
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      row_run <= 1'b0;
+      row_first <= 1'b0;
+      row_last <= 1'b0;
+      tile_on <= 1'b0;
+      state_on <= 1'b0;
+    end else begin
+      row_run <= address_run;
+      row_first <= address_first;
+      row_last <= address_end;
+      tile_on <= address_run && tile_left != 8'd0;
+      state_on <= address_run && state_left != 8'd0;
+    end
+
+  always_ff @(posedge clk)
+    if (address_first)
+      step <= next_step;
+
+  // tile operation patch
+  logic [2:0] role_base [4];
+  logic [LANES-1:0] fout_now;
+
+  always_comb begin
+    role_base[0] = step.base_r0;
+    role_base[1] = step.base_r1;
+    role_base[2] = step.base_r2;
+    role_base[3] = 3'd0;
+  end
+
+  for (genvar l = 0; l < LANES; l++) begin : g_patch
+    logic [OP_W-1:0] op;
+    logic       valid;
+    logic [6:0] coef;
+    logic [1:0] src_kind;
+    logic [1:0] src_role;
+    logic [2:0] src_idx;
+    logic [2:0] src_elem;
+    logic       first;
+    logic [1:0] wb_kind;
+    logic [1:0] wb_role;
+    logic [2:0] wb_idx;
+    logic [2:0] wb_elem;
+    logic       cond;
+    logic       addend;
+    logic       form;
+    logic       uses_r2;
+
+    assign op = tile_row[3 + OP_W*l +: OP_W];
+    assign valid = op[TOP_VALID_LSB];
+    assign coef = op[TOP_COEF_LSB +: 7];
+    assign src_kind = op[TOP_SRC_KIND_LSB +: 2];
+    assign src_role = op[TOP_SRC_ROLE_LSB +: 2];
+    assign src_idx = op[TOP_SRC_IDX_LSB +: 3];
+    assign src_elem = op[TOP_SRC_ELEM_LSB +: 3];
+    assign first = op[TOP_FIRST_LSB];
+    assign wb_kind = op[TOP_WB_KIND_LSB +: 2];
+    assign wb_role = op[TOP_WB_ROLE_LSB +: 2];
+    assign wb_idx = op[TOP_WB_IDX_LSB +: 3];
+    assign wb_elem = op[TOP_WB_ELEM_LSB +: 3];
+    assign cond = op[TOP_COND_LSB];
+    assign addend = op[TOP_ADDEND_LSB];
+    assign form = op[TOP_FORM_LSB];
+
+    assign uses_r2 = form || (src_kind == 2'(SRC_VSTORE) && src_role == 2'd2)
+                  || (wb_kind == 2'(WB_VSTORE) && wb_role == 2'd2);
+
+    assign op_valid[l] = tile_on && valid && !(uses_r2 && !step.leaf_load);
+    assign op_coef_idx[7*l +: 7] = coef;
+    assign op_src_elem[3*l +: 3] = src_elem;
+    assign op_first[l] = first;
+    assign op_wb_elem[3*l +: 3] = wb_elem;
+    assign op_cond[l] = cond;
+    assign op_src_vec[3*l +: 3] = role_base[src_role] + src_idx;
+    assign op_wb_vec[3*l +: 3] = role_base[wb_role] + wb_idx;
+
+    always_comb begin
+      op_src_kind[2*l +: 2] = src_kind;
+      if (addend && step.add_zero)
+        op_src_kind[2*l +: 2] = 2'(SRC_ZERO);
+      else if (addend && step.add_fin)
+        op_src_kind[2*l +: 2] = 2'(SRC_FIN);
+      else if (step.r0_zero && src_kind == 2'(SRC_VSTORE) && src_role == 2'd0)
+        op_src_kind[2*l +: 2] = 2'(SRC_ZERO);
+    end
+
+    always_comb begin
+      op_wb_kind[2*l +: 2] = wb_kind;
+      if (step.r1_no_write && wb_kind == 2'(WB_VSTORE) && wb_role == 2'd1)
+        op_wb_kind[2*l +: 2] = 2'(WB_NONE);
+    end
+
+    assign fout_now[l] = op_valid[l] && op_wb_kind[2*l +: 2] == 2'(WB_FOUT);
+  end
+
+  assign op_link = step.link;
+  assign op_col0 = col0;
+  assign op_res_strobe = tile_on && tile_row[0];
+
+  // force store commands
+  assign stream_start = tile_on && tile_row[2] && step.stream_en;
+  assign pop = tile_on && tile_row[1] && step.stream_en;
+  assign stream_base = step.stream_base;
+  assign stream_words = step.stream_words;
+  assign push_desc = row_run && row_first && step.push_en;
+  assign push_base = step.push_base;
+  assign push_tuples = step.push_tuples;
+
+  // pushes follow the tiles' fout (t+5), result writes their res_valid (s+2)
+  logic [5:0] push_delay;
+  logic [2:0] res_delay;
+  logic [4:0] res_link_delay [3];
+
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      push_delay <= '0;
+      res_delay <= '0;
+    end else begin
+      push_delay <= {push_delay[4:0], |fout_now};
+      res_delay <= {res_delay[1:0], op_res_strobe};
+    end
+
+  always_ff @(posedge clk) begin
+    res_link_delay[0] <= step.link;
+    res_link_delay[1] <= res_link_delay[0];
+    res_link_delay[2] <= res_link_delay[1];
+  end
+
+  assign push = push_delay[5];
+  assign res_write = res_delay[2];
+  assign res_link = res_link_delay[2];
+
+  // state issue register (cycle t), roles resolved
+  function automatic logic [7:0] resolve(input logic [7:0] address, input logic [7:0] g, input logic [7:0] target,
+                                         input logic target_zero, input logic [7:0] add, input logic add_zero);
+    logic [7:0] element;
+    element = {5'b00000, address[2:0]};
+    case (address[7:3])
+      5'(SA_G >> 3):   return g + element;
+      5'(SA_TGT >> 3): return target_zero ? 8'(SA_ZERO) : target + element;
+      5'(SA_ADD >> 3): return add_zero ? 8'(SA_ZERO) : add + element;
+      default:         return address;
+    endcase
+  endfunction
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      st_valid <= '0;
+    else
+      for (int l = 0; l < LANES; l++)
+        st_valid[l] <= state_on && state_row[SOP_W*l + 25];
+
+  always_ff @(posedge clk)
+    for (int l = 0; l < LANES; l++) begin
+      st_a[8*l +: 8] <= resolve(state_row[SOP_W*l + 17 +: 8], step.state_g, step.state_target,
+                                step.state_target_zero, step.state_add, step.state_add_zero);
+      st_b[8*l +: 8] <= resolve(state_row[SOP_W*l + 9 +: 8], step.state_g, step.state_target,
+                                step.state_target_zero, step.state_add, step.state_add_zero);
+      st_first[l] <= state_row[SOP_W*l + 8];
+      st_w[8*l +: 8] <= (step.state_target_zero && state_row[SOP_W*l +: 8] >= 8'(SA_TGT)
+                         && state_row[SOP_W*l +: 8] < 8'(SA_ADD))
+                        ? 8'hFF : resolve(state_row[SOP_W*l +: 8], step.state_g, step.state_target,
+                                          step.state_target_zero, step.state_add, step.state_add_zero);
+    end
+
+  // loader, swap and forward state writes, in the state issue frame
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      ld_start <= 1'b0;
+      swap <= 1'b0;
+      wr_start <= 1'b0;
+      ld_kind <= '0;
+    end else begin
+      ld_start <= row_run && row_first && step.load_en;
+      swap <= row_run && row_last && step.swap_en;
+      wr_start <= row_run && row_first && step.write_en;
+      if (row_run && row_first && step.load_en)
+        ld_kind <= step.load_kind;
+    end
+
+  always_ff @(posedge clk)
+    if (row_run && row_first) begin
+      ld_link <= step.load_link;
+      ld_parent <= step.load_parent;
+      ld_par_fwd <= step.load_par_fwd;
+      ld_leaf <= step.load_leaf;
+      ld_leaf_fwd <= step.load_leaf_fwd;
+      ld_last <= step.load_last;
+      wr_link <= step.write_link;
+    end
+
+endmodule

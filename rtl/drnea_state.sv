@@ -1,0 +1,492 @@
+module drnea_state
+  import drnea_pkg::*;
+  import drnea_ucode_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+
+  input  logic [LANES-1:0] st_valid,
+  input  logic [LANES*8-1:0] st_a,
+  input  logic [LANES*8-1:0] st_b,
+  input  logic [LANES-1:0] st_first,
+  input  logic [LANES*8-1:0] st_w,
+
+  input  logic ld_start,
+  input  logic [1:0] ld_kind,
+  input  logic [4:0] ld_link,
+  input  logic [4:0] ld_parent,
+  input  logic ld_par_fwd,
+  input  logic ld_leaf,
+  input  logic ld_leaf_fwd,
+  input  logic ld_last,
+  input  logic swap,
+  input  logic wr_start,
+  input  logic [4:0] wr_link,
+  input  logic [71:0] base_acc,
+  input  logic pass_start,
+
+  output logic [SS_COEF*24-1:0] coef_region,
+  input  logic [SS_COEF*24-1:0] coef_bank,
+
+  output logic link_rd_en,
+  output logic [7:0] link_rd_addr,
+  input  logic [63:0] link_rd_data,
+
+  output logic fwd0_rd_en,
+  output logic [6:0] fwd0_rd_addr,
+  input  logic [63:0] fwd0_rd_data,
+  output logic fwd0_wr_en,
+  output logic [6:0] fwd0_wr_addr,
+  output logic [63:0] fwd0_wr_data,
+  output logic [63:0] fwd0_wr_mask,
+
+  output logic fwd1_rd_en,
+  output logic [6:0] fwd1_rd_addr,
+  input  logic [63:0] fwd1_rd_data,
+  output logic fwd1_wr_en,
+  output logic [6:0] fwd1_wr_addr,
+  output logic [63:0] fwd1_wr_data,
+  output logic [63:0] fwd1_wr_mask,
+
+  output logic st_sat,
+  output logic st_ovf
+);
+
+  localparam logic [1:0] LOAD_NONE = 2'd0;
+  localparam logic [1:0] LOAD_FORWARD = 2'd1;
+  localparam logic [1:0] LOAD_BACKWARD = 2'd2;
+  localparam logic [4:0] BASE_LINK = 5'd31;
+  localparam logic [7:0] NO_WRITE = 8'd255;
+  localparam logic [23:0] ONE = 24'h010000;
+  localparam logic [23:0] MINUS_ONE = 24'hff0000;
+  // last loader cycle: the parent's f arrives in cycle 11
+  localparam logic [3:0] LOAD_LAST_CYCLE = 4'd11;
+
+  logic [23:0] store [SS_SIZE];
+  logic [23:0] read_table [256];
+
+  // read ports
+  always_comb
+    for (int i = 0; i < 256; i++)
+      if (i < SS_SIZE)
+        read_table[i] = store[i];
+      else if (i == SA_ONE)
+        read_table[i] = ONE;
+      else if (i == SA_MONE)
+        read_table[i] = MINUS_ONE;
+      else
+        read_table[i] = '0;
+
+  logic [23:0] coef_value [LANES];
+  logic [23:0] operand_value [LANES];
+  logic [LANES-1:0] acc_valid;
+  logic [LANES-1:0] acc_ovf;
+  logic [LANES-1:0] wb_sat;
+  logic [7:0] acc_tag [LANES];
+  logic [23:0] wb_value [LANES];
+  logic [31:0] acc_unused [LANES];
+  logic [LANES-1:0] lane_we;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    assign coef_value[l] = read_table[st_a[l*8 +: 8]];
+    assign operand_value[l] = read_table[st_b[l*8 +: 8]];
+
+    drnea_lane #(.TAG_W(8)) u_lane (
+      .clk,
+      .rst_n,
+      .scan_en,
+      .in_valid(st_valid[l]),
+      .in_first(st_first[l]),
+      .in_coef(coef_value[l]),
+      .in_operand(operand_value[l]),
+      .in_tag(st_w[l*8 +: 8]),
+      .acc_valid(acc_valid[l]),
+      .acc_tag(acc_tag[l]),
+      .acc(acc_unused[l]),
+      .acc_ovf(acc_ovf[l]),
+      .wb_value(wb_value[l]),
+      .wb_sat(wb_sat[l])
+    );
+
+    assign lane_we[l] = acc_valid[l] && acc_tag[l] != NO_WRITE;
+  end
+
+  // sticky status
+  always_ff @(posedge clk)
+    if (!rst_n || pass_start) begin
+      st_sat <= 1'b0;
+      st_ovf <= 1'b0;
+    end else begin
+      st_sat <= st_sat | |(lane_we & wb_sat);
+      st_ovf <= st_ovf | |(acc_valid & acc_ovf);
+    end
+
+  // load descriptor, held from ld_start to the swap
+  logic [1:0] load_kind;
+  logic [4:0] load_link;
+  logic [4:0] load_parent;
+  logic load_par_fwd;
+  logic load_leaf;
+  logic load_leaf_fwd;
+  logic load_last;
+  logic [3:0] load_phase;
+
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      load_kind <= LOAD_NONE;
+      load_link <= '0;
+      load_parent <= '0;
+      load_par_fwd <= 1'b0;
+      load_leaf <= 1'b0;
+      load_leaf_fwd <= 1'b0;
+      load_last <= 1'b0;
+    end else if (ld_start) begin
+      load_kind <= ld_kind;
+      load_link <= ld_link;
+      load_parent <= ld_parent;
+      load_par_fwd <= ld_par_fwd;
+      load_leaf <= ld_leaf;
+      load_leaf_fwd <= ld_leaf_fwd;
+      load_last <= ld_last;
+    end else if (swap) begin
+      load_kind <= LOAD_NONE;
+    end
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      load_phase <= '0;
+    else if (ld_start)
+      load_phase <= (ld_kind != LOAD_NONE) ? 4'd1 : 4'd0;
+    else if (load_phase == LOAD_LAST_CYCLE)
+      load_phase <= '0;
+    else if (load_phase != '0)
+      load_phase <= load_phase + 4'd1;
+
+  logic load_forward;
+  logic load_backward;
+  logic want_parent_va;
+  logic want_leaf_f;
+  logic want_parent_f;
+
+  assign load_forward = load_kind == LOAD_FORWARD;
+  assign load_backward = load_kind == LOAD_BACKWARD;
+  assign want_parent_va = load_forward && load_parent != BASE_LINK && !load_par_fwd;
+  assign want_leaf_f = load_backward && load_leaf && !load_leaf_fwd;
+  assign want_parent_f = load_backward && load_last;
+
+  // link memory reads, cycles 1 to 9 (1 to 5 for a backward load)
+  logic [3:0] link_word;
+  logic [3:0] link_words;
+  logic link_capture;
+  logic [3:0] link_capture_word;
+
+  assign link_words = load_forward ? 4'd9 : 4'd5;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      link_rd_en <= 1'b0;
+    else if (ld_start)
+      link_rd_en <= ld_kind != LOAD_NONE;
+    else if (link_word == link_words - 4'd1)
+      link_rd_en <= 1'b0;
+
+  always_ff @(posedge clk)
+    if (ld_start) begin
+      link_word <= '0;
+      link_rd_addr <= {ld_link, 3'b000} + {3'b000, ld_link};
+    end else if (link_rd_en) begin
+      link_word <= link_word + 4'd1;
+      link_rd_addr <= link_rd_addr + 8'd1;
+    end
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      link_capture <= 1'b0;
+    else
+      link_capture <= link_rd_en;
+
+  always_ff @(posedge clk)
+    link_capture_word <= link_word;
+
+  // forward memory reads from cycle 5, after the forward state writes
+  logic [2:0] fwd0_word;
+  logic fwd0_capture;
+  logic [2:0] fwd0_capture_word;
+  logic [6:0] parent_times5;
+  logic [6:0] link_times5;
+
+  assign parent_times5 = {load_parent, 2'b00} + {2'b00, load_parent};
+  assign link_times5 = {load_link, 2'b00} + {2'b00, load_link};
+
+  always_ff @(posedge clk)
+    if (!rst_n || ld_start)
+      fwd0_rd_en <= 1'b0;
+    else if (load_phase == 4'd4)
+      fwd0_rd_en <= want_parent_va;
+    else if (fwd0_word == 3'd4)
+      fwd0_rd_en <= 1'b0;
+
+  always_ff @(posedge clk)
+    if (load_phase == 4'd4) begin
+      fwd0_word <= '0;
+      fwd0_rd_addr <= parent_times5;
+    end else if (fwd0_rd_en) begin
+      fwd0_word <= fwd0_word + 3'd1;
+      fwd0_rd_addr <= fwd0_rd_addr + 7'd1;
+    end
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      fwd0_capture <= 1'b0;
+    else
+      fwd0_capture <= fwd0_rd_en;
+
+  always_ff @(posedge clk)
+    fwd0_capture_word <= fwd0_word;
+
+  // f of the leaf in cycles 5 to 7, f of the parent in cycles 8 to 10
+  logic fwd1_next_en;
+  logic fwd1_next_parent;
+  logic [1:0] fwd1_next_word;
+  logic fwd1_parent;
+  logic [1:0] fwd1_word;
+  logic fwd1_capture;
+  logic fwd1_capture_parent;
+  logic [1:0] fwd1_capture_word;
+
+  always_comb begin
+    fwd1_next_en = 1'b0;
+    fwd1_next_parent = 1'b0;
+    fwd1_next_word = '0;
+    if (load_phase >= 4'd4 && load_phase <= 4'd6) begin
+      fwd1_next_en = want_leaf_f;
+      fwd1_next_word = 2'(load_phase - 4'd4);
+    end else if (load_phase >= 4'd7 && load_phase <= 4'd9) begin
+      fwd1_next_en = want_parent_f;
+      fwd1_next_parent = 1'b1;
+      fwd1_next_word = 2'(load_phase - 4'd7);
+    end
+  end
+
+  always_ff @(posedge clk)
+    if (!rst_n || ld_start)
+      fwd1_rd_en <= 1'b0;
+    else
+      fwd1_rd_en <= fwd1_next_en;
+
+  always_ff @(posedge clk) begin
+    fwd1_parent <= fwd1_next_parent;
+    fwd1_word <= fwd1_next_word;
+    fwd1_rd_addr <= (fwd1_next_parent ? parent_times5 : link_times5) + {5'b00000, fwd1_next_word};
+  end
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      fwd1_capture <= 1'b0;
+    else
+      fwd1_capture <= fwd1_rd_en;
+
+  always_ff @(posedge clk) begin
+    fwd1_capture_parent <= fwd1_parent;
+    fwd1_capture_word <= fwd1_word;
+  end
+
+  // staging registers, one clock gate a word
+  logic [24*24-1:0] stage_link;
+  logic [12*24-1:0] stage_parent_va;
+  logic [6*24-1:0] stage_leaf_f;
+  logic [6*24-1:0] stage_parent_f;
+
+  for (genvar w = 0; w < 9; w++) begin : g_stage_link
+    logic gated_clk;
+    logic [63:0] word;
+    drnea_clock_gate u_gate (
+      .clk,
+      .enable((link_capture && link_capture_word == w) || !rst_n),
+      .test_enable(scan_en),
+      .gated_clk
+    );
+    always_ff @(posedge gated_clk)
+      word <= link_rd_data;
+    assign stage_link[64*w +: 64] = word;
+  end
+
+  for (genvar w = 0; w < 5; w++) begin : g_stage_parent_va
+    localparam int WIDTH = (w == 4) ? 32 : 64;
+    logic gated_clk;
+    logic [WIDTH-1:0] word;
+    drnea_clock_gate u_gate (
+      .clk,
+      .enable((fwd0_capture && fwd0_capture_word == w) || !rst_n),
+      .test_enable(scan_en),
+      .gated_clk
+    );
+    always_ff @(posedge gated_clk)
+      word <= fwd0_rd_data[WIDTH-1:0];
+    assign stage_parent_va[64*w +: WIDTH] = word;
+  end
+
+  for (genvar w = 0; w < 3; w++) begin : g_stage_f
+    localparam int WIDTH = (w == 2) ? 16 : 64;
+    logic leaf_clk;
+    logic parent_clk;
+    drnea_clock_gate u_leaf_gate (
+      .clk,
+      .enable((fwd1_capture && !fwd1_capture_parent && fwd1_capture_word == w) || !rst_n),
+      .test_enable(scan_en),
+      .gated_clk(leaf_clk)
+    );
+    drnea_clock_gate u_parent_gate (
+      .clk,
+      .enable((fwd1_capture && fwd1_capture_parent && fwd1_capture_word == w) || !rst_n),
+      .test_enable(scan_en),
+      .gated_clk(parent_clk)
+    );
+    logic [WIDTH-1:0] leaf_word;
+    logic [WIDTH-1:0] parent_word;
+    always_ff @(posedge leaf_clk)
+      leaf_word <= fwd1_rd_data[WIDTH-1:0];
+    always_ff @(posedge parent_clk)
+      parent_word <= fwd1_rd_data[WIDTH-1:0];
+    assign stage_leaf_f[64*w +: WIDTH] = leaf_word;
+    assign stage_parent_f[64*w +: WIDTH] = parent_word;
+  end
+
+  // swap writes: staged loads, or values of the ending step, or the base
+  logic [SS_SIZE-1:0] swap_we;
+  logic [23:0] swap_wd [SS_SIZE];
+  logic parent_is_base;
+
+  assign parent_is_base = load_parent == BASE_LINK;
+
+  always_comb
+    for (int i = 0; i < SS_SIZE; i++) begin
+      swap_we[i] = 1'b0;
+      swap_wd[i] = '0;
+      if (i < 24) begin
+        swap_we[i] = swap && (load_forward || (load_backward && i < 12));
+        swap_wd[i] = stage_link[24*i +: 24];
+      end else if (i >= SS_PAR && i < SS_PAR + 12) begin
+        swap_we[i] = swap && load_forward;
+        if (parent_is_base)
+          swap_wd[i] = (i >= SS_PAR + 9) ? base_acc[24*(i-SS_PAR-9) +: 24] : '0;
+        else if (load_par_fwd)
+          swap_wd[i] = (i < SS_PAR + 6) ? store[SS_V + i - SS_PAR] : store[SS_A + i - SS_PAR - 6];
+        else
+          swap_wd[i] = stage_parent_va[24*(i-SS_PAR) +: 24];
+      end else if (i >= SS_FLEAF && i < SS_FLEAF + 6) begin
+        swap_we[i] = swap && load_backward && load_leaf;
+        swap_wd[i] = load_leaf_fwd ? store[SS_F + i - SS_FLEAF] : stage_leaf_f[24*(i-SS_FLEAF) +: 24];
+      end else if (i >= SS_FPAR && i < SS_FPAR + 6) begin
+        swap_we[i] = swap && load_backward && load_last;
+        swap_wd[i] = stage_parent_f[24*(i-SS_FPAR) +: 24];
+      end
+    end
+
+  // store, one clock gate a value
+  for (genvar i = 0; i < SS_SIZE; i++) begin : g_entry
+    logic [LANES-1:0] lane_hit;
+    logic write;
+    logic [23:0] write_data;
+    logic gated_clk;
+    logic [23:0] value;
+
+    always_comb begin
+      write_data = '0;
+      for (int l = 0; l < LANES; l++) begin
+        lane_hit[l] = lane_we[l] && acc_tag[l] == i;
+        write_data = write_data | ({24{lane_hit[l]}} & wb_value[l]);
+      end
+      if (swap_we[i])
+        write_data = swap_wd[i];
+      write = swap_we[i] || |lane_hit;
+    end
+
+    drnea_clock_gate u_gate (
+      .clk,
+      .enable(write || !rst_n),
+      .test_enable(scan_en),
+      .gated_clk
+    );
+
+    always_ff @(posedge gated_clk)
+      value <= write_data;
+
+    assign store[i] = value;
+
+    assert property (@(posedge clk) disable iff (!rst_n) (lane_hit & (lane_hit - 1'b1)) == '0)
+      else $error("two lanes write state value %0d in one cycle", i);
+    assert property (@(posedge clk) disable iff (!rst_n) !(swap_we[i] && |lane_hit))
+      else $error("lane write to state value %0d collides with the swap", i);
+  end
+
+  for (genvar i = 0; i < SS_COEF; i++) begin : g_region
+    assign coef_region[24*i +: 24] = store[i];
+  end
+
+  // forward state writes in cycles 0 to 4 of the step after a forward state step
+  logic write_busy;
+  logic [2:0] write_word_count;
+  logic [6:0] write_base;
+  logic [2:0] write_word;
+  logic [6:0] write_address;
+  logic [319:0] packed_va;
+  logic [191:0] packed_f;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      write_busy <= 1'b0;
+    else if (wr_start)
+      write_busy <= 1'b1;
+    else if (write_word_count == 3'd4)
+      write_busy <= 1'b0;
+
+  always_ff @(posedge clk)
+    if (wr_start) begin
+      write_word_count <= 3'd1;
+      write_base <= {wr_link, 2'b00} + {2'b00, wr_link};
+    end else if (write_busy) begin
+      write_word_count <= write_word_count + 3'd1;
+    end
+
+  // the first word goes out in the cycle of wr_start, so that the loader's reads from cycle 5 see all five
+  assign write_word = wr_start ? 3'd0 : write_word_count;
+  assign write_address = (wr_start ? {wr_link, 2'b00} + {2'b00, wr_link} : write_base) + {4'b0000, write_word};
+
+  always_comb begin
+    packed_va = '0;
+    packed_f = '0;
+    for (int e = 0; e < 6; e++) begin
+      packed_va[24*e +: 24] = coef_bank[24*(SS_V+e) +: 24];
+      packed_va[24*(e+6) +: 24] = coef_bank[24*(SS_A+e) +: 24];
+      packed_f[24*e +: 24] = coef_bank[24*(SS_F+e) +: 24];
+    end
+  end
+
+  assign fwd0_wr_en = wr_start || write_busy;
+  assign fwd0_wr_addr = write_address;
+  assign fwd0_wr_data = packed_va[64*write_word +: 64];
+  assign fwd0_wr_mask = (write_word == 3'd4) ? 64'h0000_0000_ffff_ffff : '1;
+
+  assign fwd1_wr_en = (wr_start || write_busy) && write_word < 3'd3;
+  assign fwd1_wr_addr = write_address;
+  assign fwd1_wr_data = packed_f[64*write_word[1:0] +: 64];
+  assign fwd1_wr_mask = (write_word == 3'd2) ? 64'h0000_0000_0000_ffff : '1;
+
+  // control checks
+  assert property (@(posedge clk) disable iff (!rst_n) !(swap && load_phase != '0))
+    else $error("swap before the loader finished");
+  assert property (@(posedge clk) disable iff (!rst_n) !(ld_start && (load_phase != '0 || swap)))
+    else $error("ld_start while a load is running");
+  assert property (@(posedge clk) disable iff (!rst_n) !(wr_start && write_busy))
+    else $error("wr_start while the forward state writes run");
+
+  for (genvar l = 0; l < LANES; l++) begin : g_check
+    assert property (@(posedge clk) disable iff (!rst_n) !(lane_we[l] && acc_tag[l] >= 8'(SS_SIZE)))
+      else $error("lane %0d writes to state address %0d", l, acc_tag[l]);
+    assert property (@(posedge clk) disable iff (!rst_n) !(swap && lane_we[l] && acc_tag[l] < 8'(SS_COEF)))
+      else $error("lane %0d writes the coefficient region at the swap", l);
+  end
+
+endmodule
