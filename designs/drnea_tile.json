@@ -1,0 +1,71 @@
+{
+  "top": "drnea_tile",
+  "files": [
+    "rtl/drnea_pkg.sv",
+    "rtl/drnea_clock_gate.sv",
+    "rtl/drnea_lane.sv",
+    "rtl/drnea_vstore.sv",
+    "rtl/drnea_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "drnea_tb",
+    "files": [
+      "rtl/drnea_ucode_pkg.sv",
+      "rtl/drnea_sync.sv",
+      "rtl/drnea_reset_sync.sv",
+      "rtl/drnea_sram_sp256x64.sv",
+      "rtl/drnea_sram_sp256x128.sv",
+      "rtl/drnea_rf_1r1w128x64.sv",
+      "rtl/drnea_cfg.sv",
+      "rtl/drnea_stream_in.sv",
+      "rtl/drnea_stream_out.sv",
+      "rtl/drnea_seq_walk.sv",
+      "rtl/drnea_seq.sv",
+      "rtl/drnea_state.sv",
+      "rtl/drnea_coef.sv",
+      "rtl/drnea_bcast.sv",
+      "rtl/drnea_fstore_stream.sv",
+      "rtl/drnea_fstore.sv",
+      "rtl/drnea_result.sv",
+      "rtl/drnea.sv",
+      "tb/drnea_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_tile_0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/drnea_model.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/drnea_tile/config.mk",
+    "sdc": [
+      "constraints/drnea_tile.func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
