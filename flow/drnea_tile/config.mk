@@ -1,0 +1,30 @@
+export DESIGN_NAME = drnea_tile
+export PLATFORM    = asap7
+
+export VERILOG_FILES = rtl/drnea_pkg.sv \
+                       rtl/drnea_lane.sv \
+                       rtl/drnea_vstore.sv \
+                       rtl/drnea_clock_gate.sv \
+                       rtl/drnea_sync.sv \
+                       rtl/drnea_tile.sv
+export SDC_FILE = constraints/drnea_tile.func.sdc
+
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER       = WC
+
+# floorplan
+export CORE_UTILIZATION  = 58
+export CORE_ASPECT_RATIO = 1
+export CORE_MARGIN       = 1.08
+# the cells at about 58% of the core, on the top's 0.432 um by 2.16 um macro grid
+export DIE_AREA          = 0 0 68.256 64.8
+export CORE_AREA         = 1.08 1.08 67.176 63.72
+export FLOORPLAN_TCL     = flow/scripts/floorplan_tile.tcl
+export PDN_TCL           = flow/scripts/pdn_tile.tcl
+export PIN_LAYER         = M3
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+
+# placement
+export PLACE_DENSITY = 0.66
