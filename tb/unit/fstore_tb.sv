@@ -1,0 +1,257 @@
+module fstore_tb;
+
+  logic clk = 1'b0;
+  always #5 clk = ~clk;
+
+  logic rst_n;
+  logic [11:0] active;
+  logic stream_start;
+  logic [7:0] stream_base;
+  logic [4:0] stream_words;
+  logic pop;
+  logic push_desc;
+  logic [7:0] push_base;
+  logic [4:0] push_tuples;
+  logic push;
+  logic [11:0] tile_fout_valid;
+  logic [12*24-1:0] tile_fout_data;
+  logic [11:0] fin_valid;
+  logic [12*24-1:0] fin_data;
+  logic [2:0] fm_ce;
+  logic [2:0] fm_we;
+  logic [3*8-1:0] fm_addr;
+  logic [3*128-1:0] fm_wd;
+  logic [3*128-1:0] fm_rd;
+
+  drnea_fstore dut (
+    .clk,
+    .rst_n,
+    .scan_en(1'b0),
+    .active,
+    .stream_start,
+    .stream_base,
+    .stream_words,
+    .pop,
+    .push_desc,
+    .push_base,
+    .push_tuples,
+    .push,
+    .tile_fout_valid,
+    .tile_fout_data,
+    .fin_valid,
+    .fin_data,
+    .fm_ce,
+    .fm_we,
+    .fm_addr,
+    .fm_wd,
+    .fm_rd
+  );
+
+  // force memories: single port, read data the cycle after the address
+  logic [127:0] memory [3][256];
+
+  always_ff @(posedge clk)
+    for (int k = 0; k < 3; k++)
+      if (fm_ce[k]) begin
+        if (fm_we[k])
+          memory[k][fm_addr[8*k +: 8]] <= fm_wd[128*k +: 128];
+        else
+          fm_rd[128*k +: 128] <= memory[k][fm_addr[8*k +: 8]];
+      end
+
+  int passed = 0;
+  int failed = 0;
+
+  task automatic check(input bit condition, input string what);
+    if (condition)
+      passed++;
+    else begin
+      failed++;
+      $display("FAIL %0t: %s", $time, what);
+    end
+  endtask
+
+  task automatic tick();
+    @(negedge clk);
+  endtask
+
+  function automatic int tile_of(int k, int m);
+    return 2 * k + m + (m >= 2 ? 4 : 0);
+  endfunction
+
+  // tile values pushed for each record: value[tuple][tile]
+  logic [23:0] pushed [2][24][12];
+
+  task automatic idle_inputs();
+    stream_start = 1'b0;
+    pop = 1'b0;
+    push_desc = 1'b0;
+    push = 1'b0;
+    tile_fout_valid = '0;
+    tile_fout_data = '0;
+  endtask
+
+  task automatic drive_push(input int record, input int tuple);
+    push = 1'b1;
+    tile_fout_valid = active;
+    for (int t = 0; t < 12; t++) begin
+      pushed[record][tuple][t] = 24'($urandom);
+      tile_fout_data[24*t +: 24] = pushed[record][tuple][t];
+    end
+  endtask
+
+  function automatic logic [23:0] expected(int record, int tuple, int tile);
+    return active[tile] ? pushed[record][tuple][tile] : 24'd0;
+  endfunction
+
+  task automatic check_memory(input int record, input int base, input int tuples, input string name);
+    logic [24*96-1:0] bits;
+    for (int k = 0; k < 3; k++) begin
+      bits = '0;
+      for (int q = 0; q < tuples; q++)
+        for (int m = 0; m < 4; m++)
+          bits[96*q + 24*m +: 24] = expected(record, q, tile_of(k, m));
+      for (int w = 0; w < tuples * 3 / 4; w++)
+        check(memory[k][base + w] == bits[128*w +: 128],
+              $sformatf("%s memory %0d word %0d", name, k, w));
+    end
+  endtask
+
+  task automatic check_fin(input int record, input int tuple, input string name);
+    check(fin_valid == active, $sformatf("%s fin_valid tuple %0d", name, tuple));
+    for (int t = 0; t < 12; t++)
+      if (active[t])
+        check(fin_data[24*t +: 24] == expected(record, tuple, t),
+              $sformatf("%s tile %0d tuple %0d: %h", name, t, tuple, fin_data[24*t +: 24]));
+  endtask
+
+  // pops: one every cycle from start + 4, or with random gaps
+  task automatic stream(input int record, input int base, input int tuples, input bit gaps, input string name);
+    stream_start = 1'b1;
+    stream_base = 8'(base);
+    stream_words = 5'(tuples * 3 / 4);
+    tick();
+    stream_start = 1'b0;
+    repeat (3) tick();
+    for (int q = 0; q < tuples; q++) begin
+      if (gaps)
+        repeat ($urandom_range(0, 3)) begin
+          tick();
+          check(fin_valid == '0, $sformatf("%s no fin_valid in a gap", name));
+        end
+      pop = 1'b1;
+      tick();
+      pop = 1'b0;
+      check_fin(record, q, name);
+    end
+    tick();
+    check(fin_valid == '0, $sformatf("%s fin_valid after the last pop", name));
+  endtask
+
+  initial begin
+    idle_inputs();
+    rst_n = 1'b0;
+    active = '1;
+    stream_base = '0;
+    stream_words = '0;
+    push_base = '0;
+    push_tuples = '0;
+    repeat (4) tick();
+    rst_n = 1'b1;
+    tick();
+
+    // df record of link 3 with gaps, then a save record queued behind it
+    push_desc = 1'b1;
+    push_base = 8'd27;
+    push_tuples = 5'd12;
+    tick();
+    push_desc = 1'b0;
+    for (int q = 0; q < 12; q++) begin
+      if (q == 9) begin
+        push_desc = 1'b1;
+        push_base = 8'd216;
+        push_tuples = 5'd24;
+      end
+      drive_push(0, q);
+      tick();
+      push_desc = 1'b0;
+      push = 1'b0;
+      tile_fout_valid = '0;
+      repeat (q % 3) tick();
+    end
+    for (int q = 0; q < 24; q++) begin
+      drive_push(1, q);
+      tick();
+    end
+    idle_inputs();
+    repeat (2) tick();
+    check_memory(0, 27, 12, "df record");
+    check_memory(1, 216, 24, "save record");
+
+    stream(0, 27, 12, 1'b0, "df back to back");
+    stream(1, 216, 24, 1'b0, "save back to back");
+    stream(0, 27, 12, 1'b1, "df with gaps");
+    stream(1, 216, 24, 1'b1, "save with gaps");
+
+    // a new stream drops the reads of the one it replaces
+    stream_start = 1'b1;
+    stream_base = 8'd216;
+    stream_words = 5'd18;
+    tick();
+    stream_start = 1'b1;
+    stream_base = 8'd27;
+    stream_words = 5'd9;
+    tick();
+    stream_start = 1'b0;
+    repeat (3) tick();
+    for (int q = 0; q < 12; q++) begin
+      pop = 1'b1;
+      tick();
+      pop = 1'b0;
+      check_fin(0, q, "restarted stream");
+    end
+
+    // six columns: the other tiles push zero and get no fin_valid
+    active = 12'h03f;
+    push_desc = 1'b1;
+    push_base = 8'd9;
+    push_tuples = 5'd12;
+    tick();
+    push_desc = 1'b0;
+    for (int q = 0; q < 12; q++) begin
+      drive_push(0, q);
+      tile_fout_valid = '1;
+      tick();
+    end
+    idle_inputs();
+    repeat (2) tick();
+    check_memory(0, 9, 12, "six columns");
+    stream(0, 9, 12, 1'b0, "six columns");
+
+    // deliberate collision: a push write while a stream reads
+    if ($test$plusargs("bad_collision")) begin
+      active = '1;
+      push_desc = 1'b1;
+      push_base = 8'd0;
+      push_tuples = 5'd12;
+      tick();
+      push_desc = 1'b0;
+      stream_start = 1'b1;
+      stream_base = 8'd216;
+      stream_words = 5'd18;
+      drive_push(0, 0);
+      tick();
+      stream_start = 1'b0;
+      drive_push(0, 1);
+      tick();
+      idle_inputs();
+      repeat (4) tick();
+    end
+
+    $display("fstore_tb: %0d passed, %0d failed", passed, failed);
+    if (failed != 0)
+      $fatal(1, "fstore_tb failed");
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,395 @@
+module seq_tb;
+  import drnea_pkg::*;
+  import drnea_ucode_pkg::*;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  always #1 clk = !clk;
+
+  // queue, configuration and output stream models
+  logic         q_valid = 1'b0;
+  logic         q_ctx = 1'b0;
+  logic [4:0]   q_links = '0;
+  logic [4:0]   q_col0 = '0;
+  logic [3:0]   q_ncols = '0;
+  logic [15:0]  q_tag = '0;
+  logic         q_take;
+  logic [143:0] table0 = '0;
+  logic [143:0] table1 = '0;
+  logic [1:0]   table_valid = '0;
+  logic         out_busy = 1'b0;
+  logic         res_busy;
+  int           out_hold = 0;
+  int           res_hold = 0;
+
+  logic [LANES-1:0]   op_valid;
+  logic [LANES*2-1:0] op_src_kind;
+  logic [LANES*3-1:0] op_src_vec;
+  logic [LANES*3-1:0] op_src_elem;
+  logic [LANES-1:0]   op_first;
+  logic [LANES*2-1:0] op_wb_kind;
+  logic [LANES*3-1:0] op_wb_vec;
+  logic [LANES*3-1:0] op_wb_elem;
+  logic [LANES-1:0]   op_cond;
+  logic [4:0]         op_link;
+  logic [4:0]         op_col0;
+  logic               op_pass_start;
+  logic               op_res_strobe;
+  logic [LANES*7-1:0] op_coef_idx;
+  logic [LANES-1:0]   st_valid;
+  logic [LANES*8-1:0] st_a;
+  logic [LANES*8-1:0] st_b;
+  logic [LANES-1:0]   st_first;
+  logic [LANES*8-1:0] st_w;
+  logic ld_start, ld_par_fwd, ld_leaf, ld_leaf_fwd, ld_last, swap, wr_start, pass_start;
+  logic [1:0] ld_kind;
+  logic [4:0] ld_link, ld_parent, wr_link;
+  logic [71:0] base_acc;
+  logic stream_start, pop, push_desc, push, res_write;
+  logic [7:0] stream_base, push_base;
+  logic [4:0] stream_words, push_tuples, res_link;
+  logic [11:0] active, tile_clk_en;
+  logic running, run_ctx;
+  logic [1:0] ctx_in_use;
+  logic done_valid, done_ctx, done_ovf, done_sat, ev_refused;
+  logic [4:0] done_links, done_col0;
+  logic [3:0] done_ncols;
+  logic [2:0] done_reason;
+  logic [15:0] done_tag;
+
+  drnea_seq dut (
+    .clk, .rst_n,
+    .q_valid, .q_ctx, .q_links, .q_col0, .q_ncols, .q_tag, .q_take,
+    .table0, .table1, .table_valid, .cfg_base_acc(72'h123456789abcdef012),
+    .running, .run_ctx, .ctx_in_use, .out_busy, .res_busy,
+    .op_valid, .op_src_kind, .op_src_vec, .op_src_elem, .op_first, .op_wb_kind, .op_wb_vec,
+    .op_wb_elem, .op_cond, .op_link, .op_col0, .op_pass_start, .op_res_strobe, .op_coef_idx,
+    .st_valid, .st_a, .st_b, .st_first, .st_w,
+    .ld_start, .ld_kind, .ld_link, .ld_parent, .ld_par_fwd, .ld_leaf, .ld_leaf_fwd, .ld_last,
+    .swap, .wr_start, .wr_link, .base_acc, .pass_start, .st_sat(1'b0), .st_ovf(1'b0),
+    .stream_start, .stream_base, .stream_words, .pop, .push_desc, .push_base, .push_tuples, .push,
+    .active, .res_write, .res_link, .tile_clk_en, .tile_res_sat(12'h000), .tile_res_ovf(12'h000),
+    .done_valid, .done_ctx, .done_links, .done_col0, .done_ncols, .done_reason, .done_ovf,
+    .done_sat, .done_tag, .done_ready(1'b1), .ev_refused
+  );
+
+  localparam int OP_W_TB = TOP_W - 1;
+
+  int errors = 0;
+
+  task automatic fail(input string what);
+    $display("FAIL %0t: %s", $time, what);
+    errors++;
+  endtask
+
+  // result memory writes take five cycles; a message is sent 600 cycles after the hand-over
+  assign res_busy = res_hold != 0;
+
+  always_ff @(posedge clk) begin
+    if (res_write)
+      res_hold <= 5;
+    else if (res_hold != 0)
+      res_hold <= res_hold - 1;
+    if (done_valid)
+      out_hold <= 600;
+    else if (out_hold != 0)
+      out_hold <= out_hold - 1;
+    out_busy <= done_valid || out_hold > 1;
+  end
+
+  // step log, built from the descriptor at each launch
+  string steps [$];
+  int    interlock_waits = 0;
+  int    pushes = 0;
+  int    swaps = 0;
+  int    loads = 0;
+  int    writes = 0;
+  int    refused_events = 0;
+  int    res_links [$];
+  int    cycle = 0;
+  int    enable_cycle = 0;
+  int    take_cycle = 0;
+
+  function automatic int template_of(input int row, input bit tile);
+    for (int k = 0; k < (tile ? TT_COUNT : ST_COUNT); k++)
+      if ((tile ? TT_BASE[k] : ST_BASE[k]) == row)
+        return k;
+    return -1;
+  endfunction
+
+  function automatic string when(input bit condition, input string text);
+    if (condition)
+      return text;
+    return "";
+  endfunction
+
+  function automatic string slot_text(input logic [7:0] address, input logic zero);
+    return zero ? "z" : $sformatf("%0d", address);
+  endfunction
+
+  function automatic string describe();
+    string s;
+    int tt;
+    int st;
+    tt = template_of(int'(dut.next_head.tile_row), 1'b1);
+    st = template_of(int'(dut.next_head.state_row), 1'b0);
+    case (tt)
+      TT_IDLE: s = (st == ST_IDLE) ? string'("LOAD") : string'("LEAD");
+      TT_FWD_REV, TT_FWD_PRI:
+        s = $sformatf("FWD%s %0d r0=%s r1=%0d p=%0d", when(tt == TT_FWD_PRI, "p"), dut.next_step.link,
+                      slot_text(8'(dut.next_step.base_r0), dut.next_step.r0_zero),
+                      dut.next_step.base_r1, dut.next_step.push_base);
+      TT_RESTORE:
+        s = $sformatf("RST %0d r1=%0d s=%0d", dut.next_step.link, dut.next_step.base_r1, dut.next_step.stream_base);
+      TT_SAVE:
+        s = $sformatf("SAVE %0d r0=%0d p=%0d", dut.next_step.link, dut.next_step.base_r0, dut.next_step.push_base);
+      TT_FORM: begin
+        s = $sformatf("FORM %0d r0=%0d r1=%0d s=%0d", dut.next_step.link, dut.next_step.base_r0,
+                      dut.next_step.base_r1, dut.next_step.stream_base);
+        if (dut.next_step.base_r2 != dut.next_step.base_r0 || !dut.next_step.leaf_load)
+          s = {s, " bad-r2"};
+      end
+      default: begin
+        s = $sformatf("BWD%s %0d r0=%0d r1=%0d", when(tt == TT_BWD_PRI, "p"), dut.next_step.link,
+                      dut.next_step.base_r0, dut.next_step.base_r1);
+        if (dut.next_step.leaf_load)
+          s = {s, $sformatf(" r2=%0d", dut.next_step.base_r2)};
+        s = {s, when(dut.next_step.add_zero, " a=z"), when(!dut.next_step.add_zero && dut.next_step.add_fin, " a=f"),
+             when(!dut.next_step.add_zero && !dut.next_step.add_fin, " a=s")};
+        if (dut.next_step.stream_en)
+          s = {s, $sformatf(" s=%0d", dut.next_step.stream_base)};
+        if (dut.next_step.add_zero != dut.next_step.r1_no_write)
+          s = {s, " bad-nw"};
+      end
+    endcase
+    if (st == ST_FWD_REV || st == ST_FWD_PRI)
+      s = {s, when(st == ST_FWD_PRI, " | sFp"), when(st == ST_FWD_REV, " | sF")};
+    if (st == ST_BWD_REV || st == ST_BWD_PRI)
+      s = {s, $sformatf(" | sB%s g=%0d t=%s a=%s", when(st == ST_BWD_PRI, "p"), dut.next_step.state_g,
+                        slot_text(dut.next_step.state_target, dut.next_step.state_target_zero),
+                        slot_text(dut.next_step.state_add, dut.next_step.state_add_zero))};
+    if (dut.next_step.load_en)
+      s = {s, $sformatf(" ld=%s%s%0d%s%s%s%s", when(dut.next_step.load_kind == 2'd1, "F"), when(dut.next_step.load_kind != 2'd1, "B"), dut.next_step.load_link,
+                        when(dut.next_step.load_par_fwd, ".pf"), when(dut.next_step.load_leaf, ".l"),
+                        when(dut.next_step.load_leaf_fwd, ".lf"), when(dut.next_step.load_last, ".L"))};
+    if (dut.next_step.write_en)
+      s = {s, $sformatf(" w%0d", dut.next_step.write_link)};
+    if (dut.next_head.wait_result)
+      s = {s, " W"};
+    return s;
+  endfunction
+
+  always @(posedge clk) begin
+    cycle++;
+    if (q_take)
+      take_cycle = cycle;
+    if (tile_clk_en != '0 && enable_cycle < take_cycle)
+      enable_cycle = cycle;
+    if (op_pass_start && cycle - enable_cycle != 4)
+      fail($sformatf("pass_start %0d cycles after the clock enables", cycle - enable_cycle));
+    if (dut.launch)
+      steps.push_back(describe());
+    if (dut.next_valid && dut.next_head.wait_result && out_busy && dut.state == 3'd4 && !dut.address_run)
+      interlock_waits++;
+    if (push)
+      pushes++;
+    swaps += int'(swap);
+    loads += int'(ld_start);
+    writes += int'(wr_start);
+    if (ev_refused)
+      refused_events++;
+    if (res_write)
+      res_links.push_back(int'(res_link));
+    if (running && dut.state == 3'd4 && tile_clk_en != active)
+      fail("active differs from the clock enables");
+  end
+
+  // patch spot checks on the outputs
+  always @(posedge clk)
+    if (rst_n)
+      for (int l = 0; l < LANES; l++) begin
+        logic [OP_W_TB-1:0] op;
+        op = dut.tile_row[3 + OP_W_TB*l +: OP_W_TB];
+        if (!dut.tile_on)
+          continue;
+        if (op[TOP_ADDEND_LSB] && op_valid[l]) begin
+          if (dut.step.add_zero && op_src_kind[2*l +: 2] != 2'(SRC_ZERO))
+            fail("addend not zero for a base parent");
+          if (!dut.step.add_zero && dut.step.add_fin && op_src_kind[2*l +: 2] != 2'(SRC_FIN))
+            fail("addend not fin for a last child");
+          if (!dut.step.add_zero && !dut.step.add_fin
+              && op_src_vec[3*l +: 3] != 3'(dut.step.base_r1 + op[TOP_SRC_IDX_LSB +: 3]))
+            fail("addend not from the target slot");
+        end
+        if (op[TOP_FORM_LSB] && op[TOP_VALID_LSB] && op_valid[l] != dut.step.leaf_load)
+          fail("form operation not dropped or not kept");
+        if (op[TOP_VALID_LSB] && !op[TOP_ADDEND_LSB] && op[TOP_SRC_KIND_LSB +: 2] == 2'(SRC_VSTORE)
+            && op[TOP_SRC_ROLE_LSB +: 2] == 2'd0 && !op[TOP_FORM_LSB]) begin
+          if (dut.step.r0_zero && op_src_kind[2*l +: 2] != 2'(SRC_ZERO))
+            fail("R0 operand not zero for a base parent");
+          if (!dut.step.r0_zero && op_src_vec[3*l +: 3] != 3'(dut.step.base_r0 + op[TOP_SRC_IDX_LSB +: 3]))
+            fail("R0 operand vector");
+        end
+        if (op[TOP_VALID_LSB] && op[TOP_WB_KIND_LSB +: 2] == 2'(WB_VSTORE) && op[TOP_WB_ROLE_LSB +: 2] == 2'd1
+            && op_wb_kind[2*l +: 2] != (dut.step.r1_no_write ? 2'(WB_NONE) : 2'(WB_VSTORE)))
+          fail("R1 write enable");
+      end
+
+  function automatic logic [143:0] joints(input int parent [], input int prismatic []);
+    logic [143:0] t;
+    t = '0;
+    foreach (parent[i])
+      t[6*i +: 6] = {prismatic[i] != 0, 5'(parent[i])};
+    return t;
+  endfunction
+
+  task automatic run_pass(input string name, input logic ctx, input int links, input int col0, input int ncols,
+                          input int tag, input int reason, input string expect_steps [], input int saves);
+    int n_steps;
+    int start_pushes;
+    int start_refused;
+    int start_swaps;
+    int start_loads;
+    int start_writes;
+    start_swaps = swaps;
+    start_loads = loads;
+    start_writes = writes;
+    start_pushes = pushes;
+    start_refused = refused_events;
+    steps.delete();
+    res_links.delete();
+    @(negedge clk);
+    q_valid = 1'b1;
+    q_ctx = ctx;
+    q_links = 5'(links);
+    q_col0 = 5'(col0);
+    q_ncols = 4'(ncols);
+    q_tag = 16'(tag);
+    @(posedge clk);
+    while (!q_take)
+      @(posedge clk);
+    @(negedge clk);
+    q_valid = 1'b0;
+    while (!done_valid)
+      @(posedge clk);
+    if (done_reason != 3'(reason) || done_tag != 16'(tag) || done_links != 5'(links) || done_ctx != ctx)
+      fail($sformatf("%s: reason %0d tag %0h, expected %0d %0h", name, done_reason, done_tag, reason, tag));
+    n_steps = steps.size();
+    if (n_steps != expect_steps.size())
+      fail($sformatf("%s: %0d steps, expected %0d", name, n_steps, expect_steps.size()));
+    for (int k = 0; k < n_steps && k < expect_steps.size(); k++)
+      if (steps[k] != expect_steps[k])
+        fail($sformatf("%s step %0d:\n  got      %s\n  expected %s", name, k, steps[k], expect_steps[k]));
+    if (reason == 0) begin
+      if (pushes - start_pushes != 12 * links + 24 * saves)
+        fail($sformatf("%s: %0d pushes", name, pushes - start_pushes));
+      // LOAD and the 2n state tasks swap, every task is loaded, every forward task written
+      if (swaps - start_swaps != 2 * links + 1 || loads - start_loads != 2 * links || writes - start_writes != links)
+        fail($sformatf("%s: %0d swaps, %0d loads, %0d writes", name, swaps - start_swaps, loads - start_loads,
+                       writes - start_writes));
+      if (res_links.size() != links)
+        fail($sformatf("%s: %0d result rows", name, res_links.size()));
+      foreach (res_links[k])
+        if (res_links[k] != links - 1 - k)
+          fail($sformatf("%s: result row %0d is link %0d", name, k, res_links[k]));
+    end
+    $display("%s: %0d steps, reason %0d, %0d cycles from take to hand-over", name, n_steps, done_reason,
+             cycle - take_cycle);
+    @(posedge clk);
+    @(negedge clk);
+    if (tile_clk_en != '0)
+      fail("clock enables left on");
+    if (refused_events - start_refused != (reason != 0 ? 1 : 0))
+      fail($sformatf("%s: %0d refusal events", name, refused_events - start_refused));
+  endtask
+
+  // hand-derived step tables
+  string chain_steps [] = '{
+    "LOAD ld=F0",
+    "LEAD | sF ld=F1.pf",
+    "FWD 0 r0=z r1=0 p=0 | sFp ld=F2.pf w0",
+    "FWDp 1 r0=0 r1=4 p=9 | sF ld=B2.l.lf.L w1",
+    "FWD 2 r0=4 r1=0 p=18 | sB g=108 t=126 a=114 ld=B1.L w2",
+    "FORM 2 r0=0 r1=2 s=18 W",
+    "BWD 2 r0=0 r1=2 a=f s=9 | sBp g=126 t=120 a=114 ld=B0",
+    "BWDp 1 r0=2 r1=0 a=f s=0 | sB g=120 t=z a=z",
+    "BWD 0 r0=0 r1=2 a=z"
+  };
+
+  string star_steps [] = '{
+    "LOAD ld=F0",
+    "LEAD | sF ld=F1.pf",
+    "FWD 0 r0=z r1=0 p=0 | sF ld=F2 w0",
+    "FWD 1 r0=0 r1=4 p=9 | sF ld=F3 w1",
+    "FWD 2 r0=0 r1=4 p=18 | sF ld=B3.l.lf.L w2",
+    "FWD 3 r0=0 r1=4 p=27 | sB g=108 t=132 a=114 ld=B2.l w3",
+    "FORM 3 r0=0 r1=4 s=27 W",
+    "BWD 3 r0=0 r1=4 a=f s=0 | sB g=108 t=132 a=132 ld=B1.l",
+    "FORM 2 r0=2 r1=4 s=18",
+    "BWD 2 r0=2 r1=4 r2=0 a=s s=9 | sB g=108 t=132 a=132 ld=B0",
+    "BWD 1 r0=0 r1=4 a=s | sB g=132 t=z a=z",
+    "BWD 0 r0=4 r1=0 a=z"
+  };
+
+  string tree_steps [] = '{
+    "LOAD ld=F0",
+    "LEAD | sF ld=F1.pf",
+    "FWD 0 r0=z r1=0 p=0 | sF ld=F2.pf w0",
+    "SAVE 0 r0=0 p=216 w1",
+    "FWD 1 r0=0 r1=4 p=9 | sFp ld=F3",
+    "FWDp 2 r0=4 r1=0 p=18 | sF ld=F4 w2",
+    "FWD 3 r0=4 r1=0 p=27 | sFp ld=B4.l.lf.L w3",
+    "RST 4 r1=0 s=216 w4",
+    "FWDp 4 r0=0 r1=4 p=36 | sBp g=108 t=132 a=114 ld=B3.l.L",
+    "FORM 4 r0=0 r1=4 s=36 W",
+    "BWDp 4 r0=0 r1=4 a=f s=0 | sB g=108 t=138 a=114 ld=B2.l",
+    "FORM 3 r0=2 r1=6 s=27",
+    "BWD 3 r0=2 r1=6 a=f s=9 | sBp g=108 t=138 a=138 ld=B1",
+    "FORM 2 r0=0 r1=6 s=18",
+    "BWDp 2 r0=0 r1=6 a=s | sB g=138 t=132 a=132 ld=B0",
+    "BWD 1 r0=6 r1=4 a=s | sB g=132 t=z a=z",
+    "BWD 0 r0=4 r1=0 a=z"
+  };
+
+  string none [] = '{};
+
+  initial begin
+    repeat (20) @(posedge clk);
+    rst_n = 1'b1;
+    repeat (2) @(posedge clk);
+
+    table0 = joints('{31, 0, 1}, '{0, 1, 0});
+    table1 = joints('{31, 0, 0, 0}, '{0, 0, 0, 0});
+    table_valid = 2'b11;
+    run_pass("chain", 1'b0, 3, 0, 2, 16'h0c01, 0, chain_steps, 0);
+    // the star follows while the chain's message is still going out
+    run_pass("star", 1'b1, 4, 0, 4, 16'h0c02, 0, star_steps, 0);
+    if (interlock_waits == 0)
+      fail("the backward sweep never waited for the output stream");
+
+    table0 = joints('{31, 0, 1, 1, 0}, '{0, 0, 1, 0, 1});
+    run_pass("tree", 1'b0, 5, 1, 4, 16'h0c03, 0, tree_steps, 1);
+
+    // refusals
+    table1 = joints('{31, 31, 0, 1}, '{0, 0, 0, 0});
+    run_pass("quadruped order", 1'b1, 4, 0, 2, 16'h0e03, 3, none, 0);
+    table1 = joints('{31, 0, 1, 2, 2, 1, 0}, '{0, 0, 0, 0, 0, 0, 0});
+    run_pass("three open branches", 1'b1, 7, 0, 2, 16'h0e04, 4, none, 0);
+    run_pass("counts", 1'b1, 7, 5, 3, 16'h0e02, 2, none, 0);
+    table_valid = 2'b01;
+    run_pass("table invalid", 1'b1, 7, 5, 3, 16'h0e01, 1, none, 0);
+
+    if (errors == 0)
+      $display("PASS seq_tb");
+    else
+      $display("FAIL seq_tb: %0d errors", errors);
+    $finish;
+  end
+
+  initial begin
+    #200000;
+    $display("FAIL seq_tb: time-out");
+    $finish;
+  end
+
+endmodule
