@@ -1,0 +1,96 @@
+Design review
+=============
+
+The plan was reviewed twice by engineers who had only the requirements and the plan, and who worked concrete cases through it. Every finding below was checked and the plan changed as stated. The last column names the test or run that covers it. Tests are named by their testbench run (``+test=NAME``) or their reference model check.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 40 22
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1. The transform correction used the link's own force. In a 3-link chain dtau_0/dq_1 was +1.536 against -2.956 by finite differences, and 55 of 144 dtau/dq entries of a 12-link chain were wrong.
+     - high
+     - The state unit runs a nominal backward sweep and gives the tiles ``K = X_j' (S ×* F_j)`` with ``F_j`` the subtree force; tile ``j`` adds it into its parent's sum.
+     - finite-difference check of the model on chain, star, quadruped and two-branch trees, and its failure with ``--wrong-correction``; testbench against the model
+   * - R2. A two-lane state unit could not keep pace with the tiles (23 cycles a link against 19).
+     - high
+     - The state unit has LANES lanes and forms B, which takes 48 multiply-accumulates a link off every tile.
+     - cycle model; ``FIGURE pass_cycles``
+   * - R3. A star (link 0 with eleven leaves) read, added and wrote the parent's entry in a single-port memory at every sibling.
+     - medium
+     - Running sums of the parent and of open branch links stay in the tile's vector store.
+     - cycle model and the workload run over chain, star, quadruped and two-branch trees
+   * - R4. A closed root clock gate kept a tile out of reset, and a ``clk_en`` captured behind the gate could never reopen it.
+     - high
+     - Every gate enable is ORed with reset, the tile registers ``clk_en`` and ``rst_n`` on its ungated clock, ``scan_en`` drives the test enables.
+     - four-state reset simulation; reset runs from a random start with every tile idle
+   * - R5. ``in_ready`` and ``cfg_ack`` completed a beat after reset was asserted.
+     - low
+     - ``in_ready``, ``out_valid`` and ``cfg_ack`` are ANDed with their domain's raw reset pin; the path has a written timing reason.
+     - reset run that asserts each reset in every cycle of a transfer
+   * - R6. Saturation of an intermediate inside a tile was never reported.
+     - medium
+     - Sticky saturation and overflow bits in every tile, cleared at pass start, ORed into the pass status.
+     - ``sat_intermediate`` case
+   * - R7. Trees that need a third branch save slot were rejected silently.
+     - medium
+     - The parent table is checked at pass start, and a tree with more than two open branch links is refused with reason 4.
+     - ``refuse_open`` and ``branch2_nested`` cases
+   * - R8. A table write to a busy context blocked the register port, and a pass could run on a half-written table.
+     - medium
+     - A table-valid bit per context, refusal with reason 1, and writes to a context in use acknowledged and discarded with an error flag.
+     - register race run
+   * - R9. A backward link cannot issue in 14 cycles with one accumulator a lane.
+     - low
+     - The cycle model schedules the real rows.
+     - cycle model
+   * - R10. Register-file rows aligned to three-word groups needed 144 of 128 words.
+     - medium
+     - Register-file entries take 5 words, written with the mask.
+     - ``chain24`` case
+   * - R11. Four lane stages could not each reach 70% of the period.
+     - high
+     - Two stages: Booth products with compression, then final add, rounding and accumulation.
+     - lane report on the placed tile
+   * - R12. Per-column broadcast clones had no slack to justify them.
+     - low
+     - One issue register drives all tiles through buffers; a register is cloned only where placed slack shows the need.
+     - lane report's clone list
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 40 22
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1. A quadruped numbered joint by joint (hips, then thighs, then knees) has no branch link, so it passed the open-branch check, but link 4 found link 3's partials in place of link 0's and the result was wrong with a clean status.
+     - high
+     - A link's parent must be the base, the link before it, or an open branch link, or the pass is refused with reason 3.
+     - ``refuse_order`` case
+   * - S2. A star needed ten 24-cycle restores, and the 13 correction products a link were left out of the count, about 1,250 cycles in all.
+     - high
+     - A link writes its partials to the half that its parent did not, so a restore is needed only when that half was overwritten; the star and the leg-by-leg quadruped need none. Corrections are scheduled in the microprogram and counted.
+     - cycle model; ``FIGURE pass_cycles``
+   * - S3. A tile stopped in a narrower second pass kept reporting the first pass's saturation.
+     - medium
+     - The pass status takes the tiles' sticky bits only from tiles that have a column in the pass.
+     - workload run: a saturating pass followed by a six-column pass
+   * - S4. Saturation in a first link prefetched during the previous pass was charged to the wrong pass.
+     - medium
+     - The state unit does not start a pass before the previous one ends, and its sticky bits are cleared at pass start.
+     - workload run: a clean pass followed back to back by a saturating one
+   * - S5. A ``BASE_ACC`` write during a pass changed the gravity of its later links, and a table write to a context in use had no defined effect on the table.
+     - medium
+     - ``BASE_ACC_*`` is copied at pass start; table and table-valid writes to a context in use are discarded with ``ERROR.busy_write``.
+     - register race run
