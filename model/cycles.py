@@ -21,9 +21,9 @@ def main():
     ap = argparse.ArgumentParser()
     ap.add_argument("--lanes", type=int, nargs="+", default=[3, 4, 5])
     ap.add_argument("--steps", action="store_true")
-    ap.add_argument("--masked-pops", action="store_true")
+    ap.add_argument("--unmasked-pops", action="store_true")
     args = ap.parse_args()
-    dm.ucode.MASKED_POPS = args.masked_pops
+    dm.ucode.MASKED_POPS = not args.unmasked_pops
     cases = table_inputs()
     head = "%-16s %5s %5s" % ("tree", "links", "cols")
     for lanes in args.lanes:

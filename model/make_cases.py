@@ -37,6 +37,8 @@ def cases():
             % (inp.links, inp.col0, inp.col0 + inp.ncols - 1))
     add("sat_intermediate", trees.sat_input(),
         "the state's f and a tile's df clamp in a base leaf, no output clamps, header shows saturation")
+    add("sat_wide", trees.sat_input(before=7, after=4),
+        "heavy base leaf at link 7, so tile 7 saturates; run before robot18_b, whose header must stay clean")
     add("fan6x2", trees.make_input("fan6x2"), "six two-link legs on link 0, five RESTOREs, slowest 12-link tree found")
     refuse = trees.make_input("chain12", 6, 6)
     refuse.ncols = 8
@@ -81,7 +83,7 @@ def image(inp, res, interval):
 def main():
     ap = argparse.ArgumentParser()
     ap.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
-    ap.add_argument("--lanes", type=int, default=4)
+    ap.add_argument("--lanes", type=int, default=5)
     args = ap.parse_args()
     os.makedirs(args.out, exist_ok=True)
     rows = []
@@ -135,7 +137,14 @@ def write_readme(out, rows, lanes):
         cols = "%d to %d" % (inp.col0, inp.col0 + inp.ncols - 1)
         lines += ["   * - ``%s``" % name, "     - %d" % inp.links, "     - %s" % cols, "     - %d" % res.reason,
                   "     - %d" % (1 if res.sat else 0), "     - %d" % res.cycles, "     - %d" % interval, "     - %s" % covers]
-    lines += ["", "The random trees use fixed seeds, so the files are reproduced exactly by running the generator again.", ""]
+    lines += ["", "Pairs that are run back to back:", "",
+              "- each of ``chain12``, ``star12``, ``quad_legs12`` and ``branch2_nested`` followed by itself, for the "
+              "interval between result headers;",
+              "- ``sat_wide`` followed by ``robot18_b`` (six columns), so that the stopped tile 7 keeps its saturation "
+              "bit and the second header still shows none;",
+              "- ``chain12`` followed by ``sat_intermediate``, so that the first header shows no saturation and the "
+              "second does.", "",
+              "The random trees use fixed seeds, so the files are reproduced exactly by running the generator again.", ""]
     with open(os.path.join(out, "README.rst"), "w") as fh:
         fh.write("\n".join(lines))
 

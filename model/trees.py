@@ -146,13 +146,21 @@ def named_inputs():
     return out
 
 
-def sat_input(tag=0):
+HEAVY_LEAF = [0.05, -0.03, 0.02, 20.0, 0.0, 0.0, 0.0, 0.4, 0.5, 0.3, 0.0, 0.0, 0.0, 0.5, 0.2]
+
+
+def sat_input(tag=0, before=4, after=0):
     # a heavy leaf on the base whose df (q column) and nominal f clamp in their linear part,
     # which reaches no output because the parent sum of a base link is never formed
-    parents = [BASE, 0, 1, 2, BASE]
-    types = [0] * 5
-    words = make_words(parents[:4], types[:4], 77)
-    heavy = [rot_x(math.pi / 2)[i][j] for i in range(3) for j in range(3)]
-    heavy += [0.05, -0.03, 0.02, 20.0, 0.0, 0.0, 0.0, 0.4, 0.5, 0.3, 0.0, 0.0, 0.0, 0.5, 0.2]
+    parents = [BASE] + list(range(before - 1)) + [BASE]
+    if after:
+        parents += [BASE] + list(range(before + 1, before + after))
+    n = len(parents)
+    types = [0] * n
+    words = make_words(parents[:before], types[:before], 77)
+    heavy = [rot_x(math.pi / 2)[i][j] for i in range(3) for j in range(3)] + HEAVY_LEAF
     words += dm.record_to_words([q16(x) for x in heavy])
-    return dm.PassInput(5, 0, 5, parents, types, words, base_acc=(0, 0, q16(GRAVITY)), tag=tag)
+    if after:
+        rest = [BASE] + list(range(after - 1))
+        words += make_words(rest, [0] * after, 78)
+    return dm.PassInput(n, 0, min(n, 12), parents, types, words, base_acc=(0, 0, q16(GRAVITY)), tag=tag)

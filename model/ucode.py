@@ -62,7 +62,7 @@ POP_AFTER_STREAM = 4
 RES_AFTER_WB = 3
 STATE_TAIL = 4        # rows after the last state op
 MIN_STATE_STEP = 14   # the staging of the next state step is complete at the end of cycle 12
-MASKED_POPS = False   # see --masked-pops
+MASKED_POPS = True    # see --unmasked-pops
 TRIALS = 60
 REVERSE_FACTOR = 8
 
@@ -1213,16 +1213,16 @@ def selftest(lanes):
 
 def main():
     ap = argparse.ArgumentParser()
-    ap.add_argument("--lanes", type=int, default=4)
+    ap.add_argument("--lanes", type=int, default=5)
     ap.add_argument("--sv", default=os.path.join(ROOT, "rtl", "drnea_ucode_pkg.sv"))
     ap.add_argument("--json", default=os.path.join(HERE, "ucode_tables.json"))
     ap.add_argument("--no-write", action="store_true")
     ap.add_argument("--report", action="store_true")
     ap.add_argument("--selftest", action="store_true")
-    ap.add_argument("--masked-pops", action="store_true")
+    ap.add_argument("--unmasked-pops", action="store_true")
     args = ap.parse_args()
     global MASKED_POPS
-    MASKED_POPS = args.masked_pops
+    MASKED_POPS = not args.unmasked_pops
     if args.selftest:
         return selftest(args.lanes)
     try:

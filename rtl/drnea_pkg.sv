@@ -2,7 +2,7 @@
 /* verilator lint_off UNUSEDPARAM */
 package drnea_pkg;
 
-  localparam int LANES = 4;
+  localparam int LANES = 5;
   localparam int TILES = 12;
 
   // operand kinds
