@@ -1,0 +1,318 @@
+#!/usr/bin/env python3
+"""Hold a placed DEF and the flow settings to the floorplan and scan targets of its level."""
+
+import argparse
+import fnmatch
+import glob
+import gzip
+import os
+import re
+import sys
+import tomllib
+
+
+class CheckError(Exception):
+    pass
+
+
+def read_text(path):
+    if not os.path.isfile(path):
+        raise CheckError("missing file %s" % path)
+    opener = gzip.open if path.endswith(".gz") else open
+    with opener(path, "rt") as handle:
+        return handle.read()
+
+
+# lef sizes and pin directions
+def read_lef_macros(paths):
+    macros = {}
+    for path in paths:
+        text = read_text(path)
+        for match in re.finditer(r"^MACRO\s+(\S+)(.*?)^END\s+\1", text, re.S | re.M):
+            name, body = match.group(1), match.group(2)
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+            klass = re.search(r"CLASS\s+(\w+)", body)
+            pins = {}
+            for pin in re.finditer(r"PIN\s+(\S+)(.*?)END\s+\1", body, re.S):
+                direction = re.search(r"DIRECTION\s+(\w+)", pin.group(2))
+                pins[pin.group(1)] = direction.group(1) if direction else "INPUT"
+            macros[name] = {
+                "w": float(size.group(1)) if size else 0.0,
+                "h": float(size.group(2)) if size else 0.0,
+                "class": klass.group(1) if klass else "CORE",
+                "pins": pins,
+            }
+    return macros
+
+
+# def sections
+def section(text, name):
+    match = re.search(r"^%s\s+\d+\s*;(.*?)^END\s+%s" % (name, name), text, re.S | re.M)
+    if not match:
+        raise CheckError("DEF has no %s section" % name)
+    return match.group(1)
+
+
+def read_def(path):
+    text = read_text(path)
+    units = int(re.search(r"UNITS DISTANCE MICRONS\s+(\d+)", text).group(1))
+    die = [int(v) for v in re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text).groups()]
+    rows = []
+    for match in re.finditer(r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)", text, re.M):
+        x, y, nx, ny, sx, sy = (int(v) for v in match.groups())
+        rows.append((x, y, nx, ny, sx, sy))
+    components = {}
+    for match in re.finditer(r"^\s*-\s+(\S+)\s+(\S+)(.*?);", section(text, "COMPONENTS"), re.S | re.M):
+        name, master, rest = match.groups()
+        place = re.search(r"\+\s+(PLACED|FIXED|FIRM|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)", rest)
+        components[name.replace("\\", "")] = {
+            "master": master,
+            "placed": bool(place),
+            "x": int(place.group(2)) if place else 0,
+            "y": int(place.group(3)) if place else 0,
+            "orient": place.group(4) if place else "",
+        }
+    pins = {}
+    for match in re.finditer(r"^\s*-\s+(\S+)\s+\+\s+NET\s+(\S+)(.*?);", section(text, "PINS"), re.S | re.M):
+        name, net, rest = match.groups()
+        layer = re.search(r"LAYER\s+(\S+)", rest)
+        place = re.search(r"(PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", rest)
+        use = re.search(r"USE\s+(\w+)", rest)
+        pins[name.replace("\\", "")] = {
+            "net": net.replace("\\", ""),
+            "layer": layer.group(1) if layer else None,
+            "x": int(place.group(2)) if place else None,
+            "y": int(place.group(3)) if place else None,
+            "use": use.group(1) if use else "SIGNAL",
+        }
+    nets = {}
+    for match in re.finditer(r"^\s*-\s+(\S+)(.*?);", section(text, "NETS"), re.S | re.M):
+        name, rest = match.groups()
+        conns = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", rest.split("+")[0])
+        nets[name.replace("\\", "")] = [(inst.replace("\\", ""), pin) for inst, pin in conns]
+    return {"units": units, "die": die, "rows": rows, "components": components, "pins": pins, "nets": nets}
+
+
+def read_config(path):
+    settings = {}
+    for line in read_text(path).splitlines():
+        match = re.match(r"\s*export\s+(\w+)\s*[:?]?=\s*(.*)$", line)
+        if match:
+            settings[match.group(1)] = match.group(2).strip()
+    return settings
+
+
+# individual checks
+def check_utilization(design, lefs, target, report):
+    units = design["units"]
+    row_area = 0.0
+    for x, y, nx, ny, sx, sy in design["rows"]:
+        row_area += nx * sx * target["row_height_um"] * units
+    row_area /= units * units
+    if row_area <= 0:
+        raise CheckError("DEF has no rows")
+    cells = 0.0
+    macros = 0.0
+    for name, comp in design["components"].items():
+        master = lefs.get(comp["master"])
+        if master is None:
+            raise CheckError("no LEF for master %s of %s" % (comp["master"], name))
+        area = master["w"] * master["h"]
+        if master["class"] != "BLOCK":
+            cells += area
+        elif any(fnmatch.fnmatchcase(name, pattern) for pattern in target.get("macros", [])):
+            macros += area
+    pct = 100.0 * (cells + macros) / (row_area + macros)
+    report.append("utilization %.1f%% (cells %.0f um2, counted macros %.0f um2, row area %.0f um2)" % (pct, cells, macros, row_area))
+    if not target["min_pct"] <= pct <= target["max_pct"]:
+        raise CheckError("utilization %.1f%% outside %.1f..%.1f%%" % (pct, target["min_pct"], target["max_pct"]))
+
+
+def pin_edge(design, pin):
+    x0, y0, x1, y1 = design["die"]
+    distances = {"W": pin["x"] - x0, "E": x1 - pin["x"], "S": pin["y"] - y0, "N": y1 - pin["y"]}
+    return min(distances, key=distances.get)
+
+
+def check_pins(design, target, report):
+    edges = {}
+    for name, pin in design["pins"].items():
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        if pin["x"] is None:
+            raise CheckError("pin %s is not placed" % name)
+        edge = pin_edge(design, pin)
+        edges[edge] = edges.get(edge, 0) + 1
+        if edge != target["edge"]:
+            raise CheckError("pin %s lies on the %s edge, not %s" % (name, edge, target["edge"]))
+        if pin["layer"] not in target["layers"]:
+            raise CheckError("pin %s is on %s, not one of %s" % (name, pin["layer"], target["layers"]))
+        if "within_um" in target:
+            x0, y0, x1, y1 = design["die"]
+            lo, hi = target["within_um"]
+            coordinate = pin["y"] if target["edge"] in ("W", "E") else pin["x"]
+            if not lo * design["units"] <= coordinate <= hi * design["units"]:
+                raise CheckError("pin %s at %.2f um lies outside %s um of its edge" % (name, coordinate / design["units"], target["within_um"]))
+    report.append("signal pins by edge %s" % edges)
+
+
+def check_layers(settings, design, target, report):
+    top = settings.get("MAX_ROUTING_LAYER")
+    if top != target["max_routing_layer"]:
+        raise CheckError("MAX_ROUTING_LAYER is %s, target %s" % (top, target["max_routing_layer"]))
+    report.append("routing layers up to %s" % top)
+
+
+def check_macros(design, lefs, targets, report):
+    units = design["units"]
+    boxes = []
+    for entry in targets:
+        matched = 0
+        for name, comp in design["components"].items():
+            if not fnmatch.fnmatchcase(name, entry["instances"]):
+                continue
+            matched += 1
+            if not comp["placed"]:
+                raise CheckError("macro %s is not placed" % name)
+            if comp["orient"] != entry["orient"]:
+                raise CheckError("macro %s has orientation %s, target %s" % (name, comp["orient"], entry["orient"]))
+            master = lefs[comp["master"]]
+            boxes.append((name, comp["x"], comp["y"], comp["x"] + master["w"] * units, comp["y"] + master["h"] * units, entry.get("halo_um", 0.0)))
+        if matched != entry.get("count", matched) or matched == 0:
+            raise CheckError("%d instances match %s, target %s" % (matched, entry["instances"], entry.get("count", "at least 1")))
+    report.append("%d macros with their orientation" % len(boxes))
+    return boxes
+
+
+def check_keepouts(design, lefs, boxes, report):
+    units = design["units"]
+    macro_names = {box[0] for box in boxes}
+    intruders = 0
+    for name, comp in design["components"].items():
+        if name in macro_names:
+            continue
+        master = lefs[comp["master"]]
+        if master["class"] == "BLOCK":
+            continue
+        cx0, cy0 = comp["x"], comp["y"]
+        cx1, cy1 = cx0 + master["w"] * units, cy0 + master["h"] * units
+        for box_name, x0, y0, x1, y1, halo in boxes:
+            margin = halo * units
+            if cx0 < x1 + margin and cx1 > x0 - margin and cy0 < y1 + margin and cy1 > y0 - margin:
+                intruders += 1
+                if intruders <= 5:
+                    report.append("cell %s inside the keep-out of %s" % (name, box_name))
+    if intruders:
+        raise CheckError("%d cells inside macro keep-outs" % intruders)
+    report.append("no cell inside a keep-out")
+
+
+def check_channels(design, lefs, target, report):
+    units = design["units"]
+    for row in target["rows"]:
+        names = row["instances"]
+        comps = [design["components"].get(n) for n in names]
+        if None in comps:
+            raise CheckError("channel row names a missing instance")
+        gaps = []
+        for left, right in zip(comps, comps[1:]):
+            width = lefs[left["master"]]["w"] * units
+            gaps.append((right["x"] - (left["x"] + width)) / units)
+        report.append("channels %s um" % ", ".join("%.2f" % g for g in gaps))
+        for gap in gaps:
+            if gap < 0 or gap > target["max_um"]:
+                raise CheckError("channel of %.2f um outside 0..%.1f um" % (gap, target["max_um"]))
+
+
+def check_chains(design, lefs, target, report):
+    pin_nets = {name: pin["net"] for name, pin in design["pins"].items()}
+    by_inst_pin = {}
+    for net, conns in design["nets"].items():
+        for inst, pin in conns:
+            by_inst_pin[(inst, pin)] = net
+    lengths = []
+    for index in range(target["chains"]):
+        start = pin_nets.get("%s[%d]" % (target["in_port"], index))
+        end = pin_nets.get("%s[%d]" % (target["out_port"], index))
+        if start is None or end is None:
+            raise CheckError("chain %d has no scan ports" % index)
+        net = start
+        flops = 0
+        seen = set()
+        while net != end:
+            if net in seen:
+                raise CheckError("chain %d loops at net %s" % (index, net))
+            seen.add(net)
+            loads = [(i, p) for i, p in design["nets"].get(net, []) if i != "PIN"]
+            scan_loads = [(i, p) for i, p in loads if p == target["scan_in_pin"]]
+            buffers = [(i, p) for i, p in loads if lefs[design["components"][i]["master"]]["pins"].get(p) == "INPUT"
+                       and design["components"][i]["master"].startswith(tuple(target["through_cells"]))]
+            if scan_loads:
+                inst = scan_loads[0][0]
+                flops += 1
+                out_pin = target["scan_out_pin"]
+            elif buffers:
+                inst = buffers[0][0]
+                out_pin = "Y"
+            else:
+                raise CheckError("chain %d is broken at net %s after %d flops" % (index, net, flops))
+            net = by_inst_pin.get((inst, out_pin))
+            if net is None:
+                raise CheckError("chain %d: %s/%s drives nothing" % (index, inst, out_pin))
+        lengths.append(flops)
+    report.append("scan chains %s flops" % lengths)
+    if min(lengths) == 0:
+        raise CheckError("an empty scan chain")
+    spread = 100.0 * (max(lengths) - min(lengths)) / max(lengths)
+    if spread > target["max_spread_pct"]:
+        raise CheckError("chain lengths differ by %.1f%%, more than %.1f%%" % (spread, target["max_spread_pct"]))
+    plain = [n for n, c in design["components"].items() if fnmatch.fnmatchcase(c["master"], target["plain_flop_masters"])]
+    if len(plain) > target.get("plain_flops_allowed", 0):
+        raise CheckError("%d flops are not scan flops (first: %s)" % (len(plain), plain[:3]))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("targets", help="targets file of the level (TOML)")
+    parser.add_argument("--def", dest="def_file", help="placed DEF; default from the targets file")
+    parser.add_argument("--config", help="flow configuration; default from the targets file")
+    args = parser.parse_args()
+    report = []
+    try:
+        with open(args.targets, "rb") as handle:
+            targets = tomllib.load(handle)
+        def_file = args.def_file or targets["def"]
+        config = args.config or targets["config"]
+        lef_paths = []
+        for pattern in targets["lefs"]:
+            found = sorted(glob.glob(os.path.expandvars(pattern)))
+            if not found:
+                raise CheckError("no LEF matches %s" % pattern)
+            lef_paths += found
+        lefs = read_lef_macros(lef_paths)
+        design = read_def(def_file)
+        settings = read_config(config)
+        unplaced = [n for n, c in design["components"].items() if not c["placed"]]
+        if unplaced:
+            raise CheckError("%d components are not placed (first %s)" % (len(unplaced), unplaced[0]))
+        check_utilization(design, lefs, targets["utilization"], report)
+        check_pins(design, targets["pins"], report)
+        check_layers(settings, design, targets["routing"], report)
+        boxes = check_macros(design, lefs, targets.get("macro", []), report)
+        check_keepouts(design, lefs, boxes, report)
+        if "channels" in targets:
+            check_channels(design, lefs, targets["channels"], report)
+        check_chains(design, lefs, targets["scan"], report)
+    except (CheckError, KeyError, OSError, ValueError, tomllib.TOMLDecodeError) as error:
+        for line in report:
+            print("  " + line)
+        print("FLOORPLAN FAIL: %s" % error)
+        return 1
+    for line in report:
+        print("  " + line)
+    print("FLOORPLAN PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
