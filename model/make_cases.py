@@ -76,7 +76,7 @@ def image(inp, res, interval):
     if base + len(res.beats) > ENTRIES:
         raise ValueError("case does not fit in %d entries" % ENTRIES)
     for k, beat in enumerate(res.beats):
-        mem[base + k] = beat & ~(1 << 120)
+        mem[base + k] = beat & ~(1 << 120) if k == 0 else beat
     return mem
 
 
