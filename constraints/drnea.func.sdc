@@ -16,7 +16,7 @@ set_case_analysis 0 [get_ports scan_mode]
 # port groups
 set clk_inputs [get_ports {in_valid in_data* out_ready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set clk_outputs [get_ports {in_ready out_valid out_data* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set cfg_inputs [get_ports {cfg_rst_n scan_in[8]}]
+set cfg_inputs [get_ports {cfg_rst_n cfg_req cfg_we cfg_addr* cfg_wdata* scan_in[8]}]
 set cfg_outputs [get_ports {cfg_ack cfg_rdata* scan_out[8]}]
 
 # drivers and loads
@@ -45,8 +45,8 @@ set_output_delay {*}$clk_outside -min 0 $clk_outputs
 
 # register port
 # cfg_rst_n is asynchronous, but it takes the port's budget so that its clear of the reset synchronizer and its
-# forcing of cfg_ack are bounded (2000 ps outside at each end of the forcing leaves 970 ps inside). cfg_req,
-# cfg_we, cfg_addr and cfg_wdata have no register on cfg_clk and are bounded as crossings below.
+# forcing of cfg_ack are bounded (2000 ps outside at each end of the forcing leaves 970 ps inside). The
+# other register port inputs are registered on cfg_clk first.
 set cfg_outside [at_mean_arrival cfg_clk]
 set_input_delay {*}$cfg_outside -max 2000 $cfg_inputs
 set_input_delay {*}$cfg_outside -min 0 $cfg_inputs
@@ -54,12 +54,11 @@ set_output_delay {*}$cfg_outside -max 2000 $cfg_outputs
 set_output_delay {*}$cfg_outside -min 0 $cfg_outputs
 
 # clock crossings
-# The request synchronizer and the clk-side address and data registers take cfg_req, cfg_we, cfg_addr and
-# cfg_wdata straight from the pins, which the host holds from before cfg_req rises until it sees cfg_ack. The
-# data are taken at least one clk period after the request reaches its synchronizer, so one clk period bounds
-# the pins' paths.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {cfg_req cfg_we cfg_addr* cfg_wdata*}] -to [all_registers]
-set_false_path -hold -from [get_ports {cfg_req cfg_we cfg_addr* cfg_wdata*}] ;# asynchronous pins, no hold relation
+# The registered request crosses into clk through a two-flop synchronizer. Address, write flag and write data are
+# captured on cfg_clk when the request rises and held until the host drops it, and the clk side loads them at
+# least two clk edges after the synchronized request is seen. One clk period bounds these paths.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk] ;# asynchronous clocks, no hold relation
 
 # clk and cfg_clk are asynchronous. The acknowledge level crosses into cfg_clk through a two-flop synchronizer,
 # and the read data register on clk holds its value from before the level rises until the next request, while

@@ -17,7 +17,7 @@ set_case_analysis 1 [get_ports scan_mode]
 # chains 0 to 7 shift on clk and chain 8 on cfg_clk. The tester drives the resets in step with the shift clocks.
 set clk_inputs [get_ports {rst_n in_valid in_data* out_ready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set clk_outputs [get_ports {in_ready out_valid out_data* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set cfg_inputs [get_ports {cfg_rst_n scan_in[8]}]
+set cfg_inputs [get_ports {cfg_rst_n cfg_req cfg_we cfg_addr* cfg_wdata* scan_in[8]}]
 set cfg_outputs [get_ports {cfg_ack cfg_rdata* scan_out[8]}]
 
 # drivers and loads
@@ -51,11 +51,12 @@ set_output_delay {*}$cfg_outside -max 4000 $cfg_outputs
 set_output_delay {*}$cfg_outside -min 0 $cfg_outputs
 
 # clock crossings
-# The two shift clocks come from the tester with no fixed phase, and no chain crosses between them. The
-# register port's pins feed the request synchronizer and the clk-side address and data registers directly,
-# and the acknowledge level and read data cross into cfg_clk. All keep the functional bound of 1000 ps.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {cfg_req cfg_we cfg_addr* cfg_wdata*}] -to [all_registers]
-set_false_path -hold -from [get_ports {cfg_req cfg_we cfg_addr* cfg_wdata*}] ;# asynchronous pins, no hold relation
+# The two shift clocks come from the tester with no fixed phase, and no chain crosses between them. The register
+# port's request, address and data cross into clk and the acknowledge level and read data into cfg_clk, each held
+# from the register that launches it until the synchronized handshake has passed. All keep the functional bound
+# of 1000 ps.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk] ;# asynchronous clocks, no hold relation
 
 # acknowledge and read data into cfg_clk
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]

@@ -32,19 +32,39 @@ module drnea_cfg (
     ACKED
   } access_state_t;
 
+  // host request, registered on cfg_clk
+  // host_req has no reset. A configuration reset must not end a request that
+  // the host still holds, or the compute side would perform it a second time.
+  logic        host_req;
+  logic        host_we;
+  logic [15:0] host_addr;
+  logic [23:0] host_wdata;
+
+  always_ff @(posedge cfg_clk) begin
+    host_req <= cfg_req;
+  end
+
+  always_ff @(posedge cfg_clk) begin
+    if (cfg_req && !host_req) begin
+      host_we <= cfg_we;
+      host_addr <= cfg_addr;
+      host_wdata <= cfg_wdata[23:0];
+    end
+  end
+
   // request into clk
   logic req_sync;
 
   drnea_sync #(.WIDTH(1)) u_req_sync (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     (cfg_req),
+    .d     (host_req),
     .q     (req_sync)
   );
 
   // handshake, clk side
-  // The host holds address and data while cfg_req is high, so they are taken
-  // straight from the pins once the synchronized request is seen.
+  // host_we, host_addr and host_wdata change only as host_req rises, two clk
+  // edges or more before the synchronized request lets them in here.
   access_state_t state;
   logic          ack_level;
   logic          req_we;
@@ -78,9 +98,9 @@ module drnea_cfg (
 
   always_ff @(posedge clk) begin
     if (state == IDLE && req_sync) begin
-      req_we <= cfg_we;
-      req_addr <= cfg_addr;
-      req_wdata <= cfg_wdata[23:0];
+      req_we <= host_we;
+      req_addr <= host_addr;
+      req_wdata <= host_wdata;
     end
   end
 

@@ -45,9 +45,10 @@ module drnea_stream_in (
   logic         beat_valid;
   logic [127:0] beat;
   logic         beat_done;
+  logic         ready;
   logic         take_beat;
 
-  assign take_beat = in_valid && in_ready;
+  assign take_beat = in_valid && ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -65,9 +66,10 @@ module drnea_stream_in (
     end
   end
 
-  // Ready depends on registers only. The raw pin closes the port as soon as
-  // reset is asserted, before the synchronized reset reaches the flops.
-  assign in_ready = rst_n_raw && start[1] && (!beat_valid || beat_done);
+  // The raw pin closes the port as soon as reset is asserted. Registers take
+  // the unforced ready, so the pin reaches none of them.
+  assign ready = start[1] && (!beat_valid || beat_done);
+  assign in_ready = ready && rst_n_raw;
 
   // load state
   logic       loading;

@@ -171,7 +171,7 @@ module drnea_stream_out (
   logic         pop;
   logic [1:0]   slot;
 
-  assign pop = out_valid && out_ready;
+  assign pop = entry_valid[0] && out_ready;
 
   always_comb begin
     fifo_count = 2'd0;
@@ -213,6 +213,7 @@ module drnea_stream_out (
     end
   end
 
+  // the raw pin forces the port only, and no register sees it
   assign out_valid = entry_valid[0] && rst_n_raw;
   assign out_data = entry_data[0];
 

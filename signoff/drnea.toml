@@ -41,8 +41,8 @@ lib = { slow = "build/drnea_tile/views/drnea_tile_ss.lib", typical = "$tile_typi
 # register handshake
 [[crossing]]
 scheme = "synchroniser"
-from = ["cfg_req"]
-reason = "the host's request, taken into clk by a two-flop synchronizer"
+from = ["u_cfg.host_req"]
+reason = "the host's request, registered on cfg_clk and taken into clk by a two-flop synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -51,8 +51,8 @@ reason = "the compute side's acknowledge level, taken into cfg_clk by a two-flop
 
 [[crossing]]
 scheme = "qualified"
-from = ["cfg_we", "cfg_addr", "cfg_wdata"]
-reason = "held by the host while cfg_req is high; the clk-side registers load them only once the synchronized request is seen"
+from = ["u_cfg.host_we", "u_cfg.host_addr", "u_cfg.host_wdata"]
+reason = "captured on cfg_clk when the request rises and held while it is high; the clk-side registers load them only once the synchronized request is seen"
 
 [[crossing]]
 scheme = "qualified"

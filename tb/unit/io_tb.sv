@@ -3,7 +3,7 @@
 module io_tb;
 
   localparam int CLK_PERIOD = 1000;
-  localparam int CFG_PERIOD = 5300;
+  localparam int CFG_PERIOD = 5030;
 
   logic clk = 1'b0;
   logic cfg_clk = 1'b0;
@@ -11,7 +11,11 @@ module io_tb;
   logic cfg_rst_n = 1'b0;
 
   always #(CLK_PERIOD / 2) clk = ~clk;
-  always #(CFG_PERIOD / 2) cfg_clk = ~cfg_clk;
+  // Every cfg_clk half period used here ends in 5 ps, so cfg_clk rises only at
+  // times ending in 5 ps and never on a clk edge.
+  int cfg_half = CFG_PERIOD / 2;
+
+  always #(cfg_half) cfg_clk = ~cfg_clk;
 
   int checks = 0;
   int errors = 0;
@@ -302,6 +306,54 @@ module io_tb;
     check(value == expected, $sformatf("read 0x%04h gave 0x%08h, expected 0x%08h", addr, value, expected));
   endtask
 
+  // Transfer time from cfg_req to cfg_ack over the phases of the two clocks,
+  // with cfg_clk switched to the given period. The request rises 1 ps after a
+  // cfg_clk edge, the longest wait for its first sampling edge.
+  task automatic cfg_sweep(input int period, input int count);
+    time raised;
+    time latency;
+    time shortest;
+    time longest;
+    int  waited;
+    @(posedge cfg_clk);
+    cfg_half = period / 2;
+    shortest = 0;
+    longest = 0;
+    repeat (count) begin
+      @(posedge cfg_clk);
+      #1;
+      cfg_req = 1'b1;
+      cfg_we = 1'b0;
+      cfg_addr = 16'h0000;
+      raised = $time;
+      latency = 0;
+      waited = 0;
+      do begin
+        @(posedge cfg_clk);
+        latency = $time - raised;
+        #1;
+        waited++;
+      end while (!cfg_ack && waited < 40);
+      check(cfg_ack && cfg_rdata == 32'h4452_4E41, $sformatf("sweep read, cfg_clk period %0d ps", period));
+      if (shortest == 0 || latency < shortest) shortest = latency;
+      if (latency > longest) longest = latency;
+      cfg_req = 1'b0;
+      waited = 0;
+      while (cfg_ack && waited < 40) begin
+        @(posedge cfg_clk);
+        #1;
+        waited++;
+      end
+      check(!cfg_ack, "sweep acknowledge stuck high");
+    end
+    $display("io_tb: cfg transfer with cfg_clk period %0d ps: %0d to %0d ps over %0d requests, limit %0d ps",
+             period, shortest, longest, count, 4 * period + 4 * CLK_PERIOD);
+    check(longest <= time'(4 * period + 4 * CLK_PERIOD),
+          $sformatf("transfer took %0d ps with cfg_clk period %0d ps", longest, period));
+    @(posedge cfg_clk);
+    cfg_half = CFG_PERIOD / 2;
+  endtask
+
   // input stream host
   task automatic send_beat(input logic [127:0] beat);
     @(negedge clk);
@@ -499,6 +551,9 @@ module io_tb;
     cfg_expect(16'h0114, 32'h0000_011F);
     cfg_expect(16'h0008, 32'h1);
     cfg_write(16'h0008, 32'h1);
+    cfg_expect(16'h0008, 32'h0);
+    // joint 24 does not exist, so a write to it is no busy write
+    cfg_write(16'h0160, 32'h0000_0005);
     cfg_expect(16'h0008, 32'h0);
     cfg_write(16'h0014, 32'h0);
     cfg_expect(16'h0014, 32'h1);
@@ -760,6 +815,13 @@ module io_tb;
     check(!out_valid && !out_busy && done_ready, "message abandoned by reset");
     out_beats.delete();
     out_cycles.delete();
+
+    // Transfer time at the nominal clock ratio and at two close ones. With a
+    // 2250 ps cfg_clk, one more clk cycle anywhere on the path breaks the limit
+    // for about half of the phases.
+    cfg_sweep(CFG_PERIOD, 200);
+    cfg_sweep(2250, 300);
+    cfg_sweep(1730, 300);
 
     $display("io_tb: %0d checks, %0d errors", checks, errors);
     if (errors != 0) $fatal(1, "io_tb failed");

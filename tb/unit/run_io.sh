@@ -1,7 +1,9 @@
 #!/bin/bash
-# Lint and simulation of the register port, the two streams, the memory
-# wrappers and the top. A module that rtl/ lacks is taken from
+# Lint, structure checks and simulation of the register port, the two streams,
+# the memory wrappers and the top. A module that rtl/ lacks is taken from
 # build/unit_io/standin/ and named in the output; with neither the run fails.
+# Usage: tb/unit/run_io.sh            (lint, structure, simulation)
+#        tb/unit/run_io.sh mutants    (every mutant must fail structure or simulation)
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -28,6 +30,185 @@ models="$root/sim/fakeram_256x64.v $root/sim/fakeram_256x128.v $root/sim/fakereg
 
 sync=$(resolve drnea_sync)
 reset_sync=$(resolve drnea_reset_sync)
+
+# structure of the register port and the streams, from the sources in a folder
+# The raw reset pins may reach only the forced ports (cfg_ack, in_ready,
+# out_valid), never a register. The host's pins may reach only cfg_clk
+# registers, so that every crossing into clk starts from a register. Returns 1
+# when a rule is broken and 2 when a check could not run.
+structure() {
+  local dir=$1 log=$2
+  local storage='t:$*dff* t:$*dlatch* %u t:$sr %u t:$mem* %u'
+  local cone='%co*:-[Q]'
+  : > "$log"
+  cat > "$log.cfg.ys" <<YS
+read_slang $sync $dir/drnea_cfg.sv --top drnea_cfg
+hierarchy -top drnea_cfg
+proc
+flatten
+opt_clean
+select -set storage $storage
+select -assert-any @storage
+select -set raw w:cfg_rst_n_raw $cone
+select -assert-any @raw w:cfg_ack %i
+select -assert-none @raw @storage %i
+select -set pins w:cfg_req w:cfg_we %u w:cfg_addr %u w:cfg_wdata %u $cone
+select -assert-any @pins @storage %i
+select -assert-none @pins @storage %i w:cfg_clk %co:+[CLK] %d
+YS
+  for module in drnea_stream_in drnea_stream_out; do
+    local port=in_ready
+    [ "$module" = drnea_stream_out ] && port=out_valid
+    cat > "$log.$module.ys" <<YS
+read_slang $dir/$module.sv --top $module
+hierarchy -top $module
+proc
+opt_clean
+select -set storage $storage
+select -assert-any @storage
+select -set raw w:rst_n_raw $cone
+select -assert-any @raw w:$port %i
+select -assert-none @raw @storage %i
+YS
+  done
+  local result=0
+  local name
+  for script in "$log".cfg.ys "$log".drnea_stream_in.ys "$log".drnea_stream_out.ys; do
+    name=$(basename "$script" .ys | sed 's/.*\.//')
+    if ! timeout 600 yosys -q -p "script $script" > "$log.$name.out" 2>&1; then
+      cat "$log.$name.out" >> "$log"
+      if grep -q "Assertion failed: selection" "$log.$name.out"; then
+        echo "structure rule broken: $name" >> "$log"
+        [ $result -eq 0 ] && result=1
+      else
+        echo "structure check did not run: $name" >> "$log"
+        result=2
+      fi
+    fi
+  done
+  return $result
+}
+
+# build io_tb from the own units in a folder and run it
+simulate() {
+  local dir=$1 out=$2
+  local units=""
+  for module in $own; do
+    units="$units $dir/$module.sv"
+  done
+  rm -rf "$out/obj" "$out/sim.log"
+  mkdir -p "$out"
+  # the testbench is built as one file, because split output lost the
+  # declaration of a fork's synchronization variable
+  verilator --binary --timing -j "$threads" --build-jobs "$threads" --output-split 0 --output-split-cfuncs 0 \
+    -Wno-fatal -Wno-lint -Wno-style \
+    --top-module io_tb -Mdir "$out/obj" -o io_tb \
+    "$root/tb/unit/io_tb.sv" $sync $reset_sync $units $models > "$out/build.log" 2>&1 || return 2
+  timeout 600 "$out/obj/io_tb" > "$out/sim.log" 2>&1 || return 1
+  grep -q "io_tb: [0-9]* checks, 0 errors" "$out/sim.log" || return 1
+}
+
+# mutants: name, unit, text, replacement (each text occurs once in its unit)
+if [ "${1:-}" = mutants ]; then
+  mutants="$build/mutants"
+  rm -rf "$mutants"
+  mkdir -p "$mutants"
+  sources=""
+  for unit in $own; do
+    sources="$sources $(resolve "$unit")"
+  done
+  status=0
+  list=$(python3 - "$mutants" $sources <<'PY'
+import os
+import shutil
+import sys
+
+mutants = [
+    ("ack_raw", "drnea_cfg", "assign cfg_ack = ack_sync && ack_seen && cfg_rst_n_raw;",
+     "assign cfg_ack = ack_sync && ack_seen;"),
+    ("count0", "drnea_stream_in", "load_left <= (beat[103:96] == 8'd0) ? 8'd1 : beat[103:96];",
+     "load_left <= beat[103:96];"),
+    ("ctxwait", "drnea_stream_in", "assign ctx_busy = ctx_in_use_other[load_ctx] || ctx_pending[load_ctx];",
+     "assign ctx_busy = ctx_in_use_other[load_ctx];"),
+    ("depth2", "drnea_stream_out", "{2'b00, in_flight}) < 3'd3);", "{2'b00, in_flight}) < 3'd2);"),
+    ("err_prio", "drnea_cfg", "error_bits <= (error_bits & ~error_clear) | error_set;",
+     "error_bits <= (error_bits | error_set) & ~error_clear;"),
+    ("ir_raw", "drnea_stream_in", "assign in_ready = ready && rst_n_raw;", "assign in_ready = ready;"),
+    ("joint_busy", "drnea_cfg", "assign joint_blocked = joint_write && ((sel_joint_ctx & ctx_in_use) != 2'b00);",
+     "assign joint_blocked = 1'b0;"),
+    ("ov_raw", "drnea_stream_out", "assign out_valid = entry_valid[0] && rst_n_raw;",
+     "assign out_valid = entry_valid[0];"),
+    ("passend", "drnea_stream_out", "beat_pass_end <= issue_last;", "beat_pass_end <= issue_last || issue_header;"),
+    ("pop_noready", "drnea_stream_out", "assign pop = entry_valid[0] && out_ready;", "assign pop = entry_valid[0];"),
+    ("qfull", "drnea_stream_in", "assign pass_push = pass_header && !q_valid;", "assign pass_push = pass_header;"),
+    ("signext", "drnea_cfg", "read_value = {{8{base_acc_axis[a][23]}}, base_acc_axis[a]};",
+     "read_value = {8'd0, base_acc_axis[a]};"),
+    ("start1", "drnea_stream_in", "assign ready = start[1] &&", "assign ready = start[0] &&"),
+    ("tv_busy", "drnea_cfg", "table_valid <= (table_valid & ctx_in_use) | (req_wdata[1:0] & ~ctx_in_use);",
+     "table_valid <= req_wdata[1:0];"),
+    ("unmapped", "drnea_cfg", "assign joint_index_ok = joint_index < 5'd24;",
+     "assign joint_index_ok = joint_index < 5'd25;"),
+    ("ready_pin", "drnea_stream_in", "assign take_beat = in_valid && ready;",
+     "assign take_beat = in_valid && in_ready;"),
+    ("pop_pin", "drnea_stream_out", "assign pop = entry_valid[0] && out_ready;",
+     "assign pop = out_valid && out_ready;"),
+    ("req_pin", "drnea_cfg", ".d     (host_req),", ".d     (cfg_req),"),
+    ("addr_pin", "drnea_cfg", "req_addr <= host_addr;", "req_addr <= cfg_addr;"),
+    ("req_reset", "drnea_cfg", "host_req <= cfg_req;", "host_req <= cfg_req && cfg_rst_n_sync;"),
+    ("late_ack", "drnea_cfg",
+     "          state <= ACKED;\n          ack_level <= 1'b1;\n        end\n        default: begin\n"
+     "          if (!req_sync) begin\n            state <= IDLE;\n            ack_level <= 1'b0;\n",
+     "          state <= ACKED;\n        end\n        default: begin\n          ack_level <= req_sync;\n"
+     "          if (!req_sync) begin\n            state <= IDLE;\n"),
+]
+
+folder = sys.argv[1]
+for name, unit, text, replacement in mutants:
+    target = os.path.join(folder, name)
+    os.makedirs(target)
+    for source in sys.argv[2:]:
+        shutil.copy(source, target)
+    path = os.path.join(target, unit + ".sv")
+    code = open(path).read()
+    if code.count(text) == 1:
+        open(path, "w").write(code.replace(text, replacement))
+        print(name, unit, "applied")
+    else:
+        print(name, unit, "missing")
+PY
+)
+  while read -r name unit applied; do
+    folder="$mutants/$name"
+    if [ "$applied" != applied ]; then
+      echo "mutant $name ($unit): text not found once"
+      status=1
+      continue
+    fi
+    killed=""
+    result=0
+    structure "$folder" "$folder/structure.log" || result=$?
+    case $result in
+      0) ;;
+      1) killed="structure" ;;
+      *) echo "mutant $name ($unit): structure check did not run, see $folder/structure.log"; status=1; continue ;;
+    esac
+    result=0
+    simulate "$folder" "$folder" || result=$?
+    case $result in
+      0) ;;
+      1) killed="${killed:+$killed, }simulation ($(grep -m1 -E 'FAIL|fatal' "$folder/sim.log" || true))" ;;
+      *) echo "mutant $name ($unit): build failed, see $folder/build.log"; status=1; continue ;;
+    esac
+    if [ -n "$killed" ]; then
+      echo "mutant $name ($unit): killed by $killed"
+    else
+      echo "mutant $name ($unit): SURVIVED"
+      status=1
+    fi
+  done <<< "$list"
+  exit $status
+fi
+
 units=""
 for module in $own; do
   units="$units $(resolve $module)"
@@ -72,22 +253,31 @@ if ! verilator --lint-only --quiet -Wall "$build/waiver.vlt" --top-module drnea 
   status=1
 fi
 
-echo "== simulation"
-rm -rf "$build/obj"
-# the testbench is built as one file, because split output lost the
-# declaration of a fork's synchronization variable
-verilator --binary --timing -j "$threads" --build-jobs "$threads" --output-split 0 --output-split-cfuncs 0 \
-  -Wno-fatal -Wno-lint -Wno-style \
-  --top-module io_tb -Mdir "$build/obj" -o io_tb \
-  "$root/tb/unit/io_tb.sv" $sync $reset_sync $units $models > "$build/build.log" 2>&1 || {
-  tail -30 "$build/build.log"
-  echo "build failed"
-  exit 1
-}
-if ! "$build/obj/io_tb" | tee "$build/sim.log"; then
+echo "== parse"
+for module in $own; do
+  if ! timeout 600 yosys -q -p "read_slang $sync $units $models --top $module; hierarchy -top $module" \
+      > "$build/parse.log" 2>&1; then
+    tail -20 "$build/parse.log"
+    echo "parse failed: $module"
+    status=1
+  fi
+done
+
+echo "== structure"
+if ! structure "$root/rtl" "$build/structure.log"; then
+  cat "$build/structure.log"
   status=1
 fi
-grep -q "io_tb: [0-9]* checks, 0 errors" "$build/sim.log" || status=1
+
+echo "== simulation"
+result=0
+simulate "$root/rtl" "$build" || result=$?
+case $result in
+  0) ;;
+  2) tail -30 "$build/build.log"; echo "build failed"; status=1 ;;
+  *) status=1 ;;
+esac
+[ -f "$build/sim.log" ] && cat "$build/sim.log"
 
 if [ $status -eq 0 ]; then
   echo "io: PASS"
