@@ -15,6 +15,7 @@ corner_libs = $(foreach vt,$(ASAP7_USE_VT), \
               $(foreach vt,$(filter-out SLVT,$(ASAP7_USE_VT)), \
                 $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
 export LIB_FILES = $(call corner_libs,SS)
+export FAST_LIB_FILES = $(call corner_libs,FF)
 export MACRO_LIB_FILES = $(filter-out build/%,$(ADDITIONAL_LIBS))
 export TECH_LEF     = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export SC_LEF_FILES = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
@@ -26,6 +27,9 @@ export PLACE_SITE   = asap7sc7p5t
 export MAKE_TRACKS  = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 export SET_RC_TCL   = $(PLATFORM_DIR)/setRC.tcl
 export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
+export KLAYOUT_TECH_FILE = $(PLATFORM_DIR)/KLayout/asap7.lyt
+export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+export GDS_FILES = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 # DFFHQx4 has no scan twin, so flops must map to DFFHQN
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
@@ -43,7 +47,7 @@ SYNTH  = gatesyn
 PNR    = laypnr
 VIEWER = openroad
 
-.PHONY: synth place image views congestion
+.PHONY: synth place image views congestion cts route finish
 
 synth: $(BUILD_DIR)/synth.v
 
@@ -54,7 +58,7 @@ $(BUILD_DIR)/synth.v: $(VERILOG_FILES) $(SYNTH_SDC_FILE) tools/synth.tcl $(DESIG
 
 place: $(BUILD_DIR)/placed.def
 
-$(BUILD_DIR)/placed.def: $(BUILD_DIR)/synth.v $(FLOORPLAN_TCL) $(PDN_TCL) flow/scripts/place.tcl $(DESIGN_CONFIG) $(filter build/%,$(ADDITIONAL_LEFS))
+$(BUILD_DIR)/placed.def: $(BUILD_DIR)/synth.v $(FLOORPLAN_TCL) $(PDN_TCL) flow/scripts/place.tcl flow/scripts/scan.tcl $(DESIGN_CONFIG) $(filter build/%,$(ADDITIONAL_LEFS))
 	$(PNR) -exit flow/scripts/place.tcl > $(BUILD_DIR)/place.log 2>&1 || (tail -40 $(BUILD_DIR)/place.log; exit 1)
 	$(MAKE) -f tools/flow.mk image
 
@@ -66,10 +70,31 @@ image:
 views: $(foreach corner,ss tt ff,$(BUILD_DIR)/views/$(DESIGN_NAME)_$(corner).lib)
 
 # one session for each corner, so that each view holds its own corner's delays
-$(BUILD_DIR)/views/$(DESIGN_NAME)_%.lib: $(BUILD_DIR)/placed.def flow/scripts/views.tcl
+$(BUILD_DIR)/views/$(DESIGN_NAME)_%.lib: $(BUILD_DIR)/final.def flow/scripts/views.tcl
 	mkdir -p $(BUILD_DIR)/views
 	VIEW_CORNER=$* VIEW_LIB_FILES="$(call corner_libs,$(shell echo $* | tr a-z A-Z))" \
 	  $(PNR) -exit flow/scripts/views.tcl > $(BUILD_DIR)/views_$*.log 2>&1 || (tail -20 $(BUILD_DIR)/views_$*.log; exit 1)
+
+# the tree builder's own limits: skew in ps, with a reserve for routing, and the slew aim at the registers
+export CTS_ARGS ?= -max_skew 25 -max_slew 70
+
+cts: $(BUILD_DIR)/cts.odb
+
+$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/placed.def flow/scripts/cts.tcl flow/scripts/load_corners.tcl
+	STAGE_INPUT=placed $(PNR) -exit flow/scripts/cts.tcl > $(BUILD_DIR)/cts.log 2>&1 || (tail -40 $(BUILD_DIR)/cts.log; exit 1)
+
+route: $(BUILD_DIR)/routed.odb
+
+$(BUILD_DIR)/routed.odb: $(BUILD_DIR)/cts.odb flow/scripts/route.tcl flow/scripts/load_corners.tcl
+	STAGE_INPUT=cts $(PNR) -exit flow/scripts/route.tcl > $(BUILD_DIR)/route.log 2>&1 || (tail -40 $(BUILD_DIR)/route.log; exit 1)
+
+finish: $(BUILD_DIR)/final.def
+
+$(BUILD_DIR)/final.def: $(BUILD_DIR)/routed.odb flow/scripts/finish.tcl flow/scripts/load_corners.tcl tools/gds.tcl
+	STAGE_INPUT=routed $(PNR) -exit flow/scripts/finish.tcl > $(BUILD_DIR)/finish.log 2>&1 || (tail -40 $(BUILD_DIR)/finish.log; exit 1)
+	$(PNR) -exit tools/gds.tcl > $(BUILD_DIR)/gds.log 2>&1 || (tail -20 $(BUILD_DIR)/gds.log; exit 1)
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD_DIR)/final.def IMAGE_PNG=$(BUILD_DIR)/final.png \
+	  $(VIEWER) -exit flow/scripts/save_image.tcl > $(BUILD_DIR)/final_image.log 2>&1
 
 congestion: $(BUILD_DIR)/placed.def flow/scripts/congestion.tcl
 	$(PNR) -exit flow/scripts/congestion.tcl > $(BUILD_DIR)/congestion.log 2>&1 || (tail -20 $(BUILD_DIR)/congestion.log; exit 1)
