@@ -1,6 +1,6 @@
 LEVEL_MAKE = $(MAKE) -f tools/flow.mk
 
-.PHONY: synth-tile place-tile views-tile synth-top place-top signoff
+.PHONY: synth-tile place-tile route-tile gds-tile views-tile signoff-tile synth-top place-top signoff
 
 synth-tile:
 	$(LEVEL_MAKE) DESIGN_CONFIG=flow/drnea_tile/config.mk synth
@@ -8,11 +8,20 @@ synth-tile:
 place-tile: synth-tile
 	$(LEVEL_MAKE) DESIGN_CONFIG=flow/drnea_tile/config.mk place
 
+route-tile: place-tile
+	$(LEVEL_MAKE) DESIGN_CONFIG=flow/drnea_tile/config.mk route
+
+gds-tile: route-tile
+	$(LEVEL_MAKE) DESIGN_CONFIG=flow/drnea_tile/config.mk finish
+
 synth-top:
 	$(LEVEL_MAKE) DESIGN_CONFIG=flow/drnea/config.mk synth
 
-views-tile: place-tile
+views-tile: gds-tile
 	$(LEVEL_MAKE) DESIGN_CONFIG=flow/drnea_tile/config.mk views
+
+signoff-tile: views-tile
+	signoff run signoff/drnea_tile.toml --out build/signoff_tile -j 8
 
 place-top: synth-top views-tile
 	$(LEVEL_MAKE) DESIGN_CONFIG=flow/drnea/config.mk place

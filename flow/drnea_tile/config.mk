@@ -16,9 +16,9 @@ export CORNER       = WC
 export CORE_UTILIZATION  = 58
 export CORE_ASPECT_RATIO = 1
 export CORE_MARGIN       = 1.08
-# the cells at about 58% of the core, on the top's 0.432 um by 2.16 um macro grid
-export DIE_AREA          = 0 0 68.256 64.8
-export CORE_AREA         = 1.08 1.08 67.176 63.72
+# five lanes with scan flops fill about 56% of the core, on the top's 0.432 um by 2.16 um macro grid
+export DIE_AREA          = 0 0 75.6 75.6
+export CORE_AREA         = 1.08 1.08 74.52 74.52
 export FLOORPLAN_TCL     = flow/scripts/floorplan_tile.tcl
 export PDN_TCL           = flow/scripts/pdn_tile.tcl
 export PIN_LAYER         = M3
@@ -28,3 +28,7 @@ export MAX_ROUTING_LAYER = M5
 
 # placement
 export PLACE_DENSITY = 0.66
+
+# threads
+export NUM_CORES     = 8
+export SYNTH_THREADS = 8

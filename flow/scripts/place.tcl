@@ -16,8 +16,14 @@ read_sdc $::env(SYNTH_SDC_FILE)
 source $::env(SET_RC_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
 
+# The layout leaves scan_en free, although the constraints hold it low, so that its port gets a
+# buffer and the shift paths through SI are timed and get hold repair.
+unset_case_analysis [get_ports scan_en]
+source [file join [file dirname [info script]] scan.tcl]
+
 # floorplan
 source $::env(FLOORPLAN_TCL)
+scan_swap
 write_def $build/floorplan.def
 
 # power grid
@@ -28,11 +34,19 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
+# scan chains by location
+scan_stitch
+
 # first repair and legalisation
+buffer_ports
 estimate_parasitics -placement
 repair_design
 detailed_placement
 check_placement -verbose
+write_db $build/placed.odb
+if {[scan_check]} {
+  error "scan chains or enables are broken"
+}
 write_def $build/placed.def
 
 # reports

@@ -4,6 +4,8 @@ read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEF_FILES) $::env(ADDITIONAL_LEFS)] {
   read_lef $lef
 }
-read_def $build/placed.def
+set def [expr {[info exists ::env(IMAGE_DEF)] ? $::env(IMAGE_DEF) : "$build/placed.def"}]
+set image [expr {[info exists ::env(IMAGE_PNG)] ? $::env(IMAGE_PNG) : "$build/placed.png"}]
+read_def $def
 
-save_image -width 2000 $build/placed.png
+save_image -width 2000 $image

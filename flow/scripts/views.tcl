@@ -1,21 +1,19 @@
 set build $::env(BUILD_DIR)
 set design $::env(DESIGN_NAME)
 set corner $::env(VIEW_CORNER)
+set_thread_count $::env(NUM_CORES)
 
-read_lef $::env(TECH_LEF)
-foreach lef $::env(SC_LEF_FILES) {
-  read_lef $lef
-}
+# one corner a session, so that each view holds its own corner's delays
 foreach lib $::env(VIEW_LIB_FILES) {
   read_liberty $lib
 }
-read_def $build/placed.def
+read_db $build/final.odb
 
-# the constraints leave out the driving cells for a view
+# the constraints leave out the driving cells for a view, and the tree is built
 set ::drnea_timing_view 1
+set ::clock_tree_built 1
 read_sdc $::env(SYNTH_SDC_FILE)
-source $::env(SET_RC_TCL)
-estimate_parasitics -placement
+read_spef $build/final.spef
 
 write_timing_model -library_name ${design}_$corner $build/views/${design}_$corner.lib
 if {$corner eq "ss"} {
