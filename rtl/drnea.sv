@@ -26,6 +26,7 @@ module drnea (
 );
 
   localparam int L = drnea_pkg::LANES;
+  localparam int READ_COPIES = 2;
 
   // resets
   logic rst_n_sync;
@@ -48,6 +49,25 @@ module drnea (
 
   always_ff @(posedge clk) begin
     tile_rst_n <= rst_n_sync;
+  end
+
+  // The sequencer, state unit, coefficient bank, broadcast, force store and
+  // result unit take the reset through a register of their own, so that no
+  // reset net spans the die; they act on passes only, long after the release.
+  logic seq_rst_n;
+  logic state_rst_n;
+  logic coef_rst_n;
+  logic bcast_rst_n;
+  logic fstore_rst_n;
+  logic result_rst_n;
+
+  always_ff @(posedge clk) begin
+    seq_rst_n <= rst_n_sync;
+    state_rst_n <= rst_n_sync;
+    coef_rst_n <= rst_n_sync;
+    bcast_rst_n <= rst_n_sync;
+    fstore_rst_n <= rst_n_sync;
+    result_rst_n <= rst_n_sync;
   end
 
   // configuration
@@ -177,7 +197,6 @@ module drnea (
   // sequencer
   logic            seq_running;
   logic            run_ctx;
-  logic            res_busy;
   logic [L-1:0]    op_valid;
   logic [L*2-1:0]  op_src_kind;
   logic [L*3-1:0]  op_src_vec;
@@ -191,11 +210,14 @@ module drnea (
   logic [4:0]      op_col0;
   logic            op_pass_start;
   logic            op_res_strobe;
-  logic [L*7-1:0]  op_coef_idx;
+  logic [READ_COPIES*L*16-1:0] op_coef_group;
+  logic [READ_COPIES*L*8-1:0] op_coef_member;
   logic [L*24-1:0] op_coef;
   logic [L-1:0]    st_valid;
-  logic [L*8-1:0]  st_a;
-  logic [L*8-1:0]  st_b;
+  logic [READ_COPIES*L*(drnea_ucode_pkg::SS_COEF+2)-1:0] st_a_select_early;
+  logic [L*8-1:0]  st_a_early;
+  logic [READ_COPIES*L*8-1:0] st_b_group;
+  logic [READ_COPIES*L*8-1:0] st_b_member;
   logic [L-1:0]    st_first;
   logic [L*8-1:0]  st_w;
   logic            ld_start;
@@ -222,15 +244,17 @@ module drnea (
   logic [4:0]      push_tuples;
   logic            push;
   logic [11:0]     active;
-  logic            res_write;
-  logic [4:0]      res_link;
+  logic            res_write_early;
+  logic [4:0]      res_link_early;
   logic [11:0]     tile_clk_en;
   logic [11:0]     tile_res_sat;
   logic [11:0]     tile_res_ovf;
 
-  drnea_seq u_seq (
+  drnea_seq #(
+    .READ_COPIES (READ_COPIES)
+  ) u_seq (
     .clk            (clk),
-    .rst_n          (rst_n_sync),
+    .rst_n          (seq_rst_n),
     .q_valid        (q_valid),
     .q_ctx          (q_ctx),
     .q_links        (q_links),
@@ -246,7 +270,6 @@ module drnea (
     .run_ctx        (run_ctx),
     .ctx_in_use     (seq_ctx_in_use),
     .out_busy       (out_busy),
-    .res_busy       (res_busy),
     .op_valid       (op_valid),
     .op_src_kind    (op_src_kind),
     .op_src_vec     (op_src_vec),
@@ -260,10 +283,13 @@ module drnea (
     .op_col0        (op_col0),
     .op_pass_start  (op_pass_start),
     .op_res_strobe  (op_res_strobe),
-    .op_coef_idx    (op_coef_idx),
+    .op_coef_group  (op_coef_group),
+    .op_coef_member (op_coef_member),
     .st_valid       (st_valid),
-    .st_a           (st_a),
-    .st_b           (st_b),
+    .st_a_select_early (st_a_select_early),
+    .st_a_early     (st_a_early),
+    .st_b_group     (st_b_group),
+    .st_b_member    (st_b_member),
     .st_first       (st_first),
     .st_w           (st_w),
     .ld_start       (ld_start),
@@ -290,8 +316,8 @@ module drnea (
     .push_tuples    (push_tuples),
     .push           (push),
     .active         (active),
-    .res_write      (res_write),
-    .res_link       (res_link),
+    .res_write_early(res_write_early),
+    .res_link_early (res_link_early),
     .tile_clk_en    (tile_clk_en),
     .tile_res_sat   (tile_res_sat),
     .tile_res_ovf   (tile_res_ovf),
@@ -311,8 +337,8 @@ module drnea (
   assign status_bits = {load_waiting, out_busy, q_valid, seq_running};
 
   // state unit and coefficient bank
-  logic [96*24-1:0] coef_region;
-  logic [96*24-1:0] coef_bank;
+  logic [drnea_ucode_pkg::SS_COEF*24-1:0] coef_region;
+  logic [drnea_ucode_pkg::SS_COEF*24-1:0] coef_bank;
   logic             link_rd_en;
   logic [7:0]       link_rd_addr;
   logic [63:0]      link_rd_data;
@@ -331,13 +357,17 @@ module drnea (
   logic [63:0]      fwd1_wr_data;
   logic [63:0]      fwd1_wr_mask;
 
-  drnea_state u_state (
+  drnea_state #(
+    .READ_COPIES (READ_COPIES)
+  ) u_state (
     .clk          (clk),
-    .rst_n        (rst_n_sync),
+    .rst_n        (state_rst_n),
     .scan_en      (scan_en),
     .st_valid     (st_valid),
-    .st_a         (st_a),
-    .st_b         (st_b),
+    .st_a_select_early (st_a_select_early),
+    .st_a_early   (st_a_early),
+    .st_b_group   (st_b_group),
+    .st_b_member  (st_b_member),
     .st_first     (st_first),
     .st_w         (st_w),
     .ld_start     (ld_start),
@@ -376,36 +406,42 @@ module drnea (
     .st_ovf       (st_ovf)
   );
 
-  drnea_coef u_coef (
+  drnea_coef #(
+    .READ_COPIES (READ_COPIES)
+  ) u_coef (
     .clk         (clk),
-    .rst_n       (rst_n_sync),
+    .rst_n       (coef_rst_n),
     .scan_en     (scan_en),
     .swap        (swap),
     .coef_region (coef_region),
     .coef_bank   (coef_bank),
-    .rd_idx      (op_coef_idx),
+    .rd_group    (op_coef_group),
+    .rd_member   (op_coef_member),
     .rd_value    (op_coef)
   );
 
-  // broadcast to the tiles
-  logic [L-1:0]    bc_valid;
-  logic [L*24-1:0] bc_coef;
-  logic [L*2-1:0]  bc_src_kind;
-  logic [L*3-1:0]  bc_src_vec;
-  logic [L*3-1:0]  bc_src_elem;
-  logic [L-1:0]    bc_first;
-  logic [L*2-1:0]  bc_wb_kind;
-  logic [L*3-1:0]  bc_wb_vec;
-  logic [L*3-1:0]  bc_wb_elem;
-  logic [L-1:0]    bc_cond;
-  logic [4:0]      bc_link;
-  logic [4:0]      bc_col0;
-  logic            bc_pass_start;
-  logic            bc_res_strobe;
+  // Broadcast to the tiles, one register copy for the west tiles (0 to 2 and
+  // 6 to 8) and one for the east tiles, so that no broadcast net spans the die.
+  logic [2*L-1:0]    bc_valid;
+  logic [2*L*24-1:0] bc_coef;
+  logic [2*L*2-1:0]  bc_src_kind;
+  logic [2*L*3-1:0]  bc_src_vec;
+  logic [2*L*3-1:0]  bc_src_elem;
+  logic [2*L-1:0]    bc_first;
+  logic [2*L*2-1:0]  bc_wb_kind;
+  logic [2*L*3-1:0]  bc_wb_vec;
+  logic [2*L*3-1:0]  bc_wb_elem;
+  logic [2*L-1:0]    bc_cond;
+  logic [9:0]        bc_link;
+  logic [9:0]        bc_col0;
+  logic [1:0]        bc_pass_start;
+  logic [1:0]        bc_res_strobe;
 
-  drnea_bcast u_bcast (
+  drnea_bcast #(
+    .COPIES (2)
+  ) u_bcast (
     .clk           (clk),
-    .rst_n         (rst_n_sync),
+    .rst_n         (bcast_rst_n),
     .scan_en       (scan_en),
     .op_valid      (op_valid),
     .op_coef       (op_coef),
@@ -450,7 +486,7 @@ module drnea (
 
   drnea_fstore u_fstore (
     .clk             (clk),
-    .rst_n           (rst_n_sync),
+    .rst_n           (fstore_rst_n),
     .scan_en         (scan_en),
     .active          (active),
     .stream_start    (stream_start),
@@ -487,11 +523,11 @@ module drnea (
 
   drnea_result u_result (
     .clk            (clk),
-    .rst_n          (rst_n_sync),
+    .rst_n          (result_rst_n),
     .scan_en        (scan_en),
     .active         (active),
-    .res_write      (res_write),
-    .res_link       (res_link),
+    .res_write_early(res_write_early),
+    .res_link_early (res_link_early),
     .tile_res_valid (tile_res_valid),
     .tile_res_q     (tile_res_q),
     .tile_res_qd    (tile_res_qd),
@@ -502,8 +538,7 @@ module drnea (
     .rm1_wr_en      (rm1_wr_en),
     .rm1_wr_addr    (rm1_wr_addr),
     .rm1_wr_data    (rm1_wr_data),
-    .rm1_wr_mask    (rm1_wr_mask),
-    .busy           (res_busy)
+    .rm1_wr_mask    (rm1_wr_mask)
   );
 
   // tiles, three tile chains in series on each clk chain
@@ -525,20 +560,20 @@ module drnea (
     .rst_n         (tile_rst_n),
     .clk_en        (tile_clk_en[0]),
     .tile_id       (4'd0),
-    .bc_valid      (bc_valid),
-    .bc_coef       (bc_coef),
-    .bc_src_kind   (bc_src_kind),
-    .bc_src_vec    (bc_src_vec),
-    .bc_src_elem   (bc_src_elem),
-    .bc_first      (bc_first),
-    .bc_wb_kind    (bc_wb_kind),
-    .bc_wb_vec     (bc_wb_vec),
-    .bc_wb_elem    (bc_wb_elem),
-    .bc_cond       (bc_cond),
-    .bc_link       (bc_link),
-    .bc_col0       (bc_col0),
-    .bc_pass_start (bc_pass_start),
-    .bc_res_strobe (bc_res_strobe),
+    .bc_valid      (bc_valid[0*L +: L]),
+    .bc_coef       (bc_coef[0*L*24 +: L*24]),
+    .bc_src_kind   (bc_src_kind[0*L*2 +: L*2]),
+    .bc_src_vec    (bc_src_vec[0*L*3 +: L*3]),
+    .bc_src_elem   (bc_src_elem[0*L*3 +: L*3]),
+    .bc_first      (bc_first[0*L +: L]),
+    .bc_wb_kind    (bc_wb_kind[0*L*2 +: L*2]),
+    .bc_wb_vec     (bc_wb_vec[0*L*3 +: L*3]),
+    .bc_wb_elem    (bc_wb_elem[0*L*3 +: L*3]),
+    .bc_cond       (bc_cond[0*L +: L]),
+    .bc_link       (bc_link[0*5 +: 5]),
+    .bc_col0       (bc_col0[0*5 +: 5]),
+    .bc_pass_start (bc_pass_start[0]),
+    .bc_res_strobe (bc_res_strobe[0]),
     .fin_valid     (fin_valid[0]),
     .fin_data      (fin_data[23:0]),
     .fout_valid    (tile_fout_valid[0]),
@@ -558,20 +593,20 @@ module drnea (
     .rst_n         (tile_rst_n),
     .clk_en        (tile_clk_en[1]),
     .tile_id       (4'd1),
-    .bc_valid      (bc_valid),
-    .bc_coef       (bc_coef),
-    .bc_src_kind   (bc_src_kind),
-    .bc_src_vec    (bc_src_vec),
-    .bc_src_elem   (bc_src_elem),
-    .bc_first      (bc_first),
-    .bc_wb_kind    (bc_wb_kind),
-    .bc_wb_vec     (bc_wb_vec),
-    .bc_wb_elem    (bc_wb_elem),
-    .bc_cond       (bc_cond),
-    .bc_link       (bc_link),
-    .bc_col0       (bc_col0),
-    .bc_pass_start (bc_pass_start),
-    .bc_res_strobe (bc_res_strobe),
+    .bc_valid      (bc_valid[0*L +: L]),
+    .bc_coef       (bc_coef[0*L*24 +: L*24]),
+    .bc_src_kind   (bc_src_kind[0*L*2 +: L*2]),
+    .bc_src_vec    (bc_src_vec[0*L*3 +: L*3]),
+    .bc_src_elem   (bc_src_elem[0*L*3 +: L*3]),
+    .bc_first      (bc_first[0*L +: L]),
+    .bc_wb_kind    (bc_wb_kind[0*L*2 +: L*2]),
+    .bc_wb_vec     (bc_wb_vec[0*L*3 +: L*3]),
+    .bc_wb_elem    (bc_wb_elem[0*L*3 +: L*3]),
+    .bc_cond       (bc_cond[0*L +: L]),
+    .bc_link       (bc_link[0*5 +: 5]),
+    .bc_col0       (bc_col0[0*5 +: 5]),
+    .bc_pass_start (bc_pass_start[0]),
+    .bc_res_strobe (bc_res_strobe[0]),
     .fin_valid     (fin_valid[1]),
     .fin_data      (fin_data[47:24]),
     .fout_valid    (tile_fout_valid[1]),
@@ -591,20 +626,20 @@ module drnea (
     .rst_n         (tile_rst_n),
     .clk_en        (tile_clk_en[2]),
     .tile_id       (4'd2),
-    .bc_valid      (bc_valid),
-    .bc_coef       (bc_coef),
-    .bc_src_kind   (bc_src_kind),
-    .bc_src_vec    (bc_src_vec),
-    .bc_src_elem   (bc_src_elem),
-    .bc_first      (bc_first),
-    .bc_wb_kind    (bc_wb_kind),
-    .bc_wb_vec     (bc_wb_vec),
-    .bc_wb_elem    (bc_wb_elem),
-    .bc_cond       (bc_cond),
-    .bc_link       (bc_link),
-    .bc_col0       (bc_col0),
-    .bc_pass_start (bc_pass_start),
-    .bc_res_strobe (bc_res_strobe),
+    .bc_valid      (bc_valid[0*L +: L]),
+    .bc_coef       (bc_coef[0*L*24 +: L*24]),
+    .bc_src_kind   (bc_src_kind[0*L*2 +: L*2]),
+    .bc_src_vec    (bc_src_vec[0*L*3 +: L*3]),
+    .bc_src_elem   (bc_src_elem[0*L*3 +: L*3]),
+    .bc_first      (bc_first[0*L +: L]),
+    .bc_wb_kind    (bc_wb_kind[0*L*2 +: L*2]),
+    .bc_wb_vec     (bc_wb_vec[0*L*3 +: L*3]),
+    .bc_wb_elem    (bc_wb_elem[0*L*3 +: L*3]),
+    .bc_cond       (bc_cond[0*L +: L]),
+    .bc_link       (bc_link[0*5 +: 5]),
+    .bc_col0       (bc_col0[0*5 +: 5]),
+    .bc_pass_start (bc_pass_start[0]),
+    .bc_res_strobe (bc_res_strobe[0]),
     .fin_valid     (fin_valid[2]),
     .fin_data      (fin_data[71:48]),
     .fout_valid    (tile_fout_valid[2]),
@@ -624,20 +659,20 @@ module drnea (
     .rst_n         (tile_rst_n),
     .clk_en        (tile_clk_en[3]),
     .tile_id       (4'd3),
-    .bc_valid      (bc_valid),
-    .bc_coef       (bc_coef),
-    .bc_src_kind   (bc_src_kind),
-    .bc_src_vec    (bc_src_vec),
-    .bc_src_elem   (bc_src_elem),
-    .bc_first      (bc_first),
-    .bc_wb_kind    (bc_wb_kind),
-    .bc_wb_vec     (bc_wb_vec),
-    .bc_wb_elem    (bc_wb_elem),
-    .bc_cond       (bc_cond),
-    .bc_link       (bc_link),
-    .bc_col0       (bc_col0),
-    .bc_pass_start (bc_pass_start),
-    .bc_res_strobe (bc_res_strobe),
+    .bc_valid      (bc_valid[1*L +: L]),
+    .bc_coef       (bc_coef[1*L*24 +: L*24]),
+    .bc_src_kind   (bc_src_kind[1*L*2 +: L*2]),
+    .bc_src_vec    (bc_src_vec[1*L*3 +: L*3]),
+    .bc_src_elem   (bc_src_elem[1*L*3 +: L*3]),
+    .bc_first      (bc_first[1*L +: L]),
+    .bc_wb_kind    (bc_wb_kind[1*L*2 +: L*2]),
+    .bc_wb_vec     (bc_wb_vec[1*L*3 +: L*3]),
+    .bc_wb_elem    (bc_wb_elem[1*L*3 +: L*3]),
+    .bc_cond       (bc_cond[1*L +: L]),
+    .bc_link       (bc_link[1*5 +: 5]),
+    .bc_col0       (bc_col0[1*5 +: 5]),
+    .bc_pass_start (bc_pass_start[1]),
+    .bc_res_strobe (bc_res_strobe[1]),
     .fin_valid     (fin_valid[3]),
     .fin_data      (fin_data[95:72]),
     .fout_valid    (tile_fout_valid[3]),
@@ -657,20 +692,20 @@ module drnea (
     .rst_n         (tile_rst_n),
     .clk_en        (tile_clk_en[4]),
     .tile_id       (4'd4),
-    .bc_valid      (bc_valid),
-    .bc_coef       (bc_coef),
-    .bc_src_kind   (bc_src_kind),
-    .bc_src_vec    (bc_src_vec),
-    .bc_src_elem   (bc_src_elem),
-    .bc_first      (bc_first),
-    .bc_wb_kind    (bc_wb_kind),
-    .bc_wb_vec     (bc_wb_vec),
-    .bc_wb_elem    (bc_wb_elem),
-    .bc_cond       (bc_cond),
-    .bc_link       (bc_link),
-    .bc_col0       (bc_col0),
-    .bc_pass_start (bc_pass_start),
-    .bc_res_strobe (bc_res_strobe),
+    .bc_valid      (bc_valid[1*L +: L]),
+    .bc_coef       (bc_coef[1*L*24 +: L*24]),
+    .bc_src_kind   (bc_src_kind[1*L*2 +: L*2]),
+    .bc_src_vec    (bc_src_vec[1*L*3 +: L*3]),
+    .bc_src_elem   (bc_src_elem[1*L*3 +: L*3]),
+    .bc_first      (bc_first[1*L +: L]),
+    .bc_wb_kind    (bc_wb_kind[1*L*2 +: L*2]),
+    .bc_wb_vec     (bc_wb_vec[1*L*3 +: L*3]),
+    .bc_wb_elem    (bc_wb_elem[1*L*3 +: L*3]),
+    .bc_cond       (bc_cond[1*L +: L]),
+    .bc_link       (bc_link[1*5 +: 5]),
+    .bc_col0       (bc_col0[1*5 +: 5]),
+    .bc_pass_start (bc_pass_start[1]),
+    .bc_res_strobe (bc_res_strobe[1]),
     .fin_valid     (fin_valid[4]),
     .fin_data      (fin_data[119:96]),
     .fout_valid    (tile_fout_valid[4]),
@@ -690,20 +725,20 @@ module drnea (
     .rst_n         (tile_rst_n),
     .clk_en        (tile_clk_en[5]),
     .tile_id       (4'd5),
-    .bc_valid      (bc_valid),
-    .bc_coef       (bc_coef),
-    .bc_src_kind   (bc_src_kind),
-    .bc_src_vec    (bc_src_vec),
-    .bc_src_elem   (bc_src_elem),
-    .bc_first      (bc_first),
-    .bc_wb_kind    (bc_wb_kind),
-    .bc_wb_vec     (bc_wb_vec),
-    .bc_wb_elem    (bc_wb_elem),
-    .bc_cond       (bc_cond),
-    .bc_link       (bc_link),
-    .bc_col0       (bc_col0),
-    .bc_pass_start (bc_pass_start),
-    .bc_res_strobe (bc_res_strobe),
+    .bc_valid      (bc_valid[1*L +: L]),
+    .bc_coef       (bc_coef[1*L*24 +: L*24]),
+    .bc_src_kind   (bc_src_kind[1*L*2 +: L*2]),
+    .bc_src_vec    (bc_src_vec[1*L*3 +: L*3]),
+    .bc_src_elem   (bc_src_elem[1*L*3 +: L*3]),
+    .bc_first      (bc_first[1*L +: L]),
+    .bc_wb_kind    (bc_wb_kind[1*L*2 +: L*2]),
+    .bc_wb_vec     (bc_wb_vec[1*L*3 +: L*3]),
+    .bc_wb_elem    (bc_wb_elem[1*L*3 +: L*3]),
+    .bc_cond       (bc_cond[1*L +: L]),
+    .bc_link       (bc_link[1*5 +: 5]),
+    .bc_col0       (bc_col0[1*5 +: 5]),
+    .bc_pass_start (bc_pass_start[1]),
+    .bc_res_strobe (bc_res_strobe[1]),
     .fin_valid     (fin_valid[5]),
     .fin_data      (fin_data[143:120]),
     .fout_valid    (tile_fout_valid[5]),
@@ -723,20 +758,20 @@ module drnea (
     .rst_n         (tile_rst_n),
     .clk_en        (tile_clk_en[6]),
     .tile_id       (4'd6),
-    .bc_valid      (bc_valid),
-    .bc_coef       (bc_coef),
-    .bc_src_kind   (bc_src_kind),
-    .bc_src_vec    (bc_src_vec),
-    .bc_src_elem   (bc_src_elem),
-    .bc_first      (bc_first),
-    .bc_wb_kind    (bc_wb_kind),
-    .bc_wb_vec     (bc_wb_vec),
-    .bc_wb_elem    (bc_wb_elem),
-    .bc_cond       (bc_cond),
-    .bc_link       (bc_link),
-    .bc_col0       (bc_col0),
-    .bc_pass_start (bc_pass_start),
-    .bc_res_strobe (bc_res_strobe),
+    .bc_valid      (bc_valid[0*L +: L]),
+    .bc_coef       (bc_coef[0*L*24 +: L*24]),
+    .bc_src_kind   (bc_src_kind[0*L*2 +: L*2]),
+    .bc_src_vec    (bc_src_vec[0*L*3 +: L*3]),
+    .bc_src_elem   (bc_src_elem[0*L*3 +: L*3]),
+    .bc_first      (bc_first[0*L +: L]),
+    .bc_wb_kind    (bc_wb_kind[0*L*2 +: L*2]),
+    .bc_wb_vec     (bc_wb_vec[0*L*3 +: L*3]),
+    .bc_wb_elem    (bc_wb_elem[0*L*3 +: L*3]),
+    .bc_cond       (bc_cond[0*L +: L]),
+    .bc_link       (bc_link[0*5 +: 5]),
+    .bc_col0       (bc_col0[0*5 +: 5]),
+    .bc_pass_start (bc_pass_start[0]),
+    .bc_res_strobe (bc_res_strobe[0]),
     .fin_valid     (fin_valid[6]),
     .fin_data      (fin_data[167:144]),
     .fout_valid    (tile_fout_valid[6]),
@@ -756,20 +791,20 @@ module drnea (
     .rst_n         (tile_rst_n),
     .clk_en        (tile_clk_en[7]),
     .tile_id       (4'd7),
-    .bc_valid      (bc_valid),
-    .bc_coef       (bc_coef),
-    .bc_src_kind   (bc_src_kind),
-    .bc_src_vec    (bc_src_vec),
-    .bc_src_elem   (bc_src_elem),
-    .bc_first      (bc_first),
-    .bc_wb_kind    (bc_wb_kind),
-    .bc_wb_vec     (bc_wb_vec),
-    .bc_wb_elem    (bc_wb_elem),
-    .bc_cond       (bc_cond),
-    .bc_link       (bc_link),
-    .bc_col0       (bc_col0),
-    .bc_pass_start (bc_pass_start),
-    .bc_res_strobe (bc_res_strobe),
+    .bc_valid      (bc_valid[0*L +: L]),
+    .bc_coef       (bc_coef[0*L*24 +: L*24]),
+    .bc_src_kind   (bc_src_kind[0*L*2 +: L*2]),
+    .bc_src_vec    (bc_src_vec[0*L*3 +: L*3]),
+    .bc_src_elem   (bc_src_elem[0*L*3 +: L*3]),
+    .bc_first      (bc_first[0*L +: L]),
+    .bc_wb_kind    (bc_wb_kind[0*L*2 +: L*2]),
+    .bc_wb_vec     (bc_wb_vec[0*L*3 +: L*3]),
+    .bc_wb_elem    (bc_wb_elem[0*L*3 +: L*3]),
+    .bc_cond       (bc_cond[0*L +: L]),
+    .bc_link       (bc_link[0*5 +: 5]),
+    .bc_col0       (bc_col0[0*5 +: 5]),
+    .bc_pass_start (bc_pass_start[0]),
+    .bc_res_strobe (bc_res_strobe[0]),
     .fin_valid     (fin_valid[7]),
     .fin_data      (fin_data[191:168]),
     .fout_valid    (tile_fout_valid[7]),
@@ -789,20 +824,20 @@ module drnea (
     .rst_n         (tile_rst_n),
     .clk_en        (tile_clk_en[8]),
     .tile_id       (4'd8),
-    .bc_valid      (bc_valid),
-    .bc_coef       (bc_coef),
-    .bc_src_kind   (bc_src_kind),
-    .bc_src_vec    (bc_src_vec),
-    .bc_src_elem   (bc_src_elem),
-    .bc_first      (bc_first),
-    .bc_wb_kind    (bc_wb_kind),
-    .bc_wb_vec     (bc_wb_vec),
-    .bc_wb_elem    (bc_wb_elem),
-    .bc_cond       (bc_cond),
-    .bc_link       (bc_link),
-    .bc_col0       (bc_col0),
-    .bc_pass_start (bc_pass_start),
-    .bc_res_strobe (bc_res_strobe),
+    .bc_valid      (bc_valid[0*L +: L]),
+    .bc_coef       (bc_coef[0*L*24 +: L*24]),
+    .bc_src_kind   (bc_src_kind[0*L*2 +: L*2]),
+    .bc_src_vec    (bc_src_vec[0*L*3 +: L*3]),
+    .bc_src_elem   (bc_src_elem[0*L*3 +: L*3]),
+    .bc_first      (bc_first[0*L +: L]),
+    .bc_wb_kind    (bc_wb_kind[0*L*2 +: L*2]),
+    .bc_wb_vec     (bc_wb_vec[0*L*3 +: L*3]),
+    .bc_wb_elem    (bc_wb_elem[0*L*3 +: L*3]),
+    .bc_cond       (bc_cond[0*L +: L]),
+    .bc_link       (bc_link[0*5 +: 5]),
+    .bc_col0       (bc_col0[0*5 +: 5]),
+    .bc_pass_start (bc_pass_start[0]),
+    .bc_res_strobe (bc_res_strobe[0]),
     .fin_valid     (fin_valid[8]),
     .fin_data      (fin_data[215:192]),
     .fout_valid    (tile_fout_valid[8]),
@@ -822,20 +857,20 @@ module drnea (
     .rst_n         (tile_rst_n),
     .clk_en        (tile_clk_en[9]),
     .tile_id       (4'd9),
-    .bc_valid      (bc_valid),
-    .bc_coef       (bc_coef),
-    .bc_src_kind   (bc_src_kind),
-    .bc_src_vec    (bc_src_vec),
-    .bc_src_elem   (bc_src_elem),
-    .bc_first      (bc_first),
-    .bc_wb_kind    (bc_wb_kind),
-    .bc_wb_vec     (bc_wb_vec),
-    .bc_wb_elem    (bc_wb_elem),
-    .bc_cond       (bc_cond),
-    .bc_link       (bc_link),
-    .bc_col0       (bc_col0),
-    .bc_pass_start (bc_pass_start),
-    .bc_res_strobe (bc_res_strobe),
+    .bc_valid      (bc_valid[1*L +: L]),
+    .bc_coef       (bc_coef[1*L*24 +: L*24]),
+    .bc_src_kind   (bc_src_kind[1*L*2 +: L*2]),
+    .bc_src_vec    (bc_src_vec[1*L*3 +: L*3]),
+    .bc_src_elem   (bc_src_elem[1*L*3 +: L*3]),
+    .bc_first      (bc_first[1*L +: L]),
+    .bc_wb_kind    (bc_wb_kind[1*L*2 +: L*2]),
+    .bc_wb_vec     (bc_wb_vec[1*L*3 +: L*3]),
+    .bc_wb_elem    (bc_wb_elem[1*L*3 +: L*3]),
+    .bc_cond       (bc_cond[1*L +: L]),
+    .bc_link       (bc_link[1*5 +: 5]),
+    .bc_col0       (bc_col0[1*5 +: 5]),
+    .bc_pass_start (bc_pass_start[1]),
+    .bc_res_strobe (bc_res_strobe[1]),
     .fin_valid     (fin_valid[9]),
     .fin_data      (fin_data[239:216]),
     .fout_valid    (tile_fout_valid[9]),
@@ -855,20 +890,20 @@ module drnea (
     .rst_n         (tile_rst_n),
     .clk_en        (tile_clk_en[10]),
     .tile_id       (4'd10),
-    .bc_valid      (bc_valid),
-    .bc_coef       (bc_coef),
-    .bc_src_kind   (bc_src_kind),
-    .bc_src_vec    (bc_src_vec),
-    .bc_src_elem   (bc_src_elem),
-    .bc_first      (bc_first),
-    .bc_wb_kind    (bc_wb_kind),
-    .bc_wb_vec     (bc_wb_vec),
-    .bc_wb_elem    (bc_wb_elem),
-    .bc_cond       (bc_cond),
-    .bc_link       (bc_link),
-    .bc_col0       (bc_col0),
-    .bc_pass_start (bc_pass_start),
-    .bc_res_strobe (bc_res_strobe),
+    .bc_valid      (bc_valid[1*L +: L]),
+    .bc_coef       (bc_coef[1*L*24 +: L*24]),
+    .bc_src_kind   (bc_src_kind[1*L*2 +: L*2]),
+    .bc_src_vec    (bc_src_vec[1*L*3 +: L*3]),
+    .bc_src_elem   (bc_src_elem[1*L*3 +: L*3]),
+    .bc_first      (bc_first[1*L +: L]),
+    .bc_wb_kind    (bc_wb_kind[1*L*2 +: L*2]),
+    .bc_wb_vec     (bc_wb_vec[1*L*3 +: L*3]),
+    .bc_wb_elem    (bc_wb_elem[1*L*3 +: L*3]),
+    .bc_cond       (bc_cond[1*L +: L]),
+    .bc_link       (bc_link[1*5 +: 5]),
+    .bc_col0       (bc_col0[1*5 +: 5]),
+    .bc_pass_start (bc_pass_start[1]),
+    .bc_res_strobe (bc_res_strobe[1]),
     .fin_valid     (fin_valid[10]),
     .fin_data      (fin_data[263:240]),
     .fout_valid    (tile_fout_valid[10]),
@@ -888,20 +923,20 @@ module drnea (
     .rst_n         (tile_rst_n),
     .clk_en        (tile_clk_en[11]),
     .tile_id       (4'd11),
-    .bc_valid      (bc_valid),
-    .bc_coef       (bc_coef),
-    .bc_src_kind   (bc_src_kind),
-    .bc_src_vec    (bc_src_vec),
-    .bc_src_elem   (bc_src_elem),
-    .bc_first      (bc_first),
-    .bc_wb_kind    (bc_wb_kind),
-    .bc_wb_vec     (bc_wb_vec),
-    .bc_wb_elem    (bc_wb_elem),
-    .bc_cond       (bc_cond),
-    .bc_link       (bc_link),
-    .bc_col0       (bc_col0),
-    .bc_pass_start (bc_pass_start),
-    .bc_res_strobe (bc_res_strobe),
+    .bc_valid      (bc_valid[1*L +: L]),
+    .bc_coef       (bc_coef[1*L*24 +: L*24]),
+    .bc_src_kind   (bc_src_kind[1*L*2 +: L*2]),
+    .bc_src_vec    (bc_src_vec[1*L*3 +: L*3]),
+    .bc_src_elem   (bc_src_elem[1*L*3 +: L*3]),
+    .bc_first      (bc_first[1*L +: L]),
+    .bc_wb_kind    (bc_wb_kind[1*L*2 +: L*2]),
+    .bc_wb_vec     (bc_wb_vec[1*L*3 +: L*3]),
+    .bc_wb_elem    (bc_wb_elem[1*L*3 +: L*3]),
+    .bc_cond       (bc_cond[1*L +: L]),
+    .bc_link       (bc_link[1*5 +: 5]),
+    .bc_col0       (bc_col0[1*5 +: 5]),
+    .bc_pass_start (bc_pass_start[1]),
+    .bc_res_strobe (bc_res_strobe[1]),
     .fin_valid     (fin_valid[11]),
     .fin_data      (fin_data[287:264]),
     .fout_valid    (tile_fout_valid[11]),
@@ -939,7 +974,9 @@ module drnea (
     end
   end
 
-  assign link_rd_data = link_rd_ctx ? link_rd[1] : link_rd[0];
+  // registered near the memories, because the staging registers are far away
+  always_ff @(posedge clk)
+    link_rd_data <= link_rd_ctx ? link_rd[1] : link_rd[0];
 
   drnea_sram_sp256x64 u_link_mem_0 (
     .clk  (clk),
@@ -959,9 +996,8 @@ module drnea (
     .rd   (link_rd[1])
   );
 
-`ifndef SYNTHESIS
-  link_port_shared : assert property (@(posedge clk) disable iff (!rst_n_sync) (link_we & link_re) == 2'b00);
-`endif
+  link_port_shared : assert property (@(posedge clk) disable iff (!rst_n_sync) (link_we & link_re) == 2'b00)
+    else $error("link memory written and read in one cycle");
 
   // forward state memories
   drnea_rf_1r1w128x64 u_fwd_mem_0 (
@@ -986,7 +1022,13 @@ module drnea (
     .wr_mask (fwd1_wr_mask)
   );
 
-  // result memories
+  // result memories; the sequencer hands a pass over before its last row is
+  // written, so a read must never overtake the row being written
+  result_read_order : assert property (@(posedge clk) disable iff (!rst_n_sync)
+                                       !(rm0_rd_en && rm0_wr_en && rm0_rd_addr >= rm0_wr_addr
+                                         && rm0_rd_addr / 7'd5 == rm0_wr_addr / 7'd5))
+    else $error("result word %0d read before it was written", rm0_rd_addr);
+
   drnea_rf_1r1w128x64 u_res_mem_0 (
     .clk     (clk),
     .rd_en   (rm0_rd_en),

@@ -3,8 +3,8 @@ module drnea_result (
   input  logic rst_n,
   input  logic scan_en,
   input  logic [11:0] active,
-  input  logic res_write,
-  input  logic [4:0] res_link,
+  input  logic res_write_early,
+  input  logic [4:0] res_link_early,
   input  logic [11:0] tile_res_valid,
   input  logic [12*24-1:0] tile_res_q,
   input  logic [12*24-1:0] tile_res_qd,
@@ -16,16 +16,19 @@ module drnea_result (
   output logic rm1_wr_en,
   output logic [6:0] rm1_wr_addr,
   output logic [63:0] rm1_wr_data,
-  output logic [63:0] rm1_wr_mask,
-  output logic busy
+  output logic [63:0] rm1_wr_mask
 );
 
   logic [2:0] words_left;
+  logic busy;
+  logic res_write;
+  logic [4:0] res_link;
+  logic [9:0] load_row;
   logic [6:0] address;
-  logic [319:0] row_q;
-  logic [319:0] row_qd;
-  logic [319:0] capture_q;
-  logic [319:0] capture_qd;
+  logic [287:0] row_q;
+  logic [287:0] row_qd;
+  logic [287:0] capture_q;
+  logic [287:0] capture_qd;
   logic row_clk;
 
   // capture, inactive tiles as zero
@@ -38,6 +41,20 @@ module drnea_result (
         capture_qd[24*c +: 24] = tile_res_qd[24*c +: 24];
       end
   end
+
+  // The write strobe is registered here, with a copy for every word of the two
+  // rows, because it selects the D input of all 640 row flops.
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      res_write <= 1'b0;
+      load_row <= '0;
+    end else begin
+      res_write <= res_write_early;
+      load_row <= {10{res_write_early}};
+    end
+
+  always_ff @(posedge clk)
+    res_link <= res_link_early;
 
   always_ff @(posedge clk)
     if (!rst_n)
@@ -63,14 +80,21 @@ module drnea_result (
     .gated_clk(row_clk)
   );
 
-  always_ff @(posedge row_clk)
-    if (res_write) begin
-      row_q <= capture_q;
-      row_qd <= capture_qd;
-    end else begin
-      row_q <= row_q >> 64;
-      row_qd <= row_qd >> 64;
+  // twelve values fill 288 bits, the rest of the last word is zero
+  logic [287:0] shift_q;
+  logic [287:0] shift_qd;
+
+  assign shift_q = {64'd0, row_q[287:64]};
+  assign shift_qd = {64'd0, row_qd[287:64]};
+
+  always_ff @(posedge row_clk) begin
+    for (int w = 0; w < 4; w++) begin
+      row_q[64*w +: 64] <= load_row[w] ? capture_q[64*w +: 64] : shift_q[64*w +: 64];
+      row_qd[64*w +: 64] <= load_row[5 + w] ? capture_qd[64*w +: 64] : shift_qd[64*w +: 64];
     end
+    row_q[287:256] <= load_row[4] ? capture_q[287:256] : shift_q[287:256];
+    row_qd[287:256] <= load_row[9] ? capture_qd[287:256] : shift_qd[287:256];
+  end
 
   assign rm0_wr_en = busy;
   assign rm0_wr_addr = address;

@@ -1,7 +1,10 @@
 module drnea_seq
   import drnea_pkg::*;
   import drnea_ucode_pkg::*;
-(
+#(
+  // copies of the state read selects, one for each byte of the value
+  parameter int READ_COPIES = 3
+) (
   input  logic               clk,
   input  logic               rst_n,
 
@@ -21,7 +24,6 @@ module drnea_seq
   output logic               run_ctx,
   output logic [1:0]         ctx_in_use,
   input  logic               out_busy,
-  input  logic               res_busy,
 
   output logic [LANES-1:0]   op_valid,
   output logic [LANES*2-1:0] op_src_kind,
@@ -36,11 +38,14 @@ module drnea_seq
   output logic [4:0]         op_col0,
   output logic               op_pass_start,
   output logic               op_res_strobe,
-  output logic [LANES*7-1:0] op_coef_idx,
+  output logic [READ_COPIES*LANES*16-1:0] op_coef_group,
+  output logic [READ_COPIES*LANES*8-1:0] op_coef_member,
 
   output logic [LANES-1:0]   st_valid,
-  output logic [LANES*8-1:0] st_a,
-  output logic [LANES*8-1:0] st_b,
+  output logic [READ_COPIES*LANES*(SS_COEF+2)-1:0] st_a_select_early,
+  output logic [LANES*8-1:0] st_a_early,
+  output logic [READ_COPIES*LANES*8-1:0] st_b_group,
+  output logic [READ_COPIES*LANES*8-1:0] st_b_member,
   output logic [LANES-1:0]   st_first,
   output logic [LANES*8-1:0] st_w,
   output logic               ld_start,
@@ -69,8 +74,8 @@ module drnea_seq
   output logic               push,
   output logic [11:0]        active,
 
-  output logic               res_write,
-  output logic [4:0]         res_link,
+  output logic               res_write_early,
+  output logic [4:0]         res_link_early,
 
   output logic [11:0]        tile_clk_en,
   input  logic [11:0]        tile_res_sat,
@@ -90,11 +95,11 @@ module drnea_seq
 );
 
   localparam logic [4:0] BASE = 5'd31;
-  localparam int WAKE_CYCLES = 4;
   // the idle templates are one row, but the loads for link 0 need this many cycles
-  localparam logic [7:0] LOAD_CYCLES = 8'd16;
-  // from the end of the last step to the last push, result write and sticky flag
-  localparam logic [3:0] DRAIN_CYCLES = 4'd8;
+  localparam logic [7:0] LOAD_CYCLES = 8'd14;
+  // from the end of the last step to the hand-over, so that the sticky flags of
+  // the last operation are in
+  localparam logic [3:0] DRAIN_CYCLES = 4'd5;
   localparam int TT_AW = $clog2(TT_ROWS);
   localparam int ST_AW = $clog2(ST_ROWS);
   localparam int OP_W = TOP_W - 1;
@@ -114,7 +119,9 @@ module drnea_seq
   logic [3:0]   ncols;
   logic [15:0]  tag;
   logic [2:0]   reason;
-  logic [2:0]   wake_count;
+  logic [1:0]   wake_count;
+  logic         accept;
+  logic         refuse_early;
   logic [3:0]   drain_count;
   logic         walk_start;
   logic         walk_done;
@@ -123,24 +130,37 @@ module drnea_seq
   logic         count_error;
   logic         steps_done;
 
+  // The walks start with the take and are dropped when the counts refuse the
+  // pass, so that a refusal by the walks is known 2n + 1 cycles after the take.
   assign q_take = state == S_IDLE && q_valid;
   assign count_error = links == 5'd0 || links > 5'd24 || ncols == 4'd0 || ncols > 4'd12
                     || {1'b0, col0} + {2'b00, ncols} > {1'b0, links};
-  assign walk_start = state == S_CHECK && joints_valid && !count_error;
+  assign walk_start = q_take;
+  assign refuse_early = state == S_CHECK && (!joints_valid || count_error);
+  assign accept = state == S_WALK && walk_done && !order_error && !open_error;
+
+  // The result rows are not waited for: the last row is written from 2 cycles
+  // after the last step, and the output stream reads it no sooner than 7.
+  pass_state_t state_next;
+
+  always_comb begin
+    state_next = state;
+    case (state)
+      S_IDLE:  if (q_valid) state_next = S_CHECK;
+      S_CHECK: state_next = refuse_early ? S_DONE : S_WALK;
+      S_WALK:  if (walk_done) state_next = accept ? S_WAKE : S_DONE;
+      S_WAKE:  if (wake_count == 2'd2) state_next = S_RUN;
+      S_RUN:   if (steps_done) state_next = S_DRAIN;
+      S_DRAIN: if (drain_count == DRAIN_CYCLES) state_next = S_DONE;
+      default: if (done_ready) state_next = S_IDLE;
+    endcase
+  end
 
   always_ff @(posedge clk)
     if (!rst_n)
       state <= S_IDLE;
     else
-      case (state)
-        S_IDLE:  if (q_valid) state <= S_CHECK;
-        S_CHECK: state <= walk_start ? S_WALK : S_DONE;
-        S_WALK:  if (walk_done) state <= (order_error || open_error) ? S_DONE : S_WAKE;
-        S_WAKE:  if (wake_count == 3'(WAKE_CYCLES - 1)) state <= S_RUN;
-        S_RUN:   if (steps_done) state <= S_DRAIN;
-        S_DRAIN: if (drain_count == DRAIN_CYCLES && !res_busy) state <= S_DONE;
-        default: if (done_ready) state <= S_IDLE;
-      endcase
+      state <= state_next;
 
   always_ff @(posedge clk)
     if (q_take) begin
@@ -178,13 +198,13 @@ module drnea_seq
     if (!rst_n)
       ev_refused <= 1'b0;
     else
-      ev_refused <= (state == S_CHECK && !walk_start) || (state == S_WALK && walk_done && (order_error || open_error));
+      ev_refused <= refuse_early || (state == S_WALK && walk_done && !accept);
 
   always_ff @(posedge clk)
     if (!rst_n || state != S_WAKE)
       wake_count <= '0;
     else
-      wake_count <= wake_count + 3'd1;
+      wake_count <= wake_count + 2'd1;
 
   always_ff @(posedge clk)
     if (!rst_n || state != S_DRAIN)
@@ -192,14 +212,23 @@ module drnea_seq
     else if (drain_count != DRAIN_CYCLES)
       drain_count <= drain_count + 4'd1;
 
-  assign running = state != S_IDLE;
-  assign ctx_in_use = running ? (run_ctx ? 2'b10 : 2'b01) : 2'b00;
+  // registered, because the input stream's ready depends on them
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      running <= 1'b0;
+      ctx_in_use <= 2'b00;
+    end else begin
+      running <= state_next != S_IDLE;
+      ctx_in_use <= 2'b00;
+      if (state_next != S_IDLE)
+        ctx_in_use[q_take ? q_ctx : run_ctx] <= 1'b1;
+    end
 
   // tile clocks, from the end of the walks to the hand-over
   always_ff @(posedge clk)
     if (!rst_n || (state == S_DONE && done_ready))
       tile_clk_en <= '0;
-    else if (state == S_WALK && walk_done && !order_error && !open_error)
+    else if (accept)
       for (int t = 0; t < 12; t++)
         tile_clk_en[t] <= 4'(t) < ncols;
 
@@ -210,7 +239,7 @@ module drnea_seq
       op_pass_start <= 1'b0;
       pass_start <= 1'b0;
     end else begin
-      op_pass_start <= state == S_WAKE && wake_count == 3'(WAKE_CYCLES - 1);
+      op_pass_start <= state == S_WAKE && wake_count == 2'd1;
       pass_start <= op_pass_start;
     end
 
@@ -219,7 +248,7 @@ module drnea_seq
     if (!rst_n || state == S_CHECK) begin
       done_ovf <= 1'b0;
       done_sat <= 1'b0;
-    end else if (state == S_DRAIN && drain_count == DRAIN_CYCLES && !res_busy) begin
+    end else if (state == S_DRAIN && drain_count == DRAIN_CYCLES) begin
       done_ovf <= st_ovf || |(tile_res_ovf & active);
       done_sat <= st_sat || |(tile_res_sat & active);
     end
@@ -251,6 +280,7 @@ module drnea_seq
     .clk,
     .rst_n,
     .start(walk_start),
+    .abort(refuse_early),
     .links,
     .joints,
     .done(walk_done),
@@ -368,7 +398,7 @@ module drnea_seq
       plan_state <= P_IDLE;
     else
       case (plan_state)
-        P_IDLE:      if (op_pass_start) plan_state <= P_READ_LINK;
+        P_IDLE:      if (accept) plan_state <= P_MAKE;
         P_READ_LINK: plan_state <= P_READ_TASK;
         P_READ_TASK: plan_state <= P_READ_NEXT;
         P_READ_NEXT: plan_state <= P_MAKE;
@@ -400,6 +430,7 @@ module drnea_seq
   typedef struct packed {
     logic [7:0] length;
     logic [8:0] tile_row;
+    logic [2:0] tile_template;
     logic [7:0] tile_rows;
     logic [8:0] state_row;
     logic [7:0] state_rows;
@@ -574,6 +605,7 @@ module drnea_seq
     tile_rows = 8'(TT_LEN[tile_template]);
     state_rows = 8'(ST_LEN[state_template]);
     plan_head.tile_row = 9'(TT_BASE[tile_template]);
+    plan_head.tile_template = tile_template;
     plan_head.tile_rows = tile_rows;
     plan_head.state_row = 9'(ST_BASE[state_template]);
     plan_head.state_rows = state_rows;
@@ -584,7 +616,7 @@ module drnea_seq
 
   // planner position
   always_ff @(posedge clk)
-    if (!rst_n || op_pass_start) begin
+    if (!rst_n || accept) begin
       phase <= PH_LOAD;
       sub <= SUB_PRE;
       link <= '0;
@@ -664,8 +696,9 @@ module drnea_seq
   logic             final_launched;
 
   assign address_end = address_run && address_left == 8'd1;
-  assign launch = state == S_RUN && next_valid && (!address_run || address_end)
-               && !(next_head.wait_result && out_busy);
+  // LOAD is launched in the wake-up, so that it starts the cycle after pass_start
+  assign launch = next_valid && (!address_run || address_end) && !(next_head.wait_result && out_busy)
+               && (state == S_RUN || (state == S_WAKE && wake_count == 2'd1));
   assign steps_done = final_launched && !address_run;
 
   always_ff @(posedge clk)
@@ -699,19 +732,29 @@ module drnea_seq
         final_launched <= 1'b1;
     end
 
-  always_ff @(posedge clk)
-    if (launch) begin
-      tile_address <= TT_AW'(next_head.tile_row);
+  logic [TT_AW-1:0] tile_address_next;
+  logic [TT_AW-1:0] tile_address_plus;
+
+  always_comb
+    if (launch)
+      tile_address_next = TT_AW'(next_head.tile_row);
+    else if (tile_left > 8'd1)
+      tile_address_next = tile_address + TT_AW'(1);
+    else
+      tile_address_next = tile_address;
+
+  always_ff @(posedge clk) begin
+    tile_address <= tile_address_next;
+    tile_address_plus <= tile_address_next + TT_AW'(1);
+    if (launch)
       state_address <= ST_AW'(next_head.state_row);
-    end else begin
-      if (tile_left > 8'd1)
-        tile_address <= tile_address + TT_AW'(1);
-      if (state_left > 8'd1)
-        state_address <= state_address + ST_AW'(1);
-    end
+    else if (state_left > 8'd1)
+      state_address <= state_address + ST_AW'(1);
+  end
 
   // playback, row stage (cycle t-1)
-  logic [3+OP_W*LANES-1:0] tile_row;
+  logic [OP_W*LANES-1:0]   tile_row;
+  logic                    row_res_strobe;
   logic [SOP_W*LANES-1:0]  state_row;
   logic                    row_run;
   logic                    row_first;
@@ -724,11 +767,40 @@ module drnea_seq
   assign tile_rom_row = TT_ROM[tile_address];
 
   always_ff @(posedge clk) begin
-    tile_row[2:0] <= tile_rom_row[2:0];
+    row_res_strobe <= tile_rom_row[0];
     for (int l = 0; l < LANES; l++)
-      tile_row[3 + OP_W*l +: OP_W] <= tile_rom_row[3 + TOP_W*l +: OP_W];
+      tile_row[OP_W*l +: OP_W] <= tile_rom_row[3 + TOP_W*l +: OP_W];
     state_row <= ST_ROM[state_address];
   end
+
+  // Coefficient indices as one-hot group (index / 8) and member (index % 8), in
+  // the address stage, for the coefficient bank's read ahead. The one-hot form
+  // is tabled per row, so that it is read like the ROM and not decoded after it,
+  // and is looked up a row ahead: from the address after the current one, or at
+  // a launch from the first rows of the templates, which are few.
+  logic [LANES*24-1:0] coef_select_table [TT_ROWS];
+  logic [LANES*24-1:0] coef_select_first [TT_COUNT];
+  logic [LANES*24-1:0] coef_select_ahead;
+
+  always_comb
+    for (int r = 0; r < TT_ROWS; r++)
+      for (int l = 0; l < LANES; l++) begin
+        coef_select_table[r][24*l +: 16] = 16'(1) << TT_ROM[r][3 + TOP_W*l + TOP_COEF_LSB + 3 +: 4];
+        coef_select_table[r][24*l + 16 +: 8] = 8'(1) << TT_ROM[r][3 + TOP_W*l + TOP_COEF_LSB +: 3];
+      end
+
+  always_comb
+    for (int k = 0; k < TT_COUNT; k++)
+      coef_select_first[k] = coef_select_table[TT_BASE[k]];
+
+  assign coef_select_ahead = launch ? coef_select_first[next_head.tile_template] : coef_select_table[tile_address_plus];
+
+  always_ff @(posedge clk)
+    for (int c = 0; c < READ_COPIES; c++)
+      for (int l = 0; l < LANES; l++) begin
+        op_coef_group[16*(LANES*c + l) +: 16] <= coef_select_ahead[24*l +: 16];
+        op_coef_member[8*(LANES*c + l) +: 8] <= coef_select_ahead[24*l + 16 +: 8];
+      end
 
   always_ff @(posedge clk)
     if (!rst_n) begin
@@ -763,7 +835,6 @@ module drnea_seq
   for (genvar l = 0; l < LANES; l++) begin : g_patch
     logic [OP_W-1:0] op;
     logic       valid;
-    logic [6:0] coef;
     logic [1:0] src_kind;
     logic [1:0] src_role;
     logic [2:0] src_idx;
@@ -778,9 +849,8 @@ module drnea_seq
     logic       form;
     logic       uses_r2;
 
-    assign op = tile_row[3 + OP_W*l +: OP_W];
+    assign op = tile_row[OP_W*l +: OP_W];
     assign valid = op[TOP_VALID_LSB];
-    assign coef = op[TOP_COEF_LSB +: 7];
     assign src_kind = op[TOP_SRC_KIND_LSB +: 2];
     assign src_role = op[TOP_SRC_ROLE_LSB +: 2];
     assign src_idx = op[TOP_SRC_IDX_LSB +: 3];
@@ -798,7 +868,6 @@ module drnea_seq
                   || (wb_kind == 2'(WB_VSTORE) && wb_role == 2'd2);
 
     assign op_valid[l] = tile_on && valid && !(uses_r2 && !step.leaf_load);
-    assign op_coef_idx[7*l +: 7] = coef;
     assign op_src_elem[3*l +: 3] = src_elem;
     assign op_first[l] = first;
     assign op_wb_elem[3*l +: 3] = wb_elem;
@@ -827,11 +896,48 @@ module drnea_seq
 
   assign op_link = step.link;
   assign op_col0 = col0;
-  assign op_res_strobe = tile_on && tile_row[0];
+  assign op_res_strobe = tile_on && row_res_strobe;
 
-  // force store commands
-  assign stream_start = tile_on && tile_row[2] && step.stream_en;
-  assign pop = tile_on && tile_row[1] && step.stream_en;
+  // Force store commands. Stream starts and pops are registered from the
+  // address stage, because they fan out across the force store; a pop takes
+  // effect only in a row that still reads fin_data after patching.
+  logic             early_stream_en;
+  logic             early_leaf_load;
+  logic             early_add_fin;
+  logic             early_add_zero;
+  logic [LANES-1:0] fin_reader;
+
+  assign early_stream_en = address_first ? next_step.stream_en : step.stream_en;
+  assign early_leaf_load = address_first ? next_step.leaf_load : step.leaf_load;
+  assign early_add_fin = address_first ? next_step.add_fin : step.add_fin;
+  assign early_add_zero = address_first ? next_step.add_zero : step.add_zero;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_fin_reader
+    logic [OP_W-1:0] op;
+    logic            uses_r2;
+    logic            dropped;
+    logic            reads_fin;
+
+    assign op = tile_rom_row[3 + TOP_W*l +: OP_W];
+    assign uses_r2 = op[TOP_FORM_LSB]
+                  || (op[TOP_SRC_KIND_LSB +: 2] == 2'(SRC_VSTORE) && op[TOP_SRC_ROLE_LSB +: 2] == 2'd2)
+                  || (op[TOP_WB_KIND_LSB +: 2] == 2'(WB_VSTORE) && op[TOP_WB_ROLE_LSB +: 2] == 2'd2);
+    assign dropped = !op[TOP_VALID_LSB] || (uses_r2 && !early_leaf_load);
+    assign reads_fin = op[TOP_ADDEND_LSB]
+                     ? !early_add_zero && (early_add_fin || op[TOP_SRC_KIND_LSB +: 2] == 2'(SRC_FIN))
+                     : op[TOP_SRC_KIND_LSB +: 2] == 2'(SRC_FIN);
+    assign fin_reader[l] = !dropped && reads_fin;
+  end
+
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      stream_start <= 1'b0;
+      pop <= 1'b0;
+    end else begin
+      stream_start <= address_run && tile_left != 8'd0 && tile_rom_row[2] && early_stream_en;
+      pop <= address_run && tile_left != 8'd0 && tile_rom_row[1] && early_stream_en
+          && (|fin_reader || !POP_MASKED);
+    end
   assign stream_base = step.stream_base;
   assign stream_words = step.stream_words;
   assign push_desc = row_run && row_first && step.push_en;
@@ -840,8 +946,8 @@ module drnea_seq
 
   // pushes follow the tiles' fout (t+5), result writes their res_valid (s+2)
   logic [5:0] push_delay;
-  logic [2:0] res_delay;
-  logic [4:0] res_link_delay [3];
+  logic [1:0] res_delay;
+  logic [4:0] res_link_delay [2];
 
   always_ff @(posedge clk)
     if (!rst_n) begin
@@ -849,18 +955,18 @@ module drnea_seq
       res_delay <= '0;
     end else begin
       push_delay <= {push_delay[4:0], |fout_now};
-      res_delay <= {res_delay[1:0], op_res_strobe};
+      res_delay <= {res_delay[0], op_res_strobe};
     end
 
   always_ff @(posedge clk) begin
     res_link_delay[0] <= step.link;
     res_link_delay[1] <= res_link_delay[0];
-    res_link_delay[2] <= res_link_delay[1];
   end
 
   assign push = push_delay[5];
-  assign res_write = res_delay[2];
-  assign res_link = res_link_delay[2];
+  // a cycle early, for the result unit's own copies
+  assign res_write_early = res_delay[1];
+  assign res_link_early = res_link_delay[1];
 
   // state issue register (cycle t), roles resolved
   function automatic logic [7:0] resolve(input logic [7:0] address, input logic [7:0] g, input logic [7:0] target,
@@ -882,18 +988,85 @@ module drnea_seq
       for (int l = 0; l < LANES; l++)
         st_valid[l] <= state_on && state_row[SOP_W*l + 25];
 
+  // Coefficient read addresses go out a cycle early (in the row stage), resolved
+  // from the address stage's ROM row and decoded to one select a value, for the
+  // state unit's read ahead. Operand read addresses go out in the issue register
+  // as one-hot group (address / 8) and member (address % 8) of their region,
+  // with the constants in the group after the last.
+  logic [7:0] early_g;
+  logic [7:0] early_target;
+  logic [7:0] early_add;
+  logic       early_target_zero;
+  logic       early_add_zero_state;
+  logic [SOP_W*LANES-1:0] early_state_row;
+
+  assign early_g = address_first ? next_step.state_g : step.state_g;
+  assign early_target = address_first ? next_step.state_target : step.state_target;
+  assign early_add = address_first ? next_step.state_add : step.state_add;
+  assign early_target_zero = address_first ? next_step.state_target_zero : step.state_target_zero;
+  assign early_add_zero_state = address_first ? next_step.state_add_zero : step.state_add_zero;
+  assign early_state_row = ST_ROM[state_address];
+
   always_ff @(posedge clk)
     for (int l = 0; l < LANES; l++) begin
-      st_a[8*l +: 8] <= resolve(state_row[SOP_W*l + 17 +: 8], step.state_g, step.state_target,
-                                step.state_target_zero, step.state_add, step.state_add_zero);
-      st_b[8*l +: 8] <= resolve(state_row[SOP_W*l + 9 +: 8], step.state_g, step.state_target,
-                                step.state_target_zero, step.state_add, step.state_add_zero);
+      logic [7:0] address;
+      address = resolve(early_state_row[SOP_W*l + 17 +: 8], early_g, early_target, early_target_zero,
+                        early_add, early_add_zero_state);
+      st_a_early[8*l +: 8] <= address;
+      for (int c = 0; c < READ_COPIES; c++) begin
+        for (int i = 0; i < SS_COEF; i++)
+          st_a_select_early[(SS_COEF+2)*(LANES*c + l) + i] <= address == 8'(i);
+        st_a_select_early[(SS_COEF+2)*(LANES*c + l) + SS_COEF] <= address == 8'(SA_ONE);
+        st_a_select_early[(SS_COEF+2)*(LANES*c + l) + SS_COEF + 1] <= address == 8'(SA_MONE);
+      end
+    end
+
+  logic [7:0] read_a [LANES];
+  logic [7:0] read_b [LANES];
+
+  always_comb
+    for (int l = 0; l < LANES; l++) begin
+      read_a[l] = resolve(state_row[SOP_W*l + 17 +: 8], step.state_g, step.state_target,
+                          step.state_target_zero, step.state_add, step.state_add_zero);
+      read_b[l] = resolve(state_row[SOP_W*l + 9 +: 8], step.state_g, step.state_target,
+                          step.state_target_zero, step.state_add, step.state_add_zero);
+    end
+
+  logic [7:0] select_b_group [LANES];
+
+  always_comb
+    for (int l = 0; l < LANES; l++) begin
+      if (read_b[l] >= 8'(SA_ZERO))
+        select_b_group[l] = 8'(1) << 7;
+      else if (read_b[l] >= 8'(SS_COEF) && read_b[l] < 8'(SS_SIZE))
+        select_b_group[l] = 8'(1) << (read_b[l][7:3] - 5'(SS_COEF / 8));
+      else
+        select_b_group[l] = '0;
+    end
+
+  always_ff @(posedge clk)
+    for (int c = 0; c < READ_COPIES; c++)
+      for (int l = 0; l < LANES; l++) begin
+        st_b_group[8*(LANES*c + l) +: 8] <= select_b_group[l];
+        st_b_member[8*(LANES*c + l) +: 8] <= 8'(1) << read_b[l][2:0];
+      end
+
+  always_ff @(posedge clk)
+    for (int l = 0; l < LANES; l++) begin
       st_first[l] <= state_row[SOP_W*l + 8];
       st_w[8*l +: 8] <= (step.state_target_zero && state_row[SOP_W*l +: 8] >= 8'(SA_TGT)
                          && state_row[SOP_W*l +: 8] < 8'(SA_ADD))
                         ? 8'hFF : resolve(state_row[SOP_W*l +: 8], step.state_g, step.state_target,
                                           step.state_target_zero, step.state_add, step.state_add_zero);
     end
+
+  for (genvar l = 0; l < LANES; l++) begin : g_check
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     !(state_on && state_row[SOP_W*l + 25]
+                       && ((read_a[l] >= 8'(SS_COEF) && read_a[l] < 8'(SA_ZERO))
+                           || read_b[l] < 8'(SS_COEF) || (read_b[l] >= 8'(SS_SIZE) && read_b[l] < 8'(SA_ZERO)))))
+      else $error("state lane %0d reads %0d and %0d across the store regions", l, read_a[l], read_b[l]);
+  end
 
   // loader, swap and forward state writes, in the state issue frame
   always_ff @(posedge clk)

@@ -3,6 +3,7 @@ module drnea_seq_walk (
   input  logic         rst_n,
 
   input  logic         start,
+  input  logic         abort,
   input  logic [4:0]   links,
   input  logic [143:0] joints,
   output logic         done,
@@ -49,11 +50,13 @@ module drnea_seq_walk (
   assign index_end = index == links - 5'd1;
 
   always_ff @(posedge clk)
-    if (!rst_n)
+    if (!rst_n || abort)
       state <= W_IDLE;
+    else if (start)
+      state <= W_COUNT;
     else
       case (state)
-        W_IDLE:  if (start) state <= W_COUNT;
+        W_IDLE:  ;
         W_COUNT: if (index_end) state <= W_FLAGS;
         default: if (index_end) state <= W_IDLE;
       endcase
@@ -86,7 +89,7 @@ module drnea_seq_walk (
   logic       flag_end;
 
   always_ff @(posedge clk)
-    if (!rst_n)
+    if (!rst_n || abort || start)
       flag_valid <= 1'b0;
     else
       flag_valid <= state == W_FLAGS;
@@ -107,6 +110,8 @@ module drnea_seq_walk (
   logic       is_branch;
   logic       is_last;
   logic       order_ok;
+  logic       order_seen;
+  logic       open_seen;
   logic [1:0] still_open;
   logic       new_slot;
   logic       new_half;
@@ -137,8 +142,8 @@ module drnea_seq_walk (
   always_ff @(posedge clk)
     if (!rst_n || start) begin
       open_busy <= '0;
-      order_error <= 1'b0;
-      open_error <= 1'b0;
+      order_seen <= 1'b0;
+      open_seen <= 1'b0;
       owner[0] <= BASE;
       owner[1] <= BASE;
     end else if (flag_valid) begin
@@ -146,9 +151,9 @@ module drnea_seq_walk (
       if (is_branch)
         open_busy[new_slot] <= 1'b1;
       if (!order_ok)
-        order_error <= 1'b1;
+        order_seen <= 1'b1;
       if (is_branch && &still_open)
-        open_error <= 1'b1;
+        open_seen <= 1'b1;
       if (new_restore)
         owner[parent_half_now] <= flag_parent;
       owner[new_half] <= flag_link;
@@ -178,11 +183,10 @@ module drnea_seq_walk (
       parent_half[flag_link] <= parent_half_now;
     end
 
-  always_ff @(posedge clk)
-    if (!rst_n)
-      done <= 1'b0;
-    else
-      done <= flag_valid && flag_end;
+  // the last link's checks are taken straight from the flag stage
+  assign done = flag_valid && flag_end;
+  assign order_error = order_seen || (flag_valid && !order_ok);
+  assign open_error = open_seen || (flag_valid && is_branch && &still_open);
 
   // read port for the step planner
   assign rd_parent = joints[6*rd_link +: 5];

@@ -1,14 +1,19 @@
 module drnea_state
   import drnea_pkg::*;
   import drnea_ucode_pkg::*;
-(
+#(
+  // copies of the read selects, one for each byte of the value
+  parameter int READ_COPIES = 3
+) (
   input  logic clk,
   input  logic rst_n,
   input  logic scan_en,
 
   input  logic [LANES-1:0] st_valid,
-  input  logic [LANES*8-1:0] st_a,
-  input  logic [LANES*8-1:0] st_b,
+  input  logic [READ_COPIES*LANES*(SS_COEF+2)-1:0] st_a_select_early,
+  input  logic [LANES*8-1:0] st_a_early,
+  input  logic [READ_COPIES*LANES*8-1:0] st_b_group,
+  input  logic [READ_COPIES*LANES*8-1:0] st_b_member,
   input  logic [LANES-1:0] st_first,
   input  logic [LANES*8-1:0] st_w,
 
@@ -58,41 +63,126 @@ module drnea_state
   localparam logic [1:0] LOAD_BACKWARD = 2'd2;
   localparam logic [4:0] BASE_LINK = 5'd31;
   localparam logic [7:0] NO_WRITE = 8'd255;
-  localparam logic [23:0] ONE = 24'h010000;
-  localparam logic [23:0] MINUS_ONE = 24'hff0000;
-  // last loader cycle: the parent's f arrives in cycle 11
-  localparam logic [3:0] LOAD_LAST_CYCLE = 4'd11;
+  // staging is complete at the end of cycle 12
+  localparam logic [3:0] LOAD_LAST_CYCLE = 4'd12;
+  localparam int OPERAND_BASE = SS_COEF;
+  localparam int OPERAND_SIZE = SS_SIZE - SS_COEF;
+  localparam int WRITE_GROUPS = (SS_SIZE + 7) / 8;
 
   logic [23:0] store [SS_SIZE];
-  logic [23:0] read_table [256];
-
-  // read ports
-  always_comb
-    for (int i = 0; i < 256; i++)
-      if (i < SS_SIZE)
-        read_table[i] = store[i];
-      else if (i == SA_ONE)
-        read_table[i] = ONE;
-      else if (i == SA_MONE)
-        read_table[i] = MINUS_ONE;
-      else
-        read_table[i] = '0;
+  logic [23:0] store_ahead [SS_COEF];
+  logic [23:0] written_value [LANES];
 
   logic [23:0] coef_value [LANES];
   logic [23:0] operand_value [LANES];
   logic [LANES-1:0] acc_valid;
   logic [LANES-1:0] acc_ovf;
+  logic [LANES-1:0] acc_we;
   logic [LANES-1:0] wb_sat;
-  logic [7:0] acc_tag [LANES];
   logic [23:0] wb_value [LANES];
   logic [31:0] acc_unused [LANES];
   logic [LANES-1:0] lane_we;
+  logic [LANES-1:0][7:0] write_address;
+  logic [WRITE_GROUPS-1:0] write_group [LANES];
+  logic [7:0] write_member [LANES];
+
+  localparam int SLICE = (24 + READ_COPIES - 1) / READ_COPIES;
+  // the read ahead ends in partial sums of this many parts, ORed in the issue cycle
+  localparam int READ_PARTS = 4;
+  localparam int PART_SIZE = (SS_COEF + READ_PARTS - 1) / READ_PARTS;
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
-    assign coef_value[l] = read_table[st_a[l*8 +: 8]];
-    assign operand_value[l] = read_table[st_b[l*8 +: 8]];
+    logic [23:0] a_value;
+    logic [23:0] b_value;
+    logic [7:0] address_operand;
+    logic [7:0] address_product;
 
-    drnea_lane #(.TAG_W(8)) u_lane (
+    // The coefficient port reads a cycle ahead, from the values that the store
+    // will hold after this edge except for lane write-backs, which are taken
+    // from their own registers: the swap's values come from the swap inputs of
+    // the store, and a lane write-back landing at this edge is matched by
+    // address. So the operand registers see the store of the issue cycle.
+    logic [23:0] a_ahead [READ_PARTS];
+    logic [23:0] a_read_part [READ_PARTS];
+    logic [23:0] a_read;
+    logic [LANES-1:0] a_forward_next;
+    logic [LANES-1:0] a_forward;
+    logic [23:0] a_forward_value;
+
+    for (genvar c = 0; c < READ_COPIES; c++) begin : g_ahead
+      localparam int LOW = c * SLICE;
+      localparam int WIDTH = (LOW + SLICE > 24) ? 24 - LOW : SLICE;
+      logic [SS_COEF+1:0] select;
+      logic [WIDTH-1:0] constant;
+      logic [WIDTH-1:0] slice [READ_PARTS];
+
+      assign select = st_a_select_early[(SS_COEF+2)*(LANES*c + l) +: SS_COEF+2];
+      assign constant = WIDTH'(({24{select[SS_COEF]}} & 24'h010000 | {24{select[SS_COEF + 1]}} & 24'hff0000) >> LOW);
+
+      always_comb
+        for (int p = 0; p < READ_PARTS; p++) begin
+          slice[p] = (p == 0) ? constant : '0;
+          for (int i = p * PART_SIZE; i < (p + 1) * PART_SIZE && i < SS_COEF; i++)
+            slice[p] = slice[p] | ({WIDTH{select[i]}} & store_ahead[i][LOW +: WIDTH]);
+        end
+
+      for (genvar p = 0; p < READ_PARTS; p++) begin : g_part
+        assign a_ahead[p][LOW +: WIDTH] = slice[p];
+      end
+    end
+
+    always_comb
+      for (int k = 0; k < LANES; k++)
+        a_forward_next[k] = lane_we[k] && write_address[k] == st_a_early[8*l +: 8];
+
+    always_ff @(posedge clk) begin
+      a_read_part <= a_ahead;
+      a_forward <= a_forward_next;
+    end
+
+    always_comb begin
+      a_read = '0;
+      for (int p = 0; p < READ_PARTS; p++)
+        a_read = a_read | a_read_part[p];
+    end
+
+    always_comb begin
+      a_forward_value = '0;
+      for (int k = 0; k < LANES; k++)
+        a_forward_value = a_forward_value | ({24{a_forward[k]}} & written_value[k]);
+      a_value = |a_forward ? a_forward_value : a_read;
+    end
+
+    // Operand port: SS_COEF to SS_SIZE - 1, the constants in group 7. Each copy
+    // of the selects reads its own slice of the value; 1.0 and -1.0 have bits
+    // only at 16 and above.
+    for (genvar c = 0; c < READ_COPIES; c++) begin : g_copy
+      localparam int LOW = c * SLICE;
+      localparam int WIDTH = (LOW + SLICE > 24) ? 24 - LOW : SLICE;
+      logic [7:0] b_group;
+      logic [7:0] b_member;
+      logic [WIDTH-1:0] b_constant;
+      logic [WIDTH-1:0] b_slice;
+
+      assign b_group = st_b_group[8*(LANES*c + l) +: 8];
+      assign b_member = st_b_member[8*(LANES*c + l) +: 8];
+      assign b_constant = WIDTH'(({24{b_group[7] && b_member[SA_ONE % 8]}} & 24'h010000
+                                  | {24{b_group[7] && b_member[SA_MONE % 8]}} & 24'hff0000) >> LOW);
+
+      always_comb begin
+        b_slice = b_constant;
+        for (int i = 0; i < OPERAND_SIZE; i++)
+          b_slice = b_slice | ({WIDTH{b_group[i / 8] && b_member[(OPERAND_BASE + i) % 8]}}
+                               & store[OPERAND_BASE + i][LOW +: WIDTH]);
+      end
+
+      assign b_value[LOW +: WIDTH] = b_slice;
+    end
+
+    assign coef_value[l] = a_value;
+    assign operand_value[l] = b_value;
+
+    drnea_lane #(.TAG_W(1)) u_lane (
       .clk,
       .rst_n,
       .scan_en,
@@ -100,16 +190,25 @@ module drnea_state
       .in_first(st_first[l]),
       .in_coef(coef_value[l]),
       .in_operand(operand_value[l]),
-      .in_tag(st_w[l*8 +: 8]),
+      .in_tag(st_w[l*8 +: 8] != NO_WRITE),
       .acc_valid(acc_valid[l]),
-      .acc_tag(acc_tag[l]),
+      .acc_tag(acc_we[l]),
       .acc(acc_unused[l]),
       .acc_ovf(acc_ovf[l]),
       .wb_value(wb_value[l]),
       .wb_sat(wb_sat[l])
     );
 
-    assign lane_we[l] = acc_valid[l] && acc_tag[l] != NO_WRITE;
+    assign lane_we[l] = acc_valid[l] && acc_we[l];
+
+    // write address beside the lane, decoded one stage ahead of the accumulator
+    always_ff @(posedge clk) begin
+      address_operand <= st_w[l*8 +: 8];
+      address_product <= address_operand;
+      write_address[l] <= address_product;
+      write_group[l] <= WRITE_GROUPS'(1) << address_product[7:3];
+      write_member[l] <= 8'(1) << address_product[2:0];
+    end
   end
 
   // sticky status
@@ -175,9 +274,12 @@ module drnea_state
   assign want_leaf_f = load_backward && load_leaf && !load_leaf_fwd;
   assign want_parent_f = load_backward && load_last;
 
-  // link memory reads, cycles 1 to 9 (1 to 5 for a backward load)
+  // link memory reads, cycles 1 to 9 (1 to 5 for a backward load); the top
+  // registers the data once more, so the words are captured in cycles 3 to 11
   logic [3:0] link_word;
   logic [3:0] link_words;
+  logic link_landing;
+  logic [3:0] link_landing_word;
   logic link_capture;
   logic [3:0] link_capture_word;
 
@@ -201,15 +303,20 @@ module drnea_state
     end
 
   always_ff @(posedge clk)
-    if (!rst_n)
+    if (!rst_n) begin
+      link_landing <= 1'b0;
       link_capture <= 1'b0;
-    else
-      link_capture <= link_rd_en;
+    end else begin
+      link_landing <= link_rd_en;
+      link_capture <= link_landing;
+    end
 
-  always_ff @(posedge clk)
-    link_capture_word <= link_word;
+  always_ff @(posedge clk) begin
+    link_landing_word <= link_word;
+    link_capture_word <= link_landing_word;
+  end
 
-  // forward memory reads from cycle 5, after the forward state writes
+  // forward memory reads from cycle 6, after the forward state writes of cycles 1 to 5
   logic [2:0] fwd0_word;
   logic fwd0_capture;
   logic [2:0] fwd0_capture_word;
@@ -222,13 +329,13 @@ module drnea_state
   always_ff @(posedge clk)
     if (!rst_n || ld_start)
       fwd0_rd_en <= 1'b0;
-    else if (load_phase == 4'd4)
+    else if (load_phase == 4'd5)
       fwd0_rd_en <= want_parent_va;
     else if (fwd0_word == 3'd4)
       fwd0_rd_en <= 1'b0;
 
   always_ff @(posedge clk)
-    if (load_phase == 4'd4) begin
+    if (load_phase == 4'd5) begin
       fwd0_word <= '0;
       fwd0_rd_addr <= parent_times5;
     end else if (fwd0_rd_en) begin
@@ -245,7 +352,7 @@ module drnea_state
   always_ff @(posedge clk)
     fwd0_capture_word <= fwd0_word;
 
-  // f of the leaf in cycles 5 to 7, f of the parent in cycles 8 to 10
+  // f of the leaf read in cycles 6 to 8, f of the parent in cycles 9 to 11
   logic fwd1_next_en;
   logic fwd1_next_parent;
   logic [1:0] fwd1_next_word;
@@ -259,13 +366,13 @@ module drnea_state
     fwd1_next_en = 1'b0;
     fwd1_next_parent = 1'b0;
     fwd1_next_word = '0;
-    if (load_phase >= 4'd4 && load_phase <= 4'd6) begin
+    if (load_phase >= 4'd5 && load_phase <= 4'd7) begin
       fwd1_next_en = want_leaf_f;
-      fwd1_next_word = 2'(load_phase - 4'd4);
-    end else if (load_phase >= 4'd7 && load_phase <= 4'd9) begin
+      fwd1_next_word = 2'(load_phase - 4'd5);
+    end else if (load_phase >= 4'd8 && load_phase <= 4'd10) begin
       fwd1_next_en = want_parent_f;
       fwd1_next_parent = 1'b1;
-      fwd1_next_word = 2'(load_phase - 4'd7);
+      fwd1_next_word = 2'(load_phase - 4'd8);
     end
   end
 
@@ -367,6 +474,9 @@ module drnea_state
       if (i < 24) begin
         swap_we[i] = swap && (load_forward || (load_backward && i < 12));
         swap_wd[i] = stage_link[24*i +: 24];
+      end else if (i >= SS_PCOPY && i < SS_PCOPY + 3) begin
+        swap_we[i] = swap && (load_forward || load_backward);
+        swap_wd[i] = stage_link[24*(i-SS_PCOPY+9) +: 24];
       end else if (i >= SS_PAR && i < SS_PAR + 12) begin
         swap_we[i] = swap && load_forward;
         if (parent_is_base)
@@ -384,6 +494,15 @@ module drnea_state
       end
     end
 
+  // the coefficient region as it stands after the swap, for the read ahead
+  always_comb
+    for (int i = 0; i < SS_COEF; i++)
+      store_ahead[i] = swap_we[i] ? swap_wd[i] : store[i];
+
+  always_ff @(posedge clk)
+    for (int l = 0; l < LANES; l++)
+      written_value[l] <= wb_value[l];
+
   // store, one clock gate a value
   for (genvar i = 0; i < SS_SIZE; i++) begin : g_entry
     logic [LANES-1:0] lane_hit;
@@ -395,7 +514,7 @@ module drnea_state
     always_comb begin
       write_data = '0;
       for (int l = 0; l < LANES; l++) begin
-        lane_hit[l] = lane_we[l] && acc_tag[l] == i;
+        lane_hit[l] = lane_we[l] && write_group[l][i / 8] && write_member[l][i % 8];
         write_data = write_data | ({24{lane_hit[l]}} & wb_value[l]);
       end
       if (swap_we[i])
@@ -425,34 +544,31 @@ module drnea_state
     assign coef_region[24*i +: 24] = store[i];
   end
 
-  // forward state writes in cycles 0 to 4 of the step after a forward state step
+  // forward state writes in cycles 1 to 5 of the step after a forward state
+  // step, from the bank, which holds that step's values for the whole step
   logic write_busy;
-  logic [2:0] write_word_count;
-  logic [6:0] write_base;
   logic [2:0] write_word;
-  logic [6:0] write_address;
-  logic [319:0] packed_va;
-  logic [191:0] packed_f;
+  logic [6:0] write_base;
+  logic [2:0] write_next;
+  logic [6:0] write_next_address;
+  logic [511:0] packed_va;
+  logic [255:0] packed_f;
 
   always_ff @(posedge clk)
     if (!rst_n)
       write_busy <= 1'b0;
     else if (wr_start)
       write_busy <= 1'b1;
-    else if (write_word_count == 3'd4)
+    else if (write_word == 3'd4)
       write_busy <= 1'b0;
 
   always_ff @(posedge clk)
     if (wr_start) begin
-      write_word_count <= 3'd1;
+      write_word <= '0;
       write_base <= {wr_link, 2'b00} + {2'b00, wr_link};
     end else if (write_busy) begin
-      write_word_count <= write_word_count + 3'd1;
+      write_word <= write_word + 3'd1;
     end
-
-  // the first word goes out in the cycle of wr_start, so that the loader's reads from cycle 5 see all five
-  assign write_word = wr_start ? 3'd0 : write_word_count;
-  assign write_address = (wr_start ? {wr_link, 2'b00} + {2'b00, wr_link} : write_base) + {4'b0000, write_word};
 
   always_comb begin
     packed_va = '0;
@@ -464,15 +580,26 @@ module drnea_state
     end
   end
 
-  assign fwd0_wr_en = wr_start || write_busy;
-  assign fwd0_wr_addr = write_address;
-  assign fwd0_wr_data = packed_va[64*write_word +: 64];
-  assign fwd0_wr_mask = (write_word == 3'd4) ? 64'h0000_0000_ffff_ffff : '1;
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      fwd0_wr_en <= 1'b0;
+      fwd1_wr_en <= 1'b0;
+    end else begin
+      fwd0_wr_en <= wr_start || (write_busy && write_word != 3'd4);
+      fwd1_wr_en <= wr_start || (write_busy && write_word < 3'd2);
+    end
 
-  assign fwd1_wr_en = (wr_start || write_busy) && write_word < 3'd3;
-  assign fwd1_wr_addr = write_address;
-  assign fwd1_wr_data = packed_f[64*write_word[1:0] +: 64];
-  assign fwd1_wr_mask = (write_word == 3'd2) ? 64'h0000_0000_0000_ffff : '1;
+  assign write_next = wr_start ? 3'd0 : write_word + 3'd1;
+  assign write_next_address = (wr_start ? {wr_link, 2'b00} + {2'b00, wr_link} : write_base) + {4'b0000, write_next};
+
+  always_ff @(posedge clk) begin
+    fwd0_wr_addr <= write_next_address;
+    fwd0_wr_data <= packed_va[64*write_next +: 64];
+    fwd0_wr_mask <= (write_next == 3'd4) ? 64'h0000_0000_ffff_ffff : '1;
+    fwd1_wr_addr <= write_next_address;
+    fwd1_wr_data <= packed_f[64*write_next[1:0] +: 64];
+    fwd1_wr_mask <= (write_next == 3'd2) ? 64'h0000_0000_0000_ffff : '1;
+  end
 
   // control checks
   assert property (@(posedge clk) disable iff (!rst_n) !(swap && load_phase != '0))
@@ -483,9 +610,9 @@ module drnea_state
     else $error("wr_start while the forward state writes run");
 
   for (genvar l = 0; l < LANES; l++) begin : g_check
-    assert property (@(posedge clk) disable iff (!rst_n) !(lane_we[l] && acc_tag[l] >= 8'(SS_SIZE)))
-      else $error("lane %0d writes to state address %0d", l, acc_tag[l]);
-    assert property (@(posedge clk) disable iff (!rst_n) !(swap && lane_we[l] && acc_tag[l] < 8'(SS_COEF)))
+    assert property (@(posedge clk) disable iff (!rst_n) !(lane_we[l] && write_address[l] >= 8'(SS_SIZE)))
+      else $error("lane %0d writes to state address %0d", l, write_address[l]);
+    assert property (@(posedge clk) disable iff (!rst_n) !(swap && lane_we[l] && write_address[l] < 8'(SS_COEF)))
       else $error("lane %0d writes the coefficient region at the swap", l);
   end
 

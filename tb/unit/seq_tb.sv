@@ -18,9 +18,7 @@ module seq_tb;
   logic [143:0] table1 = '0;
   logic [1:0]   table_valid = '0;
   logic         out_busy = 1'b0;
-  logic         res_busy;
   int           out_hold = 0;
-  int           res_hold = 0;
 
   logic [LANES-1:0]   op_valid;
   logic [LANES*2-1:0] op_src_kind;
@@ -35,10 +33,14 @@ module seq_tb;
   logic [4:0]         op_col0;
   logic               op_pass_start;
   logic               op_res_strobe;
-  logic [LANES*7-1:0] op_coef_idx;
+  logic [2*LANES*16-1:0] op_coef_group;
+  logic [2*LANES*8-1:0] op_coef_member;
   logic [LANES-1:0]   st_valid;
-  logic [LANES*8-1:0] st_a;
-  logic [LANES*8-1:0] st_b;
+  localparam int COPIES = 2;
+  logic [COPIES*LANES*(SS_COEF+2)-1:0] st_a_select;
+  logic [LANES*8-1:0] st_a_early;
+  logic [COPIES*LANES*8-1:0] st_b_group;
+  logic [COPIES*LANES*8-1:0] st_b_member;
   logic [LANES-1:0]   st_first;
   logic [LANES*8-1:0] st_w;
   logic ld_start, ld_par_fwd, ld_leaf, ld_leaf_fwd, ld_last, swap, wr_start, pass_start;
@@ -57,18 +59,19 @@ module seq_tb;
   logic [2:0] done_reason;
   logic [15:0] done_tag;
 
-  drnea_seq dut (
+  drnea_seq #(.READ_COPIES(COPIES)) dut (
     .clk, .rst_n,
     .q_valid, .q_ctx, .q_links, .q_col0, .q_ncols, .q_tag, .q_take,
     .table0, .table1, .table_valid, .cfg_base_acc(72'h123456789abcdef012),
-    .running, .run_ctx, .ctx_in_use, .out_busy, .res_busy,
+    .running, .run_ctx, .ctx_in_use, .out_busy,
     .op_valid, .op_src_kind, .op_src_vec, .op_src_elem, .op_first, .op_wb_kind, .op_wb_vec,
-    .op_wb_elem, .op_cond, .op_link, .op_col0, .op_pass_start, .op_res_strobe, .op_coef_idx,
-    .st_valid, .st_a, .st_b, .st_first, .st_w,
+    .op_wb_elem, .op_cond, .op_link, .op_col0, .op_pass_start, .op_res_strobe, .op_coef_group,
+    .op_coef_member,
+    .st_valid, .st_a_select_early(st_a_select), .st_a_early, .st_b_group, .st_b_member, .st_first, .st_w,
     .ld_start, .ld_kind, .ld_link, .ld_parent, .ld_par_fwd, .ld_leaf, .ld_leaf_fwd, .ld_last,
     .swap, .wr_start, .wr_link, .base_acc, .pass_start, .st_sat(1'b0), .st_ovf(1'b0),
     .stream_start, .stream_base, .stream_words, .pop, .push_desc, .push_base, .push_tuples, .push,
-    .active, .res_write, .res_link, .tile_clk_en, .tile_res_sat(12'h000), .tile_res_ovf(12'h000),
+    .active, .res_write_early(res_write), .res_link_early(res_link), .tile_clk_en, .tile_res_sat(12'h000), .tile_res_ovf(12'h000),
     .done_valid, .done_ctx, .done_links, .done_col0, .done_ncols, .done_reason, .done_ovf,
     .done_sat, .done_tag, .done_ready(1'b1), .ev_refused
   );
@@ -82,14 +85,8 @@ module seq_tb;
     errors++;
   endtask
 
-  // result memory writes take five cycles; a message is sent 600 cycles after the hand-over
-  assign res_busy = res_hold != 0;
-
+  // a message is sent 600 cycles after the hand-over
   always_ff @(posedge clk) begin
-    if (res_write)
-      res_hold <= 5;
-    else if (res_hold != 0)
-      res_hold <= res_hold - 1;
     if (done_valid)
       out_hold <= 600;
     else if (out_hold != 0)
@@ -185,7 +182,8 @@ module seq_tb;
       take_cycle = cycle;
     if (tile_clk_en != '0 && enable_cycle < take_cycle)
       enable_cycle = cycle;
-    if (op_pass_start && cycle - enable_cycle != 4)
+    // pass_start reaches the tiles' port registers 4 cycles after the clock enables
+    if (op_pass_start && cycle - enable_cycle != 2)
       fail($sformatf("pass_start %0d cycles after the clock enables", cycle - enable_cycle));
     if (dut.launch)
       steps.push_back(describe());
@@ -209,7 +207,7 @@ module seq_tb;
     if (rst_n)
       for (int l = 0; l < LANES; l++) begin
         logic [OP_W_TB-1:0] op;
-        op = dut.tile_row[3 + OP_W_TB*l +: OP_W_TB];
+        op = dut.tile_row[OP_W_TB*l +: OP_W_TB];
         if (!dut.tile_on)
           continue;
         if (op[TOP_ADDEND_LSB] && op_valid[l]) begin
@@ -309,10 +307,10 @@ module seq_tb;
     "LEAD | sF ld=F1.pf",
     "FWD 0 r0=z r1=0 p=0 | sFp ld=F2.pf w0",
     "FWDp 1 r0=0 r1=4 p=9 | sF ld=B2.l.lf.L w1",
-    "FWD 2 r0=4 r1=0 p=18 | sB g=108 t=126 a=114 ld=B1.L w2",
+    "FWD 2 r0=4 r1=0 p=18 | sB g=116 t=134 a=122 ld=B1.L w2",
     "FORM 2 r0=0 r1=2 s=18 W",
-    "BWD 2 r0=0 r1=2 a=f s=9 | sBp g=126 t=120 a=114 ld=B0",
-    "BWDp 1 r0=2 r1=0 a=f s=0 | sB g=120 t=z a=z",
+    "BWD 2 r0=0 r1=2 a=f s=9 | sBp g=134 t=128 a=122 ld=B0",
+    "BWDp 1 r0=2 r1=0 a=f s=0 | sB g=128 t=z a=z",
     "BWD 0 r0=0 r1=2 a=z"
   };
 
@@ -322,12 +320,12 @@ module seq_tb;
     "FWD 0 r0=z r1=0 p=0 | sF ld=F2 w0",
     "FWD 1 r0=0 r1=4 p=9 | sF ld=F3 w1",
     "FWD 2 r0=0 r1=4 p=18 | sF ld=B3.l.lf.L w2",
-    "FWD 3 r0=0 r1=4 p=27 | sB g=108 t=132 a=114 ld=B2.l w3",
+    "FWD 3 r0=0 r1=4 p=27 | sB g=116 t=140 a=122 ld=B2.l w3",
     "FORM 3 r0=0 r1=4 s=27 W",
-    "BWD 3 r0=0 r1=4 a=f s=0 | sB g=108 t=132 a=132 ld=B1.l",
+    "BWD 3 r0=0 r1=4 a=f s=0 | sB g=116 t=140 a=140 ld=B1.l",
     "FORM 2 r0=2 r1=4 s=18",
-    "BWD 2 r0=2 r1=4 r2=0 a=s s=9 | sB g=108 t=132 a=132 ld=B0",
-    "BWD 1 r0=0 r1=4 a=s | sB g=132 t=z a=z",
+    "BWD 2 r0=2 r1=4 r2=0 a=s s=9 | sB g=116 t=140 a=140 ld=B0",
+    "BWD 1 r0=0 r1=4 a=s | sB g=140 t=z a=z",
     "BWD 0 r0=4 r1=0 a=z"
   };
 
@@ -340,14 +338,14 @@ module seq_tb;
     "FWDp 2 r0=4 r1=0 p=18 | sF ld=F4 w2",
     "FWD 3 r0=4 r1=0 p=27 | sFp ld=B4.l.lf.L w3",
     "RST 4 r1=0 s=216 w4",
-    "FWDp 4 r0=0 r1=4 p=36 | sBp g=108 t=132 a=114 ld=B3.l.L",
+    "FWDp 4 r0=0 r1=4 p=36 | sBp g=116 t=140 a=122 ld=B3.l.L",
     "FORM 4 r0=0 r1=4 s=36 W",
-    "BWDp 4 r0=0 r1=4 a=f s=0 | sB g=108 t=138 a=114 ld=B2.l",
+    "BWDp 4 r0=0 r1=4 a=f s=0 | sB g=116 t=146 a=122 ld=B2.l",
     "FORM 3 r0=2 r1=6 s=27",
-    "BWD 3 r0=2 r1=6 a=f s=9 | sBp g=108 t=138 a=138 ld=B1",
+    "BWD 3 r0=2 r1=6 a=f s=9 | sBp g=116 t=146 a=146 ld=B1",
     "FORM 2 r0=0 r1=6 s=18",
-    "BWDp 2 r0=0 r1=6 a=s | sB g=138 t=132 a=132 ld=B0",
-    "BWD 1 r0=6 r1=4 a=s | sB g=132 t=z a=z",
+    "BWDp 2 r0=0 r1=6 a=s | sB g=146 t=140 a=140 ld=B0",
+    "BWD 1 r0=6 r1=4 a=s | sB g=140 t=z a=z",
     "BWD 0 r0=4 r1=0 a=z"
   };
 

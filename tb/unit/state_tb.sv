@@ -7,8 +7,11 @@ module state_tb;
 
   logic rst_n;
   logic [LANES-1:0] st_valid;
-  logic [LANES*8-1:0] st_a;
-  logic [LANES*8-1:0] st_b;
+  localparam int COPIES = 2;
+  logic [COPIES*LANES*(SS_COEF+2)-1:0] st_a_select;
+  logic [LANES*8-1:0] st_a_address;
+  logic [COPIES*LANES*8-1:0] st_b_group;
+  logic [COPIES*LANES*8-1:0] st_b_member;
   logic [LANES-1:0] st_first;
   logic [LANES*8-1:0] st_w;
   logic ld_start;
@@ -45,18 +48,37 @@ module state_tb;
   logic [63:0] fwd1_wr_mask;
   logic st_sat;
   logic st_ovf;
-  logic [LANES*7-1:0] rd_idx;
+  logic [COPIES*LANES*16-1:0] rd_group;
+  logic [COPIES*LANES*8-1:0] rd_member;
   logic [LANES*24-1:0] rd_value;
 
-  drnea_state dut (
+  // The coefficient select goes to the unit a cycle ahead of the rest of the
+  // operation, so the bench issues every operation through one register.
+  logic [LANES-1:0] issue_valid;
+  logic [COPIES*LANES*8-1:0] issue_b_group;
+  logic [COPIES*LANES*8-1:0] issue_b_member;
+  logic [LANES-1:0] issue_first;
+  logic [LANES*8-1:0] issue_w;
+
+  always_ff @(posedge clk) begin
+    issue_valid <= rst_n ? st_valid : '0;
+    issue_b_group <= st_b_group;
+    issue_b_member <= st_b_member;
+    issue_first <= st_first;
+    issue_w <= st_w;
+  end
+
+  drnea_state #(.READ_COPIES(COPIES)) dut (
     .clk,
     .rst_n,
     .scan_en(1'b0),
-    .st_valid,
-    .st_a,
-    .st_b,
-    .st_first,
-    .st_w,
+    .st_valid(issue_valid),
+    .st_a_select_early(st_a_select),
+    .st_a_early(st_a_address),
+    .st_b_group(issue_b_group),
+    .st_b_member(issue_b_member),
+    .st_first(issue_first),
+    .st_w(issue_w),
     .ld_start,
     .ld_kind,
     .ld_link,
@@ -93,25 +115,30 @@ module state_tb;
     .st_ovf
   );
 
-  drnea_coef u_coef (
+  drnea_coef #(.READ_COPIES(COPIES)) u_coef (
     .clk,
     .rst_n,
     .scan_en(1'b0),
     .swap,
     .coef_region,
     .coef_bank,
-    .rd_idx,
+    .rd_group,
+    .rd_member,
     .rd_value
   );
 
-  // memories: read data the cycle after the address, masked register file writes
+  // memories: read data the cycle after the address, masked register file
+  // writes; the link memory's data passes the top's register as well
+  logic [63:0] link_mem_out;
+
   logic [63:0] link_mem [256];
   logic [63:0] fwd0_mem [128];
   logic [63:0] fwd1_mem [128];
 
   always_ff @(posedge clk) begin
     if (link_rd_en)
-      link_rd_data <= link_mem[link_rd_addr];
+      link_mem_out <= link_mem[link_rd_addr];
+    link_rd_data <= link_mem_out;
     if (fwd0_rd_en)
       fwd0_rd_data <= fwd0_mem[fwd0_rd_addr];
     if (fwd1_rd_en)
@@ -189,18 +216,40 @@ module state_tb;
 
   task automatic clear_ops();
     st_valid = '0;
-    st_a = '0;
-    st_b = '0;
+    st_a_select = '0;
+    st_a_address = '0;
+    st_b_group = '0;
+    st_b_member = '0;
     st_first = '0;
     st_w = '1;
   endtask
 
+  // addresses go to the unit as one-hot group and member of their region
   task automatic set_op(input int lane, input int a, input int b, input bit first, input int w);
+    if (!((a < SS_COEF || a >= SA_ZERO) && ((b >= SS_COEF && b < SS_SIZE) || b >= SA_ZERO)))
+      $fatal(1, "state_tb: operation reads %0d and %0d across the regions", a, b);
     st_valid[lane] = 1'b1;
-    st_a[8*lane +: 8] = 8'(a);
-    st_b[8*lane +: 8] = 8'(b);
+    st_a_address[8*lane +: 8] = 8'(a);
+    for (int c = 0; c < COPIES; c++) begin
+      st_a_select[(SS_COEF+2)*(LANES*c + lane) +: SS_COEF+2] = '0;
+      if (a < SS_COEF)
+        st_a_select[(SS_COEF+2)*(LANES*c + lane) + a] = 1'b1;
+      else if (a == SA_ONE)
+        st_a_select[(SS_COEF+2)*(LANES*c + lane) + SS_COEF] = 1'b1;
+      else if (a == SA_MONE)
+        st_a_select[(SS_COEF+2)*(LANES*c + lane) + SS_COEF + 1] = 1'b1;
+      st_b_group[8*(LANES*c + lane) +: 8] = 8'(1) << (b >= SA_ZERO ? 7 : (b - SS_COEF) / 8);
+      st_b_member[8*(LANES*c + lane) +: 8] = 8'(1) << (b % 8);
+    end
     st_first[lane] = first;
     st_w[8*lane +: 8] = 8'(w);
+  endtask
+
+  task automatic set_coef_index(input int lane, input int index);
+    for (int c = 0; c < COPIES; c++) begin
+      rd_group[16*(LANES*c + lane) +: 16] = 16'(1) << (index / 8);
+      rd_member[8*(LANES*c + lane) +: 8] = 8'(1) << (index % 8);
+    end
   endtask
 
   task automatic idle_controls();
@@ -223,12 +272,12 @@ module state_tb;
     fwd0_read_first = -1;
   endtask
 
-  // rest of a step after cycle 0: cycles 1 to 11, swap in cycle 12
+  // rest of a step after cycle 0: cycles 1 to 12, swap in cycle 13
   logic [23:0] saved [SS_SIZE];
   logic [SS_COEF*24-1:0] region_at_swap;
 
   task automatic finish_step();
-    repeat (11) tick();
+    repeat (12) tick();
     swap = 1'b1;
     for (int i = 0; i < SS_SIZE; i++)
       saved[i] = dut.store[i];
@@ -241,6 +290,8 @@ module state_tb;
   task automatic check_link(input int link, input int count, input string name);
     for (int v = 0; v < count; v++)
       check(dut.store[v] == link_value(link, v), $sformatf("%s: value %0d of link %0d", name, v, link));
+    for (int k = 0; k < 3; k++)
+      check(dut.store[SS_PCOPY + k] == link_value(link, 9 + k), $sformatf("%s: copy of p %0d", name, k));
   endtask
 
   task automatic check_kept(input int first, input int last, input string name);
@@ -249,6 +300,7 @@ module state_tb;
   endtask
 
   logic [23:0] mac [2];
+  logic [23:0] old_value;
   logic [31:0] acc;
 
   initial begin
@@ -262,7 +314,8 @@ module state_tb;
     ld_leaf_fwd = 1'b0;
     ld_last = 1'b0;
     wr_link = '0;
-    rd_idx = '0;
+    rd_group = '0;
+    rd_member = '0;
     // link records of values within +-4.0, so that the plain operations neither clamp nor wrap
     for (int link = 0; link < 24; link++) begin
       logic [575:0] record;
@@ -297,13 +350,15 @@ module state_tb;
       check(dut.store[SS_PAR + 9 + i] == base_acc[24*i +: 24], $sformatf("base linear a, value %0d", i));
     check(fwd0_read_first < 0, "no parent read for a link on the base");
 
-    // state operations: copies, negations, products and two sums of three products
+    // state operations: copies, negations, products of both regions, two sums
+    // of three products, the p copy as the operand
     mac[0] = '0;
     for (int e = 0; e < 6; e++) begin
-      set_op(0, SA_ONE, e, 1'b1, SS_V + e);
-      set_op(1, SA_MONE, 6 + e, 1'b1, SS_A + e);
-      set_op(2, 12 + e, 13 + e, 1'b1, SS_F + e);
-      set_op(3, e, 6 + e, e % 3 == 0, (e % 3 == 2) ? 148 + e / 3 : 255);
+      set_op(0, e, SA_ONE, 1'b1, SS_V + e);
+      set_op(1, 6 + e, SA_MONE, 1'b1, SS_A + e);
+      set_op(2, 12 + e, SS_PCOPY + e % 3, 1'b1, SS_F + e);
+      set_op(3, e, SS_PCOPY + e % 3, e % 3 == 0, (e % 3 == 2) ? 148 + e / 3 : 255);
+      set_op(4, SA_ONE, SS_PAR + 9 + e % 3, 1'b1, 130 + e);
       tick();
     end
     clear_ops();
@@ -312,37 +367,59 @@ module state_tb;
       check(dut.store[SS_V + e] == link_value(0, e), $sformatf("copy by 1.0, value %0d", e));
       check(dut.store[SS_A + e] == clamp(rounded_product(24'hff0000, link_value(0, 6 + e))),
             $sformatf("copy by -1.0, value %0d", e));
-      check(dut.store[SS_F + e] == clamp(rounded_product(link_value(0, 12 + e), link_value(0, 13 + e))),
+      check(dut.store[SS_F + e] == clamp(rounded_product(link_value(0, 12 + e), link_value(0, 9 + e % 3))),
             $sformatf("product, value %0d", e));
+      check(dut.store[130 + e] == base_acc[24*(e % 3) +: 24], $sformatf("operand region copy, value %0d", e));
     end
     for (int s = 0; s < 2; s++) begin
       acc = '0;
       for (int e = 3 * s; e < 3 * s + 3; e++)
-        acc = acc + rounded_product(link_value(0, e), link_value(0, 6 + e));
+        acc = acc + rounded_product(link_value(0, e), link_value(0, 9 + e % 3));
       check(dut.store[148 + s] == clamp(acc), $sformatf("sum of three products %0d", s));
     end
 
     // write-back is seen by an operation issued 4 cycles later, not 3
-    set_op(0, SA_ONE, 1, 1'b1, 150);
+    set_op(0, 1, SA_ONE, 1'b1, 150);
     tick();
     clear_ops();
     repeat (3) tick();
-    set_op(0, SA_ONE, 2, 1'b1, 150);
+    set_op(0, 2, SA_ONE, 1'b1, 150);
     tick();
     clear_ops();
     repeat (2) tick();
     set_op(1, SA_ONE, 150, 1'b1, 151);
     tick();
-    set_op(1, SA_ONE, 150, 1'b1, 152);
+    set_op(1, SA_ONE, 150, 1'b1, 156);
     tick();
     clear_ops();
     repeat (4) tick();
     check(dut.store[151] == link_value(0, 1), "read 3 cycles after a write gets the old value");
-    check(dut.store[152] == link_value(0, 2), "read 4 cycles after a write gets the new value");
+    check(dut.store[156] == link_value(0, 2), "read 4 cycles after a write gets the new value");
 
-    // sticky flags
+    // the coefficient port reads ahead: a write-back is seen 4 cycles after
+    // its issue, not 3
+    old_value = dut.store[100];
+    set_op(0, 3, SA_ONE, 1'b1, 100);
+    tick();
+    clear_ops();
+    repeat (2) tick();
+    set_op(1, 100, SA_ONE, 1'b1, 157);
+    tick();
+    set_op(1, 100, SA_ONE, 1'b1, 158);
+    tick();
+    clear_ops();
+    repeat (5) tick();
+    check(dut.store[157] == old_value, "coefficient read 3 cycles after a write gets the old value");
+    check(dut.store[158] == link_value(0, 3), "coefficient read 4 cycles after a write gets the new value");
+
+    // sticky flags, from the largest value copied to the operand region
     check(!st_sat && !st_ovf, "no status after plain operations");
-    set_op(2, 23, 23, 1'b1, 153);
+    set_op(2, 23, SA_ONE, 1'b1, 155);
+    tick();
+    clear_ops();
+    repeat (4) tick();
+    check(!st_sat && !st_ovf, "no status after a copy of the largest value");
+    set_op(2, 23, 155, 1'b1, 153);
     tick();
     clear_ops();
     repeat (4) tick();
@@ -351,11 +428,11 @@ module state_tb;
     tick();
     pass_start = 1'b0;
     check(!st_sat && !st_ovf, "pass_start clears the flags");
-    set_op(3, 23, 23, 1'b1, 255);
+    set_op(3, 23, 155, 1'b1, 255);
     tick();
-    set_op(3, 23, 23, 1'b0, 255);
+    set_op(3, 23, 155, 1'b0, 255);
     tick();
-    set_op(3, 23, 23, 1'b0, 255);
+    set_op(3, 23, 155, 1'b0, 255);
     tick();
     clear_ops();
     repeat (4) tick();
@@ -366,17 +443,30 @@ module state_tb;
 
     // coefficient read ports
     for (int l = 0; l < LANES; l++)
-      rd_idx[7*l +: 7] = 7'(l == 0 ? 125 : l == 1 ? 126 : l == 2 ? 127 : 17);
+      set_coef_index(l, l == 0 ? 125 : l == 1 ? 126 : l == 2 ? 127 : l == 3 ? 17 : SS_COEF - 1);
     tick();
     check(rd_value[23:0] == 24'h0 && rd_value[47:24] == 24'h010000 && rd_value[71:48] == 24'hff0000,
           "coefficient constants");
     check(rd_value[95:72] == coef_bank[24*17 +: 24], "coefficient read of value 17");
+    check(rd_value[119:96] == coef_bank[24*(SS_COEF-1) +: 24], "coefficient read of the last value");
 
-    // LEAD: forward of link 0 by the state; link 1 loads with the parent forwarded
+    // LEAD: forward of link 0 by the state; link 1 loads with the parent
+    // forwarded, and an operation issued in the first cycle after the swap
+    // reads the new record through the coefficient port
     start_load(2'd1, 1, 0, 1'b1, 1'b0, 1'b0, 1'b0);
     tick();
     idle_controls();
-    finish_step();
+    repeat (12) tick();
+    swap = 1'b1;
+    for (int i = 0; i < SS_SIZE; i++)
+      saved[i] = dut.store[i];
+    set_op(0, 5, SA_ONE, 1'b1, 159);
+    tick();
+    swap = 1'b0;
+    clear_ops();
+    repeat (5) tick();
+    check(dut.store[159] == link_value(1, 5), "coefficient read in the first cycle after the swap");
+    saved[159] = dut.store[159];
     check_link(1, 24, "forward load");
     for (int e = 0; e < 6; e++) begin
       check(dut.store[SS_PAR + e] == saved[SS_V + e], $sformatf("forwarded parent v %0d", e));
@@ -390,8 +480,8 @@ module state_tb;
     start_load(2'd1, 2, 0, 1'b0, 1'b0, 1'b0, 1'b0);
     tick();
     idle_controls();
-    repeat (5) tick();
-    check(fwd0_write_last == 4 && fwd1_write_last == 2, "forward state writes in cycles 0 to 4");
+    repeat (6) tick();
+    check(fwd0_write_last == 5 && fwd1_write_last == 3, "forward state writes in cycles 1 to 5");
     for (int e = 0; e < 6; e++) begin
       check(fwd_value(0, 0, e) == coef_bank[24*(SS_V + e) +: 24], $sformatf("fwd_mem_0 v %0d", e));
       check(fwd_value(0, 0, 6 + e) == coef_bank[24*(SS_A + e) +: 24], $sformatf("fwd_mem_0 a %0d", e));
@@ -407,11 +497,12 @@ module state_tb;
       saved[i] = dut.store[i];
     tick();
     swap = 1'b0;
-    check(fwd0_read_first == 5, $sformatf("parent reads start in cycle 5, seen %0d", fwd0_read_first));
+    check(fwd0_read_first == 6, $sformatf("parent reads start in cycle 6, seen %0d", fwd0_read_first));
     check_link(2, 24, "forward load from memory");
     for (int v = 0; v < 12; v++)
       check(dut.store[SS_PAR + v] == fwd_value(0, 0, v), $sformatf("parent v and a from fwd_mem_0, value %0d", v));
-    check_kept(SS_FLEAF, SS_SIZE - 1, "forward swap");
+    check_kept(SS_FLEAF, SS_PCOPY - 1, "forward swap");
+    check_kept(SS_PCOPY + 3, SS_SIZE - 1, "forward swap");
 
     // backward load of link 1: a leaf, and its parent's last child
     start_load(2'd2, 1, 0, 1'b0, 1'b1, 1'b0, 1'b1);
@@ -434,7 +525,7 @@ module state_tb;
     check_link(3, 12, "backward load, leaf forwarded");
     for (int e = 0; e < 6; e++)
       check(dut.store[SS_FLEAF + e] == saved[SS_F + e], $sformatf("forwarded leaf f %0d", e));
-    check_kept(SS_FPAR, SS_SIZE - 1, "backward load, leaf forwarded");
+    check_kept(SS_FPAR, SS_PCOPY - 1, "backward load, leaf forwarded");
 
     // a swap without a load only copies the bank
     start_load(2'd0, 0, 0, 1'b0, 1'b0, 1'b0, 1'b0);
