@@ -84,7 +84,7 @@ module drnea (
   drnea_cfg u_cfg (
     .cfg_clk        (cfg_clk),
     .cfg_rst_n_sync (cfg_rst_n_sync),
-    .cfg_rst_n_raw  (cfg_rst_n),
+    .cfg_rst_n_clear (cfg_rst_n_sync),
     .clk            (clk),
     .rst_n          (rst_n_sync),
     .cfg_req        (cfg_req),
@@ -124,7 +124,7 @@ module drnea (
   drnea_stream_in u_stream_in (
     .clk              (clk),
     .rst_n            (rst_n_sync),
-    .rst_n_raw        (rst_n),
+    .rst_n_clear      (rst_n_sync),
     .in_valid         (in_valid),
     .in_data          (in_data),
     .in_ready         (in_ready),
@@ -169,7 +169,7 @@ module drnea (
   drnea_stream_out u_stream_out (
     .clk          (clk),
     .rst_n        (rst_n_sync),
-    .rst_n_raw    (rst_n),
+    .rst_n_clear  (rst_n_sync),
     .out_ready    (out_ready),
     .out_valid    (out_valid),
     .out_data     (out_data),

@@ -1,7 +1,7 @@
 module drnea_cfg (
   input  logic         cfg_clk,
   input  logic         cfg_rst_n_sync,
-  input  logic         cfg_rst_n_raw,
+  input  logic         cfg_rst_n_clear,
   input  logic         clk,
   input  logic         rst_n,
 
@@ -316,7 +316,7 @@ module drnea_cfg (
   end
 
   // cfg_ack drops with the synchronized level, a cycle ahead of ack_seen, and
-  // at once with the reset pin.
-  assign cfg_ack = ack_sync && ack_seen && cfg_rst_n_raw;
+  // at once with the reset synchronizer's output, which falls with the pin.
+  assign cfg_ack = ack_sync && ack_seen && cfg_rst_n_clear;
 
 endmodule

@@ -1,7 +1,7 @@
 module drnea_stream_in (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         rst_n_raw,
+  input  logic         rst_n_clear,
 
   input  logic         in_valid,
   input  logic [127:0] in_data,
@@ -66,10 +66,10 @@ module drnea_stream_in (
     end
   end
 
-  // The raw pin closes the port as soon as reset is asserted. Registers take
-  // the unforced ready, so the pin reaches none of them.
+  // The reset synchronizer's output falls with the pin, without a clock edge, so
+  // it closes the port as soon as reset is asserted. Registers take the unforced ready.
   assign ready = start[1] && (!beat_valid || beat_done);
-  assign in_ready = ready && rst_n_raw;
+  assign in_ready = ready && rst_n_clear;
 
   // load state
   logic       loading;

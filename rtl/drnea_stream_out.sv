@@ -1,7 +1,7 @@
 module drnea_stream_out (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         rst_n_raw,
+  input  logic         rst_n_clear,
 
   input  logic         out_ready,
   output logic         out_valid,
@@ -213,8 +213,8 @@ module drnea_stream_out (
     end
   end
 
-  // the raw pin forces the port only, and no register sees it
-  assign out_valid = entry_valid[0] && rst_n_raw;
+  // the reset synchronizer's output falls with the pin and forces the port only
+  assign out_valid = entry_valid[0] && rst_n_clear;
   assign out_data = entry_data[0];
 
   // end of message

@@ -72,7 +72,7 @@ module io_tb;
   drnea_cfg u_cfg (
     .cfg_clk        (cfg_clk),
     .cfg_rst_n_sync (cfg_rst_n_sync),
-    .cfg_rst_n_raw  (cfg_rst_n),
+    .cfg_rst_n_clear (cfg_rst_n),
     .clk            (clk),
     .rst_n          (rst_n_sync),
     .cfg_req        (cfg_req),
@@ -111,7 +111,7 @@ module io_tb;
   drnea_stream_in u_stream_in (
     .clk              (clk),
     .rst_n            (rst_n_sync),
-    .rst_n_raw        (rst_n),
+    .rst_n_clear      (rst_n),
     .in_valid         (in_valid),
     .in_data          (in_data),
     .in_ready         (in_ready),
@@ -177,7 +177,7 @@ module io_tb;
   drnea_stream_out u_stream_out (
     .clk          (clk),
     .rst_n        (rst_n_sync),
-    .rst_n_raw    (rst_n),
+    .rst_n_clear  (rst_n),
     .out_ready    (out_ready),
     .out_valid    (out_valid),
     .out_data     (out_data),

@@ -49,7 +49,7 @@ flatten
 opt_clean
 select -set storage $storage
 select -assert-any @storage
-select -set raw w:cfg_rst_n_raw $cone
+select -set raw w:cfg_rst_n_clear $cone
 select -assert-any @raw w:cfg_ack %i
 select -assert-none @raw @storage %i
 select -set pins w:cfg_req w:cfg_we %u w:cfg_addr %u w:cfg_wdata %u $cone
@@ -66,7 +66,7 @@ proc
 opt_clean
 select -set storage $storage
 select -assert-any @storage
-select -set raw w:rst_n_raw $cone
+select -set raw w:rst_n_clear $cone
 select -assert-any @raw w:$port %i
 select -assert-none @raw @storage %i
 YS
@@ -124,7 +124,7 @@ import shutil
 import sys
 
 mutants = [
-    ("ack_raw", "drnea_cfg", "assign cfg_ack = ack_sync && ack_seen && cfg_rst_n_raw;",
+    ("ack_raw", "drnea_cfg", "assign cfg_ack = ack_sync && ack_seen && cfg_rst_n_clear;",
      "assign cfg_ack = ack_sync && ack_seen;"),
     ("count0", "drnea_stream_in", "load_left <= (beat[103:96] == 8'd0) ? 8'd1 : beat[103:96];",
      "load_left <= beat[103:96];"),
@@ -133,10 +133,10 @@ mutants = [
     ("depth2", "drnea_stream_out", "{2'b00, in_flight}) < 3'd3);", "{2'b00, in_flight}) < 3'd2);"),
     ("err_prio", "drnea_cfg", "error_bits <= (error_bits & ~error_clear) | error_set;",
      "error_bits <= (error_bits | error_set) & ~error_clear;"),
-    ("ir_raw", "drnea_stream_in", "assign in_ready = ready && rst_n_raw;", "assign in_ready = ready;"),
+    ("ir_raw", "drnea_stream_in", "assign in_ready = ready && rst_n_clear;", "assign in_ready = ready;"),
     ("joint_busy", "drnea_cfg", "assign joint_blocked = joint_write && ((sel_joint_ctx & ctx_in_use) != 2'b00);",
      "assign joint_blocked = 1'b0;"),
-    ("ov_raw", "drnea_stream_out", "assign out_valid = entry_valid[0] && rst_n_raw;",
+    ("ov_raw", "drnea_stream_out", "assign out_valid = entry_valid[0] && rst_n_clear;",
      "assign out_valid = entry_valid[0];"),
     ("passend", "drnea_stream_out", "beat_pass_end <= issue_last;", "beat_pass_end <= issue_last || issue_header;"),
     ("pop_noready", "drnea_stream_out", "assign pop = entry_valid[0] && out_ready;", "assign pop = entry_valid[0];"),
