@@ -159,7 +159,7 @@ Bits not listed are ignored. A header of any other type is dropped, and sets ``E
 
 A load header is followed by ``ceil(count / 2)`` data beats. Data beat ``k`` carries word ``first + 2k`` in bits 63:0 and word ``first + 2k + 1`` in bits 127:64. When the count is odd, bits 127:64 of the last beat are ignored. Word addresses wrap at 256.
 
-A pass header enters the pass queue, which holds one pending pass besides the running one. ``in_ready`` stays low while a pass header waits for a free queue entry.
+A pass header enters the pass queue, which holds one pending pass besides the running one. A pass header that finds a pass pending is taken into the input register and held there, and ``in_ready`` stays low until the pending pass starts. The input register takes a beat before its type is known, because ``in_ready`` cannot depend on ``in_data`` within the port budgets.
 
 Link record
 ~~~~~~~~~~~
@@ -326,7 +326,7 @@ Outcomes where requests meet
    * - load of the other context during a pass
      - proceeds at once
    * - pass header while a pass is pending
-     - waits (``in_ready`` low) until the pending pass starts
+     - taken into the input register; the next beat waits (``in_ready`` low) until the pending pass starts
    * - table or table-valid write to a context in use
      - acknowledged, discarded, ``ERROR.busy_write`` set
    * - pass on a context whose table-valid bit is clear

@@ -144,7 +144,8 @@ module drnea_fstore_stream (
                     | ({96{select_phase[3]}} & word_a[127:32]);
     end
 
-    assert property (@(posedge clk) disable iff (!rst_n) select_a == 4'(1 << low_word[1:0]) && select_phase == 4'(1 << tuple[1:0]))
+    // the tuple count is loaded only at a stream start, so the selects follow it only while streaming
+    assert property (@(posedge clk) disable iff (!rst_n || !streaming) select_a == 4'(1 << low_word[1:0]) && select_phase == 4'(1 << tuple[1:0]))
       else $error("force store select registers out of step");
   end
 

@@ -68,7 +68,6 @@ module drnea_stream_in (
 
   // The reset synchronizer's output falls with the pin, without a clock edge, so
   // it closes the port as soon as reset is asserted. Registers take the unforced ready.
-  assign ready = start[1] && (!beat_valid || beat_done);
   assign in_ready = ready && rst_n_clear;
 
   // load state
@@ -78,11 +77,14 @@ module drnea_stream_in (
   logic [7:0] load_left;
   logic       high_half;
   logic       ctx_busy;
+  logic       header_ctx_busy;
+  logic       data_blocked;
   logic       write_word;
   logic       last_word;
 
   assign ctx_busy = ctx_in_use_other[load_ctx] || ctx_pending[load_ctx];
-  assign load_waiting = loading && beat_valid && ctx_busy;
+  assign header_ctx_busy = ctx_in_use_other[beat[120]] || ctx_pending[beat[120]];
+  assign load_waiting = data_blocked;
   assign write_word = loading && beat_valid && !ctx_busy;
   assign last_word = load_left == 8'd1;
 
@@ -98,6 +100,10 @@ module drnea_stream_in (
   assign load_header = header && beat_type == TYPE_LOAD;
   assign pass_header = header && beat_type == TYPE_PASS;
   assign pass_push = pass_header && !q_valid;
+
+  // no data beat of a load is taken while its context is in use
+  assign data_blocked = loading ? ctx_busy : load_header && header_ctx_busy;
+  assign ready = start[1] && (!beat_valid || beat_done) && !data_blocked;
 
   always_comb begin
     beat_done = 1'b0;

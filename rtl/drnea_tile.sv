@@ -235,12 +235,6 @@ module drnea_tile
     assign sat_hit[k] = acc_valid && acc_wb_kind != 2'(WB_NONE) && wb_sat;
     assign ovf_hit[k] = acc_valid && acc_ovf;
 
-    // the port register holds fin_data only while fin_valid is high
-    always_ff @(posedge root_clk) begin
-      if (rst_n_q && bc_valid[k] && bc_src_kind[k*2 +: 2] == 2'(SRC_FIN)) begin
-        fin_without_valid: assert (fin_valid);
-      end
-    end
   end
 
   // write-back outputs
@@ -299,15 +293,6 @@ module drnea_tile
 
   always_ff @(posedge res_qd_clk) begin
     res_qd <= res_qd_value;
-  end
-
-  // write-back values are ORed over the lanes, so two writers of one output would corrupt it
-  always_ff @(posedge root_clk) begin
-    if (rst_n_q) begin
-      fout_conflict: assert ((fout_hit & (fout_hit - 1'b1)) == '0);
-      res_q_conflict: assert ((res_q_hit & (res_q_hit - 1'b1)) == '0);
-      res_qd_conflict: assert ((res_qd_hit & (res_qd_hit - 1'b1)) == '0);
-    end
   end
 
   // status

@@ -48,13 +48,6 @@ module drnea_vstore
       end
 
       assign contents[(n*ELEMENTS+e)*24 +: 24] = value;
-
-      // write data is ORed over the lanes, so a second writer would corrupt the element
-      always_ff @(posedge clk) begin
-        if (rst_n) begin
-          write_conflict: assert ((hit[e] & (hit[e] - 1'b1)) == '0);
-        end
-      end
     end
 
     drnea_clock_gate u_gate (

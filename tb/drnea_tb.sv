@@ -1312,13 +1312,14 @@ module drnea_tb;
       send_pass(junk, 1, junk.col0, junk.ncols, t2, ok);
       if (case_clean(junk)) send_pass(junk, 1, junk.col0 + 1, junk.ncols - 1, t3, ok);
       else send_pass(junk, 1, junk.col0, junk.ncols, t3, ok);
+      // the third header is held in the input register, so the beat after it waits for the pending pass
+      send_pass(longc, 0, longc.col0, longc.ncols, t4, ok);
       n = 0;
       while (!hdr_cycle.exists(t1) && n < 32) begin
         @(posedge clk);
         n++;
       end
-      if (!hdr_cycle.exists(t1)) fail("a third pass header was taken while a pass was pending");
-      send_pass(longc, 0, longc.col0, longc.ncols, t4, ok);
+      if (!hdr_cycle.exists(t1)) fail("a beat after a third pass header was taken while a pass was pending");
       wait_idle();
       check_quiet();
       check_all_regs(1'b1);
