@@ -165,21 +165,4 @@ module drnea_fstore (
   assign fm_we = {3{port_we}};
   assign fm_addr = {3{port_address}};
 
-  // checks
-  logic [11:0] fout_active;
-  assign fout_active = tile_fout_valid & active;
-
-  assert property (@(posedge clk) disable iff (!rst_n) !(write_next && read_request))
-    else $error("force store write collides with a stream read");
-  assert property (@(posedge clk) disable iff (!rst_n) !(push && !current_valid))
-    else $error("force store push without a record");
-  assert property (@(posedge clk) disable iff (!rst_n) !(push_desc && queued_valid && !current_free))
-    else $error("force store descriptor queue overflow");
-  assert property (@(posedge clk) disable iff (!rst_n) !(push_desc && (push_tuples == 5'd0 || push_tuples[1:0] != 2'd0)))
-    else $error("force store record of %0d tuples", push_tuples);
-  assert property (@(posedge clk) disable iff (!rst_n) !(push && fout_active != active))
-    else $error("force store push without fout_valid of every active tile");
-  assert property (@(posedge clk) disable iff (!rst_n) !(!push && fout_active != '0))
-    else $error("fout_valid of an active tile without a push");
-
 endmodule

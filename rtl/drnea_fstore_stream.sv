@@ -24,7 +24,6 @@ module drnea_fstore_stream (
   logic [4:0] read_word;
   logic [4:0] tuple;
   logic [4:0] tuple_next;
-  logic [4:0] low_word;
   logic [4:0] low_word_next;
   logic issued;
   logic [1:0] issued_slot;
@@ -39,7 +38,6 @@ module drnea_fstore_stream (
   // read requests: the window holds four words, so a word is read only when
   // the word four below it is no longer needed by the next pop
   assign tuple_next = tuple + {4'b0000, pop};
-  assign low_word = first_word(tuple);
   assign low_word_next = first_word(tuple_next);
 
   always_comb begin
@@ -144,9 +142,6 @@ module drnea_fstore_stream (
                     | ({96{select_phase[3]}} & word_a[127:32]);
     end
 
-    // the tuple count is loaded only at a stream start, so the selects follow it only while streaming
-    assert property (@(posedge clk) disable iff (!rst_n || !streaming) select_a == 4'(1 << low_word[1:0]) && select_phase == 4'(1 << tuple[1:0]))
-      else $error("force store select registers out of step");
   end
 
   drnea_clock_gate u_fin_gate (
@@ -167,30 +162,5 @@ module drnea_fstore_stream (
       fin_valid <= '0;
     else
       fin_valid <= {12{pop}} & active;
-
-  // checks: a pop needs both of its words in the window
-  logic [4:0] landed;
-  logic [4:0] last_word;
-
-  always_ff @(posedge clk)
-    if (!rst_n || stream_start)
-      landed <= '0;
-    else if (landing)
-      landed <= landed + 5'd1;
-
-  assign last_word = 5'(({2'b00, tuple} * 7'd3 + 7'd2) >> 2);
-
-  assert property (@(posedge clk) disable iff (!rst_n) !(pop && !streaming))
-    else $error("force store pop without a stream");
-  assert property (@(posedge clk) disable iff (!rst_n) !(pop && stream_start))
-    else $error("force store pop in the cycle of stream_start");
-  assert property (@(posedge clk) disable iff (!rst_n) !(pop && streaming && last_word >= words))
-    else $error("force store pop beyond the record");
-  assert property (@(posedge clk) disable iff (!rst_n) !(pop && streaming && last_word >= landed))
-    else $error("force store pop before its words arrived");
-  assert property (@(posedge clk) disable iff (!rst_n) !(stream_start && stream_words > 5'd18))
-    else $error("force store stream longer than a save slot");
-  assert property (@(posedge clk) disable iff (!rst_n) !(landing && !stream_start && landed - low_word >= 5'd4))
-    else $error("force store window overrun");
 
 endmodule

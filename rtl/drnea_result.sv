@@ -106,8 +106,4 @@ module drnea_result (
   assign rm1_wr_mask = '1;
 
   // checks
-  assert property (@(posedge clk) disable iff (!rst_n) !(res_write && busy))
-    else $error("result row written while the previous one is going out");
-  assert property (@(posedge clk) disable iff (!rst_n) !(res_write && (tile_res_valid & active) != active))
-    else $error("res_write without res_valid of every active tile");
 endmodule

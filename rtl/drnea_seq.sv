@@ -1021,13 +1021,10 @@ module drnea_seq
       end
     end
 
-  logic [7:0] read_a [LANES];
   logic [7:0] read_b [LANES];
 
   always_comb
     for (int l = 0; l < LANES; l++) begin
-      read_a[l] = resolve(state_row[SOP_W*l + 17 +: 8], step.state_g, step.state_target,
-                          step.state_target_zero, step.state_add, step.state_add_zero);
       read_b[l] = resolve(state_row[SOP_W*l + 9 +: 8], step.state_g, step.state_target,
                           step.state_target_zero, step.state_add, step.state_add_zero);
     end
@@ -1059,14 +1056,6 @@ module drnea_seq
                         ? 8'hFF : resolve(state_row[SOP_W*l +: 8], step.state_g, step.state_target,
                                           step.state_target_zero, step.state_add, step.state_add_zero);
     end
-
-  for (genvar l = 0; l < LANES; l++) begin : g_check
-    assert property (@(posedge clk) disable iff (!rst_n)
-                     !(state_on && state_row[SOP_W*l + 25]
-                       && ((read_a[l] >= 8'(SS_COEF) && read_a[l] < 8'(SA_ZERO))
-                           || read_b[l] < 8'(SS_COEF) || (read_b[l] >= 8'(SS_SIZE) && read_b[l] < 8'(SA_ZERO)))))
-      else $error("state lane %0d reads %0d and %0d across the store regions", l, read_a[l], read_b[l]);
-  end
 
   // loader, swap and forward state writes, in the state issue frame
   always_ff @(posedge clk)

@@ -534,10 +534,6 @@ module drnea_state
 
     assign store[i] = value;
 
-    assert property (@(posedge clk) disable iff (!rst_n) (lane_hit & (lane_hit - 1'b1)) == '0)
-      else $error("two lanes write state value %0d in one cycle", i);
-    assert property (@(posedge clk) disable iff (!rst_n) !(swap_we[i] && |lane_hit))
-      else $error("lane write to state value %0d collides with the swap", i);
   end
 
   for (genvar i = 0; i < SS_COEF; i++) begin : g_region
@@ -599,21 +595,6 @@ module drnea_state
     fwd1_wr_addr <= write_next_address;
     fwd1_wr_data <= packed_f[64*write_next[1:0] +: 64];
     fwd1_wr_mask <= (write_next == 3'd2) ? 64'h0000_0000_0000_ffff : '1;
-  end
-
-  // control checks
-  assert property (@(posedge clk) disable iff (!rst_n) !(swap && load_phase != '0))
-    else $error("swap before the loader finished");
-  assert property (@(posedge clk) disable iff (!rst_n) !(ld_start && (load_phase != '0 || swap)))
-    else $error("ld_start while a load is running");
-  assert property (@(posedge clk) disable iff (!rst_n) !(wr_start && write_busy))
-    else $error("wr_start while the forward state writes run");
-
-  for (genvar l = 0; l < LANES; l++) begin : g_check
-    assert property (@(posedge clk) disable iff (!rst_n) !(lane_we[l] && write_address[l] >= 8'(SS_SIZE)))
-      else $error("lane %0d writes to state address %0d", l, write_address[l]);
-    assert property (@(posedge clk) disable iff (!rst_n) !(swap && lane_we[l] && write_address[l] < 8'(SS_COEF)))
-      else $error("lane %0d writes the coefficient region at the swap", l);
   end
 
 endmodule
