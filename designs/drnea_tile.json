@@ -50,7 +50,18 @@
     "seconds": 40,
     "instance": "dut.u_tile_0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=robot18",
+      "+test=trees +seed=3",
+      "+test=refuse",
+      "+test=saturate",
+      "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=races",
+      "+test=registers +seed=4",
+      "+test=reset_mid +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=reset_sweep_reg +seed=6",
+      "+test=reset_sweep_stream +seed=7"
     ]
   },
   "spec": "doc/plan.rst",

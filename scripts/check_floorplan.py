@@ -224,6 +224,31 @@ def check_channels(design, lefs, target, report):
                 raise CheckError("channel of %.2f um outside 0..%.1f um" % (gap, target["max_um"]))
 
 
+def follow(net, end, design, lefs, target, by_inst_pin, depth):
+    """Next scan flop's output net (and 1), or the end net (and 0), through buffers and inverters."""
+    if net == end:
+        return end, 0
+    loads = [(i, p) for i, p in design["nets"].get(net, []) if i != "PIN"]
+    for inst, pin in loads:
+        if pin == target["scan_in_pin"]:
+            out = by_inst_pin.get((inst, target["scan_out_pin"]))
+            if out is None:
+                raise CheckError("scan flop %s drives nothing" % inst)
+            return out, 1
+    if depth == 0:
+        return None
+    for inst, pin in loads:
+        master = design["components"][inst]["master"]
+        if master.startswith(tuple(target["through_cells"])) and lefs[master]["pins"].get(pin) == "INPUT":
+            out = by_inst_pin.get((inst, "Y"))
+            if out is None:
+                continue
+            found = follow(out, end, design, lefs, target, by_inst_pin, depth - 1)
+            if found is not None:
+                return found
+    return None
+
+
 def check_chains(design, lefs, target, report):
     pin_nets = {name: pin["net"] for name, pin in design["pins"].items()}
     by_inst_pin = {}
@@ -243,22 +268,11 @@ def check_chains(design, lefs, target, report):
             if net in seen:
                 raise CheckError("chain %d loops at net %s" % (index, net))
             seen.add(net)
-            loads = [(i, p) for i, p in design["nets"].get(net, []) if i != "PIN"]
-            scan_loads = [(i, p) for i, p in loads if p == target["scan_in_pin"]]
-            buffers = [(i, p) for i, p in loads if lefs[design["components"][i]["master"]]["pins"].get(p) == "INPUT"
-                       and design["components"][i]["master"].startswith(tuple(target["through_cells"]))]
-            if scan_loads:
-                inst = scan_loads[0][0]
-                flops += 1
-                out_pin = target["scan_out_pin"]
-            elif buffers:
-                inst = buffers[0][0]
-                out_pin = "Y"
-            else:
+            found = follow(net, end, design, lefs, target, by_inst_pin, 4)
+            if found is None:
                 raise CheckError("chain %d is broken at net %s after %d flops" % (index, net, flops))
-            net = by_inst_pin.get((inst, out_pin))
-            if net is None:
-                raise CheckError("chain %d: %s/%s drives nothing" % (index, inst, out_pin))
+            net, was_flop = found
+            flops += was_flop
         lengths.append(flops)
     report.append("scan chains %s flops" % lengths)
     if min(lengths) == 0:
