@@ -304,7 +304,7 @@ Registers are 32 bits at word-aligned byte addresses. Reads of unmapped addresse
      - 0
      - joint ``i`` (0 to 23) of context ``c``: bits 4:0 parent (a link index, or 31 for the base), bit 8 joint type (0 revolute, 1 prismatic)
 
-A context is in use from the moment a pass on it enters the pass queue until that pass's result message has been sent. A write to ``JOINT[c][i]`` or to ``TABLE_VALID`` bit ``c`` while context ``c`` is in use is acknowledged and discarded, and sets ``ERROR.busy_write``. A ``TABLE_VALID`` write changes only the bits of contexts not in use.
+A context is in use from the moment a pass on it enters the pass queue until that pass's result message has been sent. A write to ``JOINT[c][i]`` or to ``TABLE_VALID`` bit ``c`` while context ``c`` is in use is acknowledged and discarded, and sets ``ERROR.busy_write``. A write whose handshake overlaps the moment its context stops being in use is either applied or discarded, and ``ERROR.busy_write`` shows which. A ``TABLE_VALID`` write changes only the bits of contexts not in use.
 
 ``BASE_ACC_*`` is copied when a pass starts, so a write takes effect from the next pass that starts after it.
 
@@ -345,7 +345,7 @@ Resets
 
 ``rst_n`` and ``cfg_rst_n`` are asynchronous and active low. Each is released to its domain through a two-flop synchronizer. ``rst_n`` must be held low for at least 16 ``clk`` cycles, and ``cfg_rst_n`` for at least 4 ``cfg_clk`` cycles. Both may be asserted together or in any order.
 
-While ``rst_n`` is low, ``in_ready`` and ``out_valid`` are low, from the falling edge of ``rst_n`` without waiting for a clock edge. A reset of the compute domain clears the pass queue, abandons a running pass and its result message, and clears every register to its reset value, including both table-valid bits. The link memories keep their contents, which the host must reload before use. ``in_ready`` rises no earlier than the fourth ``clk`` edge after ``rst_n`` rises, and a beat offered in the first cycle after the reset is accepted once it does. While ``rst_n`` is low a register request gets no acknowledge. A request that was already acknowledged keeps ``cfg_ack`` high for at most 3 more ``cfg_clk`` cycles, and its write has taken effect before the reset.
+While ``rst_n`` is low, ``in_ready`` and ``out_valid`` are low, from the falling edge of ``rst_n`` without waiting for a clock edge. A reset of the compute domain clears the pass queue, abandons a running pass and its result message, and clears every register to its reset value, including both table-valid bits. The link memories keep their contents, which the host must reload before use. ``in_ready`` rises no earlier than the fourth ``clk`` edge after ``rst_n`` rises, and a beat offered in the first cycle after the reset is accepted once it does. While ``rst_n`` is low, ``cfg_ack`` is low from the falling edge of ``rst_n`` and does not rise. A request that was not acknowledged before the reset has no lasting effect; if the host still holds it after the reset, it is performed again and acknowledged.
 
 While ``cfg_rst_n`` is low, ``cfg_ack`` is low from the falling edge of ``cfg_rst_n``. A reset of the configuration domain alone changes no register and no pass. A request in flight completes on the compute side at most once. If the host keeps ``cfg_req`` high through the reset, ``cfg_ack`` rises again after the reset for that same request. If the host drops it, the next request may be raised in the first cycle after the reset ends and is acknowledged normally.
 

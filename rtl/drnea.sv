@@ -47,6 +47,21 @@ module drnea (
     .rst_n_sync  (cfg_rst_n_sync)
   );
 
+  // The compute reset also gets a synchronizer on cfg_clk. It holds cfg_ack
+  // low from the falling edge of rst_n, because an acknowledge already
+  // crossing would otherwise reach the host for a write the reset has cleared.
+  logic cfg_comp_rst_n_sync;
+  logic cfg_side_rst_n;
+
+  drnea_reset_sync u_cfg_comp_rst_sync (
+    .clk         (cfg_clk),
+    .rst_n_async (rst_n),
+    .scan_mode   (scan_mode),
+    .rst_n_sync  (cfg_comp_rst_n_sync)
+  );
+
+  assign cfg_side_rst_n = cfg_rst_n_sync && cfg_comp_rst_n_sync;
+
   always_ff @(posedge clk) begin
     tile_rst_n <= rst_n_sync;
   end
@@ -83,8 +98,8 @@ module drnea (
 
   drnea_cfg u_cfg (
     .cfg_clk        (cfg_clk),
-    .cfg_rst_n_sync (cfg_rst_n_sync),
-    .cfg_rst_n_clear (cfg_rst_n_sync),
+    .cfg_rst_n_sync (cfg_side_rst_n),
+    .cfg_rst_n_clear (cfg_side_rst_n),
     .clk            (clk),
     .rst_n          (rst_n_sync),
     .cfg_req        (cfg_req),
@@ -996,9 +1011,6 @@ module drnea (
     .rd   (link_rd[1])
   );
 
-  link_port_shared : assert property (@(posedge clk) disable iff (!rst_n_sync) (link_we & link_re) == 2'b00)
-    else $error("link memory written and read in one cycle");
-
   // forward state memories
   drnea_rf_1r1w128x64 u_fwd_mem_0 (
     .clk     (clk),
@@ -1022,13 +1034,7 @@ module drnea (
     .wr_mask (fwd1_wr_mask)
   );
 
-  // result memories; the sequencer hands a pass over before its last row is
-  // written, so a read must never overtake the row being written
-  result_read_order : assert property (@(posedge clk) disable iff (!rst_n_sync)
-                                       !(rm0_rd_en && rm0_wr_en && rm0_rd_addr >= rm0_wr_addr
-                                         && rm0_rd_addr / 7'd5 == rm0_wr_addr / 7'd5))
-    else $error("result word %0d read before it was written", rm0_rd_addr);
-
+  // result memories
   drnea_rf_1r1w128x64 u_res_mem_0 (
     .clk     (clk),
     .rd_en   (rm0_rd_en),

@@ -1453,7 +1453,7 @@ module drnea_tb;
               pulse_resets(1'b0, 1'b1, 0, RST_MIN_CFG, 0.5);
             end
           join
-          reg_check(joint_addr(0, 20), 32'h11F, 32'h115, "JOINT written through a configuration reset");
+          reg_check(joint_addr(0, 20), 32'h11F, joint_sh[0][20], "JOINT written through a configuration reset");
           repeat (200) @(posedge clk);
           fork
             begin
@@ -1466,7 +1466,7 @@ module drnea_tb;
             end
             pulse_resets(1'b0, 1'b1, 0, RST_MIN_CFG, 0.5);
           join
-          @(posedge cfg_rst_n);
+          wait (cfg_rst_n === 1'b1);
           cfg_access(1'b0, R_ID, 0, data, 1'b0, acked);
           if (data !== ID_VALUE) fail("ID read in the first cycle after a configuration reset");
           reg_write(joint_addr(1, 21), 32'h10C);
@@ -1555,7 +1555,7 @@ module drnea_tb;
           value = $urandom & 32'h11F;
           reg_write(joint_addr(o % 2, 23), value);
           repeat (30) @(posedge clk);
-          reg_check(joint_addr(o % 2, 23), 32'h11F, value, "JOINT written after the sweep step");
+          reg_check(joint_addr(o % 2, 23), 32'h11F, joint_sh[o % 2][23], "JOINT written after the sweep step");
         end
         if (comp) begin
           after_reset_pass(1'b1);
