@@ -80,17 +80,41 @@ Second review
      - ``refuse_order`` case
    * - S2. A star needed ten 24-cycle restores, and the 13 correction products a link were left out of the count, about 1,250 cycles in all.
      - high
-     - A link writes its partials to the half that its parent did not, so a restore is needed only when that half was overwritten; the star and the leg-by-leg quadruped need none. Corrections are scheduled in the microprogram and counted.
+     - A link writes its partials to the half that its parent did not, so a restore is needed only when that half was overwritten; the star and the leg-by-leg quadruped need none. Corrections are scheduled in the microprogram and counted. A tree whose branch link has several legs of two or more links still restores for every leg after the first: link 0 with six legs of two takes 1,266 cycles, which stays open.
      - cycle model; ``FIGURE pass_cycles``
    * - S3. A tile stopped in a narrower second pass kept reporting the first pass's saturation.
      - medium
      - The pass status takes the tiles' sticky bits only from tiles that have a column in the pass.
-     - workload run: a saturating pass followed by a six-column pass
+     - vector pair ``sat_wide`` then ``robot18_b`` in the reference model; the system bench does not run this pair yet
    * - S4. Saturation in a first link prefetched during the previous pass was charged to the wrong pass.
      - medium
      - The state unit does not start a pass before the previous one ends, and its sticky bits are cleared at pass start.
-     - workload run: a clean pass followed back to back by a saturating one
+     - vector pair ``chain12`` then ``sat_intermediate`` in the reference model; the system bench does not run this pair yet
    * - S5. A ``BASE_ACC`` write during a pass changed the gravity of its later links, and a table write to a context in use had no defined effect on the table.
      - medium
      - ``BASE_ACC_*`` is copied at pass start; table and table-valid writes to a context in use are discarded with ``ERROR.busy_write``.
      - register race run
+
+Found during implementation
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 40 22
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - I1. The interface asked both that a load header be taken at once while a pass is pending and that a third pass header not be taken while one is pending. ``in_ready`` cannot depend on ``in_data`` within the port budgets, so a beat's type is known only after it is taken.
+     - low
+     - A pass header that finds a pass pending is held in the input register, and ``in_ready`` stays low until the pending pass starts.
+     - ``races`` run
+   * - I2. An acknowledge already crossing into ``cfg_clk`` reached the host after ``rst_n`` fell, for a write that the reset had cleared.
+     - medium
+     - A third reset synchronizer brings ``rst_n`` to ``cfg_clk`` and holds ``cfg_ack`` low.
+     - ``reset_sweep_stream`` run
+   * - I3. A link whose parent is a branch link that is not the link before it found the tile's partials of the wrong link when the parent's half had been overwritten by an earlier leg of two links; every such leg costs a 36-cycle restore, and link 0 with six such legs takes 1,266 cycles.
+     - medium
+     - none yet; the limit holds for the four trees of the throughput figure
+     - ``model/cycles.py``

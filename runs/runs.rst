@@ -1,0 +1,58 @@
+Runs
+====
+
+One row for each run that decided something. Slack is in ps, at SS for setup and FF for hold unless a note says otherwise; "placed" figures are at global placement with ideal clocks. The record of each run is the file named in the first column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Level
+     - Stage reached
+     - WNS
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Cell area (um2)
+   * - r01_lane_count
+     - tile at 3, 4, 5 lanes
+     - synthesis
+     - -20, -50, -45 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 13,250 / 16,777 / 20,214
+     - 1,880 / 2,358 / 2,853
+   * - r03_top_first_placement
+     - top, 4 lanes
+     - global placement
+     - -204, then -159
+     - -19.1, then -28.1
+     - 
+     - 15% of the die over capacity
+     - 
+     - 73,544
+     - 10,854
+   * - r02_tile_layout
+     - tile, 5 lanes
+     - GDS, whole sign-off
+     - +26.7
+     - 0
+     - +11.0
+     - none
+     - 0 router, deck clean
+     - 22,727 placed
+     - 3,308
+   * - r04_top_read_ahead
+     - top, 5 lanes
+     - global placement
+     - -38 (internal), -80 (with tile scan ports)
+     - -0.23, -0.61
+     - 
+     - 
+     - 
+     - 84,953
+     - 
