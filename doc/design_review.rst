@@ -114,7 +114,7 @@ Found during implementation
      - medium
      - A third reset synchronizer brings ``rst_n`` to ``cfg_clk`` and holds ``cfg_ack`` low.
      - ``reset_sweep_stream`` run
-   * - I3. A link whose parent is a branch link that is not the link before it found the tile's partials of the wrong link when the parent's half had been overwritten by an earlier leg of two links; every such leg costs a 36-cycle restore, and link 0 with six such legs takes 1,266 cycles.
+   * - I3. A branch link with several legs of two or more links needs a 36-cycle restore before every leg after the first, because each leg's second link overwrites the half that holds the branch link's partials. Link 0 with six legs of two links takes 1,266 cycles, over the limit of 1,200.
      - medium
      - none yet; the limit holds for the four trees of the throughput figure
      - ``model/cycles.py``
