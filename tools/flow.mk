@@ -29,7 +29,7 @@ export SET_RC_TCL   = $(PLATFORM_DIR)/setRC.tcl
 export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
 export KLAYOUT_TECH_FILE = $(PLATFORM_DIR)/KLayout/asap7.lyt
 export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
-export GDS_FILES = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+export GDS_FILES = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(BLOCK_GDS_FILES)
 
 # DFFHQx4 has no scan twin, so flops must map to DFFHQN
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
@@ -47,7 +47,7 @@ SYNTH  = gatesyn
 PNR    = laypnr
 VIEWER = openroad
 
-.PHONY: synth place image views congestion cts route finish
+.PHONY: synth place image views congestion cts groute route finish flat-timing
 
 synth: $(BUILD_DIR)/synth.v
 
@@ -58,7 +58,7 @@ $(BUILD_DIR)/synth.v: $(VERILOG_FILES) $(SYNTH_SDC_FILE) tools/synth.tcl $(DESIG
 
 place: $(BUILD_DIR)/placed.def
 
-$(BUILD_DIR)/placed.def: $(BUILD_DIR)/synth.v $(FLOORPLAN_TCL) $(PDN_TCL) flow/scripts/place.tcl flow/scripts/scan.tcl $(DESIGN_CONFIG) $(filter build/%,$(ADDITIONAL_LEFS))
+$(BUILD_DIR)/placed.def: $(BUILD_DIR)/synth.v $(FLOORPLAN_TCL) $(PDN_TCL) flow/scripts/place.tcl flow/scripts/scan.tcl $(SCAN_TCL) $(DESIGN_CONFIG) $(filter build/%,$(ADDITIONAL_LEFS))
 	$(PNR) -exit flow/scripts/place.tcl > $(BUILD_DIR)/place.log 2>&1 || (tail -40 $(BUILD_DIR)/place.log; exit 1)
 	$(MAKE) -f tools/flow.mk image
 
@@ -78,15 +78,19 @@ $(BUILD_DIR)/views/$(DESIGN_NAME)_%.lib: $(BUILD_DIR)/final.def flow/scripts/vie
 # the tree builder's own limits: skew in ps, with a reserve for routing, and the slew aim at the registers
 export CTS_ARGS ?= -max_skew 25 -max_slew 70
 
+CTS_TCL ?= flow/scripts/cts.tcl
+
 cts: $(BUILD_DIR)/cts.odb
 
-$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/placed.def flow/scripts/cts.tcl flow/scripts/load_corners.tcl
-	STAGE_INPUT=placed $(PNR) -exit flow/scripts/cts.tcl > $(BUILD_DIR)/cts.log 2>&1 || (tail -40 $(BUILD_DIR)/cts.log; exit 1)
+$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/placed.def $(CTS_TCL) flow/scripts/load_corners.tcl
+	STAGE_INPUT=placed $(PNR) -exit $(CTS_TCL) > $(BUILD_DIR)/cts.log 2>&1 || (tail -40 $(BUILD_DIR)/cts.log; exit 1)
+
+ROUTE_TCL ?= flow/scripts/route.tcl
 
 route: $(BUILD_DIR)/routed.odb
 
-$(BUILD_DIR)/routed.odb: $(BUILD_DIR)/cts.odb flow/scripts/route.tcl flow/scripts/load_corners.tcl
-	STAGE_INPUT=cts $(PNR) -exit flow/scripts/route.tcl > $(BUILD_DIR)/route.log 2>&1 || (tail -40 $(BUILD_DIR)/route.log; exit 1)
+$(BUILD_DIR)/routed.odb: $(BUILD_DIR)/cts.odb $(ROUTE_TCL) flow/scripts/load_corners.tcl
+	STAGE_INPUT=cts $(PNR) -exit $(ROUTE_TCL) > $(BUILD_DIR)/route.log 2>&1 || (tail -40 $(BUILD_DIR)/route.log; exit 1)
 
 finish: $(BUILD_DIR)/final.def
 
@@ -96,6 +100,39 @@ $(BUILD_DIR)/final.def: $(BUILD_DIR)/routed.odb flow/scripts/finish.tcl flow/scr
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD_DIR)/final.def IMAGE_PNG=$(BUILD_DIR)/final.png \
 	  $(VIEWER) -exit flow/scripts/save_image.tcl > $(BUILD_DIR)/final_image.log 2>&1
 
+# global route and its repair alone, to judge a placement or tree before detailed routing
+groute: $(BUILD_DIR)/cts.odb $(ROUTE_TCL) flow/scripts/load_corners.tcl
+	STAGE_INPUT=cts ROUTE_GLOBAL_ONLY=1 $(PNR) -exit $(ROUTE_TCL) > $(BUILD_DIR)/groute.log 2>&1 || (tail -40 $(BUILD_DIR)/groute.log; exit 1)
+
 congestion: $(BUILD_DIR)/placed.def flow/scripts/congestion.tcl
 	$(PNR) -exit flow/scripts/congestion.tcl > $(BUILD_DIR)/congestion.log 2>&1 || (tail -20 $(BUILD_DIR)/congestion.log; exit 1)
 	grep -E 'GRT-|^M[0-9] |^Total|Layer' $(BUILD_DIR)/congestion.log
+
+# flat timing of the top with the tiles' routed netlists and parasitics, one session for each mode and
+# corner; a missing or empty report stops the target
+flat_reports = $(foreach mode,func shift,$(BUILD_DIR)/flat/$(mode)_ss_setup.rpt $(BUILD_DIR)/flat/$(mode)_ff_hold.rpt)
+
+flat-timing: $(BUILD_DIR)/final.def scripts/flat_timing.tcl
+	rm -rf $(BUILD_DIR)/flat
+	for run in func:ss func:ff shift:ss shift:ff; do \
+	  mode=$${run%:*}; corner=$${run#*:}; \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner $(PNR) -exit scripts/flat_timing.tcl > $(BUILD_DIR)/flat_$${mode}_$$corner.log 2>&1 \
+	    || { tail -20 $(BUILD_DIR)/flat_$${mode}_$$corner.log; exit 1; }; \
+	  tail -6 $(BUILD_DIR)/flat_$${mode}_$$corner.log; \
+	done
+	for report in $(flat_reports); do \
+	  test -s $$report || { echo "missing $$report"; exit 1; }; \
+	done
+
+# equivalence of the placed netlist with the RTL, with scan held off
+EQUIV_DIR = $(BUILD_DIR)/equiv
+EQUIV_LIBS = $(foreach lib,$(LIB_FILES),$(EQUIV_DIR)/in/$(notdir $(basename $(lib))))
+
+equiv: $(EQUIV_DIR)/pass
+
+$(BUILD_DIR)/placed.v: $(BUILD_DIR)/placed.def flow/scripts/placed_netlist.tcl
+	$(PNR) -exit flow/scripts/placed_netlist.tcl > $(BUILD_DIR)/placed_netlist.log 2>&1 || (tail -20 $(BUILD_DIR)/placed_netlist.log; exit 1)
+
+$(EQUIV_DIR)/pass: $(BUILD_DIR)/placed.v $(VERILOG_FILES) tools/equiv.sh
+	rm -rf $(EQUIV_DIR) $(EQUIV_DIR).pass
+	bash tools/equiv.sh $(DESIGN_NAME) $(BUILD_DIR) $(EQUIV_DIR) "$(LIB_FILES)" "$(VERILOG_FILES)"
