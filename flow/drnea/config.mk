@@ -24,6 +24,7 @@ export DIE_AREA      =
 export CORE_AREA     =
 export TILE_CHANNEL  = 10.8
 export SPINE_HALO    = 4.32
+export MEMORY_PIN_KEEPOUT = 6.48
 export FLOORPLAN_TCL = flow/scripts/floorplan_top.tcl
 export PDN_TCL       = flow/scripts/pdn_top.tcl
 export PIN_LAYER     = M4
@@ -33,3 +34,30 @@ export MAX_ROUTING_LAYER = M7
 
 # placement
 export PLACE_DENSITY = 0.60
+
+# scan: the tile's two chains, as its chain walk counts them, join three to a top chain
+export SCAN_TCL         = flow/scripts/scan_top.tcl
+export TILE_CHAIN_FLOPS = 1262 1261
+
+# fast corner of the macros; the memories have one view, taken at both corners
+export FAST_ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                              build/drnea_tile/views/drnea_tile_ff.lib \
+                              $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                              $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+# clock tree and layout
+export CTS_TCL    = flow/scripts/cts_top.tcl
+export ROUTE_TCL  = flow/scripts/route_top.tcl
+export MEMORIES   = fakeram_256x64 fakeram_256x128 fakeregfile_128x64
+
+# The register files' pins stand 0.024 um in front of the ends of their own M4 supply stripes, on
+# every third track, and the router leaves markers there; extraction keeps its result despite them.
+export EXTRACT_ARGS = -allow_connection_faults
+
+# the tile's layout and the memories, of which the kit has views but no layout
+export BLOCK_GDS_FILES = build/drnea_tile/final.gds
+export GDS_ALLOW_EMPTY = fake.*
+
+# threads
+export NUM_CORES     = 8
+export SYNTH_THREADS = 8

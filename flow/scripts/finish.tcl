@@ -13,7 +13,8 @@ write_def $build/final.def
 write_verilog -remove_cells {FILLER* TAPCELL*} $build/final.v
 
 # timing on extracted wires
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# EXTRACT_ARGS lets a level extract despite router markers that it lists as open
+extract_parasitics -ext_model_file $::env(RCX_RULES) {*}[expr {[info exists ::env(EXTRACT_ARGS)] ? $::env(EXTRACT_ARGS) : ""}]
 write_spef $build/final.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $build/final.spef

@@ -99,7 +99,7 @@ set x [expr {$margin + $west_strip}]
 lassign [size_of [inst_matching {u_link_mem_0\M}]] width height
 place_memory {u_link_mem_0\M} $x [expr {$spine_middle - $height}]
 place_memory {u_link_mem_1\M} $x $spine_middle
-set x [expr {$x + $width + 8.64}]
+set x [expr {$x + $width + 2 * $::env(MEMORY_PIN_KEEPOUT)}]
 lassign [size_of [inst_matching {u_res_mem_0\M}]] width height
 place_memory {u_res_mem_0\M} $x [expr {$spine_middle - $height}]
 place_memory {u_res_mem_1\M} $x $spine_middle
@@ -121,9 +121,11 @@ foreach row [$block getRows] {
   }
 }
 
-# rows stop 2.16 um short of every macro
+# Rows stop 2.16 um short of the tiles and MEMORY_PIN_KEEPOUT short of the memories. The register
+# files bring a pin on every third M4 track of their west edge, and with cells 2.16 um from them the
+# router was left more nets than tracks there.
 tapcell -distance 25 -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME) \
-  -halo_width_x 2.16 -halo_width_y 2.16
+  -halo_width_x $::env(MEMORY_PIN_KEEPOUT) -halo_width_y 2.16
 
 # ports and clocks on the west edge, within the spine
 set groups [dict create]

@@ -9,6 +9,14 @@ foreach lib $::env(LIB_FILES) {
 foreach lib $::env(FAST_LIB_FILES) {
   read_liberty -corner fast $lib
 }
+foreach lib $::env(ADDITIONAL_LIBS) {
+  read_liberty -corner slow $lib
+}
+if {[info exists ::env(FAST_ADDITIONAL_LIBS)]} {
+  foreach lib $::env(FAST_ADDITIONAL_LIBS) {
+    read_liberty -corner fast $lib
+  }
+}
 read_db $build/$::env(STAGE_INPUT).odb
 
 if {$::env(STAGE_INPUT) ne "placed"} {
@@ -21,7 +29,11 @@ source $::env(SET_RC_TCL)
 set_wire_rc -clock -layer M5
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-source [file join [file dirname [info script]] scan.tcl]
+if {[info exists ::env(SCAN_TCL)] && $::env(SCAN_TCL) ne ""} {
+  source $::env(SCAN_TCL)
+} else {
+  source [file join [file dirname [info script]] scan.tcl]
+}
 
 proc report_corners {label} {
   foreach corner {slow fast} {

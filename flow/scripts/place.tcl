@@ -19,7 +19,11 @@ set_dont_use $::env(DONT_USE_CELLS)
 # The layout leaves scan_en free, although the constraints hold it low, so that its port gets a
 # buffer and the shift paths through SI are timed and get hold repair.
 unset_case_analysis [get_ports scan_en]
-source [file join [file dirname [info script]] scan.tcl]
+if {[info exists ::env(SCAN_TCL)] && $::env(SCAN_TCL) ne ""} {
+  source $::env(SCAN_TCL)
+} else {
+  source [file join [file dirname [info script]] scan.tcl]
+}
 
 # floorplan
 source $::env(FLOORPLAN_TCL)

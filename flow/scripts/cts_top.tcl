@@ -1,0 +1,138 @@
+source [file join [file dirname [info script]] load_corners.tcl]
+estimate_parasitics -placement
+report_corners "before the tree"
+
+set block [ord::get_db_block]
+set clk_net [$block findNet clk]
+
+# memory clocks off the tree
+# The builder would give the memories a macro tree of their own, clocked well ahead of the
+# registers. They are taken off the clock here and hung on the register tree once it is built.
+set memory_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $::env(MEMORIES)} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq $clk_net} {
+      $iterm disconnect
+      lappend memory_pins $iterm
+    }
+  }
+}
+puts "clock: [llength $memory_pins] memory clock pins taken off clk"
+
+# clock tree
+# The tiles' models carry their insertion delay (max_clock_tree_path), so the builder delays the
+# top's registers to meet the tiles' registers at one mean arrival.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $clock_buffers -apply_ndr none {*}$::env(CTS_ARGS)
+
+# memories onto the nearest ungated leaf of the clk tree
+proc leaf_nets {root_net} {
+  set leaves {}
+  set frontier [list $root_net]
+  while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+      set flops 0
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[$iterm isInputSignal] && [regexp {^(BUF|CKINV|INV)} $master]} {
+          lappend next [[$inst findITerm Y] getNet]
+        } elseif {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+          incr flops
+        }
+      }
+      if {$flops > 0} {
+        set driver [net_driver $net]
+        lappend leaves [list $net [$net getName] $driver]
+      }
+    }
+    set frontier $next
+  }
+  return $leaves
+}
+set leaves {}
+foreach leaf [leaf_nets $clk_net] {
+  lassign $leaf net name driver
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set driver [$driver getInst]
+  if {![regexp {^(BUF|CKINV|INV)} [[$driver getMaster] getName]]} {
+    continue
+  }
+  lassign [inst_center $driver] x y
+  lappend leaves [list $net $x $y]
+}
+foreach iterm $memory_pins {
+  lassign [inst_center [$iterm getInst]] memory_x memory_y
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign $leaf net x y
+    set distance [expr {abs($x - $memory_x) + abs($y - $memory_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  $iterm connect $best
+  puts [format "clock: %s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+
+# constraints again with the tree built, for propagated latency and the port budgets
+set ::clock_tree_built 1
+read_sdc $::env(SYNTH_SDC_FILE)
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+report_clock_skew
+
+# mean arrival of the top's registers against that of the tiles' registers
+proc arrival_summary {} {
+  foreach corner {slow fast} {
+    set top_sum 0.0
+    set top_count 0
+    foreach pin [get_pins -hierarchical */CLK -filter "direction == input"] {
+      set inst [get_cells -of_objects $pin]
+      if {![string match SDFH* [get_property $inst ref_name]]} {
+        continue
+      }
+      set top_sum [expr {$top_sum + [get_property $pin arrival_max_rise]}]
+      incr top_count
+    }
+    set tile_sum 0.0
+    set tile_count 0
+    foreach pin [get_pins u_tile_*/clk] {
+      set tile_sum [expr {$tile_sum + [get_property $pin arrival_max_rise]}]
+      incr tile_count
+    }
+    puts [format "clock, %s: top registers %.1f ps mean over %d, tile clock pins %.1f ps mean" \
+      $corner [expr {$top_sum / max(1, $top_count)}] $top_count [expr {$tile_sum / max(1, $tile_count)}]]
+  }
+}
+arrival_summary
+report_corners "after the tree"
+
+# timing repair at both corners
+# Sizing for area leaves long nets near the slew limit, which routed wires then break: the design
+# rules are repaired again with half of each limit in hand, ahead of hold.
+repair_timing -setup -setup_margin 10
+repair_design -slew_margin 50 -cap_margin 50
+repair_timing -hold -hold_margin 10
+source [file join [file dirname [info script]] shift_hold_top.tcl]
+repair_shift_reset_hold
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_clock_skew
+report_corners "after repair"
+report_design_area
+
+if {[scan_check]} {
+  error "scan chains or enables are broken"
+}
+write_db $build/cts.odb
