@@ -56,3 +56,13 @@ One row for each run that decided something. Slack is in ps, at SS for setup and
      - 
      - 84,953
      - 
+   * - r05_top_layout
+     - top, 5 lanes
+     - GDS, flat timing, whole sign-off started
+     - +44.2 (flow), +21.0 (flat)
+     - 0
+     - +8.8 (flat)
+     - no gcell edge short of tracks
+     - 1,547 router markers at the register files' pins
+     - 84,932 synthesized, 146,145 final
+     - 

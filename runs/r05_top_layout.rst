@@ -21,10 +21,10 @@ only.
      - 511.92 x 101.52, from y 77.76 to 179.28
    * - Cells in the final netlist (fillers and taps aside)
      - 146,145, of which 60,284 buffers (84,932 synthesized)
-   * - Utilization over the core (cells, taps, memories and tiles)
-     - 73%
-   * - Utilization of the spine rows (cells, taps and memories)
-     - 52.1%
+   * - Utilization over the die (cells, taps, memories and tiles)
+     - 73% (95,437 um2)
+   * - Utilization of the spine's rows (49,759 um2; cells 19,933 um2, taps and memories 6,958 um2)
+     - 54.0%
    * - Scan chains 0 to 7, tiles included
      - 6,025 or 6,026 flops, of which 2,240 to 2,242 top flops
    * - Scan chain 8 (``cfg_clk``)
@@ -105,8 +105,25 @@ routing stages now repair that check with the shift mode's input delay.
      - +8.8
      -
 
+Sign-off
+--------
+
+The whole sign-off ran on this layout with its scan nets renamed (five nets bore the name of their
+inverter, ``scan_join_N``, which the netlist reader refuses). Slack (48 items over both modes and three
+corners), electrical, corners, power, placement, grid, macros, antenna and crossings pass. It fails on:
+
+- the router markers at the register files (lvs: 17 shorts and 1 open; parasitics: the open net)
+- static drop of 7.19% on VDD and 6.97% on VSS at ``u_res_mem_0``, against 1.5%, because each register file
+  meets the grid through one M5 strap and the die is fed over 12 M9 pin shapes a net
+- rtl, equiv and gatesim, because the RTL of the register port and the reset forcing changed after the
+  netlist that this layout was placed from was synthesized, and because the eight tiles that start a chain
+  see the top's head flops on their ``scan_in`` pins
+- clock pin slew at TT of up to 161 ps against 60 ps on 228 registers, which share a leaf with a memory
+  clock pin that was joined to it after the tree
+- size (86,437 cells, buffers and ties aside, against 48,000) and eight unread ``cfg_wdata`` inputs
+
 Not checked
 -----------
 
-The register file pins are not routed clean. No ATPG pattern was run on the nine chains, and the top's chains
-were not flushed in simulation.
+The routing and drc checks of that run had not reported when this record was written. No ATPG pattern was run on the nine chains, and the top's chains were not flushed in simulation. The
+layout was not rebuilt from the current RTL.
