@@ -47,7 +47,7 @@ SYNTH  = gatesyn
 PNR    = laypnr
 VIEWER = openroad
 
-.PHONY: synth place image views congestion cts groute route finish flat-timing
+.PHONY: synth place image views congestion cts groute route eco finish flat-timing
 
 synth: $(BUILD_DIR)/synth.v
 
@@ -92,10 +92,15 @@ route: $(BUILD_DIR)/routed.odb
 $(BUILD_DIR)/routed.odb: $(BUILD_DIR)/cts.odb $(ROUTE_TCL) flow/scripts/load_corners.tcl
 	STAGE_INPUT=cts $(PNR) -exit $(ROUTE_TCL) > $(BUILD_DIR)/route.log 2>&1 || (tail -40 $(BUILD_DIR)/route.log; exit 1)
 
+eco: $(BUILD_DIR)/eco.odb
+
+$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/routed.odb flow/scripts/eco.tcl flow/scripts/upsize.tcl flow/scripts/load_corners.tcl
+	STAGE_INPUT=routed $(PNR) -exit flow/scripts/eco.tcl > $(BUILD_DIR)/eco.log 2>&1 || (tail -40 $(BUILD_DIR)/eco.log; exit 1)
+
 finish: $(BUILD_DIR)/final.def
 
-$(BUILD_DIR)/final.def: $(BUILD_DIR)/routed.odb flow/scripts/finish.tcl flow/scripts/load_corners.tcl tools/gds.tcl
-	STAGE_INPUT=routed $(PNR) -exit flow/scripts/finish.tcl > $(BUILD_DIR)/finish.log 2>&1 || (tail -40 $(BUILD_DIR)/finish.log; exit 1)
+$(BUILD_DIR)/final.def: $(BUILD_DIR)/eco.odb flow/scripts/finish.tcl flow/scripts/load_corners.tcl tools/gds.tcl
+	STAGE_INPUT=eco $(PNR) -exit flow/scripts/finish.tcl > $(BUILD_DIR)/finish.log 2>&1 || (tail -40 $(BUILD_DIR)/finish.log; exit 1)
 	$(PNR) -exit tools/gds.tcl > $(BUILD_DIR)/gds.log 2>&1 || (tail -20 $(BUILD_DIR)/gds.log; exit 1)
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD_DIR)/final.def IMAGE_PNG=$(BUILD_DIR)/final.png \
 	  $(VIEWER) -exit flow/scripts/save_image.tcl > $(BUILD_DIR)/final_image.log 2>&1

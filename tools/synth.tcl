@@ -25,6 +25,13 @@ set_design_rules -same_polarity
 # leakier twins priced up to hold the SLVT share down
 set_layout_estimate -figures [list leak_price $::env(SYNTH_LEAK_PRICE)]
 
+# clock gates from register enables, where a level asks for them; registers behind a gate of the RTL keep
+# their multiplexers rather than get a second gate
+if {[info exists ::env(CLOCK_GATE_CELL)] && $::env(CLOCK_GATE_CELL) ne ""} {
+  unset_dont_use $::env(CLOCK_GATE_CELL)
+  set_clock_gating -cells $::env(CLOCK_GATE_CELL) -not_behind_gates
+}
+
 # sources
 foreach box [expr {[info exists ::env(SYNTH_BLACKBOXES)] ? $::env(SYNTH_BLACKBOXES) : {}}] {
   read_rtl -blackbox $box
