@@ -14,8 +14,10 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
 
 # port groups
-set clk_inputs [get_ports {in_valid in_data* out_ready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set clk_outputs [get_ports {in_ready out_valid out_data* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set clk_inputs [get_ports {in_valid in_data* out_ready}]
+set clk_outputs [get_ports {in_ready out_valid out_data*}]
+set scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set cfg_inputs [get_ports {cfg_rst_n cfg_req cfg_we cfg_addr* cfg_wdata* scan_in[8]}]
 set cfg_outputs [get_ports {cfg_ack cfg_rdata* scan_out[8]}]
 
@@ -42,6 +44,14 @@ set_input_delay {*}$clk_outside -max 450 $clk_inputs
 set_input_delay {*}$clk_outside -min 0 $clk_inputs
 set_output_delay {*}$clk_outside -max 450 $clk_outputs
 set_output_delay {*}$clk_outside -min 0 $clk_outputs
+
+# scan ports of the clk chains
+# They carry nothing in this mode, and the first tile of a chain may lie 400 um from the west edge, so the chip
+# drives and takes them from registers beside the macro with 100 ps outside.
+set_input_delay {*}$clk_outside -max 100 $scan_inputs
+set_input_delay {*}$clk_outside -min 0 $scan_inputs
+set_output_delay {*}$clk_outside -max 100 $scan_outputs
+set_output_delay {*}$clk_outside -min 0 $scan_outputs
 
 # register port
 # cfg_rst_n is asynchronous, but it takes the port's budget so that its clear of the reset synchronizer and its

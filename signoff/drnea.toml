@@ -72,6 +72,12 @@ from = ["rst_n", "cfg_rst_n"]
 modes = ["shift"]
 reason = "with scan_mode high the reset synchronizers pass the pins straight through, and the tester drives them in step with the shift clocks"
 
+# no register holds more than 24 bits, and values are read from the low 24 bits of a write
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[31]", "cfg_wdata[30]", "cfg_wdata[29]", "cfg_wdata[28]", "cfg_wdata[27]", "cfg_wdata[26]", "cfg_wdata[25]", "cfg_wdata[24]"]
+reason = "no register is wider than 24 bits, and a Q8.16 value is taken from the low 24 bits of a write"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -109,16 +115,16 @@ name = "scan_*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
-# chain ends in functional mode, with the budget of the stream ports (chain 8 has the register port's)
+# chain ends in functional mode, 100 ps outside on the clk chains (chain 8 has the register port's budget)
 [[timing.port]]
 name = "scan_in"
 modes = ["func"]
-input_ns = [0.0, 0.45]
+input_ns = [0.0, 0.1]
 
 [[timing.port]]
 name = "scan_out"
 modes = ["func"]
-output_ns = [0.0, 0.45]
+output_ns = [0.0, 0.1]
 
 # shift mode, 45% of the period outside on clk and 40% on cfg_clk, as in functional mode
 [[timing.port]]
@@ -153,3 +159,8 @@ input_ns = [0.0, 4.0]
 name = "scan_out"
 modes = ["shift"]
 output_ns = [0.0, 4.0]
+
+# reset synchronizer
+[[mutants.keep]]
+module = "drnea_reset_sync"
+reason = "simulated as written: rewritten, its asynchronous reset did not act at the falling edge of rst_n in the simulator, so the ports stayed open into reset in the workload run with no mutant on"

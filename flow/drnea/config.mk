@@ -61,3 +61,6 @@ export GDS_ALLOW_EMPTY = fake.*
 # threads
 export NUM_CORES     = 8
 export SYNTH_THREADS = 8
+
+# register enables of the top become clock gates, as the tile's are in its RTL
+export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R

@@ -28,7 +28,7 @@ puts "clock: [llength $memory_pins] memory clock pins taken off clk"
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $clock_buffers -apply_ndr none {*}$::env(CTS_ARGS)
 
-# memories onto the nearest ungated leaf of the clk tree
+# memories beside the nearest ungated leaf of the clk tree
 proc leaf_nets {root_net} {
   set leaves {}
   set frontier [list $root_net]
@@ -67,22 +67,39 @@ foreach leaf [leaf_nets $clk_net] {
   lassign [inst_center $driver] x y
   lappend leaves [list $net $x $y]
 }
+# Each memory clock pin gets a twin of its nearest leaf buffer, driven from that buffer's input,
+# so that the memory is clocked with the leaf's registers without loading the leaf net.
+set memory_buffers {}
 foreach iterm $memory_pins {
-  lassign [inst_center [$iterm getInst]] memory_x memory_y
+  set pin_box [$iterm getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   set best ""
   set best_distance 0
   foreach leaf $leaves {
     lassign $leaf net x y
-    set distance [expr {abs($x - $memory_x) + abs($y - $memory_y)}]
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$best eq "" || $distance < $best_distance} {
       set best $net
       set best_distance $distance
     }
   }
-  $iterm connect $best
-  puts [format "clock: %s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  set leaf_driver [[net_driver $best] getInst]
+  set index [llength $memory_buffers]
+  set buffer [odb::dbInst_create $block [$leaf_driver getMaster] "clkbuf_memory_$index"]
+  set memory_net [odb::dbNet_create $block "clknet_memory_$index"]
+  $memory_net setSigType CLOCK
+  [$buffer findITerm A] connect [[$leaf_driver findITerm A] getNet]
+  [$buffer findITerm Y] connect $memory_net
+  $iterm connect $memory_net
+  $buffer setLocation [expr {$pin_x - 2 * [$block getDbUnitsPerMicron]}] $pin_y
+  $buffer setPlacementStatus PLACED
+  lappend memory_buffers $buffer
+  puts [format "clock: %s/%s behind %s, a twin of %s %.1f um away" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [$buffer getName] [$leaf_driver getName] \
+    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
+detailed_placement
 
 # constraints again with the tree built, for propagated latency and the port budgets
 set ::clock_tree_built 1

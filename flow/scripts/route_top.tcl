@@ -1,47 +1,6 @@
 source [file join [file dirname [info script]] load_corners.tcl]
 
-# Drivers of nets over the slew limit on their routes take the next size up of their own kind.
-# Returns the number of cells resized.
-proc upsize_slew_drivers {report} {
-  report_check_types -max_slew -violators > $report
-  set handle [open $report]
-  set lines [split [read $handle] "\n"]
-  close $handle
-  set drivers {}
-  foreach line $lines {
-    if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
-      continue
-    }
-    set pin [get_pins -quiet $name]
-    if {[llength $pin] == 0} {
-      continue
-    }
-    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
-    }
-  }
-  set resized 0
-  foreach name [dict keys $drivers] {
-    set cell [get_cells $name]
-    set master [get_property $cell ref_name]
-    if {![regexp {^(.*)x(\d+)(f?)_ASAP7_75t_(R|L|SL)$} $master -> base size suffix flavour]} {
-      continue
-    }
-    foreach bigger {2 3 4 5 6 8 10 12 16} {
-      if {$bigger <= $size} {
-        continue
-      }
-      set candidates [get_lib_cells -quiet */${base}x$bigger*_ASAP7_75t_$flavour]
-      if {[llength $candidates]} {
-        replace_cell $cell [lindex $candidates 0]
-        incr resized
-        break
-      }
-    }
-  }
-  puts "slew: [dict size $drivers] drivers of nets over the limit, $resized resized"
-  return $resized
-}
+source [file join [file dirname [info script]] upsize.tcl]
 
 # global route, which stops on any overflow
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
@@ -60,9 +19,12 @@ source [file join [file dirname [info script]] shift_hold_top.tcl]
 repair_shift_reset_hold
 detailed_placement
 global_route -end_incremental
+# Extracted slews came out up to 7% above these estimates, so drivers are sized against 280 ps here
+# in place of the library's 320 ps.
+set_max_transition 280 [current_design]
 for {set round 0} {$round < 4} {incr round} {
   estimate_parasitics -global_routing
-  if {[upsize_slew_drivers $build/slew_violators.rpt] == 0} {
+  if {[llength [upsize_slew_drivers $build/slew_violators.rpt]] == 0} {
     break
   }
   global_route -start_incremental

@@ -22,7 +22,7 @@ proc tile_chain_length {chain} {
 }
 
 proc unscanned_flop {inst} {
-  regexp {^u_(cfg_)?rst_sync\.} [$inst getName]
+  regexp {^u_(cfg_|cfg_comp_)?rst_sync\.} [$inst getName]
 }
 
 proc scan_swap {} {
@@ -55,6 +55,30 @@ proc scan_swap {} {
     [$flop findITerm SE] connect $scan_en
     incr swapped
   }
+
+  # clock gates that synthesis made from register enables have their test enable tied low
+  set gates 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set test_enable [$inst findITerm SE]
+    set tie_net [$test_enable getNet]
+    if {$tie_net eq $scan_en} {
+      continue
+    }
+    $test_enable disconnect
+    $test_enable connect $scan_en
+    if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1} {
+      set tie [[lindex [$tie_net getITerms] 0] getInst]
+      if {[string match TIELO* [[$tie getMaster] getName]]} {
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $tie_net
+      }
+    }
+    incr gates
+  }
+  puts "scan: $gates clock gates from synthesis put on scan_en"
 
   set kept 0
   foreach inst [$block getInsts] {
@@ -199,21 +223,8 @@ proc driving_port {net} {
   return NULL
 }
 
-# Placement buffered the ports' straight nets to the tiles. Those buffers would now sit at the far
+# Placement buffered the tiles' straight nets to scan_out. Those buffers would now sit at the far
 # end of the new paths, so they are removed and the repair after stitching buffers afresh.
-proc strip_buffers_back {net} {
-  while {![llength [$net getBTerms]]} {
-    set driver [[net_driver $net] getInst]
-    set input [[$driver findITerm A] getNet]
-    odb::dbInst_destroy $driver
-    if {![llength [$net getITerms]]} {
-      odb::dbNet_destroy $net
-    }
-    set net $input
-  }
-  return $net
-}
-
 proc strip_buffers_forward {net} {
   while {![llength [$net getBTerms]]} {
     set loads {}
@@ -277,9 +288,8 @@ proc scan_stitch {} {
   }
 
   # Each chain takes a band of the spine, the southern four for chains 0 to 3, whose tiles are in
-  # the south row. In its band the flops alternate by x between a head, which runs east from
-  # scan_in to the first tile, and a tail, which runs back west from the last tile to scan_out, so
-  # that both ports meet a flop near the west edge. A synchronizer pair is one member.
+  # the south row. All its top flops follow the last tile and run west to scan_out, so that every
+  # tile's scan input is driven as in the RTL. A synchronizer pair is one member.
   set units {}
   set seconds [dict values $pairs]
   foreach member $clk_flops {
@@ -309,40 +319,15 @@ proc scan_stitch {} {
 
   for {set chain 0} {$chain < $chains} {incr chain} {
     set members [lsort -integer -index 1 [lindex $groups $chain]]
-    set head_members {}
-    set tail_members {}
-    for {set rank 0} {$rank < [llength $members]} {incr rank} {
-      if {$rank % 2} {
-        lappend tail_members [lindex $members $rank]
-      } else {
-        lappend head_members [lindex $members $rank]
-      }
-    }
-    set head_flops [expand_pairs $head_members $pairs]
-    set tail_flops [expand_pairs [lreverse $tail_members] $pairs]
+    set tail_flops [expand_pairs [lreverse $members] $pairs]
 
-    # head: scan_in, flops eastward, the first tile
+    # scan_in reaches the first tile as in the RTL, so that the tiles' scan inputs keep their function
     set in_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     lassign [lindex $::scan_chain_tiles [expr {3 * $chain}]] tile_name tile_chain
     set tile_pin [[$block findInst $tile_name] findITerm "scan_in\[$tile_chain\]"]
-    set head [$tile_pin getNet]
-    if {[driving_port $head] ne $in_net} {
+    if {[driving_port [$tile_pin getNet]] ne $in_net} {
       error "scan: scan_in\[$chain\] does not reach $tile_name/scan_in\[$tile_chain\]"
     }
-    $tile_pin disconnect
-    strip_buffers_back $head
-    set end [stitch_flops $block $in_net $head_flops]
-
-    # SDFH drives QN only, so an odd head gets an inverter ahead of the tile, which passes its
-    # chain through without inversion
-    if {[llength $head_flops] % 2} {
-      set inverter [odb::dbInst_create $block [$db findMaster INVx2_ASAP7_75t_R] "scan_join_$chain"]
-      [$inverter findITerm A] connect $end
-      set end [odb::dbNet_create $block "scan_join_net_$chain"]
-      [$inverter findITerm Y] connect $end
-      place_beside $inverter [lindex $head_flops end]
-    }
-    $tile_pin connect $end
 
     # tail: the last tile, flops westward, an inverter or buffer into the scan_out net
     lassign [lindex $::scan_chain_tiles [expr {3 * $chain + 2}]] tile_name tile_chain
@@ -362,9 +347,9 @@ proc scan_stitch {} {
     [$last findITerm Y] connect $out_net
     place_beside $last [lindex $tail_flops end]
 
-    set top_length [expr {[llength $head_flops] + [llength $tail_flops]}]
-    puts [format "scan: chain %d, %d top flops (%d ahead of the tiles, %d behind), %d in tiles, %d in all" \
-      $chain $top_length [llength $head_flops] [llength $tail_flops] [lindex $tile_lengths $chain] \
+    set top_length [llength $tail_flops]
+    puts [format "scan: chain %d, %d top flops behind the tiles, %d in tiles, %d in all" \
+      $chain $top_length [lindex $tile_lengths $chain] \
       [expr {$top_length + [lindex $tile_lengths $chain]}]]
   }
 

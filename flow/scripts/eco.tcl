@@ -1,0 +1,63 @@
+source [file join [file dirname [info script]] load_corners.tcl]
+source [file join [file dirname [info script]] upsize.tcl]
+
+# Slews on extracted wires can still end a few ps over the library's limit where the global routes
+# read short. Each round sizes up the drivers of such nets on the routed database, moves only those
+# cells, and reroutes the nets on their pins.
+set block [ord::get_db_block]
+set extract_args [expr {[info exists ::env(EXTRACT_ARGS)] ? $::env(EXTRACT_ARGS) : ""}]
+
+for {set round 1} {$round <= 4} {incr round} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES) {*}$extract_args
+  write_spef $build/eco.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build/eco.spef
+  }
+  set resized [upsize_slew_drivers $build/eco_slew_$round.rpt]
+  puts "eco: round $round, [llength $resized] drivers sized up"
+  if {[llength $resized] == 0} {
+    break
+  }
+  if {$round == 4} {
+    error "eco: slew misses remain after three rounds"
+  }
+
+  # only the resized cells may move
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $resized} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  global_route -start_incremental
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # the resized cells' nets lose their wires and are routed again
+  set nets {}
+  foreach name $resized {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [lsearch -exact $nets $net] < 0} {
+        lappend nets $net
+      }
+    }
+  }
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [llength $nets] nets rerouted"
+  global_route -end_incremental
+  detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter 64
+}
+report_corners "after the ECO"
+if {[scan_check]} {
+  error "scan chains or enables are broken"
+}
+write_db $build/eco.odb
