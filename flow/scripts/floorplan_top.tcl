@@ -93,22 +93,26 @@ for {set k 0} {$k < $columns / 2} {incr k} {
   place_memory "u_force_mem_${k}\\M" [expr {$channel_middle - $width / 2}] [expr {$spine_middle - $height / 2}]
 }
 
+# Pairs of memories stand one above the other with a gap of 20 M4 tracks, since the lower one's
+# obstruction left no legal way in to the upper one's lowest pin when they abutted.
+set stack_gap 0.96
+
 # link and result memories at the west end, behind a strip for the stream logic at the ports
 set west_strip 17.28
 set x [expr {$margin + $west_strip}]
 lassign [size_of [inst_matching {u_link_mem_0\M}]] width height
-place_memory {u_link_mem_0\M} $x [expr {$spine_middle - $height}]
-place_memory {u_link_mem_1\M} $x $spine_middle
+place_memory {u_link_mem_0\M} $x [expr {$spine_middle - $height - $stack_gap / 2}]
+place_memory {u_link_mem_1\M} $x [expr {$spine_middle + $stack_gap / 2}]
 set x [expr {$x + $width + 2 * $::env(MEMORY_PIN_KEEPOUT)}]
 lassign [size_of [inst_matching {u_res_mem_0\M}]] width height
-place_memory {u_res_mem_0\M} $x [expr {$spine_middle - $height}]
-place_memory {u_res_mem_1\M} $x $spine_middle
+place_memory {u_res_mem_0\M} $x [expr {$spine_middle - $height - $stack_gap / 2}]
+place_memory {u_res_mem_1\M} $x [expr {$spine_middle + $stack_gap / 2}]
 
 # forward-state memories near the middle, west of force memory 1, with the state unit west of them
 set x [expr {[tile_x 2] + $tile_width / 2 + 8.64}]
 lassign [size_of [inst_matching {u_fwd_mem_0\M}]] width height
-place_memory {u_fwd_mem_0\M} $x [expr {$spine_middle - $height}]
-place_memory {u_fwd_mem_1\M} $x $spine_middle
+place_memory {u_fwd_mem_0\M} $x [expr {$spine_middle - $height - $stack_gap / 2}]
+place_memory {u_fwd_mem_1\M} $x [expr {$spine_middle + $stack_gap / 2}]
 
 # rows in the spine only
 # Every tile pin faces the spine, so cells in the channels would only stretch the spine's nets

@@ -42,6 +42,24 @@ if {[info exists ::env(ROUTE_GLOBAL_ONLY)] && $::env(ROUTE_GLOBAL_ONLY)} {
   exit 0
 }
 
+# register file pins
+# The register files' signal pins lie 0.024 um in front of the ends of their own M4 supply stripes. A via
+# landed on such a pin reaches the stripe, so V3 and V4 are barred just around the pin edge and the
+# router comes in on M4 from the west.
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set units [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach layer {V3 V4} {
+    odb::dbObstruction_create $block [$tech findLayer $layer] [expr {[$box xMin] - $units / 10}] [$box yMin] \
+      [expr {[$box xMin] + $units / 10}] [$box yMax]
+  }
+}
+
 # detailed route
 detailed_route -output_drc $build/route_drc.rpt -droute_end_iter 64
 check_antennas -report_file $build/antenna.rpt
