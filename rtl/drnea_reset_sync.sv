@@ -17,6 +17,21 @@ module drnea_reset_sync (
   end
 
   // scan mode hands the pin straight to the flops so that the tester controls reset
-  assign rst_n_sync = scan_mode ? rst_n_async : stages[1];
+  // The selection is built from two kit cells. Synthesis maps a written multiplexer with a consensus
+  // term, which keeps rst_n_async on timing paths into the logic even with scan_mode held low.
+  logic scan_mode_n;
+
+  INVx1_ASAP7_75t_R u_scan_mode_inv (
+    .A (scan_mode),
+    .Y (scan_mode_n)
+  );
+
+  OA22x2_ASAP7_75t_R u_bypass (
+    .A1 (scan_mode_n),
+    .A2 (rst_n_async),
+    .B1 (scan_mode),
+    .B2 (stages[1]),
+    .Y  (rst_n_sync)
+  );
 
 endmodule

@@ -742,8 +742,13 @@ module io_tb;
       begin
         repeat (12) @(posedge clk);
         #100;
-        check(load_waiting && !in_ready && link_written[1][100] == 0, "load waits for its context");
+        check(load_waiting && in_valid && !in_ready && link_written[1][100] == 0,
+              "first data beat held at the port while its context is in use");
         cfg_expect(16'h0004, 32'hA);
+        // The context is freed just after an edge, as the output stream's register would free it. Freed
+        // later in the cycle, in_ready would rise after the host had looked at it, and the beat would go twice.
+        @(posedge clk);
+        #100;
         other_in_use = 2'b00;
       end
     join

@@ -4,10 +4,11 @@
 # build/unit_io/standin/ and named in the output; with neither the run fails.
 # Usage: tb/unit/run_io.sh            (lint, structure, simulation)
 #        tb/unit/run_io.sh mutants    (every mutant must fail structure or simulation)
+# IO_BUILD=DIR builds into DIR instead of build/unit_io.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build="$root/build/unit_io"
+build="${IO_BUILD:-$root/build/unit_io}"
 standin="$build/standin"
 threads=2
 mkdir -p "$build"
@@ -26,7 +27,7 @@ resolve() {
 }
 
 own="drnea_cfg drnea_stream_in drnea_stream_out drnea_sram_sp256x64 drnea_sram_sp256x128 drnea_rf_1r1w128x64"
-models="$root/sim/fakeram_256x64.v $root/sim/fakeram_256x128.v $root/sim/fakeregfile_128x64.v"
+models="$root/sim/fakeram_256x64.v $root/sim/fakeram_256x128.v $root/sim/fakeregfile_128x64.v $root/sim/INVx1_ASAP7_75t_R.sv $root/sim/OA22x2_ASAP7_75t_R.sv"
 
 sync=$(resolve drnea_sync)
 reset_sync=$(resolve drnea_reset_sync)
@@ -230,12 +231,16 @@ for file in "$root"/sim/*.v "$root"/sim/*.sv; do
   top_files="$top_files $file"
 done
 
-# No register uses the top bits of the write data, and a package holds
-# constants for every unit, so neither is reported.
+# No register uses the top bits of the write data, a package holds constants
+# for every unit, and the force store and the result unit take the tiles' words
+# on the microprogram's fixed schedule, so that the tiles' valids reach them
+# unread. None of these is reported.
 cat > "$build/waiver.vlt" <<'VLT'
 `verilator_config
 lint_off -rule UNUSEDSIGNAL -file "*/drnea_cfg.sv" -match "*'cfg_wdata'[31:24]*"
 lint_off -rule UNUSEDPARAM -file "*_pkg.sv"
+lint_off -rule UNUSEDSIGNAL -file "*/drnea_fstore.sv" -match "*'tile_fout_valid'*"
+lint_off -rule UNUSEDSIGNAL -file "*/drnea_result.sv" -match "*'tile_res_valid'*"
 VLT
 
 status=0

@@ -20,11 +20,13 @@ rtl=(rtl/drnea_pkg.sv rtl/drnea_ucode_pkg.sv)
 for f in rtl/*.sv; do
   case "$f" in rtl/drnea_pkg.sv|rtl/drnea_ucode_pkg.sv) ;; *) rtl+=("$f") ;; esac
 done
-models=(sim/ICGx1_ASAP7_75t_R.sv sim/fakeram_256x64.v sim/fakeram_256x128.v sim/fakeregfile_128x64.v)
+models=(sim/ICGx1_ASAP7_75t_R.sv sim/INVx1_ASAP7_75t_R.sv sim/OA22x2_ASAP7_75t_R.sv sim/fakeram_256x64.v sim/fakeram_256x128.v sim/fakeregfile_128x64.v)
 
 # The register port leaves the top byte of the write data unread (its warning is
 # waived here and reported); the package carries field widths no unit reads.
-printf '`verilator_config\nlint_off -rule UNUSEDPARAM -file "*_pkg.sv"\nlint_off -rule UNUSEDSIGNAL -file "*drnea_cfg.sv" -match "*cfg_wdata*"\n' > "$build/lint.vlt"
+# The force store and the result unit take the tiles' words on the microprogram's fixed schedule, so
+# the tiles' fout_valid and res_valid reach them unread. The tile bench checks those valids.
+printf '`verilator_config\nlint_off -rule UNUSEDPARAM -file "*_pkg.sv"\nlint_off -rule UNUSEDSIGNAL -file "*drnea_cfg.sv" -match "*cfg_wdata*"\nlint_off -rule UNUSEDSIGNAL -file "*drnea_fstore.sv" -match "*tile_fout_valid*"\nlint_off -rule UNUSEDSIGNAL -file "*drnea_result.sv" -match "*tile_res_valid*"\n' > "$build/lint.vlt"
 verilator --lint-only -Wall "$build/lint.vlt" "${rtl[@]}" "${models[@]}" --top-module drnea > "$build/lint.log" 2>&1
 lint=$?
 echo "lint drnea: $([ $lint -eq 0 ] && echo PASS || echo "FAIL, see $build/lint.log")"
