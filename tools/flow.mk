@@ -47,7 +47,7 @@ SYNTH  = gatesyn
 PNR    = laypnr
 VIEWER = openroad
 
-.PHONY: synth place image views congestion cts groute route eco finish flat-timing
+.PHONY: synth place image views congestion cts groute route eco finish flat-timing clock-report
 
 synth: $(BUILD_DIR)/synth.v
 
@@ -141,3 +141,9 @@ $(BUILD_DIR)/placed.v: $(BUILD_DIR)/placed.def flow/scripts/placed_netlist.tcl
 $(EQUIV_DIR)/pass: $(BUILD_DIR)/placed.v $(VERILOG_FILES) tools/equiv.sh
 	rm -rf $(EQUIV_DIR) $(EQUIV_DIR).pass
 	bash tools/equiv.sh $(DESIGN_NAME) $(BUILD_DIR) $(EQUIV_DIR) "$(LIB_FILES)" "$(VERILOG_FILES)"
+
+# clock arrivals, skew and insertion delay of the level, flat at the top, and on the paths across the
+# tiles' ports
+clock-report: $(BUILD_DIR)/final.def scripts/clock_report.tcl
+	$(PNR) -exit scripts/clock_report.tcl > $(BUILD_DIR)/clock_report.log 2>&1 || (tail -20 $(BUILD_DIR)/clock_report.log; exit 1)
+	grep -E '^FIGURE|PASS' $(BUILD_DIR)/clock_report.log
