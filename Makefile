@@ -39,9 +39,51 @@ flat-timing: gds-top
 signoff-top: gds-top
 	signoff run signoff/drnea.toml --out build/signoff_top -j 8
 
-# one whole sign-off at a time: the tile's first, then the top's
+# one whole sign-off at a time: the tile's first, then the top's, then the project's own checks
 signoff: signoff-tile
 	$(MAKE) signoff-top
+	$(MAKE) flat-timing checks
+
+# The project's own checks of what the sign-off command does not measure. Each one judges what is in
+# build/ and writes its log to build/checks/, and the target fails if any of them fails.
+OWN_CHECKS = floorplan-tile floorplan-top shares reset-xsim lane-report clock-report scan-flush idle-power
+.PHONY: checks $(OWN_CHECKS)
+checks:
+	@mkdir -p build/checks; failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check > build/checks/$$check.log 2>&1 || failed="$$failed $$check"; \
+	  grep -h '^FIGURE' build/checks/$$check.log || true; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; echo "checks passed"
+
+floorplan-tile:
+	python3 scripts/check_floorplan.py flow/drnea_tile/targets.toml --def build/drnea_tile/final.def
+
+floorplan-top:
+	python3 scripts/check_floorplan.py flow/drnea/targets.toml --def build/drnea/final.def
+
+shares:
+	python3 scripts/cell_shares.py drnea_tile
+	python3 scripts/cell_shares.py drnea
+
+reset-xsim:
+	tools/reset_xsim.sh drnea_tile
+	tools/reset_xsim.sh drnea
+
+lane-report:
+	python3 scripts/lane_report.py drnea_tile
+	python3 scripts/lane_report.py drnea
+
+clock-report:
+	$(LEVEL_MAKE) DESIGN_CONFIG=flow/drnea_tile/config.mk clock-report
+	$(LEVEL_MAKE) DESIGN_CONFIG=flow/drnea/config.mk clock-report
+
+scan-flush:
+	sh scripts/scan_shift.sh tile
+	sh scripts/scan_shift.sh top
+
+idle-power:
+	bash scripts/idle_power.sh
 
 # the test command of every landing: bench and mutants, the tile through global placement with its
 # equivalence to the RTL, the early sign-off of both levels and the floorplan targets

@@ -33,14 +33,25 @@ def read_lef_macros(paths):
             size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
             klass = re.search(r"CLASS\s+(\w+)", body)
             pins = {}
+            sides = {}
+            width = float(size.group(1)) if size else 0.0
+            height = float(size.group(2)) if size else 0.0
             for pin in re.finditer(r"PIN\s+(\S+)(.*?)END\s+\1", body, re.S):
                 direction = re.search(r"DIRECTION\s+(\w+)", pin.group(2))
                 pins[pin.group(1)] = direction.group(1) if direction else "INPUT"
+                use = re.search(r"USE\s+(\w+)", pin.group(2))
+                rect = re.search(r"RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", pin.group(2))
+                if rect and not (use and use.group(1) in ("POWER", "GROUND")):
+                    x0, y0, x1, y1 = (float(v) for v in rect.groups())
+                    x, y = (x0 + x1) / 2, (y0 + y1) / 2
+                    distances = {"W": x, "E": width - x, "S": y, "N": height - y}
+                    sides[pin.group(1)] = min(distances, key=distances.get)
             macros[name] = {
-                "w": float(size.group(1)) if size else 0.0,
-                "h": float(size.group(2)) if size else 0.0,
+                "w": width,
+                "h": height,
                 "class": klass.group(1) if klass else "CORE",
                 "pins": pins,
+                "sides": sides,
             }
     return macros
 
@@ -90,7 +101,14 @@ def read_def(path):
         name, rest = match.groups()
         conns = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", rest.split("+")[0])
         nets[name.replace("\\", "")] = [(inst.replace("\\", ""), pin) for inst, pin in conns]
-    return {"units": units, "die": die, "rows": rows, "components": components, "pins": pins, "nets": nets}
+    signal_layers = set(re.findall(r"(?:ROUTED|NEW)\s+(M\d+)", section(text, "NETS")))
+    supply_layers = set()
+    if re.search(r"^SPECIALNETS\s+\d+", text, re.M):
+        special = section(text, "SPECIALNETS")
+        supply_layers = set(re.findall(r"(?:ROUTED|NEW|FIXED|COVER|SHIELD)\s+(M\d+)", special))
+        supply_layers |= set(re.findall(r"\+\s+(?:RECT|POLYGON)\s+(M\d+)", special))
+    return {"units": units, "die": die, "rows": rows, "components": components, "pins": pins, "nets": nets,
+            "signal_layers": signal_layers, "supply_layers": supply_layers}
 
 
 def read_config(path):
@@ -103,6 +121,46 @@ def read_config(path):
 
 
 # individual checks
+def check_die(design, target, report):
+    units = design["units"]
+    x0, y0, x1, y1 = design["die"]
+    width, height = (x1 - x0) / units, (y1 - y0) / units
+    report.append("die %.3f x %.3f um" % (width, height))
+    tolerance = target.get("tolerance_um", 0.001)
+    if abs(width - target["width_um"]) > tolerance or abs(height - target["height_um"]) > tolerance:
+        raise CheckError("die %.3f x %.3f um, target %.3f x %.3f um" % (width, height, target["width_um"], target["height_um"]))
+
+
+def instance_box(design, lefs, name):
+    comp = design["components"].get(name)
+    if comp is None or not comp["placed"]:
+        raise CheckError("instance %s is missing or not placed" % name)
+    master = lefs[comp["master"]]
+    units = design["units"]
+    width, height = master["w"] * units, master["h"] * units
+    if comp["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return comp["x"], comp["y"], comp["x"] + width, comp["y"] + height
+
+
+def check_spine(design, lefs, target, report):
+    units = design["units"]
+    low = max(instance_box(design, lefs, name)[3] for name in target["south"])
+    high = min(instance_box(design, lefs, name)[1] for name in target["north"])
+    height = (high - low) / units
+    report.append("spine %.3f um from y %.3f to %.3f um" % (height, low / units, high / units))
+    if abs(height - target["height_um"]) > target.get("tolerance_um", 0.001):
+        raise CheckError("spine of %.3f um, target %.3f um" % (height, target["height_um"]))
+    if target.get("rows_inside", False):
+        row_height = target["row_height_um"] * units
+        outside = [row for row in design["rows"] if row[1] < low or row[1] + row[3] * row_height > high]
+        if outside:
+            raise CheckError("%d rows lie outside the spine (first at y %.3f um)" % (len(outside), outside[0][1] / units))
+        report.append("all %d rows inside the spine" % len(design["rows"]))
+    x0, _, x1, _ = design["die"]
+    return x0, low, x1, high
+
+
 def check_utilization(design, lefs, target, report):
     units = design["units"]
     row_area = 0.0
@@ -113,10 +171,13 @@ def check_utilization(design, lefs, target, report):
         raise CheckError("DEF has no rows")
     cells = 0.0
     macros = 0.0
+    excluded = target.get("exclude_masters", [])
     for name, comp in design["components"].items():
         master = lefs.get(comp["master"])
         if master is None:
             raise CheckError("no LEF for master %s of %s" % (comp["master"], name))
+        if any(fnmatch.fnmatchcase(comp["master"], pattern) for pattern in excluded):
+            continue
         area = master["w"] * master["h"]
         if master["class"] != "BLOCK":
             cells += area
@@ -161,9 +222,47 @@ def check_layers(settings, design, target, report):
     if top != target["max_routing_layer"]:
         raise CheckError("MAX_ROUTING_LAYER is %s, target %s" % (top, target["max_routing_layer"]))
     report.append("routing layers up to %s" % top)
+    for kind, key in (("signal", "max_signal_layer"), ("supply", "max_supply_layer")):
+        if key not in target:
+            continue
+        used = design["%s_layers" % kind]
+        if not used:
+            if kind == "supply":
+                raise CheckError("the DEF holds no supply wiring")
+            report.append("no signal wiring in the DEF, so only MAX_ROUTING_LAYER is checked")
+            continue
+        highest = max(used, key=layer_number)
+        report.append("%s wiring up to %s" % (kind, highest))
+        if layer_number(highest) > layer_number(target[key]):
+            raise CheckError("%s wiring on %s, above %s" % (kind, highest, target[key]))
 
 
-def check_macros(design, lefs, targets, report):
+def layer_number(layer):
+    match = re.match(r"M(\d+)$", layer)
+    if not match:
+        raise CheckError("unknown layer %s" % layer)
+    return int(match.group(1))
+
+
+# edge that a macro's pins face once it is placed with a DEF orientation
+TURNED_SIDES = {
+    "N": {"N": "N", "S": "S", "E": "E", "W": "W"},
+    "S": {"N": "S", "S": "N", "E": "W", "W": "E"},
+    "FS": {"N": "S", "S": "N", "E": "E", "W": "W"},
+    "FN": {"N": "N", "S": "S", "E": "W", "W": "E"},
+}
+
+
+def pin_side(name, comp, master):
+    sides = set(master["sides"].values())
+    if len(sides) != 1:
+        raise CheckError("the signal pins of %s lie on the edges %s of its LEF" % (comp["master"], sorted(sides)))
+    if comp["orient"] not in TURNED_SIDES:
+        raise CheckError("macro %s has the unsupported orientation %s" % (name, comp["orient"]))
+    return TURNED_SIDES[comp["orient"]][sides.pop()]
+
+
+def check_macros(design, lefs, targets, report, spine=None):
     units = design["units"]
     boxes = []
     for entry in targets:
@@ -176,8 +275,30 @@ def check_macros(design, lefs, targets, report):
                 raise CheckError("macro %s is not placed" % name)
             if comp["orient"] != entry["orient"]:
                 raise CheckError("macro %s has orientation %s, target %s" % (name, comp["orient"], entry["orient"]))
-            master = lefs[comp["master"]]
-            boxes.append((name, comp["x"], comp["y"], comp["x"] + master["w"] * units, comp["y"] + master["h"] * units, entry.get("halo_um", 0.0)))
+            if "at_um" in entry:
+                x, y = comp["x"] / units, comp["y"] / units
+                if abs(x - entry["at_um"][0]) > 0.001 or abs(y - entry["at_um"][1]) > 0.001:
+                    raise CheckError("macro %s at (%.3f, %.3f) um, target (%.3f, %.3f) um" % (name, x, y, *entry["at_um"]))
+            if "pins_toward" in entry:
+                side = pin_side(name, comp, lefs[comp["master"]])
+                if side != entry["pins_toward"]:
+                    raise CheckError("the pins of %s face %s, target %s" % (name, side, entry["pins_toward"]))
+            if entry.get("inside_spine", False):
+                if spine is None:
+                    raise CheckError("macro %s should be inside the spine, but the targets have no spine" % name)
+                x0, y0, x1, y1 = instance_box(design, lefs, name)
+                if x0 < spine[0] or y0 < spine[1] or x1 > spine[2] or y1 > spine[3]:
+                    raise CheckError("macro %s reaches outside the spine" % name)
+            if "center_x_um" in entry:
+                x0, _, x1, _ = instance_box(design, lefs, name)
+                center = (x0 + x1) / 2 / units
+                low, high = entry["center_x_um"]
+                if not low <= center <= high:
+                    raise CheckError("macro %s is centred at x %.3f um, outside %.3f..%.3f um" % (name, center, low, high))
+            halo = entry.get("halo_um", 0.0)
+            halo_x, halo_y = halo if isinstance(halo, list) else (halo, halo)
+            x0, y0, x1, y1 = instance_box(design, lefs, name)
+            boxes.append((name, x0, y0, x1, y1, halo_x, halo_y))
         if matched != entry.get("count", matched) or matched == 0:
             raise CheckError("%d instances match %s, target %s" % (matched, entry["instances"], entry.get("count", "at least 1")))
     report.append("%d macros with their orientation" % len(boxes))
@@ -196,9 +317,9 @@ def check_keepouts(design, lefs, boxes, report):
             continue
         cx0, cy0 = comp["x"], comp["y"]
         cx1, cy1 = cx0 + master["w"] * units, cy0 + master["h"] * units
-        for box_name, x0, y0, x1, y1, halo in boxes:
-            margin = halo * units
-            if cx0 < x1 + margin and cx1 > x0 - margin and cy0 < y1 + margin and cy1 > y0 - margin:
+        for box_name, x0, y0, x1, y1, halo_x, halo_y in boxes:
+            margin_x, margin_y = round(halo_x * units), round(halo_y * units)
+            if cx0 < x1 + margin_x and cx1 > x0 - margin_x and cy0 < y1 + margin_y and cy1 > y0 - margin_y:
                 intruders += 1
                 if intruders <= 5:
                     report.append("cell %s inside the keep-out of %s" % (name, box_name))
@@ -222,10 +343,13 @@ def check_channels(design, lefs, target, report):
         for gap in gaps:
             if gap < 0 or gap > target["max_um"]:
                 raise CheckError("channel of %.2f um outside 0..%.1f um" % (gap, target["max_um"]))
+            if "width_um" in target and abs(gap - target["width_um"]) > target.get("tolerance_um", 0.001):
+                raise CheckError("channel of %.3f um, target %.3f um" % (gap, target["width_um"]))
 
 
 def follow(net, end, design, lefs, target, by_inst_pin, depth):
-    """Next scan flop's output net (and 1), or the end net (and 0), through buffers and inverters."""
+    """Next scan flop's or block chain's output net and its flops, or the end net and 0, through
+    buffers and inverters."""
     if net == end:
         return end, 0
     loads = [(i, p) for i, p in design["nets"].get(net, []) if i != "PIN"]
@@ -235,6 +359,15 @@ def follow(net, end, design, lefs, target, by_inst_pin, depth):
             if out is None:
                 raise CheckError("scan flop %s drives nothing" % inst)
             return out, 1
+        block = target.get("block")
+        if block and design["components"][inst]["master"] == block["master"]:
+            match = re.match(r"%s\[(\d+)\]$" % re.escape(block["in_pin"]), pin)
+            if match:
+                chain = int(match.group(1))
+                out = by_inst_pin.get((inst, "%s[%d]" % (block["out_pin"], chain)))
+                if out is None or chain >= len(block["flops"]):
+                    raise CheckError("block %s has no %s[%d] or no length for it" % (inst, block["out_pin"], chain))
+                return out, block["flops"][chain]
     if depth == 0:
         return None
     for inst, pin in loads:
@@ -249,7 +382,12 @@ def follow(net, end, design, lefs, target, by_inst_pin, depth):
     return None
 
 
-def check_chains(design, lefs, target, report):
+def check_chains(design, lefs, target, settings, report):
+    if "block" in target:
+        setting = target["block"]["flops_setting"]
+        if setting not in settings:
+            raise CheckError("the flow configuration has no %s" % setting)
+        target["block"]["flops"] = [int(v) for v in settings[setting].split()]
     pin_nets = {name: pin["net"] for name, pin in design["pins"].items()}
     by_inst_pin = {}
     for net, conns in design["nets"].items():
@@ -268,7 +406,7 @@ def check_chains(design, lefs, target, report):
             if net in seen:
                 raise CheckError("chain %d loops at net %s" % (index, net))
             seen.add(net)
-            found = follow(net, end, design, lefs, target, by_inst_pin, 4)
+            found = follow(net, end, design, lefs, target, by_inst_pin, target.get("max_buffers", 4))
             if found is None:
                 raise CheckError("chain %d is broken at net %s after %d flops" % (index, net, flops))
             net, was_flop = found
@@ -277,7 +415,8 @@ def check_chains(design, lefs, target, report):
     report.append("scan chains %s flops" % lengths)
     if min(lengths) == 0:
         raise CheckError("an empty scan chain")
-    spread = 100.0 * (max(lengths) - min(lengths)) / max(lengths)
+    balanced = lengths[:target.get("balanced_chains", len(lengths))]
+    spread = 100.0 * (max(balanced) - min(balanced)) / max(balanced)
     if spread > target["max_spread_pct"]:
         raise CheckError("chain lengths differ by %.1f%%, more than %.1f%%" % (spread, target["max_spread_pct"]))
     plain = [n for n, c in design["components"].items() if fnmatch.fnmatchcase(c["master"], target["plain_flop_masters"])]
@@ -309,14 +448,19 @@ def main():
         unplaced = [n for n, c in design["components"].items() if not c["placed"]]
         if unplaced:
             raise CheckError("%d components are not placed (first %s)" % (len(unplaced), unplaced[0]))
+        if "die" in targets:
+            check_die(design, targets["die"], report)
+        spine = None
+        if "spine" in targets:
+            spine = check_spine(design, lefs, targets["spine"], report)
         check_utilization(design, lefs, targets["utilization"], report)
         check_pins(design, targets["pins"], report)
         check_layers(settings, design, targets["routing"], report)
-        boxes = check_macros(design, lefs, targets.get("macro", []), report)
+        boxes = check_macros(design, lefs, targets.get("macro", []), report, spine)
         check_keepouts(design, lefs, boxes, report)
         if "channels" in targets:
             check_channels(design, lefs, targets["channels"], report)
-        check_chains(design, lefs, targets["scan"], report)
+        check_chains(design, lefs, targets["scan"], settings, report)
     except (CheckError, KeyError, OSError, ValueError, tomllib.TOMLDecodeError) as error:
         for line in report:
             print("  " + line)

@@ -1,0 +1,109 @@
+set work $::env(POWER_WORK)
+set level $::env(POWER_LEVEL)
+set snapshot $work/inputs
+set platform $::env(FLOW_HOME)/platforms/asap7
+set_thread_count $::env(POWER_THREADS)
+
+# cells at TT, RVT first, then the memories' single view and the tile's TT view
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach vt {RVT LVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE} {
+    read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_TT_nldm_*.lib.gz] 0]
+  }
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_TT_nldm_220123.lib
+}
+
+# The top takes the tiles as macros and the tile takes the activity of u_tile_0.
+set memories {fakeram_256x64 fakeram_256x128 fakeregfile_128x64}
+switch $level {
+  top {
+    foreach memory $memories {
+      read_lef $platform/lef/$memory.lef
+      read_liberty $platform/lib/NLDM/$memory.lib
+    }
+    read_lef $snapshot/drnea_tile.lef
+    read_liberty $snapshot/drnea_tile_tt.lib
+    read_verilog $snapshot/drnea.v
+    link_design drnea
+    set ::clock_tree_built 1
+    read_sdc constraints/drnea.func.sdc
+    read_spef $snapshot/drnea.spef
+    set scope drnea_power_tb/u_bench/dut
+    set macros [concat [get_cells -filter "ref_name =~ fake*"] [get_cells -filter "ref_name == drnea_tile"]]
+    set expected 21
+  }
+  tile {
+    read_verilog $snapshot/drnea_tile.v
+    link_design drnea_tile
+    set ::clock_tree_built 1
+    read_sdc constraints/drnea_tile.func.sdc
+    read_spef $snapshot/drnea_tile.spef
+    set scope drnea_power_tb/u_bench/dut/u_tile_0
+    set macros {}
+    set expected 0
+  }
+  default {
+    error "idle power: level $level is neither top nor tile"
+  }
+}
+if {[llength $macros] != $expected} {
+  error "idle power: [llength $macros] macros in the $level, not $expected"
+}
+
+proc group_total {report group} {
+  if {![regexp -line "^$group\\s+(\\S+)\\s+(\\S+)\\s+(\\S+)\\s+(\\S+)" $report -> internal switching leakage total]} {
+    error "idle power: no $group row in the power report"
+  }
+  return $total
+}
+
+proc read_report {file} {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  return $text
+}
+
+# each window replaces the activity of every pin that the other annotated
+set counts {}
+foreach window {full idle} {
+  set prefix $work/${level}_$window
+  read_vcd -scope $scope $work/${window}_pins.vcd
+  report_activity_annotation > ${prefix}_annotation.txt
+  report_power -digits 6 > ${prefix}_power.rpt
+
+  set annotation [read_report ${prefix}_annotation.txt]
+  if {![regexp -line {^vcd\s+(\d+)} $annotation -> annotated] || ![regexp -line {^unannotated\s+(\d+)} $annotation -> unannotated]} {
+    error "idle power: no annotation counts in ${prefix}_annotation.txt"
+  }
+  if {$annotated == 0} {
+    error "idle power: no pin of the $level was annotated in the $window window"
+  }
+  lappend counts $annotated
+
+  set report [read_report ${prefix}_power.rpt]
+  set total [group_total $report Total]
+  set macro [group_total $report Macro]
+  set pad [group_total $report Pad]
+
+  # the macro group must be exactly the memories and tiles
+  set macro_sum 0.0
+  if {[llength $macros]} {
+    report_power -instances $macros -digits 6 > ${prefix}_macros.rpt
+    foreach line [split [read_report ${prefix}_macros.rpt] \n] {
+      if {[regexp {^\s*\S+\s+\S+\s+\S+\s+([-0-9.e+]+)\s+\S+$} $line -> instance_total] && [string is double -strict $instance_total]} {
+        set macro_sum [expr {$macro_sum + $instance_total}]
+      }
+    }
+  }
+  if {abs($macro_sum - $macro) > 0.01 * abs($macro) + 1e-9} {
+    error "idle power: the macro group ($macro W) is not the sum of the memories and tiles ($macro_sum W)"
+  }
+  puts "power $level $window total $total macro $macro pad $pad annotated $annotated unannotated $unannotated"
+}
+if {[lindex $counts 0] != [lindex $counts 1]} {
+  error "idle power: the windows annotate different pins ($counts)"
+}

@@ -1,0 +1,266 @@
+#!/usr/bin/env python3
+# usage: scripts/lane_report.py [LEVEL] [--period PS] [--threads N] [--out DIR]
+#
+# A stage's share is the clock period minus the worst setup slack into its registers, over the period,
+# so it counts launch and capture latency, setup, uncertainty and derate, and 100% is zero slack.
+# The data column is the path alone, from the launching clock pin to the data pin.
+import argparse
+import os
+import re
+import subprocess
+import sys
+
+import cell_shares
+
+LOW = 70.0
+HIGH = 100.0
+
+# layout copies carry one of these in their names, the RTL's in a generate scope
+COPY_NAME = re.compile(r"(clone|_dup|dup_|split|_copy\b|\bg_copy\[)", re.I)
+FLOW_SETTINGS = ("TECH_LEF", "SC_LEF_FILES", "ADDITIONAL_LEFS", "LIB_FILES", "ADDITIONAL_LIBS",
+                 "SYNTH_SDC_FILE", "SET_RC_TCL")
+
+
+class CheckError(Exception):
+    pass
+
+
+def flow_settings(level):
+    # the flow's own file and library lists, unless the caller has set them already
+    missing = [name for name in FLOW_SETTINGS if name not in os.environ]
+    if not missing:
+        return dict(os.environ)
+    config = f"flow/{level}/config.mk"
+    if not os.path.isfile(config):
+        raise CheckError(f"no flow settings {config}")
+    rule = "print-%: ; @echo '$*=$($*)'"
+    command = ["make", "-s", "--no-print-directory", "-f", "tools/flow.mk", f"DESIGN_CONFIG={config}",
+               "--eval", rule] + [f"print-{name}" for name in missing]
+    result = subprocess.run(command, capture_output=True, text=True)
+    if result.returncode != 0:
+        raise CheckError(f"flow settings not read: {result.stderr.strip()}")
+    settings = dict(os.environ)
+    for line in result.stdout.splitlines():
+        name, _, value = line.partition("=")
+        settings[name] = " ".join(value.split())
+    for name in missing:
+        if name not in settings:
+            raise CheckError(f"flow setting {name} not found")
+    return settings
+
+
+def lanes_in_rtl():
+    text = open("rtl/drnea_pkg.sv").read()
+    match = re.search(r"localparam\s+int\s+LANES\s*=\s*(\d+)", text)
+    if not match:
+        raise CheckError("LANES not found in rtl/drnea_pkg.sv")
+    return int(match.group(1))
+
+
+def copies(level):
+    # registers of the routed netlist against those that synthesis wrote
+    netlist = f"build/{level}/final.v"
+    table = f"build/{level}/synth_registers.tsv"
+    for path in (netlist, table):
+        if not os.path.isfile(path):
+            raise CheckError(f"missing {path}")
+    try:
+        _, instances, _ = cell_shares.read_netlist(netlist)
+    except cell_shares.CheckError as error:
+        raise CheckError(str(error))
+    synthesized = set()
+    for line in open(table):
+        fields = line.rstrip("\n").split("\t")
+        if line.startswith("#") or len(fields) < 3:
+            continue
+        synthesized.add(fields[2])
+
+    drivers = {}
+    flops = []
+    for master, instance, connections in instances:
+        base, _ = cell_shares.flavour(master)
+        if base is None:
+            continue
+        for pin, net in connections.items():
+            if pin in cell_shares.OUTPUTS and net:
+                drivers[net] = (base, connections)
+        if base.startswith(cell_shares.FLOP):
+            flops.append((instance.lstrip("\\"), connections))
+    if not flops or not synthesized:
+        raise CheckError(f"no registers read from {netlist} or {table}")
+    unknown = sum(1 for name, _ in flops if name not in synthesized)
+    if unknown > len(flops) // 100:
+        raise CheckError(f"{unknown} of {len(flops)} registers of {netlist} are not in {table}")
+
+    def source(net):
+        # behind buffers, and a clock gate stands for its own inputs
+        seen = set()
+        while net in drivers and net not in seen:
+            seen.add(net)
+            base, connections = drivers[net]
+            if base.startswith("ICG"):
+                return ("gate", source(connections.get("CLK", "")), source(connections.get("ENA", "")),
+                        source(connections.get("SE", "")))
+            if not base.startswith(("BUF", "HB")):
+                break
+            net = connections.get("A", "")
+        return net
+
+    # a register that takes the same data on the same clock as another is a copy of it
+    twins = {}
+    for name, connections in flops:
+        key = (source(connections.get("D", "")), source(connections.get("CLK", "")))
+        twins.setdefault(key, []).append(name)
+    found = {}
+    for group in twins.values():
+        if len(group) > 1:
+            for name in group:
+                found[name] = "twin"
+    for name, _ in flops:
+        if COPY_NAME.search(name):
+            found.setdefault(name, "named")
+        if name not in synthesized:
+            found[name] = "layout"
+    return found
+
+
+def run_session(level, database, settings, args, clones=None):
+    out = args.out or f"build/{level}/lane_report"
+    os.makedirs(out, exist_ok=True)
+    environment = dict(settings, LANE_LEVEL=level, LANE_DB=database, LANE_OUT=out,
+                       LANE_THREADS=str(args.threads), LANE_PERIOD=args.period or "", LANE_CLONES="")
+    if clones:
+        environment["LANE_CLONES"] = f"{out}/clones.txt"
+        with open(environment["LANE_CLONES"], "w") as handle:
+            handle.write("\n".join(clones) + "\n")
+    log = f"{out}/{database}.log"
+    try:
+        with open(log, "w") as handle:
+            result = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", "scripts/lane_report.tcl"],
+                                    stdout=handle, stderr=subprocess.STDOUT, env=environment,
+                                    timeout=args.timeout)
+    except subprocess.TimeoutExpired:
+        raise CheckError(f"timing session on {database}.def ran past {args.timeout} s")
+    text = open(log).read().splitlines()
+    lines = [line for line in text if line.startswith("LANE ")]
+    if result.returncode != 0 or not lines or lines[-1].strip() != "LANE done":
+        tail = "\n".join(text[-15:])
+        raise CheckError(f"timing session on {database}.def failed, see {log}\n{tail}")
+
+    # parasitics that name cells or pins the layout lacks come from another run
+    mismatches = [line for line in text if line.startswith("[WARNING") and ".spef line" in line]
+    if mismatches:
+        raise CheckError(f"{len(mismatches)} parasitics warnings in {log}, the SPEF does not match the DEF:"
+                         f"\n{mismatches[0]}")
+    return lines
+
+
+def parse_paths(lines, strict=True):
+    # a stage without a path cannot be judged; a copy without one, or not placed, is shown as such
+    paths = {}
+    period = None
+    for line in lines:
+        words = line.split()
+        if words[1] == "period":
+            period = float(words[2])
+        elif words[1] == "path":
+            match = re.match(r"LANE path (.*) slack (\S+) data (\S+) start (\S+) end (\S+)$", line.strip())
+            if not match:
+                raise CheckError(f"unparsed line: {line.strip()}")
+            label, slack, data, start, end = match.groups()
+            paths[label] = (float(slack), float(data), start, end)
+        elif words[1] == "copy":
+            match = re.match(r"LANE copy (\S+) in (\S+) out (\S+)$", line.strip())
+            if not match:
+                raise CheckError(f"unparsed line: {line.strip()}")
+            name, into, out = match.groups()
+            paths[name] = tuple(None if value == "none" else float(value) for value in (into, out))
+        elif words[1] in ("none", "missing"):
+            if strict:
+                raise CheckError(f"no timing path for {' '.join(words[2:])}")
+            paths[" ".join(words[2:])] = (None, None)
+        elif words[1] not in ("stage", "done"):
+            raise CheckError(f"unparsed line: {line.strip()}")
+    if period is None:
+        raise CheckError("the session gave no clock period")
+    return period, paths
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("level", nargs="?", default="drnea_tile")
+    parser.add_argument("--period", help="clock period in ps, in place of the constraints' own")
+    parser.add_argument("--threads", type=int, default=2)
+    parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--out", help="folder for the sessions' logs, build/LEVEL/lane_report by default")
+    args = parser.parse_args()
+    level = args.level
+    settings = flow_settings(level)
+    for name in ("final.def", "final.spef"):
+        if not os.path.isfile(f"build/{level}/{name}"):
+            raise CheckError(f"missing build/{level}/{name}")
+
+    # stages on the routed layout
+    period, paths = parse_paths(run_session(level, "final", settings, args))
+    stages = sorted(label for label in paths if label.endswith((" product", " acc")))
+    lanes = lanes_in_rtl()
+    if len(stages) != 2 * lanes:
+        raise CheckError(f"found {len(stages)} lane stages, expected {2 * lanes} for {lanes} lanes")
+    failures = []
+    worst_share = 0.0
+    least_share = 200.0
+    print(f"{level}: lane stages at {period:.0f} ps, share = (period - slack) / period")
+    print(f"{'lane':34s} {'stage':8s} {'slack':>8s} {'data':>8s} {'share':>7s}  endpoint")
+    for label in stages:
+        lane, stage = label.rsplit(" ", 1)
+        slack, data, start, end = paths[label]
+        share = 100.0 * (period - slack) / period
+        worst_share = max(worst_share, share)
+        least_share = min(least_share, share)
+        mark = ""
+        if not LOW <= share <= HIGH:
+            mark = "  out of range"
+            failures.append(f"{lane} {stage} at {share:.1f}%")
+        print(f"{lane:34s} {stage:8s} {slack:8.1f} {data:8.1f} {share:6.1f}%  {end}{mark}")
+    print(f"FIGURE lane_stage_share_max {worst_share:.1f}")
+    print(f"FIGURE lane_stage_share_min {least_share:.1f}")
+
+    # copies: twins by data and clock, named as copies, or added by the layout
+    found = copies(level)
+    clones = sorted(found)
+    print(f"FIGURE lane_clones {len(clones)}")
+    if clones:
+        placed_def = f"build/{level}/placed.def"
+        if not os.path.isfile(placed_def):
+            raise CheckError(f"missing {placed_def} for the clones' placed slack")
+        if os.path.getmtime(placed_def) > os.path.getmtime(f"build/{level}/final.def"):
+            print(f"note: {placed_def} is newer than final.def and may come from a later placement")
+        _, placed = parse_paths(run_session(level, "placed", settings, args, clones), strict=False)
+        # bits of one register are shown together, with their worst slack
+        groups = {}
+        for name in clones:
+            key = re.sub(r"\[\d+\]$", "", name.split("$")[0])
+            if name not in placed:
+                raise CheckError(f"no placed slack reported for {name}")
+            into, out = (float("inf") if value is None else value for value in placed[name])
+            origin = found[name]
+            count, worst_in, worst_out, _ = groups.get(key, (0, float("inf"), float("inf"), origin))
+            groups[key] = (count + 1, min(worst_in, into), min(worst_out, out), origin)
+        print("cloned registers: placed slack into and out of each (ps), worst over its bits, inf where no path or not placed")
+        print(f"  {'register':56s} {'bits':>4s} {'in':>8s} {'out':>8s}  found as")
+        for key, (count, into, out, origin) in sorted(groups.items()):
+            print(f"  {key:56s} {count:4d} {into:8.1f} {out:8.1f}  {origin}")
+    else:
+        print("cloned registers: none")
+
+    for failure in failures:
+        print(f"lane report: FAIL stage {failure}, outside {LOW:.0f}% to {HIGH:.0f}%", file=sys.stderr)
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except CheckError as error:
+        print(f"lane report: cannot check, {error}", file=sys.stderr)
+        sys.exit(2)
