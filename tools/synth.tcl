@@ -32,6 +32,11 @@ if {[info exists ::env(CLOCK_GATE_CELL)] && $::env(CLOCK_GATE_CELL) ne ""} {
   set_clock_gating -cells $::env(CLOCK_GATE_CELL) -not_behind_gates
 }
 
+# modules that keep their borders, so that no logic is merged into them
+if {[info exists ::env(SYNTH_KEEP_MODULES)] && $::env(SYNTH_KEEP_MODULES) ne ""} {
+  set_keep_hierarchy {*}$::env(SYNTH_KEEP_MODULES)
+}
+
 # sources
 foreach box [expr {[info exists ::env(SYNTH_BLACKBOXES)] ? $::env(SYNTH_BLACKBOXES) : {}}] {
   read_rtl -blackbox $box
