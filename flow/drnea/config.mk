@@ -64,3 +64,7 @@ export SYNTH_THREADS = 8
 
 # register enables of the top become clock gates, as the tile's are in its RTL
 export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R
+
+# The reset synchronizers keep their borders. Merged into the logic they feed, their scan_mode
+# bypass left rst_n on paths to 490 registers that case analysis could not cut.
+export SYNTH_KEEP_MODULES = drnea_reset_sync
