@@ -12,6 +12,31 @@ import trees  # noqa: E402
 ENTRIES = 512
 ENTRY_LINKS = 26
 ENTRY_BEATS_MAX = ENTRIES
+IDENTITY = [[1.0, 0.0, 0.0], [0.0, 1.0, 0.0], [0.0, 0.0, 1.0]]
+
+
+def link_words(rotation, position, mass, moment, inertia, qd, qdd):
+    values = [rotation[i][j] for i in range(3) for j in range(3)] + list(position) + [mass] + list(moment)
+    values += list(inertia) + [qd, qdd]
+    return dm.record_to_words([trees.q16(x) for x in values])
+
+
+def tile_saturate_input():
+    # Two coaxial links of 100 kg spin at 0.5 rad/s with their centres of mass 1 m out along x, without gravity.
+    # The centrifugal force (-25 each) stays in range in the state, while its qd derivative (-100 each) sums
+    # to -200 in the last product of tile 0's parent sum, so only that tile write-back clamps.
+    words = link_words(IDENTITY, [0, 0, 0], 100.0, [100.0, 0, 0], [1.0, 1.0, 1.0, 0, 0, 0], 0.5, 0.0)
+    words += link_words(IDENTITY, [0, 0, 0], 100.0, [100.0, 0, 0], [1.0, 1.0, 1.0, 0, 0, 0], 0.0, 0.0)
+    return dm.PassInput(2, 0, 2, [trees.BASE, 0], [0, 0], words)
+
+
+def tile_wide_input():
+    # Link 1 sits 90 m out on the diagonal and its dqd derivative of force (105) lies on the same diagonal.
+    # The two lever products of dtau_0/dqd_1 (9450 each) take the tile's accumulator past 2^13 before they
+    # cancel, which reaches the accumulator bits that in-range sums leave as sign copies.
+    words = link_words(IDENTITY, [0, 0, 0], 2.0, [0, 0, 0.1], [0.05, 0.05, 0.02, 0, 0, 0], 0.0, 0.0)
+    words += link_words(IDENTITY, [90.0, 90.0, 0], 50.0, [35.0, 35.0, 0], [4.0, 5.0, 6.0, 0.5, 0.2, 0.1], 1.5, 0.5)
+    return dm.PassInput(2, 1, 1, [trees.BASE, 0], [0, 0], words, base_acc=(0, 0, trees.q16(trees.GRAVITY)))
 
 
 def cases():
@@ -48,6 +73,12 @@ def cases():
     invalid = trees.make_input("chain12")
     invalid.table_valid = False
     add("refuse_table", invalid, "TABLE_VALID bit clear (the testbench leaves it clear), reason 1", False)
+    add("tile_saturate_only", tile_saturate_input(),
+        "two coaxial spinning links whose parent sum of d f/d qd clamps in tile 0 while no state value clamps, "
+        "so only the tile reports saturation")
+    add("tile_accumulate_wide", tile_wide_input(),
+        "a 90 m lever on the diagonal takes tile 0's accumulator to 9450, beyond 2^13, before the sum cancels to 0, "
+        "and the state clamps")
     return out
 
 
@@ -144,6 +175,9 @@ def write_readme(out, rows, lanes):
               "bit and the second header still shows none;",
               "- ``chain12`` followed by ``sat_intermediate``, so that the first header shows no saturation and the "
               "second does.", "",
+              "The saturate run also sends ``robot18_b``, ``tile_saturate_only``, ``tile_accumulate_wide`` and "
+              "``chain12`` back to back, so that a tile's saturation alone must set the header and must leak into no "
+              "later pass.", "",
               "The random trees use fixed seeds, so the files are reproduced exactly by running the generator again.", ""]
     with open(os.path.join(out, "README.rst"), "w") as fh:
         fh.write("\n".join(lines))

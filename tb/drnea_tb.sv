@@ -119,6 +119,8 @@ module drnea_tb;
   drnea_case cases [string];
   drnea_msg msg_q [$];
   int ctx_uses [2] = '{0, 0};
+  int ctx_frees [2] = '{0, 0};
+  int ctx_entries [2] = '{0, 0};
   string ctx_case [2] = '{"", ""};
   longint unsigned hdr_cycle [int];
   longint unsigned done_cycle [int];
@@ -266,6 +268,7 @@ module drnea_tb;
       done_cycle[m.tag] = cycle;
       void'(msg_q.pop_front());
       ctx_uses[m.ctx]--;
+      if (ctx_uses[m.ctx] == 0) ctx_frees[m.ctx]++;
       if (m.refused) begin
         refused_cnt_sh++;
         err_sh[2] = 1'b1;
@@ -429,6 +432,40 @@ module drnea_tb;
     return c.reason == 0 && c.beats[0][41:40] == 2'b00;
   endfunction
 
+  // The same robot with every joint velocity negated. Velocity terms enter the torque in pairs, so the
+  // dtau/dq row is unchanged and the dtau/dqd row is negated, exactly, because rounding is to nearest even
+  // and symmetric. Only clean cases are mirrored, where no value reaches the asymmetric clamp. Internal
+  // values change sign, which reaches sign bits and carries that the cases alone leave untouched.
+  function automatic drnea_case mirror_case(input drnea_case c);
+    drnea_case m;
+    logic [23:0] value;
+    logic [319:0] row_qd;
+    m = new;
+    m.name = {c.name, "_qd_neg"};
+    m.links = c.links;
+    m.col0 = c.col0;
+    m.ncols = c.ncols;
+    m.reason = c.reason;
+    m.nbeats = c.nbeats;
+    m.tag = c.tag;
+    m.model_cycles = c.model_cycles;
+    m.model_gap = c.model_gap;
+    m.base_acc = c.base_acc;
+    m.joint = c.joint;
+    m.words = c.words;
+    for (int i = 0; i < c.links; i++) begin
+      value = m.words[9 * i + 8][39:16];
+      m.words[9 * i + 8][39:16] = -value;
+    end
+    m.beats.push_back(c.beats[0]);
+    for (int i = 0; i < c.links; i++) begin
+      for (int k = 0; k < 5; k++) row_qd[64 * k +: 64] = c.beats[1 + 5 * i + k][127:64];
+      for (int v = 0; v < 12; v++) row_qd[24 * v +: 24] = -row_qd[24 * v +: 24];
+      for (int k = 0; k < 5; k++) m.beats.push_back({row_qd[64 * k +: 64], c.beats[1 + 5 * i + k][63:0]});
+    end
+    return m;
+  endfunction
+
   // expected result of a pass on case c; a column window inside the case's own is cut from its rows
   function automatic drnea_msg case_msg(input drnea_case c, input int ctx, input int col0, input int ncols, input int tag);
     drnea_msg m;
@@ -487,26 +524,55 @@ module drnea_tb;
     return ctx_uses[ctx] > 0;
   endfunction
 
-  function automatic void model_write(input logic [15:0] addr, input logic [31:0] data);
+  function automatic bit is_joint(input logic [15:0] addr);
+    return addr >= R_JOINT && addr < R_JOINT + 16'h100 && addr[1:0] == 2'b00 && ((addr - R_JOINT) % 16'h80) / 4 < 24;
+  endfunction
+
+  // contexts whose use decides the outcome of a write
+  function automatic logic [1:0] write_contexts(input logic [15:0] addr);
+    if (addr == R_TABLE_VALID) return 2'b11;
+    if (is_joint(addr)) return (addr - R_JOINT) / 16'h80 == 0 ? 2'b01 : 2'b10;
+    return 2'b00;
+  endfunction
+
+  // register value and busy_write bit after a table or table-valid write, for given contexts in use
+  function automatic void table_write_result(input logic [15:0] addr, input logic [31:0] data, input logic [1:0] busy,
+                                             output logic [31:0] value, output bit busy_write);
     int ctx;
     int i;
-    if (addr == R_ERROR) begin
-      err_sh &= ~data[2:0];
-    end else if (addr == R_TABLE_VALID) begin
+    busy_write = err_sh[0];
+    if (addr == R_TABLE_VALID) begin
+      value = {30'b0, tv_sh};
       for (int c = 0; c < 2; c++) begin
-        if (!in_use(c)) tv_sh[c] = data[c];
-        else if (data[c] != tv_sh[c]) err_sh[0] = 1'b1;
-        else $display("[%t] note: TABLE_VALID write leaves the bit of context %0d in use unchanged", $realtime, c);
+        if (!busy[c]) value[c] = data[c];
+        else if (data[c] != tv_sh[c]) busy_write = 1'b1;
       end
-    end else if (addr >= R_BASE_ACC && addr <= R_BASE_ACC + 8) begin
-      acc_sh[(addr - R_BASE_ACC) / 4] = data[23:0];
-    end else if (addr >= R_JOINT && addr < R_JOINT + 16'h100) begin
+    end else begin
       ctx = (addr - R_JOINT) / 16'h80;
       i = ((addr - R_JOINT) % 16'h80) / 4;
-      if (i < 24) begin
-        if (in_use(ctx)) err_sh[0] = 1'b1;
-        else joint_sh[ctx][i] = data & 32'h11F;
+      value = joint_sh[ctx][i];
+      if (busy[ctx]) busy_write = 1'b1;
+      else value = data & 32'h11F;
+    end
+  endfunction
+
+  function automatic void model_write(input logic [15:0] addr, input logic [31:0] data);
+    logic [31:0] value;
+    bit busy_write;
+    if (addr == R_ERROR) begin
+      err_sh &= ~data[2:0];
+    end else if (addr >= R_BASE_ACC && addr <= R_BASE_ACC + 8) begin
+      acc_sh[(addr - R_BASE_ACC) / 4] = data[23:0];
+    end else if (write_contexts(addr) != 2'b00) begin
+      table_write_result(addr, data, {in_use(1), in_use(0)}, value, busy_write);
+      if (addr == R_TABLE_VALID) begin
+        for (int c = 0; c < 2; c++)
+          if (in_use(c) && data[c] == tv_sh[c]) $display("[%t] note: TABLE_VALID write leaves the bit of context %0d in use unchanged", $realtime, c);
+        tv_sh = value[1:0];
+      end else begin
+        joint_sh[(addr - R_JOINT) / 16'h80][((addr - R_JOINT) % 16'h80) / 4] = value;
       end
+      err_sh[0] = busy_write;
     end
   endfunction
 
@@ -532,6 +598,7 @@ module drnea_tb;
   bit seq_pieces = 1'b0;
   bit seq_qualified [$];
   bit offer_after_reset = 1'b0;
+  bit offer_taken = 1'b0;
   logic [127:0] offer_beat;
   drnea_case short_case;
 
@@ -539,14 +606,21 @@ module drnea_tb;
   // static class methods are compiled once each, so every timed step is a method of this class.
   class steps;
 
-    // one handshake; write effects enter the shadow when cfg_ack is seen. result: 1 acknowledged, 0 dropped in a reset
+    // One handshake. Write effects enter the shadow when cfg_ack is seen, and acked is 0 for a request dropped
+    // in a reset. A table write whose context was freed while it was in flight may be applied or discarded,
+    // so its contexts come back in open and the shadow is left for follow_write.
     static task automatic cfg_access(input bit we, input logic [15:0] addr, input logic [31:0] wdata, output logic [31:0] rdata,
-                                     input bit drop_on_reset, output bit acked);
+                                     input bit drop_on_reset, output bit acked, output logic [1:0] open);
       realtime t_req;
       int epoch;
       int n;
       bit timed;
+      logic [1:0] busy_req;
+      int frees_req [2];
+      int entries_req [2];
+      int comp_req;
       acked = 1'b0;
+      open = 2'b00;
       rdata = '0;
       @(posedge cfg_clk);
       while (cfg_busy) @(posedge cfg_clk);
@@ -567,12 +641,19 @@ module drnea_tb;
       cfg_wdata = wdata;
       t_req = $realtime;
       epoch = rst_epoch;
+      comp_req = comp_epoch;
       timed = rst_n === 1'b1 && cfg_rst_n === 1'b1;
+      for (int c = 0; c < 2; c++) begin
+        busy_req[c] = in_use(c);
+        frees_req[c] = ctx_frees[c];
+        entries_req[c] = ctx_entries[c];
+      end
       n = 0;
       forever begin
         @(posedge cfg_clk);
         if (cfg_ack_s === 1'b1 && cfg_rst_n === 1'b1) break;
         if (drop_on_reset && cfg_rst_n !== 1'b1) begin
+          if (we) open = write_open(addr, busy_req, frees_req, entries_req, comp_req);
           #(DRIVE_SKEW);
           cfg_req = 1'b0;
           cfg_busy = 1'b0;
@@ -591,7 +672,10 @@ module drnea_tb;
         fail($sformatf("register transfer to %04h took %0.3f ns from cfg_req to cfg_ack", addr, ack_rise - t_req));
       rdata = cfg_rdata_s;
       // a write acknowledged before a compute reset was cleared by it
-      if (we && ack_epoch == comp_epoch) model_write(addr, wdata);
+      if (we && ack_epoch == comp_epoch) begin
+        open = write_open(addr, busy_req, frees_req, entries_req, comp_req);
+        if (open == 2'b00) model_write(addr, wdata);
+      end
       #(DRIVE_SKEW);
       cfg_req = 1'b0;
       cfg_we = $urandom_range(1);
@@ -610,15 +694,70 @@ module drnea_tb;
       cfg_busy = 1'b0;
     endtask
 
+    // The request is in flight from cfg_req to the cfg_ack that the bench sees. A context freed in that window
+    // leaves the outcome open. A pass entering the queue in it would too, which the tests never arrange.
+    static function automatic logic [1:0] write_open(input logic [15:0] addr, input logic [1:0] busy_req, input int frees_req [2],
+                                                     input int entries_req [2], input int comp_req);
+      logic [1:0] open;
+      logic [1:0] affected;
+      open = 2'b00;
+      affected = write_contexts(addr);
+      if (comp_req != comp_epoch) return open;
+      for (int c = 0; c < 2; c++) begin
+        if (!affected[c]) continue;
+        if (busy_req[c] && ctx_frees[c] != frees_req[c]) open[c] = 1'b1;
+        else if (!busy_req[c] && ctx_entries[c] != entries_req[c])
+          fail($sformatf("bench: a write to %04h met a pass on context %0d entering the queue", addr, c));
+      end
+      return open;
+    endfunction
+
+    // Settle the shadow after a write with an open outcome: each context in open may have been in use or not,
+    // and a dropped request may not have been performed at all. The design's registers say which.
+    static task automatic follow_write(input logic [15:0] addr, input logic [31:0] data, input logic [1:0] open, input bit dropped);
+      logic [31:0] value;
+      logic [31:0] error;
+      logic [31:0] mask;
+      logic [31:0] current;
+      logic [31:0] expected;
+      logic [1:0] busy;
+      bit busy_write;
+      bit found;
+      bit acked;
+      logic [1:0] unused;
+      if (write_contexts(addr) == 2'b00) return;
+      cfg_access(1'b0, addr, $urandom, value, 1'b0, acked, unused);
+      cfg_access(1'b0, R_ERROR, $urandom, error, 1'b0, acked, unused);
+      mask = addr == R_TABLE_VALID ? 32'h3 : 32'h11F;
+      if (addr == R_TABLE_VALID) current = {30'b0, tv_sh};
+      else current = joint_sh[(addr - R_JOINT) / 16'h80][((addr - R_JOINT) % 16'h80) / 4];
+      found = dropped && (value & mask) == current && error[0] == err_sh[0];
+      for (int b = 0; b < 4; b++) begin
+        if ((2'(b) & ~open) != 2'b00) continue;
+        busy = ({in_use(1), in_use(0)} & ~open) | (2'(b) & open);
+        table_write_result(addr, data, busy, expected, busy_write);
+        if ((value & mask) == (expected & mask) && error[0] == busy_write) found = 1'b1;
+      end
+      if (!found) fail($sformatf("write of %08h to %04h left %08h with ERROR %08h, which no outcome gives", data, addr, value & mask, error));
+      $display("[%t] note: %s write of %08h to %04h (contexts %b freed in flight) reads back %08h, busy_write %0d", $realtime,
+               dropped ? "dropped" : "acknowledged", data, addr, open, value & mask, error[0]);
+      if (addr == R_TABLE_VALID) tv_sh = value[1:0];
+      else joint_sh[(addr - R_JOINT) / 16'h80][((addr - R_JOINT) % 16'h80) / 4] = value & mask;
+      err_sh[0] = error[0];
+    endtask
+
     static task automatic reg_write(input logic [15:0] addr, input logic [31:0] data);
       logic [31:0] rdata;
       bit acked;
-      cfg_access(1'b1, addr, data, rdata, 1'b0, acked);
+      logic [1:0] open;
+      cfg_access(1'b1, addr, data, rdata, 1'b0, acked, open);
+      if (open != 2'b00) follow_write(addr, data, open, 1'b0);
     endtask
 
     static task automatic reg_read(input logic [15:0] addr, output logic [31:0] data);
       bit acked;
-      cfg_access(1'b0, addr, $urandom, data, 1'b0, acked);
+      logic [1:0] open;
+      cfg_access(1'b0, addr, $urandom, data, 1'b0, acked, open);
     endtask
 
     static task automatic reg_check(input logic [15:0] addr, input logic [31:0] mask, input logic [31:0] expected, input string what);
@@ -763,6 +902,7 @@ module drnea_tb;
         accept_cycle[m.tag] = cycle;
         msg_q.push_back(m);
         ctx_uses[m.ctx]++;
+        ctx_entries[m.ctx]++;
       end
     endtask
 
@@ -866,6 +1006,17 @@ module drnea_tb;
       seq_add(name, c.col0, c.ncols);
     endtask
 
+    static task automatic seq_add_mirror(input string name);
+      drnea_case c;
+      need_case(name, c);
+      if (!case_clean(c)) begin
+        fail($sformatf("bench: case %s is not clean, so its mirror has no exact result", name));
+        return;
+      end
+      if (!cases.exists({name, "_qd_neg"})) cases[{name, "_qd_neg"}] = mirror_case(c);
+      seq_add_full({name, "_qd_neg"});
+    endtask
+
     static task automatic run_sequence();
       drnea_case c;
       int ctx;
@@ -900,27 +1051,35 @@ module drnea_tb;
 
     // resets; both edges fall at a fraction of the clk period after a rising edge
 
-    static task automatic hold_compute_reset(input int cycles);
-      realtime t_fall;
-      t_fall = $realtime;
-      #(DRIVE_SKEW);
+    // Random beats are offered throughout the reset. With offer_after_reset the stored beat is offered from the
+    // release on and withdrawn at its transfer, so that the design sees it exactly once.
+    static task automatic hold_compute_reset(input int cycles, input real frac);
+      int n;
       in_valid_d = 1'b1;
       in_data_d = rand128();
-      while ($realtime < t_fall + cycles * period - 0.0005) begin
-        #(period / 2.0);
-        #(DRIVE_SKEW);
+      repeat (cycles) begin
+        @(posedge clk);
         in_data_d = rand128();
       end
-      #(t_fall + cycles * period - $realtime);
+      // every delay is counted from a clock edge, never from a computed time, which can fall behind the present
+      #(frac * period + DRIVE_SKEW);
+      offer_taken = 1'b0;
       if (offer_after_reset) begin
-        #(DRIVE_SKEW);
         in_valid_d = 1'b1;
         in_data_d = offer_beat;
       end else begin
-        #(DRIVE_SKEW);
         in_valid_d = 1'b0;
       end
       rst_n = 1'b1;
+      if (!offer_after_reset) return;
+      n = 0;
+      do begin
+        @(posedge clk);
+        n++;
+      end while (!(in_valid_s === 1'b1 && in_ready_s === 1'b1) && n < 64 && rst_n === 1'b1);
+      offer_taken = in_valid_s === 1'b1 && in_ready_s === 1'b1 && rst_n === 1'b1;
+      in_valid_d = 1'b0;
+      in_data_d = rand128();
     endtask
 
     static task automatic hold_cfg_reset(input int cycles);
@@ -940,7 +1099,7 @@ module drnea_tb;
       if (cfg) cfg_rst_n = 1'b0;
       rst_epoch++;
       fork
-        if (comp) hold_compute_reset(comp_cycles);
+        if (comp) hold_compute_reset(comp_cycles, frac);
         if (cfg) hold_cfg_reset(cfg_cycles);
       join
     endtask
@@ -964,7 +1123,6 @@ module drnea_tb;
       end
       @(posedge clk);
       #(0.3 * period);
-      armed = 1'b1;
       rst_n = 1'b0;
       cfg_rst_n = 1'b0;
       rst_epoch++;
@@ -987,6 +1145,8 @@ module drnea_tb;
           cfg_rst_n = 1'b1;
         end
       join
+      // From a random start the outputs mean nothing until both resets have acted, so they are judged from here on.
+      armed = 1'b1;
       stream_abort = 1'b0;
       out_mode = 0;
       repeat (8) @(posedge clk);
@@ -1072,7 +1232,7 @@ module drnea_tb;
     endtask
 
     static task automatic test_trees();
-      string names [7] = '{"rand_00", "rand_01", "rand_02", "rand_03", "rand_04", "rand_05", "chain24"};
+      string names [8] = '{"rand_00", "rand_01", "rand_02", "rand_03", "rand_04", "rand_05", "chain24", "fan6x2"};
       drnea_case c;
       int col0;
       int ncols;
@@ -1091,6 +1251,7 @@ module drnea_tb;
           seq_add(names[k], col0, ncols);
         end
       end
+      foreach (names[k]) if (case_clean(cases[names[k]])) seq_add_mirror(names[k]);
       run_sequence();
       wait_idle();
       check_quiet();
@@ -1168,12 +1329,25 @@ module drnea_tb;
 
     static task automatic test_saturate();
       drnea_case s;
+      drnea_case w;
+      drnea_case t;
       need_case("sat_intermediate", s);
+      need_case("sat_wide", w);
+      need_case("tile_saturate_only", t);
       if (s.reason != 0 || s.beats[0][40] !== 1'b1) fail("sat_intermediate does not expect saturation in an accepted pass");
+      if (w.reason != 0 || w.beats[0][40] !== 1'b1) fail("sat_wide does not expect saturation in an accepted pass");
+      if (t.reason != 0 || t.beats[0][40] !== 1'b1) fail("tile_saturate_only does not expect saturation in an accepted pass");
       seq_add_full("chain12");
       seq_add_full("sat_intermediate");
       seq_add_full("star12");
       seq_add_full("sat_intermediate");
+      seq_add_full("chain12");
+      // tile 7 clamps in sat_wide and keeps its bit while stopped in the six-column pass after it
+      seq_add_full("sat_wide");
+      seq_add_full("robot18_b");
+      // only a tile clamps in the first, and the second takes a tile's accumulator past 2^13
+      seq_add_full("tile_saturate_only");
+      seq_add_full("tile_accumulate_wide");
       seq_add_full("chain12");
       run_sequence();
       wait_idle();
@@ -1391,6 +1565,19 @@ module drnea_tb;
       normal_pass(short_case, $urandom_range(1));
     endtask
 
+    // In the sweeps a complete pass follows only every fourth reset, to keep the run short. The other
+    // steps set the table-valid bits and BASE_ACC again, so the next step starts from the same registers.
+    static task automatic after_sweep_reset(input bit regs, input bit pass);
+      stream_abort = 1'b0;
+      if (regs) after_compute_reset_checks(1'b0);
+      if (pass) begin
+        normal_pass(short_case, $urandom_range(1));
+      end else begin
+        set_table_valid(2'b11);
+        program_acc(short_case);
+      end
+    endtask
+
     static task automatic test_reset_mid();
       drnea_case a;
       drnea_case b;
@@ -1398,6 +1585,7 @@ module drnea_tb;
       bit ok;
       logic [31:0] data;
       bit acked;
+      logic [1:0] open;
       int target;
       pick_small();
       need_case("chain12", a);
@@ -1419,9 +1607,9 @@ module drnea_tb;
       join
       offer_after_reset = 1'b0;
       stream_abort = 1'b0;
-      put_beat(offer_beat, ok);
+      if (!offer_taken) fail("a beat offered in the first cycle after reset was not taken");
       put_beat(rand128(), ok);
-      if (!ok) fail("a beat offered in the first cycle after reset was not taken");
+      if (!ok) fail("the data beat of the load offered after reset was not taken");
       after_reset_pass(1'b1);
 
       // compute reset alone in the middle of a result message
@@ -1457,18 +1645,16 @@ module drnea_tb;
           repeat (200) @(posedge clk);
           fork
             begin
-              cfg_access(1'b1, joint_addr(1, 21), 32'h003, data, 1'b1, acked);
-              if (!acked) begin
-                reg_read(joint_addr(1, 21), data);
-                if ((data & 32'h11F) != 0 && (data & 32'h11F) != 32'h003) fail("dropped write left a value that was never written");
-                joint_sh[1][21] = data & 32'h11F;
-              end
+              cfg_access(1'b1, joint_addr(1, 21), 32'h003, data, 1'b1, acked, open);
+              if (!acked || open != 2'b00) follow_write(joint_addr(1, 21), 32'h003, open, !acked);
             end
             pulse_resets(1'b0, 1'b1, 0, RST_MIN_CFG, 0.5);
           join
           wait (cfg_rst_n === 1'b1);
-          cfg_access(1'b0, R_ID, 0, data, 1'b0, acked);
+          cfg_access(1'b0, R_ID, 0, data, 1'b0, acked, open);
           if (data !== ID_VALUE) fail("ID read in the first cycle after a configuration reset");
+          // the pass on context 1 would discard the write
+          wait_ctx_free(1);
           reg_write(joint_addr(1, 21), 32'h10C);
           repeat (50) @(posedge clk);
           reg_check(joint_addr(1, 21), 32'h11F, 32'h10C, "JOINT after a dropped request");
@@ -1490,9 +1676,9 @@ module drnea_tb;
       join
       offer_after_reset = 1'b0;
       stream_abort = 1'b0;
-      put_beat(offer_beat, ok);
+      if (!offer_taken) fail("a beat offered in the first cycle after both resets was not taken");
       put_beat(rand128(), ok);
-      if (!ok) fail("a beat offered in the first cycle after both resets was not taken");
+      if (!ok) fail("the data beat of the load offered after both resets was not taken");
       after_reset_pass(1'b1);
 
       // both resets, cfg_rst_n released first, a register access right after rst_n ends
@@ -1505,7 +1691,7 @@ module drnea_tb;
         end
       join
       stream_abort = 1'b0;
-      cfg_access(1'b0, R_TABLE_VALID, 0, data, 1'b0, acked);
+      cfg_access(1'b0, R_TABLE_VALID, 0, data, 1'b0, acked, open);
       if ((data & 3) != 0) fail("TABLE_VALID read right after reset");
       after_reset_pass(1'b1);
       check_all_regs(1'b1);
@@ -1518,6 +1704,7 @@ module drnea_tb;
       int span;
       logic [31:0] data;
       bit acked;
+      logic [1:0] open;
       logic [31:0] value;
       int tag;
       bit ok;
@@ -1533,15 +1720,10 @@ module drnea_tb;
         value = {$urandom, 9'b0} | 32'($urandom_range(31, 0)) | (o[0] ? 32'h100 : 0);
         fork
           begin
-            if (read) cfg_access(1'b0, R_ID, 0, data, cfg && o[1], acked);
-            else cfg_access(1'b1, joint_addr(o % 2, 23), value, data, cfg && o[1], acked);
+            if (read) cfg_access(1'b0, R_ID, 0, data, cfg && o[1], acked, open);
+            else cfg_access(1'b1, joint_addr(o % 2, 23), value, data, cfg && o[1], acked, open);
             if (read && acked && data !== ID_VALUE) fail($sformatf("ID read across a reset at offset %0d gave %h", o, data));
-            if (!read && !acked) begin
-              reg_read(joint_addr(o % 2, 23), data);
-              if ((data & 32'h11F) != (value & 32'h11F) && (data & 32'h11F) != joint_sh[o % 2][23])
-                fail($sformatf("dropped write at offset %0d left %h", o, data));
-              joint_sh[o % 2][23] = data & 32'h11F;
-            end
+            if (!read && (!acked || open != 2'b00)) follow_write(joint_addr(o % 2, 23), value, open, !acked);
           end
           begin
             @(posedge cfg_clk);
@@ -1558,7 +1740,7 @@ module drnea_tb;
           reg_check(joint_addr(o % 2, 23), 32'h11F, joint_sh[o % 2][23], "JOINT written after the sweep step");
         end
         if (comp) begin
-          after_reset_pass(1'b1);
+          after_sweep_reset(1'b1, o % 4 == 0 || o + sweep_step >= span);
         end else if (o % 4 == 0) begin
           check_counters();
           send_pass(short_case, ctx_case[0] == short_case.name ? 0 : 1, short_case.col0, short_case.ncols, tag, ok);
@@ -1614,7 +1796,7 @@ module drnea_tb;
           end
         join
         offer_after_reset = 1'b0;
-        after_reset_pass(o % 8 == 0);
+        after_sweep_reset(o % 8 == 0, o % 4 == 0 || o + sweep_step >= span);
       end
       out_mode = 0;
       for (o = 0; o < outspan; o += sweep_step) begin
@@ -1630,7 +1812,8 @@ module drnea_tb;
             pulse_resets(1'b1, 1'b0, RST_MIN_CLK, RST_MIN_CFG, 0.3 + 0.4 * ($urandom_range(100) / 100.0));
           end
         join
-        after_reset_pass(o % 8 == 0);
+        // the next step's first pass is the pass after this reset
+        after_sweep_reset(o % 8 == 0, o + sweep_step >= outspan);
       end
     endtask
 
