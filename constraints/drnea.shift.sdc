@@ -64,6 +64,6 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk] ;# asynchro
 
 # compute reset into the register port
 # scan_mode passes rst_n straight through the cfg_clk copy of the compute reset, so rst_n reaches cfg_ack and
-# the register port's cfg_clk flops. The tester holds rst_n while chain 8 shifts on cfg_clk, and the two shift
-# clocks have no fixed phase, so this crossing has no timing relation.
-set_false_path -from [get_ports rst_n] -to [get_clocks cfg_clk]
+# the register port's cfg_clk flops. The two shift clocks have no fixed phase, and the tester holds rst_n for
+# whole shift periods, so this crossing is bounded by one shift period, the tester's 4,500 ps included.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks cfg_clk]
