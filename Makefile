@@ -79,8 +79,9 @@ clock-report:
 	$(LEVEL_MAKE) DESIGN_CONFIG=flow/drnea/config.mk clock-report
 
 scan-flush:
+	tools/scan_flush.sh drnea_tile
+	tools/scan_flush.sh drnea
 	sh scripts/scan_shift.sh tile
-	sh scripts/scan_shift.sh top
 
 idle-power:
 	bash scripts/idle_power.sh
