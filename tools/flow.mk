@@ -72,7 +72,7 @@ views: $(foreach corner,ss tt ff,$(BUILD_DIR)/views/$(DESIGN_NAME)_$(corner).lib
 # one session for each corner, so that each view holds its own corner's delays
 $(BUILD_DIR)/views/$(DESIGN_NAME)_%.lib: $(BUILD_DIR)/final.def flow/scripts/views.tcl
 	mkdir -p $(BUILD_DIR)/views
-	VIEW_CORNER=$* VIEW_LIB_FILES="$(call corner_libs,$(shell echo $* | tr a-z A-Z))" \
+	VIEW_CORNER=$* VIEW_LIB_FILES="$(call corner_libs,$(shell echo $* | tr a-z A-Z))" VIEW_MACRO_LIBS="$(subst %,$*,$(VIEW_MACRO_LIBS))" \
 	  $(PNR) -exit flow/scripts/views.tcl > $(BUILD_DIR)/views_$*.log 2>&1 || (tail -20 $(BUILD_DIR)/views_$*.log; exit 1)
 
 # the tree builder's own limits: skew in ps, with a reserve for routing, and the slew aim at the registers
