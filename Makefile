@@ -1,6 +1,6 @@
 LEVEL_MAKE = $(MAKE) -f tools/flow.mk
 
-.PHONY: synth-tile place-tile route-tile gds-tile views-tile signoff-tile synth-top place-top route-top gds-top \
+.PHONY: synth-tile place-tile route-tile gds-tile views-tile signoff-tile synth-top place-top route-top gds-top views-top handoff \
         flat-timing signoff-top signoff
 
 synth-tile:
@@ -32,6 +32,19 @@ route-top: place-top
 
 gds-top: route-top
 	$(LEVEL_MAKE) DESIGN_CONFIG=flow/drnea/config.mk finish
+
+views-top: gds-top
+	$(LEVEL_MAKE) DESIGN_CONFIG=flow/drnea/config.mk views
+
+# the hand-off views of both levels in one folder: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC
+handoff: views-tile views-top
+	rm -rf build/handoff
+	for level in drnea_tile drnea; do \
+	  mkdir -p build/handoff/$$level; \
+	  cp build/$$level/final.gds build/$$level/final.v build/$$level/final.spef build/$$level/views/* \
+	    constraints/$$level.func.sdc constraints/$$level.shift.sdc build/handoff/$$level/; \
+	done
+	ls -l build/handoff/*
 
 flat-timing: gds-top
 	$(LEVEL_MAKE) DESIGN_CONFIG=flow/drnea/config.mk flat-timing

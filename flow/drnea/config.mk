@@ -68,3 +68,9 @@ export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R
 # The reset synchronizers keep their borders. Merged into the logic they feed, their scan_mode
 # bypass left rst_n on paths to 490 registers that case analysis could not cut.
 export SYNTH_KEEP_MODULES = drnea_reset_sync
+
+# macros of the top's own views, one corner a session (% is ss, tt or ff); the memories have one view
+export VIEW_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
+                         build/drnea_tile/views/drnea_tile_%.lib

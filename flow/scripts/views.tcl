@@ -7,6 +7,9 @@ set_thread_count $::env(NUM_CORES)
 foreach lib $::env(VIEW_LIB_FILES) {
   read_liberty $lib
 }
+foreach lib [expr {[info exists ::env(VIEW_MACRO_LIBS)] ? $::env(VIEW_MACRO_LIBS) : {}}] {
+  read_liberty $lib
+}
 read_db $build/final.odb
 
 # the constraints leave out the driving cells for a view, and the tree is built
