@@ -47,7 +47,7 @@ SYNTH  = gatesyn
 PNR    = laypnr
 VIEWER = openroad
 
-.PHONY: synth place image views congestion cts groute route eco finish flat-timing clock-report
+.PHONY: synth place image image-final views congestion cts groute route eco finish flat-timing clock-report
 
 synth: $(BUILD_DIR)/synth.v
 
@@ -61,6 +61,9 @@ place: $(BUILD_DIR)/placed.def
 $(BUILD_DIR)/placed.def: $(BUILD_DIR)/synth.v $(FLOORPLAN_TCL) $(PDN_TCL) flow/scripts/place.tcl flow/scripts/scan.tcl $(SCAN_TCL) $(DESIGN_CONFIG) $(filter build/%,$(ADDITIONAL_LEFS))
 	$(PNR) -exit flow/scripts/place.tcl > $(BUILD_DIR)/place.log 2>&1 || (tail -40 $(BUILD_DIR)/place.log; exit 1)
 	$(MAKE) -f tools/flow.mk image
+
+image-final:
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD_DIR)/final.def $(VIEWER) -exit flow/scripts/save_image.tcl > $(BUILD_DIR)/image_final.log 2>&1
 
 image:
 	QT_QPA_PLATFORM=offscreen $(VIEWER) -exit flow/scripts/save_image.tcl > $(BUILD_DIR)/image.log 2>&1
