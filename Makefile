@@ -1,6 +1,6 @@
 LEVEL_MAKE = $(MAKE) -f tools/flow.mk
 
-.PHONY: synth-tile place-tile route-tile gds-tile views-tile signoff-tile synth-top place-top route-top gds-top views-top handoff \
+.PHONY: synth-tile place-tile route-tile gds-tile views-tile signoff-tile synth-top place-top route-top gds-top views-top handoff layout-picture \
         flat-timing signoff-top signoff
 
 synth-tile:
@@ -45,6 +45,10 @@ handoff: views-tile views-top
 	    constraints/$$level.func.sdc constraints/$$level.shift.sdc build/handoff/$$level/; \
 	done
 	ls -l build/handoff/*
+
+# the README's picture of the top, from its final DEF
+layout-picture: gds-top
+	$(LEVEL_MAKE) DESIGN_CONFIG=flow/drnea/config.mk image-final IMAGE_PNG=runs/layout.png IMAGE_WIDTH=900
 
 flat-timing: gds-top
 	$(LEVEL_MAKE) DESIGN_CONFIG=flow/drnea/config.mk flat-timing

@@ -6,7 +6,7 @@ tahoma-drnea is delivered as a hard macro for the ASAP7 kit. This note gives wha
 Views
 -----
 
-``make signoff`` builds every view from the checkout:
+``make handoff`` builds every view from the checkout and gathers both levels' views in ``build/handoff``:
 
 .. list-table::
    :header-rows: 1
@@ -22,7 +22,7 @@ Views
    * - netlist
      - ``build/drnea/final.v`` and the tile's ``build/drnea_tile/final.v``
    * - parasitics
-     - ``build/drnea/parasitics/*.spef`` and the tile's, for each corner
+     - ``build/drnea/final.spef`` and the tile's ``build/drnea_tile/final.spef``, extracted once with the kit's rules
    * - constraints
      - ``constraints/drnea.func.sdc`` and ``constraints/drnea.shift.sdc``
 
@@ -36,7 +36,7 @@ The macro is a 2:1 rectangle. All signal ports and both clocks lie on the west e
 Power
 -----
 
-One supply (VDD, VSS). The static IR-drop budget is 2.5% of the supply for the macro as a whole, shared as 1.0% inside each tile and 1.5% in the top's grid, assuming 1.5 mW for each memory. The chip must feed the M9 straps so that the drop at the macro's pins stays within the chip's own share.
+One supply (VDD, VSS). The static IR-drop budget is 2.5% of the supply for the macro as a whole, shared as 1.0% inside each tile and 1.5% in the top's grid, assuming 1.5 mW for each memory. The supply pins are the M9 straps, 1.6 um wide, VDD and VSS every 21.6 um across the die (24 straps a net). The chip must feed them so that the drop at the macro's pins stays within the chip's own share.
 
 Clocks and resets
 -----------------

@@ -8,4 +8,4 @@ set def [expr {[info exists ::env(IMAGE_DEF)] ? $::env(IMAGE_DEF) : "$build/plac
 set image [expr {[info exists ::env(IMAGE_PNG)] ? $::env(IMAGE_PNG) : "$build/placed.png"}]
 read_def $def
 
-save_image -width 2000 $image
+save_image -width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 2000}] $image
