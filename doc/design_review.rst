@@ -85,7 +85,7 @@ Second review
    * - S3. A tile stopped in a narrower second pass kept reporting the first pass's saturation.
      - medium
      - The pass status takes the tiles' sticky bits only from tiles that have a column in the pass.
-     - vector pair ``sat_wide`` then ``robot18_b`` in the reference model; the system bench does not run this pair yet
+     - vector pair ``sat_wide`` then ``robot18_b`` in the reference model and in the ``saturate`` run
    * - S4. Saturation in a first link prefetched during the previous pass was charged to the wrong pass.
      - medium
      - The state unit does not start a pass before the previous one ends, and its sticky bits are cleared at pass start.
@@ -118,3 +118,15 @@ Found during implementation
      - medium
      - none yet; the limit holds for the four trees of the throughput figure
      - ``model/cycles.py``
+   * - I4. In functional mode ``rst_n`` reached 490 registers through the reset synchronizers' scan bypass, which synthesis had mapped as an OA222 with a consensus term and merged into the logic behind, so that case analysis on ``scan_mode`` could not cut it.
+     - medium
+     - The bypass is an inverter and an OA22 cell of the kit inside the synchronizer wrapper, and synthesis keeps the wrapper whole.
+     - sign-off crossings check; timing from ``rst_n`` past the synchronizers finds no path
+   * - I5. The register files' signal pins lie 0.024 um in front of the ends of their own M4 supply stripes, and a via landed on such a pin reached the stripe (1,640 router markers, 17 shorts).
+     - medium
+     - V3 and V4 are barred 0.1 um either side of the register files' pin edge, so that the router reaches the pins on M4 from the west; stacked memories stand 0.96 um apart.
+     - sign-off routing, drc and lvs checks of the top
+   * - I6. With the top's scan flops stitched ahead of a chain's first tile, that tile's ``scan_in`` was driven by a functional register in functional mode, unlike the RTL, so equivalence failed. With the flops behind the last tile instead, ``scan_in`` runs up to 400 um to the first tile, which the stream ports' 450 ps outside could not meet.
+     - low
+     - All of a chain's top flops follow its last tile, and the clk chains' scan ports take 100 ps outside in functional mode, where they carry nothing.
+     - sign-off equiv and slack checks; ``make scan-flush``

@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each run that decided something. Slack is in ps, at SS for setup and FF for hold unless a note says otherwise; "placed" figures are at global placement with ideal clocks. The record of each run is the file named in the first column.
+One row for each run that decided something. ``signoff.csv`` holds the main figures of each level's last whole sign-off run, written by ``signoff run signoff/NAME.toml --record``, and ``signoff_NAME.txt`` an excerpt of that run's report. Slack is in ps, at SS for setup and FF for hold unless a note says otherwise; "placed" figures are at global placement with ideal clocks. The record of each run is the file named in the first column.
 
 .. list-table::
    :header-rows: 1
@@ -65,4 +65,14 @@ One row for each run that decided something. Slack is in ps, at SS for setup and
      - no gcell edge short of tracks
      - 1,547 router markers at the register files' pins
      - 84,932 synthesized, 146,145 final
+     - 
+   * - r06_top_closure
+     - top, six layouts
+     - GDS, flat timing, whole sign-off
+     - +64.1 (flow), +21.5 (flat)
+     - 0
+     - +8.5 (flat)
+     - no gcell edge short of tracks
+     - 0 router markers, deck clean
+     - 84,682 synthesized
      - 

@@ -1,0 +1,99 @@
+Top closure: grid, memory clocks and pins, reset bypass, clock gates
+=====================================================================
+
+Six layouts of the top were built from the same floorplan and tile, each adding the fixes that the one
+before called for. The tile was not rebuilt; its final database, views and GDS came out byte for byte as
+before when it went through the new ECO stage. Timing figures are in ps: setup at SS, hold at FF, first as
+the flow reads them on its own extraction and then flat across both levels (``make flat-timing``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Setup, flow / flat
+     - Hold, flow / flat
+     - Router markers
+     - Found
+   * - r1
+     - denser grid, memory clock twins, scan behind the tiles
+     - +5.4 / +5.2
+     - +8.6 / +8.6
+     - 1,889
+     - IR 1.32%; shift mode -8,507 on rst_n into ``cfg_clk``; 9 slew misses up to 343 ps; 10 clock pins up to 111 ps at TT
+   * - r2
+     - scan ports 100 ps outside in functional mode, shift-mode reset crossing, drivers sized against 280 ps
+     - +24.6 / -
+     - +10.2 / -
+     - 1,552
+     - no slew miss
+   * - r3
+     - clock gates from register enables (342 gates, 1,779 bits), ECO stage
+     - +41.2 / +21.5
+     - +9.6 / +8.9
+     - 1,640
+     - one slew miss of 0.16 ps, mended by the ECO stage; clock pins at most 55.8 ps at TT
+   * - r4
+     - vias barred at the register files' pin edge, stacked memories 0.96 um apart
+     - +33.0 / +21.5
+     - +7.1 / +7.1
+     - 0
+     - crossings: ``rst_n`` structurally reaches 490 registers
+   * - r5
+     - reset bypass from kit cells, reset synchronizers kept whole
+     - +15.8 / +15.0
+     - +5.1 / +0.8
+     - 0
+     - whole sign-off: two constraint checks fail (a reset exception with no path, the shift-mode reset crossing without a bound)
+   * - r6
+     - those two constraints mended, synthesized again
+     - +64.1 / +21.5
+     - +8.5 / +8.5
+     - 0
+     - final layout
+
+Shift mode in r6 reads +278.1 ps setup and +8.5 ps hold, flat.
+
+Causes and fixes
+----------------
+
+Static drop had been 7.19% with a grid of M5 and M6 straps every 10.8 um, M7 every 21.6 um and M8 and M9
+every 43.2 um, and the register files joined by one M5 strap each. Most of the drop lay in M7 and M8,
+between the M9 feed straps and the spine's cells. Halving every pitch from M5 up, and giving each memory
+M5 straps every 1.08 um, brought it to 1.32% (sign-off ir check on r1, limit 1.5%).
+
+The memory clock pins had been joined to leaf nets after the tree, which slowed 228 register pins to
+161 ps. A twin of the nearest leaf buffer, fed from that buffer's input, now drives each memory clock pin,
+so the leaf nets keep their load.
+
+With the top's flops ahead of the first tile of each chain, equivalence saw the tiles' ``scan_in`` pins
+driven by functional registers. All of a chain's top flops now follow its last tile. The first tile of a
+chain may then lie 400 um from ``scan_in``, which the stream ports' 450 ps outside could not meet
+(-97 ps after repair), so the clk chains' scan ports take 100 ps outside in functional mode, where they
+carry nothing.
+
+Synthesis had left 6,118 of the top's 18,013 flops ungated, 66% gated over the top and 87.3% over the
+macro. Turning the register enables into clock gates gated 1,779 more bits, which brings the macro to
+90.96% (``scripts/cell_shares.py``). The remaining ungated flops load every cycle and have no enable.
+
+The router markers at the register files came from vias landed on their pins, whose M4 landing reached the
+ends of the memories' own M4 supply stripes 0.024 um behind the pins. With V3 and V4 barred 0.1 um either
+side of the pin edge the router reaches the pins on M4 from the west, and 1,640 markers fell to one. That
+one lay where the lower link memory's obstruction met the upper one's lowest pin, and a gap between stacked
+memories cleared it.
+
+The sign-off crossings check then found ``rst_n`` on paths to 490 registers in functional mode. Synthesis
+had mapped each reset synchronizer's scan bypass as an OA222 with a consensus term, which case analysis on
+``scan_mode`` cannot cut, and merged it into the logic behind. The bypass is now an inverter and an OA22 of
+the kit inside the synchronizer wrapper, and timing finds no path from ``rst_n`` past the synchronizers.
+
+Sign-off
+--------
+
+SIGNOFF_RESULTS
+
+Not checked
+-----------
+
+No ATPG pattern was run on the nine chains. The idle-power figure and the clock report come from the own
+scripts named in the README, each run on the layout stated there.
