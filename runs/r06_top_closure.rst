@@ -90,7 +90,22 @@ the kit inside the synchronizer wrapper, and timing finds no path from ``rst_n``
 Sign-off
 --------
 
-SIGNOFF_RESULTS
+The whole sign-off of r5 passed 25 checks, among them routing (0 markers), drc, lvs, ir (1.32% on VSS,
+1.32% on VDD, at ``u_res_mem_0``), clocks (port skew 37 ps against 50, clock pin slew 51.7 ps at TT against
+60), slack in both modes at three corners (setup +24.6 ps at SS, hold +5.8 ps at FF), gatesim, mutants
+(30 of 30, 19 of 20 in control logic), crossings, equiv and rtl. It failed exceptions and constrained on the
+two constraints that r6 mends, and left size open (84,463 cells against 48,000). levels stayed open because
+the tile's run was still OPEN on its mutants; the tile's own run with the new cases then passed.
+
+::
+
+  PASS  routing      ...
+  PASS  drc          3 of 3 items passed, 3272 s
+  FAIL  exceptions   2 of 3 items passed, 2352 s
+          fail paths: 1 of 16 exceptions match no path in any mode: set_max_delay at constraints/drnea.func.sdc:87
+  FAIL  constrained  18 of 19 items passed, 2352 s
+          fail crossings/shift: clk to cfg_clk: no bound on the paths to u_cfg.ack_seen$_SDFF_PP0_/D, ...
+  SIGNOFF FAIL drnea (not signed off): 25 passed; failed: constrained, exceptions; open: size, levels, record
 
 Not checked
 -----------
