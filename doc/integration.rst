@@ -48,4 +48,4 @@ Clocks and resets
 Test
 ----
 
-In shift mode ``scan_en`` and ``scan_mode`` are 1 and both clocks run at 100 MHz. Nine chains: chains 0 to 7 shift on ``clk`` through the tiles and the top's registers, chain 8 on ``cfg_clk``. Each ``scan_out`` follows its ``scan_in`` after as many cycles as its chain has flops. Capture patterns are not provided. In functional mode the scan ports carry nothing. Chains 0 to 7 are timed there with 100 ps outside the macro, so the chip drives and takes them from registers beside the west edge, and chain 8 with the register port's 2.0 ns.
+In shift mode ``scan_en`` and ``scan_mode`` are 1 and both clocks run at 100 MHz. Nine chains: chains 0 to 7 shift on ``clk`` through the tiles and the top's registers, chain 8 on ``cfg_clk``. Each ``scan_out`` follows its ``scan_in`` after as many cycles as its chain has flops. The tester holds ``rst_n`` high while it shifts. Capture patterns are not provided. In functional mode the scan ports carry nothing. Chains 0 to 7 are timed there with 100 ps outside the macro, so the chip drives and takes them from registers beside the west edge, and chain 8 with the register port's 2.0 ns.
