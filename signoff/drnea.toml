@@ -68,9 +68,9 @@ reason = "asynchronous pins, each released into its domain by a two-flop reset s
 
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "cfg_rst_n"]
+from = ["cfg_rst_n"]
 modes = ["shift"]
-reason = "with scan_mode high the reset synchronizers pass the pins straight through, and the tester drives them in step with the shift clocks"
+reason = "with scan_mode high the reset synchronizer passes the pin straight through, and the tester drives it in step with the shift clocks; rst_n is held high by case analysis while the chains shift"
 
 # no register holds more than 24 bits, and values are read from the low 24 bits of a write
 [[allow]]
