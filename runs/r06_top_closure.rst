@@ -52,7 +52,7 @@ the flow reads them on its own extraction and then flat across both levels (``ma
      - 0
      - final layout
 
-Shift mode in r6 reads +278.1 ps setup and +8.5 ps hold, flat.
+Shift mode in r6 reads +700.9 ps setup and +8.5 ps hold, flat, with rst_n held high while the chains shift (+278.1 ps setup while rst_n was timed as a shift input).
 
 Causes and fixes
 ----------------
