@@ -107,6 +107,12 @@ the tile's run was still OPEN on its mutants; the tile's own run with the new ca
           fail crossings/shift: clk to cfg_clk: no bound on the paths to u_cfg.ack_seen$_SDFF_PP0_/D, ...
   SIGNOFF FAIL drnea (not signed off): 25 passed; failed: constrained, exceptions; open: size, levels, record
 
+The whole sign-off of r6, with rst_n held high in shift mode, passes 28 checks and is ``SIGNOFF OPEN`` on
+size alone (84,568 cells, buffers and ties aside, against 48,000): setup +63.6 ps and hold +7.3 ps over both
+modes and three corners, shift setup +714.8 ps, IR 1.32%, port skew 39.4 ps, clock pin slew 54.5 ps at TT,
+0 router markers and a clean deck, and levels passes on the tile's passing run. Its figures are in
+``runs/signoff.csv`` and an excerpt in ``runs/signoff_drnea.txt``.
+
 Not checked
 -----------
 
