@@ -103,11 +103,11 @@ scan-flush:
 idle-power:
 	bash scripts/idle_power.sh
 
-# the test command of every landing: bench and mutants, the tile through global placement with its
+# the test command of every landing: bench, coverage and mutants, the tile through global placement with its
 # equivalence to the RTL, the early sign-off of both levels and the floorplan targets
 .PHONY: ci model
 ci:
-	signoff run signoff/drnea.toml --only lock,design,bench,mutants --out build/ci/bench
+	signoff run signoff/drnea.toml --only lock,design,bench,coverage,mutants --out build/ci/bench
 	$(MAKE) place-tile
 	$(LEVEL_MAKE) DESIGN_CONFIG=flow/drnea_tile/config.mk equiv
 	signoff run signoff/drnea_tile.toml --early build/drnea_tile/placed.def --out build/ci/early_tile
