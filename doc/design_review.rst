@@ -89,11 +89,11 @@ Second review
    * - S4. Saturation in a first link prefetched during the previous pass was charged to the wrong pass.
      - medium
      - The state unit does not start a pass before the previous one ends, and its sticky bits are cleared at pass start.
-     - vector pair ``chain12`` then ``sat_intermediate`` in the reference model; the system bench does not run this pair yet
+     - ``sat_first``, whose state unit clamps in the first step, queued between two ``chain12`` passes in the ``saturate`` run
    * - S5. A ``BASE_ACC`` write during a pass changed the gravity of its later links, and a table write to a context in use had no defined effect on the table.
      - medium
      - ``BASE_ACC_*`` is copied at pass start; table and table-valid writes to a context in use are discarded with ``ERROR.busy_write``.
-     - register race run
+     - ``races`` run, in which a new gravity and a parent change are written while ``quad_legs12`` runs, before its base links 6 and 9
 
 Found during implementation
 ---------------------------

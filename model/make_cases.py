@@ -79,6 +79,8 @@ def cases():
     add("tile_accumulate_wide", tile_wide_input(),
         "a 90 m lever on the diagonal takes tile 0's accumulator to 9450, beyond 2^13, before the sum cancels to 0, "
         "and the state clamps")
+    add("sat_first", trees.sat_first_input(),
+        "heavy base leaf as link 0, so that the state's f clamps in the pass's first step; run right after chain12")
     return out
 
 
@@ -174,7 +176,9 @@ def write_readme(out, rows, lanes):
               "- ``sat_wide`` followed by ``robot18_b`` (six columns), so that the stopped tile 7 keeps its saturation "
               "bit and the second header still shows none;",
               "- ``chain12`` followed by ``sat_intermediate``, so that the first header shows no saturation and the "
-              "second does.", "",
+              "second does;",
+              "- ``chain12``, ``sat_first`` and ``chain12``, so that saturation in the first step of a pass queued behind "
+              "another is charged to that pass alone.", "",
               "The saturate run also sends ``robot18_b``, ``tile_saturate_only``, ``tile_accumulate_wide`` and "
               "``chain12`` back to back, so that a tile's saturation alone must set the header and must leak into no "
               "later pass.", "",

@@ -164,3 +164,14 @@ def sat_input(tag=0, before=4, after=0):
         rest = [BASE] + list(range(after - 1))
         words += make_words(rest, [0] * after, 78)
     return dm.PassInput(n, 0, min(n, 12), parents, types, words, base_acc=(0, 0, q16(GRAVITY)), tag=tag)
+
+
+def sat_first_input(tag=0):
+    # the heavy base leaf is link 0, so that its nominal f clamps in the first state step of the pass,
+    # followed by a chain of eleven on the base
+    parents = [BASE, BASE] + list(range(1, 11))
+    types = [0] * 12
+    heavy = [rot_x(math.pi / 2)[i][j] for i in range(3) for j in range(3)] + HEAVY_LEAF
+    words = dm.record_to_words([q16(x) for x in heavy])
+    words += make_words(parents[1:], types[1:], 79)
+    return dm.PassInput(12, 0, 12, parents, types, words, base_acc=(0, 0, q16(GRAVITY)), tag=tag)

@@ -1331,6 +1331,7 @@ module drnea_tb;
       drnea_case s;
       drnea_case w;
       drnea_case t;
+      drnea_case f;
       need_case("sat_intermediate", s);
       need_case("sat_wide", w);
       need_case("tile_saturate_only", t);
@@ -1350,6 +1351,18 @@ module drnea_tb;
       seq_add_full("tile_accumulate_wide");
       seq_add_full("chain12");
       run_sequence();
+      wait_idle();
+      check_quiet();
+
+      // the state clamps in the first step of sat_first, which waits in the queue behind chain12
+      need_case("sat_first", f);
+      if (f.reason != 0 || f.beats[0][40] !== 1'b1) fail("sat_first does not expect saturation in an accepted pass");
+      seq_add_full("chain12");
+      seq_add_full("sat_first");
+      seq_add_full("chain12");
+      run_sequence();
+      if (seq_qualified.size() != 3 || !seq_qualified[1] || !seq_qualified[2])
+        fail("bench: sat_first was not queued while a neighbouring pass ran");
       wait_idle();
       check_quiet();
     endtask
@@ -1494,6 +1507,28 @@ module drnea_tb;
         n++;
       end
       if (!hdr_cycle.exists(t1)) fail("a beat after a third pass header was taken while a pass was pending");
+      wait_idle();
+      check_quiet();
+
+      // a new gravity and a parent change written while the quadruped runs, ahead of its base links 3, 6 and 9
+      program_acc(junk);
+      if (ctx_case[1] != "quad_legs12") setup_ctx(junk, 1, 1'b0);
+      send_pass(junk, 1, junk.col0, junk.ncols, t1, ok);
+      n = 0;
+      do begin
+        reg_read(R_STATUS, status);
+        n++;
+      end while (status[0] !== 1'b1 && n < 20);
+      if (status[0] !== 1'b1) fail("STATUS never showed the quadruped's pass running");
+      reg_write(R_BASE_ACC + 8, 32'(-2 * int'(signed'(junk.base_acc[2]))));
+      reg_write(R_BASE_ACC, 32'h0001_8000);
+      if (cycle - accept_cycle[t1] > 250) fail("bench: BASE_ACC was written after the quadruped's base link 6 had started");
+      old = joint_sh[1][6];
+      reg_write(joint_addr(1, 6), 32'h5);
+      reg_check(joint_addr(1, 6), 32'h11F, old, "JOINT of the quadruped's context while it runs");
+      reg_check(R_ERROR, 32'h7, 3'b001, "ERROR after a parent change to a context in use");
+      reg_write(R_ERROR, 32'h1);
+      if (hdr_cycle.exists(t1)) fail("bench: the quadruped's pass ended before the writes were done");
       wait_idle();
       check_quiet();
       check_all_regs(1'b1);
