@@ -114,10 +114,10 @@ Found during implementation
      - medium
      - A third reset synchronizer brings ``rst_n`` to ``cfg_clk`` and holds ``cfg_ack`` low.
      - ``reset_sweep_stream`` run
-   * - I3. A branch link with several legs of two or more links needs a 36-cycle restore before every leg after the first, because each leg's second link overwrites the half that holds the branch link's partials. Link 0 with six legs of two links takes 1,266 cycles, over the limit of 1,200.
-     - medium
-     - none yet; the limit holds for the four trees of the throughput figure
-     - ``model/cycles.py``
+   * - I3. A branch link with several legs of two or more links needs a 36-cycle restore before every leg after the first, because each leg's second link overwrites the half that holds the branch link's partials. Saves and leaf loads add 24 cycles each, and the state unit is idle in all three. Link 0 with six legs of two links takes 1,266 cycles, and ``nest12``, the slowest accepted 12-link tree found by search, takes 1,493, over the limit of 1,200.
+     - high
+     - none yet; the limit holds for the four trees of the throughput figure. Restores, saves and leaf loads must overlap the neighbouring forward or backward steps, which changes the microprogram, the sequencer and the force store's streams.
+     - ``model/cycles.py``, ``model/slowest_tree.py``; ``nest12`` and ``fan6x2`` in the ``trees`` run check results only
    * - I4. In functional mode ``rst_n`` reached 490 registers through the reset synchronizers' scan bypass, which synthesis had mapped as an OA222 with a consensus term and merged into the logic behind, so that case analysis on ``scan_mode`` could not cut it.
      - medium
      - The bypass is an inverter and an OA22 cell of the kit inside the synchronizer wrapper, and synthesis keeps the wrapper whole.

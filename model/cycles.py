@@ -14,6 +14,7 @@ LIMIT = 1200
 def table_inputs():
     out = trees.named_inputs()
     out["fan6x2"] = trees.make_input("fan6x2")
+    out["nest12"] = trees.make_input("nest12")
     return out
 
 

@@ -64,7 +64,7 @@ def cases():
         "the state's f and a tile's df clamp in a base leaf, no output clamps, header shows saturation")
     add("sat_wide", trees.sat_input(before=7, after=4),
         "heavy base leaf at link 7, so tile 7 saturates; run before robot18_b, whose header must stay clean")
-    add("fan6x2", trees.make_input("fan6x2"), "six two-link legs on link 0, five RESTOREs, slowest 12-link tree found")
+    add("fan6x2", trees.make_input("fan6x2"), "six two-link legs on link 0, five RESTOREs")
     refuse = trees.make_input("chain12", 6, 6)
     refuse.ncols = 8
     add("refuse_counts", refuse, "first column plus column count exceeds the link count, reason 2", False)
@@ -81,6 +81,8 @@ def cases():
         "and the state clamps")
     add("sat_first", trees.sat_first_input(),
         "heavy base leaf as link 0, so that the state's f clamps in the pass's first step; run right after chain12")
+    add("nest12", trees.make_input("nest12"),
+        "five branch links nested in pairs, six RESTOREs, five SAVEs and six FORMs, slowest 12-link tree found")
     return out
 
 

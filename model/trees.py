@@ -17,6 +17,7 @@ TREES = {
     "quad_joints12": ([BASE] * 4 + [0, 1, 2, 3] + [4, 5, 6, 7], [0] * 12),
     "open3": ([BASE, 0, 1, 2, 2, 1, 0, 6, 7, 6, 0], [0] * 11),
     "fan6x2": ([BASE, 0, 1, 0, 3, 0, 5, 0, 7, 0, 9, 0], [0] * 12),
+    "nest12": ([BASE, 0, BASE, 0, 1, 4, 1, 4, 7, 8, 7, 8], [0] * 12),
 }
 
 # link size of each tree, chosen so that no value leaves the Q8.16 range in normal use

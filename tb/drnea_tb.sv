@@ -1232,7 +1232,7 @@ module drnea_tb;
     endtask
 
     static task automatic test_trees();
-      string names [8] = '{"rand_00", "rand_01", "rand_02", "rand_03", "rand_04", "rand_05", "chain24", "fan6x2"};
+      string names [9] = '{"rand_00", "rand_01", "rand_02", "rand_03", "rand_04", "rand_05", "chain24", "fan6x2", "nest12"};
       drnea_case c;
       int col0;
       int ncols;
