@@ -22,7 +22,7 @@ views-tile: gds-tile
 	$(LEVEL_MAKE) DESIGN_CONFIG=flow/drnea_tile/config.mk views
 
 signoff-tile: views-tile
-	signoff run signoff/drnea_tile.toml --out build/signoff_tile -j 8
+	signoff run signoff/drnea_tile.toml --out build/signoff_tile -j 8 --record
 
 place-top: synth-top views-tile
 	$(LEVEL_MAKE) DESIGN_CONFIG=flow/drnea/config.mk place
@@ -54,7 +54,7 @@ flat-timing: gds-top
 	$(LEVEL_MAKE) DESIGN_CONFIG=flow/drnea/config.mk flat-timing
 
 signoff-top: gds-top
-	signoff run signoff/drnea.toml --out build/signoff_top -j 8
+	signoff run signoff/drnea.toml --out build/signoff_top -j 8 --record
 
 # one whole sign-off at a time: the tile's first, then the top's, then the project's own checks
 signoff: signoff-tile

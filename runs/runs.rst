@@ -76,3 +76,13 @@ One row for each run that decided something. ``signoff.csv`` holds the main figu
      - 0 router markers, deck clean
      - 84,682 synthesized
      - 
+   * - r07_clean_rebuild
+     - both levels, clean build folder
+     - GDS, whole sign-off, own checks
+     - +26.7 tile, +63.6 top (sign-off); +21.5 (flat)
+     - 0
+     - +11.0 tile, +7.3 top; +8.5 (flat)
+     - no gcell edge short of tracks
+     - 0 router markers, deck clean
+     - 20,214 tile and 84,682 top synthesized
+     - 
