@@ -120,7 +120,7 @@ module tile_tb;
   logic        model_res_qd_known;
   logic        model_sat;
   logic        model_ovf;
-  int          streak_left [LANES] = '{0, 0, 0, 0};
+  int          streak_left [LANES] = '{default: 0};
 
   // events by landing time
   int          event_writes [16];
