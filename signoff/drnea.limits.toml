@@ -1,6 +1,7 @@
 kind = "block"
 kit = "asap7"
-cells = 32000
+# planned cells: twice the 85,000 of the top at five lanes, the spread of synthesis settings
+cells = 170000
 
 [timing]
 max_delay_ns = 1.0
@@ -56,3 +57,9 @@ fakeram_256x128 = 1.5
 [[goal]]
 figure = "bench_pass_cycles"
 max = 1200
+
+# outline: tiles of 73.44 um at 58% starting utilization, two rows of six with channels of at most
+# 12 um, a spine that holds the 84 um memories, 2:1; about 499 x 250 um
+[[goal]]
+figure = "die_area_um2"
+max = 126000
