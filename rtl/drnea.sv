@@ -224,7 +224,6 @@ module drnea (
   logic [4:0]      op_link;
   logic [4:0]      op_col0;
   logic            op_pass_start;
-  logic            op_res_strobe;
   logic [READ_COPIES*L*16-1:0] op_coef_group;
   logic [READ_COPIES*L*8-1:0] op_coef_member;
   logic [L*24-1:0] op_coef;
@@ -297,7 +296,6 @@ module drnea (
     .op_link        (op_link),
     .op_col0        (op_col0),
     .op_pass_start  (op_pass_start),
-    .op_res_strobe  (op_res_strobe),
     .op_coef_group  (op_coef_group),
     .op_coef_member (op_coef_member),
     .st_valid       (st_valid),
@@ -450,7 +448,6 @@ module drnea (
   logic [9:0]        bc_link;
   logic [9:0]        bc_col0;
   logic [1:0]        bc_pass_start;
-  logic [1:0]        bc_res_strobe;
 
   drnea_bcast #(
     .COPIES (2)
@@ -471,7 +468,6 @@ module drnea (
     .op_link       (op_link),
     .op_col0       (op_col0),
     .op_pass_start (op_pass_start),
-    .op_res_strobe (op_res_strobe),
     .bc_valid      (bc_valid),
     .bc_coef       (bc_coef),
     .bc_src_kind   (bc_src_kind),
@@ -484,14 +480,12 @@ module drnea (
     .bc_cond       (bc_cond),
     .bc_link       (bc_link),
     .bc_col0       (bc_col0),
-    .bc_pass_start (bc_pass_start),
-    .bc_res_strobe (bc_res_strobe)
+    .bc_pass_start (bc_pass_start)
   );
 
   // force store
   logic [11:0]      fin_valid;
   logic [12*24-1:0] fin_data;
-  logic [11:0]      tile_fout_valid;
   logic [12*24-1:0] tile_fout_data;
   logic [2:0]       fm_ce;
   logic [2:0]       fm_we;
@@ -512,7 +506,6 @@ module drnea (
     .push_base       (push_base),
     .push_tuples     (push_tuples),
     .push            (push),
-    .tile_fout_valid (tile_fout_valid),
     .tile_fout_data  (tile_fout_data),
     .fin_valid       (fin_valid),
     .fin_data        (fin_data),
@@ -524,7 +517,6 @@ module drnea (
   );
 
   // results
-  logic [11:0]      tile_res_valid;
   logic [12*24-1:0] tile_res_q;
   logic [12*24-1:0] tile_res_qd;
   logic             rm0_wr_en;
@@ -543,7 +535,6 @@ module drnea (
     .active         (active),
     .res_write_early(res_write_early),
     .res_link_early (res_link_early),
-    .tile_res_valid (tile_res_valid),
     .tile_res_q     (tile_res_q),
     .tile_res_qd    (tile_res_qd),
     .rm0_wr_en      (rm0_wr_en),
@@ -588,12 +579,9 @@ module drnea (
     .bc_link       (bc_link[0*5 +: 5]),
     .bc_col0       (bc_col0[0*5 +: 5]),
     .bc_pass_start (bc_pass_start[0]),
-    .bc_res_strobe (bc_res_strobe[0]),
     .fin_valid     (fin_valid[0]),
     .fin_data      (fin_data[23:0]),
-    .fout_valid    (tile_fout_valid[0]),
     .fout_data     (tile_fout_data[23:0]),
-    .res_valid     (tile_res_valid[0]),
     .res_q         (tile_res_q[23:0]),
     .res_qd        (tile_res_qd[23:0]),
     .res_sat       (tile_res_sat[0]),
@@ -621,12 +609,9 @@ module drnea (
     .bc_link       (bc_link[0*5 +: 5]),
     .bc_col0       (bc_col0[0*5 +: 5]),
     .bc_pass_start (bc_pass_start[0]),
-    .bc_res_strobe (bc_res_strobe[0]),
     .fin_valid     (fin_valid[1]),
     .fin_data      (fin_data[47:24]),
-    .fout_valid    (tile_fout_valid[1]),
     .fout_data     (tile_fout_data[47:24]),
-    .res_valid     (tile_res_valid[1]),
     .res_q         (tile_res_q[47:24]),
     .res_qd        (tile_res_qd[47:24]),
     .res_sat       (tile_res_sat[1]),
@@ -654,12 +639,9 @@ module drnea (
     .bc_link       (bc_link[0*5 +: 5]),
     .bc_col0       (bc_col0[0*5 +: 5]),
     .bc_pass_start (bc_pass_start[0]),
-    .bc_res_strobe (bc_res_strobe[0]),
     .fin_valid     (fin_valid[2]),
     .fin_data      (fin_data[71:48]),
-    .fout_valid    (tile_fout_valid[2]),
     .fout_data     (tile_fout_data[71:48]),
-    .res_valid     (tile_res_valid[2]),
     .res_q         (tile_res_q[71:48]),
     .res_qd        (tile_res_qd[71:48]),
     .res_sat       (tile_res_sat[2]),
@@ -687,12 +669,9 @@ module drnea (
     .bc_link       (bc_link[1*5 +: 5]),
     .bc_col0       (bc_col0[1*5 +: 5]),
     .bc_pass_start (bc_pass_start[1]),
-    .bc_res_strobe (bc_res_strobe[1]),
     .fin_valid     (fin_valid[3]),
     .fin_data      (fin_data[95:72]),
-    .fout_valid    (tile_fout_valid[3]),
     .fout_data     (tile_fout_data[95:72]),
-    .res_valid     (tile_res_valid[3]),
     .res_q         (tile_res_q[95:72]),
     .res_qd        (tile_res_qd[95:72]),
     .res_sat       (tile_res_sat[3]),
@@ -720,12 +699,9 @@ module drnea (
     .bc_link       (bc_link[1*5 +: 5]),
     .bc_col0       (bc_col0[1*5 +: 5]),
     .bc_pass_start (bc_pass_start[1]),
-    .bc_res_strobe (bc_res_strobe[1]),
     .fin_valid     (fin_valid[4]),
     .fin_data      (fin_data[119:96]),
-    .fout_valid    (tile_fout_valid[4]),
     .fout_data     (tile_fout_data[119:96]),
-    .res_valid     (tile_res_valid[4]),
     .res_q         (tile_res_q[119:96]),
     .res_qd        (tile_res_qd[119:96]),
     .res_sat       (tile_res_sat[4]),
@@ -753,12 +729,9 @@ module drnea (
     .bc_link       (bc_link[1*5 +: 5]),
     .bc_col0       (bc_col0[1*5 +: 5]),
     .bc_pass_start (bc_pass_start[1]),
-    .bc_res_strobe (bc_res_strobe[1]),
     .fin_valid     (fin_valid[5]),
     .fin_data      (fin_data[143:120]),
-    .fout_valid    (tile_fout_valid[5]),
     .fout_data     (tile_fout_data[143:120]),
-    .res_valid     (tile_res_valid[5]),
     .res_q         (tile_res_q[143:120]),
     .res_qd        (tile_res_qd[143:120]),
     .res_sat       (tile_res_sat[5]),
@@ -786,12 +759,9 @@ module drnea (
     .bc_link       (bc_link[0*5 +: 5]),
     .bc_col0       (bc_col0[0*5 +: 5]),
     .bc_pass_start (bc_pass_start[0]),
-    .bc_res_strobe (bc_res_strobe[0]),
     .fin_valid     (fin_valid[6]),
     .fin_data      (fin_data[167:144]),
-    .fout_valid    (tile_fout_valid[6]),
     .fout_data     (tile_fout_data[167:144]),
-    .res_valid     (tile_res_valid[6]),
     .res_q         (tile_res_q[167:144]),
     .res_qd        (tile_res_qd[167:144]),
     .res_sat       (tile_res_sat[6]),
@@ -819,12 +789,9 @@ module drnea (
     .bc_link       (bc_link[0*5 +: 5]),
     .bc_col0       (bc_col0[0*5 +: 5]),
     .bc_pass_start (bc_pass_start[0]),
-    .bc_res_strobe (bc_res_strobe[0]),
     .fin_valid     (fin_valid[7]),
     .fin_data      (fin_data[191:168]),
-    .fout_valid    (tile_fout_valid[7]),
     .fout_data     (tile_fout_data[191:168]),
-    .res_valid     (tile_res_valid[7]),
     .res_q         (tile_res_q[191:168]),
     .res_qd        (tile_res_qd[191:168]),
     .res_sat       (tile_res_sat[7]),
@@ -852,12 +819,9 @@ module drnea (
     .bc_link       (bc_link[0*5 +: 5]),
     .bc_col0       (bc_col0[0*5 +: 5]),
     .bc_pass_start (bc_pass_start[0]),
-    .bc_res_strobe (bc_res_strobe[0]),
     .fin_valid     (fin_valid[8]),
     .fin_data      (fin_data[215:192]),
-    .fout_valid    (tile_fout_valid[8]),
     .fout_data     (tile_fout_data[215:192]),
-    .res_valid     (tile_res_valid[8]),
     .res_q         (tile_res_q[215:192]),
     .res_qd        (tile_res_qd[215:192]),
     .res_sat       (tile_res_sat[8]),
@@ -885,12 +849,9 @@ module drnea (
     .bc_link       (bc_link[1*5 +: 5]),
     .bc_col0       (bc_col0[1*5 +: 5]),
     .bc_pass_start (bc_pass_start[1]),
-    .bc_res_strobe (bc_res_strobe[1]),
     .fin_valid     (fin_valid[9]),
     .fin_data      (fin_data[239:216]),
-    .fout_valid    (tile_fout_valid[9]),
     .fout_data     (tile_fout_data[239:216]),
-    .res_valid     (tile_res_valid[9]),
     .res_q         (tile_res_q[239:216]),
     .res_qd        (tile_res_qd[239:216]),
     .res_sat       (tile_res_sat[9]),
@@ -918,12 +879,9 @@ module drnea (
     .bc_link       (bc_link[1*5 +: 5]),
     .bc_col0       (bc_col0[1*5 +: 5]),
     .bc_pass_start (bc_pass_start[1]),
-    .bc_res_strobe (bc_res_strobe[1]),
     .fin_valid     (fin_valid[10]),
     .fin_data      (fin_data[263:240]),
-    .fout_valid    (tile_fout_valid[10]),
     .fout_data     (tile_fout_data[263:240]),
-    .res_valid     (tile_res_valid[10]),
     .res_q         (tile_res_q[263:240]),
     .res_qd        (tile_res_qd[263:240]),
     .res_sat       (tile_res_sat[10]),
@@ -951,12 +909,9 @@ module drnea (
     .bc_link       (bc_link[1*5 +: 5]),
     .bc_col0       (bc_col0[1*5 +: 5]),
     .bc_pass_start (bc_pass_start[1]),
-    .bc_res_strobe (bc_res_strobe[1]),
     .fin_valid     (fin_valid[11]),
     .fin_data      (fin_data[287:264]),
-    .fout_valid    (tile_fout_valid[11]),
     .fout_data     (tile_fout_data[287:264]),
-    .res_valid     (tile_res_valid[11]),
     .res_q         (tile_res_q[287:264]),
     .res_qd        (tile_res_qd[287:264]),
     .res_sat       (tile_res_sat[11]),

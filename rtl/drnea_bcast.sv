@@ -21,7 +21,6 @@ module drnea_bcast
   input  logic [4:0] op_link,
   input  logic [4:0] op_col0,
   input  logic op_pass_start,
-  input  logic op_res_strobe,
 
   output logic [COPIES*LANES-1:0] bc_valid,
   output logic [COPIES*LANES*24-1:0] bc_coef,
@@ -35,8 +34,7 @@ module drnea_bcast
   output logic [COPIES*LANES-1:0] bc_cond,
   output logic [COPIES*5-1:0] bc_link,
   output logic [COPIES*5-1:0] bc_col0,
-  output logic [COPIES-1:0] bc_pass_start,
-  output logic [COPIES-1:0] bc_res_strobe
+  output logic [COPIES-1:0] bc_pass_start
 );
 
   for (genvar c = 0; c < COPIES; c++) begin : g_copy
@@ -46,11 +44,9 @@ module drnea_bcast
       if (!rst_n) begin
         bc_valid[LANES*c +: LANES] <= '0;
         bc_pass_start[c] <= 1'b0;
-        bc_res_strobe[c] <= 1'b0;
       end else begin
         bc_valid[LANES*c +: LANES] <= op_valid;
         bc_pass_start[c] <= op_pass_start;
-        bc_res_strobe[c] <= op_res_strobe;
       end
 
     always_ff @(posedge clk) begin

@@ -14,7 +14,6 @@ module drnea_fstore (
   input  logic [4:0] push_tuples,
   input  logic push,
 
-  input  logic [11:0] tile_fout_valid,
   input  logic [12*24-1:0] tile_fout_data,
 
   output logic [11:0] fin_valid,

@@ -5,7 +5,6 @@ module drnea_result (
   input  logic [11:0] active,
   input  logic res_write_early,
   input  logic [4:0] res_link_early,
-  input  logic [11:0] tile_res_valid,
   input  logic [12*24-1:0] tile_res_q,
   input  logic [12*24-1:0] tile_res_qd,
 

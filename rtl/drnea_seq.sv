@@ -37,7 +37,6 @@ module drnea_seq
   output logic [4:0]         op_link,
   output logic [4:0]         op_col0,
   output logic               op_pass_start,
-  output logic               op_res_strobe,
   output logic [READ_COPIES*LANES*16-1:0] op_coef_group,
   output logic [READ_COPIES*LANES*8-1:0] op_coef_member,
 
@@ -896,6 +895,9 @@ module drnea_seq
 
   assign op_link = step.link;
   assign op_col0 = col0;
+
+  logic op_res_strobe;
+
   assign op_res_strobe = tile_on && row_res_strobe;
 
   // Force store commands. Stream starts and pops are registered from the

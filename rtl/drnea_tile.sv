@@ -18,12 +18,9 @@ module drnea_tile
   input  logic [4:0]          bc_link,
   input  logic [4:0]          bc_col0,
   input  logic                bc_pass_start,
-  input  logic                bc_res_strobe,
   input  logic                fin_valid,
   input  logic [23:0]         fin_data,
-  output logic                fout_valid,
   output logic [23:0]         fout_data,
-  output logic                res_valid,
   output logic [23:0]         res_q,
   output logic [23:0]         res_qd,
   output logic                res_sat,
@@ -65,17 +62,14 @@ module drnea_tile
   // control port registers
   logic [LANES-1:0] bc_valid_q;
   logic             bc_pass_start_q;
-  logic             bc_res_strobe_q;
 
   always_ff @(posedge root_clk) begin
     if (!rst_n_q) begin
       bc_valid_q <= '0;
       bc_pass_start_q <= 1'b0;
-      bc_res_strobe_q <= 1'b0;
     end else begin
       bc_valid_q <= bc_valid;
       bc_pass_start_q <= bc_pass_start;
-      bc_res_strobe_q <= bc_res_strobe;
     end
   end
 
@@ -306,14 +300,10 @@ module drnea_tile
   always_ff @(posedge root_clk) begin
     if (!rst_n_q) begin
       pass_start_delay <= '0;
-      fout_valid <= 1'b0;
-      res_valid <= 1'b0;
       res_sat <= 1'b0;
       res_ovf <= 1'b0;
     end else begin
       pass_start_delay <= {pass_start_delay[3:2], bc_pass_start_q};
-      fout_valid <= |fout_hit;
-      res_valid <= bc_res_strobe_q;
       res_sat <= (res_sat & ~pass_start_wb) | (|sat_hit);
       res_ovf <= (res_ovf & ~pass_start_wb) | (|ovf_hit);
     end
