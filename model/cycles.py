@@ -7,6 +7,7 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, HERE)
 import drnea_model as dm  # noqa: E402
 import trees  # noqa: E402
+import ucode  # noqa: E402
 
 LIMIT = 1200
 
@@ -23,8 +24,10 @@ def main():
     ap.add_argument("--lanes", type=int, nargs="+", default=[3, 4, 5])
     ap.add_argument("--steps", action="store_true")
     ap.add_argument("--unmasked-pops", action="store_true")
+    ap.add_argument("--scheme", choices=("steps", "overlap"), default="steps")
     args = ap.parse_args()
     dm.ucode.MASKED_POPS = not args.unmasked_pops
+    ucode.SCHEME = args.scheme
     cases = table_inputs()
     head = "%-16s %5s %5s" % ("tree", "links", "cols")
     for lanes in args.lanes:

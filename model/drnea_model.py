@@ -244,7 +244,7 @@ def analyze(inp):
                 tslot[i] = min(s for s in (0, 1) if s != gslot[i])
                 gslot[p] = tslot[i]
             streams_par[i] = top.last[i]
-        if i >= 1 and top.leaf[i - 1] and not streams_par[i]:
+        if i >= 1 and top.leaf[i - 1] and (ucode.SCHEME == "overlap" or not streams_par[i]):
             loads_leaf[i] = True
             leafslot[i - 1] = min(s for s in (0, 1) if s not in (gslot[i], tslot[i]))
         prev = i
@@ -254,6 +254,8 @@ def analyze(inp):
 
 
 def step_list(top):
+    if ucode.SCHEME == "overlap":
+        return overlap_step_list(top)
     n = top.n
     tname = {0: "REV", 1: "PRI"}
     steps = [{"kind": "LOAD", "tile": "IDLE", "state": "IDLE", "link": 0, "slink": None}]
@@ -276,6 +278,31 @@ def step_list(top):
         else:
             st, sl = "IDLE", None
         steps.append({"kind": "BWD", "tile": "BWD_" + tname[top.type[i]], "state": st, "link": i, "slink": sl})
+    return steps
+
+
+def overlap_step_list(top):
+    # restores and saves play inside FWD, and a leaf behind the parent's force loads inside BWD
+    n = top.n
+    tname = {0: "REV", 1: "PRI"}
+    steps = [{"kind": "LOAD", "tile": "IDLE", "state": "IDLE", "link": 0, "slink": None}]
+    steps.append({"kind": "LEAD", "tile": "IDLE", "state": "FWD_" + tname[top.type[0]], "link": 0, "slink": 0})
+    for i in range(n):
+        if i + 1 < n:
+            st, sl = "FWD_" + tname[top.type[i + 1]], i + 1
+        else:
+            st, sl = "BWD_" + tname[top.type[i]], i
+        family = "FWD" + ("R" if top.restore[i] else "") + ("S" if top.save[i] else "")
+        steps.append({"kind": "FWD", "tile": family + "_" + tname[top.type[i]], "state": st, "link": i, "slink": sl})
+    for i in range(n - 1, -1, -1):
+        if top.form_before[i]:
+            steps.append({"kind": "FORM", "tile": "FORM", "state": "IDLE", "link": i, "slink": None})
+        if i >= 1:
+            st, sl = "BWD_" + tname[top.type[i - 1]], i - 1
+        else:
+            st, sl = "IDLE", None
+        family = "BWDL" if top.loads_leaf[i] and top.streams_par[i] else "BWD"
+        steps.append({"kind": "BWD", "tile": family + "_" + tname[top.type[i]], "state": st, "link": i, "slink": sl})
     return steps
 
 
@@ -398,7 +425,9 @@ class Machine:
         self.rows_q = {}
         self.rows_qd = {}
         self.push = None
+        self.push_queue = []
         self.stream = None
+        self.port_writes = set()
 
     def record(self, k):
         return words_to_record(self.inp.link_words[9 * k: 9 * k + 9])
@@ -518,19 +547,31 @@ class Machine:
         roles = self.tile_roles(step)
         sroles = self.state_roles(step)
         self.push = None
+        self.push_queue = []
         if kind in ("FWD", "SAVE"):
             base = 9 * i if kind == "FWD" else FM_SAVE_BASE + FM_SAVE_WORDS * top.bslot[i]
             self.push = {"base": base, "tuples": 12 if kind == "FWD" else 24, "count": 0, "bits": [0, 0, 0]}
+            if step["tile"].startswith(("FWDS", "FWDRS")):
+                self.push_queue = [self.push]
+                self.push = {"base": FM_SAVE_BASE + FM_SAVE_WORDS * top.bslot[i], "tuples": 24, "count": 0,
+                             "bits": [0, 0, 0]}
         self.stream_desc = self.stream_for(step)
-        self.stream = None
+        if ucode.SCHEME != "overlap":
+            self.stream = None
         for r in range(length):
             t = start + r
+            if ucode.SCHEME == "overlap":
+                row = tile_rows[r] if r < len(tile_rows) else None
+                if row is not None and row["stream_start"]:
+                    self.start_reader(t)
+                popping = row is not None and row["pop"] and self.row_pops(row, roles)
+                self.reader_cycle(t, popping)
             if r < len(tile_rows):
                 self.tile_row(step, tile_rows[r], t, roles)
             if r < len(state_rows):
                 self.state_row(step, state_rows[r], t, sroles)
-        if self.push is not None and self.push["count"] != self.push["tuples"]:
-            self.errors.append("%s(%d) pushed %d tuples" % (kind, i, self.push["count"]))
+        if self.push_queue or (self.push is not None and self.push["count"] != self.push["tuples"]):
+            self.errors.append("%s(%d) left a push record short" % (kind, i))
         if self.stream is not None and self.stream["next"] not in (0, self.stream["tuples"]):
             self.errors.append("%s(%d) popped %d of %d tuples" % (kind, i, self.stream["next"], self.stream["tuples"]))
         if step["state"].startswith("BWD") and self.wrong_correction:
@@ -540,6 +581,10 @@ class Machine:
         top = self.top
         i = step["link"]
         kind = step["kind"]
+        if step["tile"].startswith("FWDR"):
+            return (FM_SAVE_BASE + FM_SAVE_WORDS * top.bslot[top.parent[i]], FM_SAVE_WORDS, 24)
+        if step["tile"].startswith("BWDL"):
+            return ([9 * (i - 1) + w for w in range(9)] + [9 * top.parent[i] + w for w in range(9)], 18, 24)
         if kind == "RESTORE":
             return (FM_SAVE_BASE + FM_SAVE_WORDS * top.bslot[top.parent[i]], FM_SAVE_WORDS, 24)
         if kind == "FORM":
@@ -590,10 +635,9 @@ class Machine:
     def tile_row(self, step, row, t, roles):
         # operands are read in t + 1, coefficients in t - 1
         self.flush_tiles(t + 1)
-        if row["stream_start"]:
+        if row["stream_start"] and ucode.SCHEME != "overlap":
             self.start_stream(t)
-        if row["pop"] and (not self.tables.get("pop_masked") or
-                           any(op is not None and self.reads_fin(op, roles) for op in row["ops"])):
+        if row["pop"] and self.row_pops(row, roles):
             self.do_pop(t)
         if row["res_strobe"]:
             self.res_strobe(step, t)
@@ -605,6 +649,9 @@ class Machine:
         for w in writes:
             self.vs_pending.append(w)
             self.vs_pending_count[(w[1], w[2], w[3])] += 1
+
+    def row_pops(self, row, roles):
+        return not self.tables.get("pop_masked") or any(op is not None and self.reads_fin(op, roles) for op in row["ops"])
 
     def reads_fin(self, op, roles):
         # a pop takes effect only in a row that still has a fin_data reader after patching
@@ -707,12 +754,16 @@ class Machine:
             return
         q = push["count"]
         push["count"] += 1
+        if q % 4 != 0:
+            self.port_writes.add(t + ucode.PUSH_WRITE)
         done_bits = 96 * push["count"]
         for w in range((96 * q) // 128, (96 * q + 95) // 128 + 1):
             if 128 * (w + 1) <= done_bits or push["count"] == push["tuples"]:
                 for k in range(3):
                     word = (push["bits"][k] >> (128 * w)) & ((1 << 128) - 1)
                     self.fm[k].write(push["base"] + w, word, t + ucode.FM_LAND)
+        if push["count"] == push["tuples"] and self.push_queue:
+            self.push = self.push_queue.pop(0)
 
     def start_stream(self, t):
         desc = self.stream_desc
@@ -729,6 +780,36 @@ class Machine:
                 bits[k] |= self.fm[k].read(base + w, t + w) << (128 * w)
         self.stream = {"bits": bits, "tuples": tuples, "start": t, "next": 0, "base": base}
 
+    def start_reader(self, t):
+        # the force store's stream reader, cycle by cycle, sharing the port with landing pushes
+        desc = self.stream_desc
+        self.stream = None
+        if desc is None:
+            return
+        base, words, tuples = desc
+        addresses = base if isinstance(base, list) else [base + w for w in range(words)]
+        self.stream = {"bits": [0, 0, 0], "tuples": tuples, "start": t, "next": 0, "base": addresses[0],
+                       "addresses": addresses, "read_at": {}, "read_word": 0, "records": desc}
+
+    def reader_cycle(self, t, popping):
+        s = self.stream
+        if s is None or "read_at" not in s:
+            return
+        words = len(s["addresses"])
+        next_tuple = s["next"] + (1 if popping else 0)
+        first = (96 * next_tuple) // 128
+        want = t == s["start"] or (s["read_word"] < words and s["read_word"] - first < ucode.STREAM_WINDOW)
+        if not want or s["read_word"] >= words or t in self.port_writes:
+            return
+        w = s["read_word"]
+        address = s["addresses"][w]
+        for k in range(3):
+            if any(land >= t and land - ucode.FM_LAND <= t for land, _ in self.fm[k].hist[address]):
+                self.errors.append("t=%d: stream read of word %d while a push to it is in flight" % (t, address))
+            s["bits"][k] |= self.fm[k].read(address, t) << (128 * w)
+        s["read_at"][w] = t
+        s["read_word"] += 1
+
     def do_pop(self, t):
         s = self.stream
         if s is None:
@@ -738,13 +819,19 @@ class Machine:
             self.errors.append("t=%d: pop beyond the record" % t)
             return
         need = (96 * q + 95) // 128
-        if t < s["start"] + need + 2 or t < s["start"] + ucode.POP_AFTER_STREAM:
+        if "read_at" in s:
+            if need not in s["read_at"] or s["read_at"][need] + ucode.READ_TO_POP > t:
+                self.errors.append("t=%d: pop of tuple %d before the port read its words" % (t, q))
+        elif t < s["start"] + need + 2 or t < s["start"] + ucode.POP_AFTER_STREAM:
             self.errors.append("t=%d: pop of tuple %d before its words are read" % (t, q))
         s["next"] += 1
         for tile in range(TILES):
             if self.active[tile]:
                 self.fin[tile] = s24(s["bits"][tile_memory(tile)] >> (96 * q + 24 * tile_member(tile)))
-                self.fin_err[tile] = self.fm_err.get((s["base"], q, tile), float("inf"))
+                base, qq = s["base"], q
+                if "addresses" in s and q >= 12 and s["addresses"][9] != s["addresses"][0] + 9:
+                    base, qq = s["addresses"][9], q - 12
+                self.fin_err[tile] = self.fm_err.get((base, qq, tile), float("inf"))
 
     # results
 
@@ -889,15 +976,16 @@ _TABLE_CACHE = {}
 
 
 def load_tables(lanes):
-    key = (lanes, ucode.MASKED_POPS)
+    key = (lanes, ucode.MASKED_POPS, ucode.SCHEME)
     if key in _TABLE_CACHE:
         return _TABLE_CACHE[key]
-    path = os.path.join(HERE, "ucode_tables.json")
+    path = os.path.join(HERE, "ucode_tables_overlap.json" if ucode.SCHEME == "overlap" else "ucode_tables.json")
     tables = None
     if os.path.exists(path):
         with open(path) as fh:
             data = json.load(fh)
-        if data.get("lanes") == lanes and data.get("pop_masked") == ucode.MASKED_POPS:
+        if (data.get("lanes") == lanes and data.get("pop_masked") == ucode.MASKED_POPS
+                and data.get("scheme", "steps") == ucode.SCHEME):
             tables = data
     if tables is None:
         tiles, states = ucode.build(lanes)

@@ -93,6 +93,25 @@ def main():
     results.append(("model flags reads when state write-backs land a cycle later", bool(late.errors),
                     "%d findings" % len(late.errors)))
 
+    code, out = run(["ucode.py", "--scheme", "overlap", "--selftest"])
+    results.append(("generator refuses overlapped pops placed without the port's writes", code == 0,
+                    out.strip().splitlines()[-1] if out.strip() else "no output"))
+    nest = trees.make_input("nest12")
+    steps = dm.Machine(5).run(nest)
+    dm.ucode.SCHEME = "overlap"
+    read_to_pop = dm.ucode.READ_TO_POP
+    try:
+        over = dm.Machine(5).run(nest)
+        results.append(("overlapped steps give the same results without a hazard", not over.errors and
+                        over.beats == steps.beats, "%d findings, %d cycles" % (len(over.errors), over.cycles)))
+        dm.ucode.READ_TO_POP += 2
+        slow = dm.Machine(5).run(nest)
+        results.append(("model flags pops when the port's reads land two cycles later", bool(slow.errors),
+                        "%d findings" % len(slow.errors)))
+    finally:
+        dm.ucode.READ_TO_POP = read_to_pop
+        dm.ucode.SCHEME = "steps"
+
     code, out = run(["rnea.py"])
     results.append(("fixed point matches central differences", code == 0, out.strip().splitlines()[-1]))
     code, out = run(["rnea.py", "--wrong-correction"])

@@ -51,18 +51,27 @@ WB_NONE, WB_VS, WB_FOUT, WB_RES = 0, 1, 2, 3
 R0, R1, R2, RABS = 0, 1, 2, 3
 
 TILE_TEMPLATES = ["IDLE", "FWD_REV", "FWD_PRI", "BWD_REV", "BWD_PRI", "FORM", "RESTORE", "SAVE"]
+# overlapped steps: the restore of the parent's partials (R), the save of the link's own (S) and the
+# load of the next leaf behind the parent's force (L) are played inside the forward and backward steps
+OVERLAP_TILE_TEMPLATES = ["IDLE", "FWD_REV", "FWD_PRI", "FWDR_REV", "FWDR_PRI", "FWDS_REV", "FWDS_PRI",
+                          "FWDRS_REV", "FWDRS_PRI", "BWD_REV", "BWD_PRI", "BWDL_REV", "BWDL_PRI", "FORM"]
 STATE_TEMPLATES = ["IDLE", "FWD_REV", "FWD_PRI", "BWD_REV", "BWD_PRI"]
 
 TOP_W = 33
 SOP_W = 26
 RAW_DIST = 4          # issue distance from a write-back to a read that sees it
 SCHED_RAW = RAW_DIST  # lowered only by the self-test, to show that the checks fail
+SCHED_PORT = True     # cleared only by the self-test
 FM_LAND = 8           # a push issued at t is in the force memory by the end of cycle t + 8
+PUSH_WRITE = 6        # a push issued at t holds the force memory port in cycle t + 6 (tuple phases 1 to 3)
+READ_TO_POP = 2       # a word read in cycle c can be popped from cycle c + 2
+STREAM_WINDOW = 4     # words the stream reader keeps ahead of the next pop
 POP_AFTER_STREAM = 4
 RES_AFTER_WB = 3
 STATE_TAIL = 4        # rows after the last state op
 MIN_STATE_STEP = 14   # the staging of the next state step is complete at the end of cycle 12
 MASKED_POPS = True    # see --unmasked-pops
+SCHEME = "steps"      # "overlap" for the overlapped steps, see --scheme
 TRIALS = 60
 REVERSE_FACTOR = 8
 
@@ -256,8 +265,33 @@ def tile_copy_in_rows(count, role):
     return rows
 
 
-def tile_save_rows():
-    return [Row("out%d" % k, [TileOp(C_ONE, SRC_VS, (R0, k // 6, k % 6))], WB_FOUT, fout=k) for k in range(24)]
+def tile_save_rows(role=R0):
+    return [Row("out%d" % k, [TileOp(C_ONE, SRC_VS, (role, k // 6, k % 6))], WB_FOUT, fout=k) for k in range(24)]
+
+
+def tile_overlap_fwd_rows(name):
+    # restore rows pop the parent's save slot into R0 ahead of its reads; save rows push the
+    # link's own partials as the first record, ahead of df
+    family, jtype = name.split("_")
+    rows = []
+    if "R" in family[3:]:
+        rows += tile_copy_in_rows(24, R0)
+    fwd = tile_fwd_rows(jtype)
+    if "S" in family[3:]:
+        rows += tile_save_rows(R1)
+        for r in fwd:
+            if r.fout is not None:
+                r.fout += 24
+    return rows + fwd
+
+
+def tile_leaf_bwd_rows(jtype):
+    # one stream of two records: the next leaf's df, then the parent's df for the addends
+    rows = tile_bwd_rows(jtype)
+    for r in rows:
+        for j, (group, k) in list(r.pops.items()):
+            r.pops[j] = ("in", k + 12 if group == "addend" else k)
+    return rows
 
 
 class Temps:
@@ -572,6 +606,8 @@ def schedule_once(tpl, lanes, ext_ready, stream_start, const_row0, rng, noise, s
             t = c + j
             if stream_start is None or t < stream_start + POP_AFTER_STREAM or (group, t) in pop_cycles:
                 return None
+            if t < ext_ready.get(("pop", group, k), 0):
+                return None
             if k > 0 and ((group, k - 1) not in pop_time or pop_time[(group, k - 1)] >= t):
                 return None
             if j in r.followers:
@@ -727,7 +763,7 @@ def schedule_reverse(tpl, lanes, ext_ready, stream_start, const_row0, rng, noise
             if const_row0 and op.coef < SS_COEF:
                 need = max(need, 1)
             if j in r.pops:
-                need = max(need, stream_start + POP_AFTER_STREAM)
+                need = max(need, stream_start + POP_AFTER_STREAM, ext_ready.get(("pop",) + r.pops[j], 0))
             shift = max(shift, need - t)
     start = {k: v + shift for k, v in fwd.items()}
     wb_time = {id(r): start[id(r)] + len(r.ops) - 1 for r in rows}
@@ -793,6 +829,15 @@ def vectors(tname, role, idx):
 
 
 def successors():
+    if SCHEME == "overlap":
+        fwd = [n for n in OVERLAP_TILE_TEMPLATES if n.startswith("FWD")]
+        bwd = [n for n in OVERLAP_TILE_TEMPLATES if n.startswith("BWD")]
+        succ = {"IDLE": fwd, "FORM": list(bwd)}
+        for f in fwd:
+            succ[f] = fwd + ["FORM"]
+        for b in bwd:
+            succ[b] = bwd + ["IDLE"]
+        return succ
     fwd = ["FWD_REV", "FWD_PRI"]
     bwd = ["BWD_REV", "BWD_PRI"]
     succ = {"IDLE": fwd}
@@ -845,9 +890,91 @@ def required_ready(tpls):
                         if eb == elem and vectors(b, rb, ib) & va:
                             key = ("vs", rb, ib, eb)
                             ready[b][key] = max(ready[b].get(key, 0), t + SCHED_RAW - la)
-            if fa and any(r.pops for r in tb.rows):
+            if fa and any(r.pops for r in tb.rows) and lands_before_stream(b):
                 sstart[b] = max(sstart[b], max(fa) + FM_LAND + 1 - la)
     return ready, sstart
+
+
+def lands_before_stream(name):
+    # Only FORM streams a record that its predecessor pushed. The other streams of the overlapped
+    # scheme read records written steps earlier, and share the port with the pushes still landing.
+    return SCHEME != "overlap" or name == "FORM"
+
+
+def first_word(q):
+    return (96 * q) // 128
+
+
+def last_word(q):
+    return (96 * q + 95) // 128
+
+
+def push_writes(tpl, offset):
+    # port cycles taken by the template's pushes: one record per descriptor, 24 save tuples first
+    out = set()
+    two_records = tpl.name.startswith(("FWDS", "FWDRS"))
+    for k, t in tpl.fout_time.items():
+        q = k - 24 if two_records and k >= 24 else k
+        if q % 4 != 0:
+            out.add(t + PUSH_WRITE + offset)
+    return out
+
+
+def play_stream(start, words, pops, writes):
+    # the force store's reader: a read a cycle, writes first, at most STREAM_WINDOW words ahead of
+    # the next pop; gives the cycle each word was read in, or None where a pop came too soon
+    read_at = {}
+    tuple_index = 0
+    read_word = 0
+    pops = sorted(pops)
+    late = []
+    c = start
+    horizon = (pops[-1] if pops else start) + 1
+    while c <= horizon:
+        popping = tuple_index < len(pops) and pops[tuple_index] == c
+        next_tuple = tuple_index + (1 if popping else 0)
+        want = c == start or (read_word < words and read_word - first_word(next_tuple) < STREAM_WINDOW)
+        if want and read_word < words and c not in writes:
+            read_at[read_word] = c
+            read_word += 1
+        if popping:
+            q = tuple_index
+            need = last_word(q)
+            if need not in read_at or read_at[need] + READ_TO_POP > c:
+                late.append(q)
+            tuple_index += 1
+        c += 1
+    return read_at, late
+
+
+def stream_words_of(name):
+    return 18 if name.startswith(("FWDR", "BWDL", "RESTORE")) else 9
+
+
+def pop_times(tpl):
+    return sorted(t for t in range(tpl.length) if tpl.ctl[t][1])
+
+
+def port_ready(tpls):
+    # earliest pop of each tuple of an overlapped stream, over every predecessor's landing pushes
+    need = {n: {} for n in tpls}
+    if SCHEME != "overlap":
+        return need
+    for a, bs in successors().items():
+        for b in bs:
+            tb = tpls[b]
+            if not b.startswith(("FWDR", "BWDL")) or tb.stream_start is None:
+                continue
+            writes = push_writes(tpls[a], -tpls[a].length) | push_writes(tb, 0)
+            pops = pop_times(tb)
+            read_at, late = play_stream(tb.stream_start, stream_words_of(b), pops, writes)
+            for q in late:
+                word = last_word(q)
+                ready = read_at.get(word, pops[q]) + READ_TO_POP
+                if word not in read_at:
+                    ready = pops[q] + 1
+                need[b][q] = max(need[b].get(q, 0), ready)
+    return need
 
 
 def check_tile_pairs(tpls):
@@ -869,9 +996,12 @@ def check_tile_pairs(tpls):
             for tr, (r2, i2, e2) in rb:
                 if e2 == elem and vectors(b, r2, i2) & va and gap + tr < tw + RAW_DIST:
                     errors.append("%s -> %s: element %s read at %d, write at %d of %d" % (a, b, (r2, i2, e2), tr, tw, gap))
-        if fa and tpls[b].stream_start is not None:
+        if fa and tpls[b].stream_start is not None and lands_before_stream(b):
             if gap + tpls[b].stream_start < max(fa) + FM_LAND + 1:
                 errors.append("%s -> %s: stream at %d while pushes land (last push %d of %d)" % (a, b, tpls[b].stream_start, max(fa), gap))
+    for b, late in port_ready(tpls).items():
+        for q in sorted(late):
+            errors.append("%s: tuple %d popped before the port could read it" % (b, q))
     return errors
 
 
@@ -960,9 +1090,17 @@ def check_template(tpl, lanes):
     return errors
 
 
+def tile_templates():
+    return OVERLAP_TILE_TEMPLATES if SCHEME == "overlap" else TILE_TEMPLATES
+
+
 def make_tile_template(name):
     if name == "IDLE":
         return Template(name, "tile", [])
+    if name.startswith(("FWDR", "FWDS")):
+        return Template(name, "tile", tile_overlap_fwd_rows(name))
+    if name.startswith("BWDL"):
+        return Template(name, "tile", tile_leaf_bwd_rows(name[5:]))
     if name.startswith("FWD"):
         return Template(name, "tile", tile_fwd_rows(name[4:]))
     if name.startswith("BWD"):
@@ -995,7 +1133,7 @@ def empty_template(tpl, lanes):
 def build(lanes):
     if lanes not in (3, 4, 5):
         raise GenError("lanes must be 3, 4 or 5")
-    tiles = {n: make_tile_template(n) for n in TILE_TEMPLATES}
+    tiles = {n: make_tile_template(n) for n in tile_templates()}
     states = {n: make_state_template(n) for n in STATE_TEMPLATES}
     for n, t in states.items():
         if t.rows:
@@ -1011,6 +1149,9 @@ def build(lanes):
             empty_template(t, lanes)
     for _ in range(40):
         new_ready, new_ss = required_ready(tiles)
+        for n, late in (port_ready(tiles) if SCHED_PORT else {}).items():
+            for q, t in late.items():
+                new_ready[n][("pop", "in", q)] = max(t, ready[n].get(("pop", "in", q), 0) + 1)
         changed = False
         for n in tiles:
             merged = dict(ready[n])
@@ -1075,8 +1216,9 @@ TOP_FIELDS = [("VALID", 31, 1), ("COEF", 24, 7), ("SRC_KIND", 22, 2), ("SRC_ROLE
 
 
 def tables(tiles, states, lanes):
-    out = {"lanes": lanes, "pop_masked": MASKED_POPS, "tile": {}, "state": {}, "layout": layout_dict()}
-    for n in TILE_TEMPLATES:
+    out = {"lanes": lanes, "pop_masked": MASKED_POPS, "scheme": SCHEME, "tile": {}, "state": {},
+           "layout": layout_dict()}
+    for n in tile_templates():
         t = tiles[n]
         rows = []
         for i in range(t.length):
@@ -1211,20 +1353,46 @@ def selftest(lanes):
     return 1
 
 
+def selftest_port(lanes):
+    # overlapped templates scheduled as if the port had no writes must be refused
+    global SCHED_PORT
+    SCHED_PORT = False
+    try:
+        build(lanes)
+    except GenError as err:
+        lines = [x for x in str(err).splitlines() if "before the port" in x]
+        if lines:
+            print("selftest: pass, %d pops found too soon for the port, first: %s" % (len(lines), lines[0]))
+            return 0
+        print("selftest: FAIL, refused for another reason: %s" % str(err).splitlines()[0])
+        return 1
+    finally:
+        SCHED_PORT = True
+    print("selftest: FAIL, templates scheduled without the port's writes were accepted")
+    return 1
+
+
 def main():
     ap = argparse.ArgumentParser()
     ap.add_argument("--lanes", type=int, default=5)
     ap.add_argument("--sv", default=os.path.join(ROOT, "rtl", "drnea_ucode_pkg.sv"))
-    ap.add_argument("--json", default=os.path.join(HERE, "ucode_tables.json"))
+    ap.add_argument("--json")
     ap.add_argument("--no-write", action="store_true")
     ap.add_argument("--report", action="store_true")
     ap.add_argument("--selftest", action="store_true")
     ap.add_argument("--unmasked-pops", action="store_true")
+    ap.add_argument("--scheme", choices=("steps", "overlap"), default="steps")
     args = ap.parse_args()
-    global MASKED_POPS
+    global MASKED_POPS, SCHEME
     MASKED_POPS = not args.unmasked_pops
+    SCHEME = args.scheme
+    if args.json is None:
+        args.json = os.path.join(HERE, "ucode_tables_overlap.json" if SCHEME == "overlap" else "ucode_tables.json")
     if args.selftest:
-        return selftest(args.lanes)
+        failed = selftest(args.lanes)
+        if SCHEME == "overlap":
+            failed |= selftest_port(args.lanes)
+        return failed
     try:
         tiles, states = build(args.lanes)
     except GenError as err:
@@ -1234,12 +1402,14 @@ def main():
         for name, c in counts(tiles, states).items():
             print("%-14s rows %3d  ops %3d  products %3d  cond %2d  form %2d" %
                   (name, c["rows"], c["ops"], c["products"], c["cond"], c["form"]))
-        for n in TILE_TEMPLATES:
+        for n in tile_templates():
             t = tiles[n]
             if t.stream_start is not None or t.res_strobe is not None:
                 print("%-14s stream_start %s  res_strobe %s" % ("tile " + n, t.stream_start, t.res_strobe))
     if not args.no_write:
-        emit_sv(tiles, states, args.lanes, args.sv)
+        # the overlapped scheme has no RTL yet, so only its tables are written
+        if SCHEME != "overlap":
+            emit_sv(tiles, states, args.lanes, args.sv)
         with open(args.json, "w") as fh:
             json.dump(tables(tiles, states, args.lanes), fh, indent=None, separators=(",", ":"))
             fh.write("\n")
