@@ -426,6 +426,7 @@ class Machine:
         self.rows_qd = {}
         self.push = None
         self.push_queue = []
+        self.push_records = []
         self.stream = None
         self.port_writes = set()
 
@@ -555,6 +556,16 @@ class Machine:
                 self.push_queue = [self.push]
                 self.push = {"base": FM_SAVE_BASE + FM_SAVE_WORDS * top.bslot[i], "tuples": 24, "count": 0,
                              "bits": [0, 0, 0]}
+            # descriptors reach the force store PUSH_WRITE cycles after the step starts, in line with
+            # the pushes; the store holds a running and a queued one
+            delivery = start + ucode.PUSH_WRITE
+            new = [self.push] + self.push_queue
+            live = [r for r in self.push_records if r["count"] < r["tuples"] or max(r["arrivals"]) >= delivery]
+            if len(live) + len(new) > ucode.PUSH_QUEUE:
+                self.errors.append("%s(%d): %d push records live at the descriptor" % (kind, i, len(live) + len(new)))
+            for r in new:
+                r["arrivals"] = []
+            self.push_records = new
         self.stream_desc = self.stream_for(step)
         if ucode.SCHEME != "overlap":
             self.stream = None
@@ -754,6 +765,7 @@ class Machine:
             return
         q = push["count"]
         push["count"] += 1
+        push.setdefault("arrivals", []).append(t + ucode.PUSH_WRITE)
         if q % 4 != 0:
             self.port_writes.add(t + ucode.PUSH_WRITE)
         done_bits = 96 * push["count"]

@@ -104,6 +104,11 @@ def main():
         over = dm.Machine(5).run(nest)
         results.append(("overlapped steps give the same results without a hazard", not over.errors and
                         over.beats == steps.beats, "%d findings, %d cycles" % (len(over.errors), over.cycles)))
+        dm.ucode.PUSH_QUEUE = 1
+        short = dm.Machine(5).run(nest)
+        dm.ucode.PUSH_QUEUE = 2
+        results.append(("model flags two live push records with a queue of one", bool(short.errors),
+                        "%d findings" % len(short.errors)))
         dm.ucode.READ_TO_POP += 2
         slow = dm.Machine(5).run(nest)
         results.append(("model flags pops when the port's reads land two cycles later", bool(slow.errors),

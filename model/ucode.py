@@ -66,6 +66,7 @@ FM_LAND = 8           # a push issued at t is in the force memory by the end of 
 PUSH_WRITE = 6        # a push issued at t holds the force memory port in cycle t + 6 (tuple phases 1 to 3)
 READ_TO_POP = 2       # a word read in cycle c can be popped from cycle c + 2
 STREAM_WINDOW = 4     # words the stream reader keeps ahead of the next pop
+PUSH_QUEUE = 2        # push descriptors the force store holds, the running one and one queued
 POP_AFTER_STREAM = 4
 RES_AFTER_WB = 3
 STATE_TAIL = 4        # rows after the last state op
