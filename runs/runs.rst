@@ -86,3 +86,13 @@ One row for each run that decided something. ``signoff.csv`` holds the main figu
      - 0 router markers, deck clean
      - 20,214 tile and 84,682 top synthesized
      - 
+   * - r10_overlapped_steps
+     - cycle model
+     - microprogram and pass model, every accepted 12-link tree
+     - 
+     - 
+     - 
+     - 
+     - 
+     - tile row table 1,632 at 231 rows, 6,100 at 615 (trial, untimed)
+     - 145 / 466 for the table
