@@ -39,6 +39,12 @@ def tile_wide_input():
     return dm.PassInput(2, 1, 1, [trees.BASE, 0], [0, 0], words, base_acc=(0, 0, trees.q16(trees.GRAVITY)))
 
 
+def single_link_input():
+    # one revolute link on the base under gravity, the shortest accepted pass
+    words = trees.make_words([trees.BASE], [0], 11)
+    return dm.PassInput(1, 0, 1, [trees.BASE], [0], words, base_acc=(0, 0, trees.q16(trees.GRAVITY)))
+
+
 def cases():
     out = []
 
@@ -83,6 +89,8 @@ def cases():
         "heavy base leaf as link 0, so that the state's f clamps in the pass's first step; run right after chain12")
     add("nest12", trees.make_input("nest12"),
         "five branch links nested in pairs, six RESTOREs, five SAVEs and six FORMs, slowest 12-link tree found")
+    add("chain1", single_link_input(),
+        "one revolute link on the base, the shortest pass, run after every reset of the sweeps; only dtau/dq is nonzero")
     return out
 
 
