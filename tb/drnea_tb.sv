@@ -601,6 +601,7 @@ module drnea_tb;
   bit offer_taken = 1'b0;
   logic [127:0] offer_beat;
   drnea_case short_case;
+  longint unsigned short_sent = 0;
 
   // a timed task is inlined at every call site, recursively, and the bench grew to tens of megabytes of C++.
   // static class methods are compiled once each, so every timed step is a method of this class.
@@ -846,18 +847,22 @@ module drnea_tb;
       return h;
     endfunction
 
-    // count 0 stands for one word
-    static task automatic send_load(input int ctx, input int first, input int count, input drnea_case c, input int from, output bit ok);
+    // the data beats of a load message whose header was sent
+    static task automatic send_load_data(input int words, input drnea_case c, input int from, output bit ok);
       logic [127:0] d;
-      int words;
-      words = count == 0 ? 1 : count;
-      put_beat(load_header(ctx, first, count), ok);
+      ok = 1'b1;
       for (int k = 0; k < (words + 1) / 2 && ok; k++) begin
         d = rand128();
         d[63:0] = c == null ? rand128() : c.words[from + 2 * k];
         if (2 * k + 1 < words) d[127:64] = c == null ? rand128() : c.words[from + 2 * k + 1];
         put_beat(d, ok);
       end
+    endtask
+
+    // count 0 stands for one word
+    static task automatic send_load(input int ctx, input int first, input int count, input drnea_case c, input int from, output bit ok);
+      put_beat(load_header(ctx, first, count), ok);
+      if (ok) send_load_data(count == 0 ? 1 : count, c, from, ok);
     endtask
 
     // the link record of c into a context: one load, or random pieces with odd counts, a wrap and a count of 0
@@ -1600,19 +1605,6 @@ module drnea_tb;
       normal_pass(short_case, $urandom_range(1));
     endtask
 
-    // In the sweeps a complete pass follows only every fourth reset, to keep the run short. The other
-    // steps set the table-valid bits and BASE_ACC again, so the next step starts from the same registers.
-    static task automatic after_sweep_reset(input bit regs, input bit pass);
-      stream_abort = 1'b0;
-      if (regs) after_compute_reset_checks(1'b0);
-      if (pass) begin
-        normal_pass(short_case, $urandom_range(1));
-      end else begin
-        set_table_valid(2'b11);
-        program_acc(short_case);
-      end
-    endtask
-
     static task automatic test_reset_mid();
       drnea_case a;
       drnea_case b;
@@ -1732,33 +1724,129 @@ module drnea_tb;
       check_all_regs(1'b1);
     endtask
 
+    // the passes after each reset of the sweeps, first set up in both contexts
+    static task automatic sweep_setup();
+      need_case("chain1", short_case);
+      if (!case_clean(short_case) || short_case.links != 1) fail("bench: chain1 is not a clean one-link case");
+      $display("note: passes after a reset use %s (%0d link, %0d cycles)", short_case.name, short_case.links, short_case.model_cycles);
+      normal_pass(short_case, 0);
+      normal_pass(short_case, 1);
+    endtask
+
+    // set before a compute reset of the sweeps: the link record's header is offered from the release
+    static function automatic void offer_record(input int ctx);
+      offer_after_reset = 1'b1;
+      offer_beat = load_header(ctx, 0, short_case.words.size());
+    endfunction
+
+    static function automatic logic [31:0] joint_shadow(input logic [15:0] addr);
+      return joint_sh[(addr - R_JOINT) / 16'h80][((addr - R_JOINT) % 16'h80) / 4];
+    endfunction
+
+    // a pass on ctx, whose table and record hold short_case
+    static task automatic short_pass(input int ctx);
+      int tag;
+      bit ok;
+      short_sent = 0;
+      send_pass(short_case, ctx, short_case.col0, short_case.ncols, tag, ok);
+      short_sent = cycle;
+      if (ok) wait_done(tag, ok);
+      if (!ok) fail($sformatf("the pass on context %0d after a sweep reset did not complete", ctx));
+    endtask
+
+    // After every reset of the sweeps the registers are checked and a pass on short_case runs on ctx.
+    // After a compute reset the load header has been offered from the release of rst_n, and the register
+    // reads start as soon as it is taken. The counters are read while the pass runs, which takes far
+    // longer than a read. late_addr, when not 0, is the joint written across
+    // the reset. Its outcome is checked, then it is written again and read back at least 30 cycles later,
+    // so that a late copy of the swept request would show. After a configuration reset alone that second
+    // write is raised near the end of the pass on its own context, so that the context may be freed while
+    // the write is in flight.
+    static task automatic after_sweep_reset(input bit comp, input int ctx, input logic [15:0] late_addr);
+      bit ok;
+      longint unsigned target;
+      stream_abort = 1'b0;
+      if (comp) begin
+        offer_after_reset = 1'b0;
+        if (!offer_taken) fail("the load header offered in the first cycle after reset was not taken");
+        fork
+          begin
+            if (offer_taken) send_load_data(short_case.words.size(), short_case, 0, ok);
+            else load_links(short_case, ctx, 1'b0, ok);
+          end
+          begin
+            reg_check(R_STATUS, 32'hF, 0, "STATUS after reset");
+            reg_check(R_TABLE_VALID, 32'h3, {30'b0, tv_sh}, "TABLE_VALID after reset");
+            if (late_addr != 0) reg_check(late_addr, 32'h11F, joint_shadow(late_addr), "JOINT written across the reset");
+            program_joints(short_case, ctx);
+            set_table_valid(2'b11);
+            program_acc(short_case);
+            if (late_addr != 0) reg_write(late_addr, $urandom);
+          end
+        join
+        ctx_case[ctx] = short_case.name;
+        fork
+          short_pass(ctx);
+          begin
+            reg_check(R_PASS_COUNT, '1, pass_cnt_sh, "PASS_COUNT after reset");
+            reg_check(R_REFUSED_COUNT, '1, refused_cnt_sh, "REFUSED_COUNT after reset");
+            reg_check(R_ERROR, 32'h7, {29'b0, err_sh}, "ERROR after reset");
+            if (late_addr != 0) reg_check(late_addr, 32'h11F, joint_shadow(late_addr), "JOINT written after the reset");
+          end
+        join
+      end else begin
+        fork
+          short_pass(ctx);
+          begin
+            reg_check(R_PASS_COUNT, '1, pass_cnt_sh, "PASS_COUNT after a configuration reset");
+            if (late_addr != 0) reg_check(late_addr, 32'h11F, joint_shadow(late_addr), "JOINT written across the reset");
+            reg_check(R_REFUSED_COUNT, '1, refused_cnt_sh, "REFUSED_COUNT after a configuration reset");
+            if (late_addr != 0) begin
+              wait (short_sent != 0);
+              target = short_sent + longint'(short_case.model_cycles) - 25 + $urandom_range(30);
+              while (cycle < target) @(posedge clk);
+              reg_write(late_addr, $urandom);
+            end
+            reg_check(R_ERROR, 32'h7, {29'b0, err_sh}, "ERROR after a configuration reset");
+            reg_check(R_TABLE_VALID, 32'h3, {30'b0, tv_sh}, "TABLE_VALID after a configuration reset");
+            if (late_addr != 0) reg_check(late_addr, 32'h11F, joint_shadow(late_addr), "JOINT written after the reset");
+          end
+        join
+        // busy_write is cleared, so that the next write into a busy context shows again
+        if (err_sh[0]) reg_write(R_ERROR, 32'h1);
+      end
+    endtask
+
     // the reset falls in every clk cycle of one register transfer
     static task automatic sweep_register(input bit comp, input bit cfg, input bit read);
       realtime t0;
       realtime t_end;
       int span;
+      int ctx;
+      logic [15:0] addr;
       logic [31:0] data;
       bit acked;
       logic [1:0] open;
       logic [31:0] value;
-      int tag;
-      bit ok;
       // length of one undisturbed transfer
       @(posedge cfg_clk);
       t0 = $realtime;
       reg_read(R_ID, data);
       t_end = $realtime;
       span = int'((t_end - t0) / period) + 4;
-      $display("note: sweep over %0d cycles of a register %s, %s%s", span, read ? "read" : "write",
+      $display("[%t] note: sweep over %0d cycles of a register %s, %s%s", $realtime, span, read ? "read" : "write",
                comp ? "rst_n" : "", cfg ? " cfg_rst_n" : "");
       for (int o = 0; o < span; o += sweep_step) begin
         value = {$urandom, 9'b0} | 32'($urandom_range(31, 0)) | (o[0] ? 32'h100 : 0);
+        addr = joint_addr(o % 2, 23);
+        ctx = comp ? $urandom_range(1) : o % 2;
+        if (comp) offer_record(ctx);
         fork
           begin
             if (read) cfg_access(1'b0, R_ID, 0, data, cfg && o[1], acked, open);
-            else cfg_access(1'b1, joint_addr(o % 2, 23), value, data, cfg && o[1], acked, open);
+            else cfg_access(1'b1, addr, value, data, cfg && o[1], acked, open);
             if (read && acked && data !== ID_VALUE) fail($sformatf("ID read across a reset at offset %0d gave %h", o, data));
-            if (!read && (!acked || open != 2'b00)) follow_write(joint_addr(o % 2, 23), value, open, !acked);
+            if (!read && (!acked || open != 2'b00)) follow_write(addr, value, open, !acked);
           end
           begin
             @(posedge cfg_clk);
@@ -1766,28 +1854,13 @@ module drnea_tb;
             pulse_resets(comp, cfg, RST_MIN_CLK, RST_MIN_CFG, 0.2 + 0.6 * ($urandom_range(100) / 100.0));
           end
         join
-        stream_abort = 1'b0;
-        if (!read) begin
-          reg_check(joint_addr(o % 2, 23), 32'h11F, joint_sh[o % 2][23], $sformatf("JOINT written at sweep offset %0d", o));
-          value = $urandom & 32'h11F;
-          reg_write(joint_addr(o % 2, 23), value);
-          repeat (30) @(posedge clk);
-          reg_check(joint_addr(o % 2, 23), 32'h11F, joint_sh[o % 2][23], "JOINT written after the sweep step");
-        end
-        if (comp) begin
-          after_sweep_reset(1'b1, o % 4 == 0 || o + sweep_step >= span);
-        end else if (o % 4 == 0) begin
-          check_counters();
-          send_pass(short_case, ctx_case[0] == short_case.name ? 0 : 1, short_case.col0, short_case.ncols, tag, ok);
-        end
+        after_sweep_reset(comp, ctx, read ? 16'h0 : addr);
       end
       wait_idle();
     endtask
 
     static task automatic test_reset_sweep_reg();
-      pick_small();
-      normal_pass(short_case, 0);
-      normal_pass(short_case, 1);
+      sweep_setup();
       sweep_register(1'b0, 1'b1, 1'b0);
       sweep_register(1'b0, 1'b1, 1'b1);
       sweep_register(1'b1, 1'b0, 1'b0);
@@ -1803,10 +1876,10 @@ module drnea_tb;
       longint unsigned c0;
       longint unsigned c1;
       int o;
+      int ctx;
       int outspan;
-      pick_small();
+      sweep_setup();
       in_gap_pct = 0;
-      normal_pass(short_case, 0);
       c0 = cycle;
       ctx_case[1] = "";
       setup_ctx(short_case, 1, 1'b0);
@@ -1818,6 +1891,8 @@ module drnea_tb;
       $display("note: input sweep over %0d cycles, output sweep over %0d cycles", span, outspan);
       for (o = 0; o < span; o += sweep_step) begin
         ctx_case[o % 2] = "";
+        ctx = $urandom_range(1);
+        offer_record(ctx);
         fork
           begin
             setup_ctx(short_case, o % 2, 1'b0);
@@ -1830,12 +1905,13 @@ module drnea_tb;
             pulse_resets(1'b1, o % 3 == 2, RST_MIN_CLK, RST_MIN_CFG, 0.3 + 0.4 * ($urandom_range(100) / 100.0));
           end
         join
-        offer_after_reset = 1'b0;
-        after_sweep_reset(o % 8 == 0, o % 4 == 0 || o + sweep_step >= span);
+        after_sweep_reset(1'b1, ctx, 16'h0);
       end
-      out_mode = 0;
+
+      // context 0 holds short_case after every step, so that the pass can be sent at once
+      normal_pass(short_case, 0);
       for (o = 0; o < outspan; o += sweep_step) begin
-        normal_pass(short_case, 0);
+        offer_record(0);
         fork
           begin
             send_pass(short_case, 0, short_case.col0, short_case.ncols, tag, ok);
@@ -1847,8 +1923,7 @@ module drnea_tb;
             pulse_resets(1'b1, 1'b0, RST_MIN_CLK, RST_MIN_CFG, 0.3 + 0.4 * ($urandom_range(100) / 100.0));
           end
         join
-        // the next step's first pass is the pass after this reset
-        after_sweep_reset(o % 8 == 0, o + sweep_step >= outspan);
+        after_sweep_reset(1'b1, 0, 16'h0);
       end
     endtask
 
