@@ -181,8 +181,9 @@ def write_readme(out, rows, lanes):
         lines += ["   * - ``%s``" % name, "     - %d" % inp.links, "     - %s" % cols, "     - %d" % res.reason,
                   "     - %d" % (1 if res.sat else 0), "     - %d" % res.cycles, "     - %d" % interval, "     - %s" % covers]
     lines += ["", "Pairs that are run back to back:", "",
-              "- each of ``chain12``, ``star12``, ``quad_legs12`` and ``branch2_nested`` followed by itself, for the "
-              "interval between result headers;",
+              "- ``chain12``, ``star12``, ``quad_legs12``, ``branch2_nested``, ``nest12`` and ``fan6x2`` in turn, twice, "
+              "in the workload run, whose longest interval between result headers is the figure ``pass_cycles`` (the "
+              "Interval column is each case followed by itself);",
               "- ``sat_wide`` followed by ``robot18_b`` (six columns), so that the stopped tile 7 keeps its saturation "
               "bit and the second header still shows none;",
               "- ``chain12`` followed by ``sat_intermediate``, so that the first header shows no saturation and the "

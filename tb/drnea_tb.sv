@@ -1185,7 +1185,7 @@ module drnea_tb;
     // ---------------------------------------------------------------- tests
 
     static task automatic test_workload();
-      string names [4] = '{"chain12", "star12", "quad_legs12", "branch2_nested"};
+      string names [6] = '{"chain12", "star12", "quad_legs12", "branch2_nested", "nest12", "fan6x2"};
       drnea_case c;
       longint unsigned worst;
       longint unsigned gap;
@@ -1205,6 +1205,7 @@ module drnea_tb;
         if (seq_qualified[k]) begin
           counted++;
           if (gap > worst) worst = gap;
+          $display("note: interval %0d, %s after %s, %0d cycles", k, names[k % $size(names)], names[(k - 1) % $size(names)], gap);
         end else begin
           $display("note: interval %0d (%0d cycles) not back to back", k, gap);
         end
