@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
-# Build the testbench and run every plusargs set.
-#   tb/run.sh [RUN...]            Verilator, from the project root into build/tb/
-#   tb/run.sh poppy SEED [RUN...] the same runs in Poppy
+# Build the testbench and run every plusargs set. The simulators' commands are in tools/sim.sh.
+#   tb/run.sh [RUN...]                Verilator, from the project root into build/tb/
+#   tb/run.sh SIMULATOR SEED [RUN...] the same runs in another simulator that tools/sim.sh knows
 # RUN is a test name (workload, races, ...); without one, all runs go.
 # TB_CASES=DIR takes the vector files from DIR, DUT_FILES="a.sv b.sv" replaces the design's files.
 set -u
@@ -24,8 +24,8 @@ runs=(
 
 mode=verilator
 seed=1
-if [ "${1:-}" = poppy ]; then
-  mode=poppy
+if [ $# -gt 0 ] && tools/sim.sh knows "$1"; then
+  mode=$1
   seed=${2:-1}
   shift 2 || shift $#
 fi
@@ -54,11 +54,7 @@ printf '%s\n' "${files[@]}" > "$out/files.f"
 extra=()
 [ -n "${TB_CASES:-}" ] && extra+=("+cases=$TB_CASES")
 
-if [ $mode = verilator ]; then
-  verilator --binary --timing -Wno-fatal -j 2 --top-module drnea_tb \
-    -Mdir "$out/obj" -o drnea_tb -f "$out/files.f" > "$out/logs/build.log" 2>&1 \
-    || { tail -30 "$out/logs/build.log"; echo "build failed"; exit 2; }
-fi
+tools/sim.sh build $mode "$out" "$out/files.f" drnea_tb || exit 2
 
 failed=0
 total_start=$(date +%s.%N)
@@ -70,11 +66,9 @@ for run in "${runs[@]}"; do
   fi
   log="$out/logs/$name.log"
   start=$(date +%s.%N)
-  if [ $mode = verilator ]; then
-    timeout 300 "$out/obj/drnea_tb" $run "${extra[@]}" +period_ns=1 > "$log" 2>&1
-  else
-    timeout 1800 poppy sim -f "$out/files.f" $run "${extra[@]}" +period_ns=1 --top drnea_tb --seed "$seed" > "$log" 2>&1
-  fi
+  limit=300
+  [ $mode = verilator ] || limit=1800
+  timeout $limit tools/sim.sh run $mode "$out" "$out/files.f" drnea_tb "$seed" $run "${extra[@]}" +period_ns=1 > "$log" 2>&1
   rc=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   last=$(grep -v '^- ' "$log" | grep -v '^\s*$' | tail -1)
