@@ -39,6 +39,12 @@ def tile_wide_input():
     return dm.PassInput(2, 1, 1, [trees.BASE, 0], [0, 0], words, base_acc=(0, 0, trees.q16(trees.GRAVITY)))
 
 
+def single_link_input():
+    # one revolute link on the base under gravity, the shortest accepted pass
+    words = trees.make_words([trees.BASE], [0], 11)
+    return dm.PassInput(1, 0, 1, [trees.BASE], [0], words, base_acc=(0, 0, trees.q16(trees.GRAVITY)))
+
+
 def cases():
     out = []
 
@@ -83,6 +89,8 @@ def cases():
         "heavy base leaf as link 0, so that the state's f clamps in the pass's first step; run right after chain12")
     add("nest12", trees.make_input("nest12"),
         "five branch links nested in pairs, six RESTOREs, five SAVEs and six FORMs, slowest 12-link tree found")
+    add("chain1", single_link_input(),
+        "one revolute link on the base, the shortest pass, run after every reset of the sweeps; only dtau/dq is nonzero")
     return out
 
 
@@ -173,8 +181,9 @@ def write_readme(out, rows, lanes):
         lines += ["   * - ``%s``" % name, "     - %d" % inp.links, "     - %s" % cols, "     - %d" % res.reason,
                   "     - %d" % (1 if res.sat else 0), "     - %d" % res.cycles, "     - %d" % interval, "     - %s" % covers]
     lines += ["", "Pairs that are run back to back:", "",
-              "- each of ``chain12``, ``star12``, ``quad_legs12`` and ``branch2_nested`` followed by itself, for the "
-              "interval between result headers;",
+              "- ``chain12``, ``star12``, ``quad_legs12``, ``branch2_nested``, ``nest12`` and ``fan6x2`` in turn, twice, "
+              "in the workload run, whose longest interval between result headers is the figure ``pass_cycles`` (the "
+              "Interval column is each case followed by itself);",
               "- ``sat_wide`` followed by ``robot18_b`` (six columns), so that the stopped tile 7 keeps its saturation "
               "bit and the second header still shows none;",
               "- ``chain12`` followed by ``sat_intermediate``, so that the first header shows no saturation and the "
