@@ -13,7 +13,6 @@ module fstore_tb;
   logic [7:0] push_base;
   logic [4:0] push_tuples;
   logic push;
-  logic [11:0] tile_fout_valid;
   logic [12*24-1:0] tile_fout_data;
   logic [11:0] fin_valid;
   logic [12*24-1:0] fin_data;
@@ -36,7 +35,6 @@ module fstore_tb;
     .push_base,
     .push_tuples,
     .push,
-    .tile_fout_valid,
     .tile_fout_data,
     .fin_valid,
     .fin_data,
@@ -59,15 +57,15 @@ module fstore_tb;
           fm_rd[128*k +: 128] <= memory[k][fm_addr[8*k +: 8]];
       end
 
-  int passed = 0;
-  int failed = 0;
+  int checks = 0;
+  int errors = 0;
 
   task automatic check(input bit condition, input string what);
-    if (condition)
-      passed++;
-    else begin
-      failed++;
-      $display("FAIL %0t: %s", $time, what);
+    checks++;
+    if (!condition) begin
+      errors++;
+      if (errors <= 20)
+        $display("FAIL %0t: %s", $time, what);
     end
   endtask
 
@@ -87,13 +85,11 @@ module fstore_tb;
     pop = 1'b0;
     push_desc = 1'b0;
     push = 1'b0;
-    tile_fout_valid = '0;
     tile_fout_data = '0;
   endtask
 
   task automatic drive_push(input int record, input int tuple);
     push = 1'b1;
-    tile_fout_valid = active;
     for (int t = 0; t < 12; t++) begin
       pushed[record][tuple][t] = 24'($urandom);
       tile_fout_data[24*t +: 24] = pushed[record][tuple][t];
@@ -176,7 +172,6 @@ module fstore_tb;
       tick();
       push_desc = 1'b0;
       push = 1'b0;
-      tile_fout_valid = '0;
       repeat (q % 3) tick();
     end
     for (int q = 0; q < 24; q++) begin
@@ -211,7 +206,7 @@ module fstore_tb;
       check_fin(0, q, "restarted stream");
     end
 
-    // six columns: the other tiles push zero and get no fin_valid
+    // six columns: the stopped tiles' outputs are dropped, and they get no fin_valid
     active = 12'h03f;
     push_desc = 1'b1;
     push_base = 8'd9;
@@ -220,7 +215,6 @@ module fstore_tb;
     push_desc = 1'b0;
     for (int q = 0; q < 12; q++) begin
       drive_push(0, q);
-      tile_fout_valid = '1;
       tick();
     end
     idle_inputs();
@@ -228,7 +222,8 @@ module fstore_tb;
     check_memory(0, 9, 12, "six columns");
     stream(0, 9, 12, 1'b0, "six columns");
 
-    // deliberate collision: a push write while a stream reads
+    // Against the rule, a record is pushed while a stream pops one tuple a cycle. The writes take the
+    // memory port, the reads fall behind the pops, and the popped tuples must then be wrong.
     if ($test$plusargs("bad_collision")) begin
       active = '1;
       push_desc = 1'b1;
@@ -239,18 +234,25 @@ module fstore_tb;
       stream_start = 1'b1;
       stream_base = 8'd216;
       stream_words = 5'd18;
-      drive_push(0, 0);
-      tick();
-      stream_start = 1'b0;
-      drive_push(0, 1);
-      tick();
+      for (int c = 0; c < 28; c++) begin
+        if (c < 12)
+          drive_push(0, c);
+        else
+          push = 1'b0;
+        pop = c >= 4;
+        tick();
+        stream_start = 1'b0;
+        if (c >= 4)
+          check_fin(1, c - 4, "stream beside a push");
+      end
       idle_inputs();
       repeat (4) tick();
     end
 
-    $display("fstore_tb: %0d passed, %0d failed", passed, failed);
-    if (failed != 0)
+    $display("fstore_tb: %0d checks, %0d errors", checks, errors);
+    if (errors != 0)
       $fatal(1, "fstore_tb failed");
+    $display("fstore_tb: PASS");
     $finish;
   end
 

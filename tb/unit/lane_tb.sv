@@ -217,6 +217,7 @@ module lane_tb;
 
     $display("lane_tb: %0d checks (%0d in the sweeps), %0d ties, %0d overflows, %0d saturations, %0d errors",
              checks, sweep_checks, ties, overflows, saturations, errors);
+    $display("lane_tb: %0d checks, %0d errors", checks, errors);
     if (errors != 0 || checks < 4 * (64'd1 << 24)) begin
       $display("lane_tb: FAIL");
       $fatal(1);

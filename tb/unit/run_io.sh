@@ -1,16 +1,17 @@
 #!/bin/bash
-# Lint, structure checks and simulation of the register port, the two streams,
-# the memory wrappers and the top. A module that rtl/ lacks is taken from
-# build/unit_io/standin/ and named in the output; with neither the run fails.
-# Usage: tb/unit/run_io.sh            (lint, structure, simulation)
-#        tb/unit/run_io.sh mutants    (every mutant must fail structure or simulation)
+# Structure rules of the register port and the two streams, and hand mutants of those units, each of which
+# must break a structure rule or fail the unit bench io_tb. A module that rtl/ lacks is taken from
+# build/unit_io/standin/ and named in the output; with neither the run fails. The bench itself runs from
+# tb/unit/run_units.sh.
+# Usage: tb/unit/run_io.sh [structure]
+#        tb/unit/run_io.sh mutants
 # IO_BUILD=DIR builds into DIR instead of build/unit_io.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build="${IO_BUILD:-$root/build/unit_io}"
 standin="$build/standin"
-threads=2
+sim=$root/tools/unit_sim.sh
 mkdir -p "$build"
 
 resolve() {
@@ -97,15 +98,8 @@ simulate() {
   for module in $own; do
     units="$units $dir/$module.sv"
   done
-  rm -rf "$out/obj" "$out/sim.log"
-  mkdir -p "$out"
-  # the testbench is built as one file, because split output lost the
-  # declaration of a fork's synchronization variable
-  verilator --binary --timing -j "$threads" --build-jobs "$threads" --output-split 0 --output-split-cfuncs 0 \
-    -Wno-fatal -Wno-lint -Wno-style \
-    --top-module io_tb -Mdir "$out/obj" -o io_tb \
-    "$root/tb/unit/io_tb.sv" $sync $reset_sync $units $models > "$out/build.log" 2>&1 || return 2
-  timeout 600 "$out/obj/io_tb" > "$out/sim.log" 2>&1 || return 1
+  "$sim" build "$out" io_tb --one-file "$root/tb/unit/io_tb.sv" $sync $reset_sync $units $models || return 2
+  "$sim" run "$out" "$out/sim.log" 1 || return 1
   grep -q "io_tb: [0-9]* checks, 0 errors" "$out/sim.log" || return 1
 }
 
@@ -210,83 +204,15 @@ PY
   exit $status
 fi
 
-units=""
-for module in $own; do
-  units="$units $(resolve $module)"
-done
-
-# the top takes every file of rtl/, packages first, and stand-ins for the rest
-top_files=$(resolve drnea_pkg)
-top_files="$top_files $(resolve drnea_ucode_pkg)"
-for module in drnea_seq drnea_state drnea_coef drnea_bcast drnea_fstore drnea_result drnea_tile; do
-  top_files="$top_files $(resolve $module)"
-done
-for file in "$root"/rtl/*.sv; do
-  case " $top_files " in
-    *" $file "*) ;;
-    *) top_files="$top_files $file" ;;
-  esac
-done
-for file in "$root"/sim/*.v "$root"/sim/*.sv; do
-  top_files="$top_files $file"
-done
-
-# No register uses the top bits of the write data, a package holds constants
-# for every unit, and the force store and the result unit take the tiles' words
-# on the microprogram's fixed schedule, so that the tiles' valids reach them
-# unread. None of these is reported.
-cat > "$build/waiver.vlt" <<'VLT'
-`verilator_config
-lint_off -rule UNUSEDSIGNAL -file "*/drnea_cfg.sv" -match "*'cfg_wdata'[31:24]*"
-lint_off -rule UNUSEDPARAM -file "*_pkg.sv"
-lint_off -rule UNUSEDSIGNAL -file "*/drnea_fstore.sv" -match "*'tile_fout_valid'*"
-lint_off -rule UNUSEDSIGNAL -file "*/drnea_result.sv" -match "*'tile_res_valid'*"
-VLT
-
-status=0
-
-echo "== lint"
-for module in $own; do
-  if ! verilator --lint-only --quiet -Wall "$build/waiver.vlt" --top-module "$module" \
-      $sync $units $models; then
-    echo "lint failed: $module"
-    status=1
-  fi
-done
-if ! verilator --lint-only --quiet -Wall "$build/waiver.vlt" --top-module drnea $top_files; then
-  echo "lint failed: drnea"
-  status=1
+if [ -n "${1:-}" ] && [ "$1" != structure ]; then
+  echo "unknown mode $1" >&2
+  exit 2
 fi
 
-echo "== parse"
-for module in $own; do
-  if ! timeout 600 yosys -q -p "read_slang $sync $units $models --top $module; hierarchy -top $module" \
-      > "$build/parse.log" 2>&1; then
-    tail -20 "$build/parse.log"
-    echo "parse failed: $module"
-    status=1
-  fi
-done
-
-echo "== structure"
-if ! structure "$root/rtl" "$build/structure.log"; then
-  cat "$build/structure.log"
-  status=1
-fi
-
-echo "== simulation"
-result=0
-simulate "$root/rtl" "$build" || result=$?
-case $result in
-  0) ;;
-  2) tail -30 "$build/build.log"; echo "build failed"; status=1 ;;
-  *) status=1 ;;
-esac
-[ -f "$build/sim.log" ] && cat "$build/sim.log"
-
-if [ $status -eq 0 ]; then
-  echo "io: PASS"
+if structure "$root/rtl" "$build/structure.log"; then
+  echo "io structure: PASS"
 else
-  echo "io: FAIL"
+  cat "$build/structure.log"
+  echo "io structure: FAIL"
+  exit 1
 fi
-exit $status

@@ -1,14 +1,24 @@
 #!/usr/bin/env bash
-# Lint, build and run the unit testbenches of the state unit and the force store.
+# Lint and parse every unit, then build and run every unit bench with its bad-input runs.
+# tb/unit/run_units.sh [STEP...]   STEP: lint, lane, tile, fstore, state, seq, io, top_smoke
+# A run passes when it ends normally and prints "NAME: N checks, 0 errors" with N above zero, and no
+# error. A bad-input run passes when the bench fails on it with the named check.
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build=$root/build/unit_core
-mkdir -p "$build"
 cd "$root"
+build=build/unit
+sim=tools/unit_sim.sh
+mkdir -p "$build"
+
+steps=("$@")
+if [ ${#steps[@]} -eq 0 ]; then
+  steps=(lint lane tile fstore state seq io top_smoke)
+fi
 
 passed=0
 failed=0
+failures=()
 
 result() {
   if [ "$1" -eq 0 ]; then
@@ -17,77 +27,160 @@ result() {
   else
     echo "FAIL $2"
     failed=$((failed + 1))
+    failures+=("$2")
   fi
 }
 
-# shared files, or stand-ins under the build folder while they are not written
-pick() {
-  if [ -f "rtl/$1.sv" ]; then
-    echo "rtl/$1.sv"
-  elif [ -f "$build/stubs/$1.sv" ]; then
-    echo "$build/stubs/$1.sv"
-  else
-    echo "missing: $1" >&2
+# sources
+models="sim/ICGx1_ASAP7_75t_R.sv sim/INVx1_ASAP7_75t_R.sv sim/OA22x2_ASAP7_75t_R.sv sim/fakeram_256x64.v
+        sim/fakeram_256x128.v sim/fakeregfile_128x64.v"
+gate="rtl/drnea_clock_gate.sv sim/ICGx1_ASAP7_75t_R.sv"
+tile_rtl="rtl/drnea_pkg.sv $gate rtl/drnea_lane.sv rtl/drnea_vstore.sv rtl/drnea_tile.sv"
+core="rtl/drnea_pkg.sv rtl/drnea_ucode_pkg.sv rtl/drnea_lane.sv $gate"
+spine="rtl/drnea_state.sv rtl/drnea_coef.sv rtl/drnea_bcast.sv rtl/drnea_fstore_stream.sv rtl/drnea_fstore.sv
+       rtl/drnea_result.sv"
+seq_rtl="rtl/drnea_pkg.sv rtl/drnea_ucode_pkg.sv rtl/drnea_seq_walk.sv rtl/drnea_seq.sv"
+io_rtl="rtl/drnea_sync.sv rtl/drnea_reset_sync.sv rtl/drnea_cfg.sv rtl/drnea_stream_in.sv rtl/drnea_stream_out.sv
+        rtl/drnea_sram_sp256x64.sv rtl/drnea_sram_sp256x128.sv rtl/drnea_rf_1r1w128x64.sv"
+top_rtl="rtl/drnea_pkg.sv rtl/drnea_ucode_pkg.sv"
+for file in rtl/*.sv; do
+  case " $top_rtl " in
+    *" $file "*) ;;
+    *) top_rtl="$top_rtl $file" ;;
+  esac
+done
+for file in $tile_rtl $core $spine $seq_rtl $io_rtl $top_rtl $models; do
+  if [ ! -f "$file" ]; then
+    echo "FAIL missing source $file"
     exit 1
   fi
-}
-
-common=$(pick drnea_pkg) || exit 1
-common="$common $(pick drnea_ucode_pkg)" || exit 1
-common="$common $(pick drnea_lane)" || exit 1
-gate=$(pick drnea_clock_gate) || exit 1
-if [ "$gate" = rtl/drnea_clock_gate.sv ]; then
-  gate="$gate sim/ICGx1_ASAP7_75t_R.sv"
-fi
-common="$common $gate"
-own="rtl/drnea_state.sv rtl/drnea_coef.sv rtl/drnea_bcast.sv rtl/drnea_fstore.sv rtl/drnea_fstore_stream.sv rtl/drnea_result.sv"
-
-printf '`verilator_config\nlint_off -rule UNUSEDPARAM -file "*_pkg.sv"\n' > "$build/lint.vlt"
-
-# lint
-for top in drnea_state drnea_coef drnea_bcast drnea_fstore drnea_result; do
-  verilator --lint-only -Wall "$build/lint.vlt" $common $own --top-module "$top" > "$build/lint_$top.log" 2>&1
-  result $? "lint $top"
 done
 
-# parse
-yosys -q -l "$build/yosys_parse.log" -p "read_slang $common $own --top drnea_state --top drnea_coef --top drnea_bcast --top drnea_fstore --top drnea_result; hierarchy -check" > /dev/null 2>&1
-result $? "read_slang of the units"
+# the count of checks of a passing run, or nothing
+checks_of() {
+  local log=$1 name=$2 count
+  count=$(sed -n "s/^$name: \([0-9][0-9]*\) checks, 0 errors\$/\1/p" "$log" | tail -n 1)
+  if [ -n "$count" ] && [ "$count" -gt 0 ] && ! grep -q '%Error\|FAIL\|ERROR' "$log"; then
+    echo "$count"
+  fi
+}
 
-# build and run a testbench; a run with a bad-input option must stop on the named check
-run_tb() {
+# build a bench; later runs of a bench that did not build fail
+built=""
+build_bench() {
   local name=$1
   shift
-  local obj=$build/$name/obj
-  rm -rf "$obj"
-  if ! timeout 1200 verilator --binary --timing --assert -Wno-fatal -j 2 -Mdir "$obj" \
-      --top-module "$name" -o sim "$@" > "$build/$name/build.log" 2>&1; then
-    result 1 "$name build"
+  if $sim build "$build/$name" "$name" "$@"; then
+    built="$built $name "
+  else
+    result 1 "$name builds (see $build/$name/build.log)"
+  fi
+}
+
+run_bench() {
+  local name=$1 label=$2 status count log
+  shift 2
+  log="$build/$name/$label.log"
+  if [[ "$built" != *" $name "* ]]; then
+    result 1 "$name $label: not built"
     return
   fi
-  timeout 300 "$obj/sim" > "$build/$name/run.log" 2>&1
-  result $? "$name"
-  grep -E "^$name: " "$build/$name/run.log" || true
-}
-
-expect_stop() {
-  local name=$1
-  local option=$2
-  local message=$3
-  timeout 300 "$build/$name/obj/sim" "+$option" > "$build/$name/$option.log" 2>&1
-  local status=$?
-  if [ $status -ne 0 ] && grep -q "$message" "$build/$name/$option.log"; then
-    result 0 "$name +$option stops on: $message"
+  $sim run "$build/$name" "$log" 1 "$@"
+  status=$?
+  count=$(checks_of "$log" "$name")
+  if [ $status -eq 0 ] && [ -n "$count" ]; then
+    result 0 "$name $label: $count checks"
   else
-    result 1 "$name +$option stops on: $message"
+    result 1 "$name $label (status $status, see $log)"
   fi
 }
 
-mkdir -p "$build/fstore_tb" "$build/state_tb"
-run_tb fstore_tb $gate rtl/drnea_fstore_stream.sv rtl/drnea_fstore.sv tb/unit/fstore_tb.sv
-expect_stop fstore_tb bad_collision "force store write collides with a stream read"
-run_tb state_tb $common rtl/drnea_coef.sv rtl/drnea_state.sv tb/unit/state_tb.sv
-expect_stop state_tb bad_swap "swap before the loader finished"
+expect_failure() {
+  local name=$1 label=$2 message=$3 status log
+  shift 3
+  log="$build/$name/$label.log"
+  if [[ "$built" != *" $name "* ]]; then
+    result 1 "$name $label: not built"
+    return
+  fi
+  $sim run "$build/$name" "$log" 1 "$@"
+  status=$?
+  if [ -z "$(checks_of "$log" "$name")" ] && [ $status -ne 124 ] && grep -q "$message" "$log"; then
+    result 0 "$name $label fails on: $message"
+  else
+    result 1 "$name $label fails on: $message (status $status, see $log)"
+  fi
+}
 
-echo "unit_core: $passed passed, $failed failed"
+for step in "${steps[@]}"; do
+  case $step in
+    lint)
+      $sim lint "$build/lint_drnea_tile.log" drnea_tile $tile_rtl
+      result $? "lint drnea_tile"
+      for top in drnea_state drnea_coef drnea_bcast drnea_fstore drnea_result; do
+        $sim lint "$build/lint_$top.log" $top $core $spine
+        result $? "lint $top"
+      done
+      $sim lint "$build/lint_drnea_seq.log" drnea_seq $seq_rtl
+      result $? "lint drnea_seq"
+      for top in drnea_cfg drnea_stream_in drnea_stream_out drnea_sram_sp256x64 drnea_sram_sp256x128 \
+                 drnea_rf_1r1w128x64; do
+        $sim lint "$build/lint_$top.log" $top $io_rtl $models
+        result $? "lint $top"
+      done
+      $sim lint "$build/lint_drnea.log" drnea $top_rtl $models
+      result $? "lint drnea"
+      for top in drnea_tile drnea_seq drnea_state drnea_coef drnea_bcast drnea_fstore drnea_result drnea_cfg \
+                 drnea_stream_in drnea_stream_out drnea; do
+        $sim parse "$build/parse_$top.log" $top $top_rtl $models
+        result $? "parse $top"
+      done
+      tb/unit/run_io.sh structure > "$build/io_structure.log" 2>&1
+      result $? "structure of the register port and the streams"
+      ;;
+    lane)
+      build_bench lane_tb $tile_rtl tb/unit/lane_tb.sv
+      run_bench lane_tb sweep
+      ;;
+    tile)
+      build_bench tile_tb $tile_rtl tb/unit/tile_tb.sv
+      run_bench tile_tb random
+      ;;
+    fstore)
+      build_bench fstore_tb $gate rtl/drnea_fstore_stream.sv rtl/drnea_fstore.sv tb/unit/fstore_tb.sv
+      run_bench fstore_tb records
+      expect_failure fstore_tb bad_collision "stream beside a push" +bad_collision
+      ;;
+    state)
+      build_bench state_tb $core rtl/drnea_coef.sv rtl/drnea_state.sv tb/unit/state_tb.sv
+      run_bench state_tb steps
+      expect_failure state_tb bad_swap "swap before the loader finished" +bad_swap
+      ;;
+    seq)
+      build_bench seq_tb $seq_rtl tb/unit/seq_tb.sv
+      run_bench seq_tb passes
+      expect_failure seq_tb bad_held_pass "after a reset in the walks" +bad_held_pass
+      ;;
+    io)
+      build_bench io_tb --one-file tb/unit/io_tb.sv $io_rtl $models
+      run_bench io_tb handshakes
+      ;;
+    top_smoke)
+      build_bench top_smoke_tb $top_rtl $models tb/unit/top_smoke_tb.sv
+      for name in chain12 star12 quad_legs12 branch2_nested robot18_a robot18_b chain24 rand_00 rand_01 rand_02 \
+                  rand_03 rand_04 rand_05 sat_intermediate fan6x2 refuse_counts refuse_order refuse_open \
+                  refuse_table; do
+        run_bench top_smoke_tb "$name" "+case=$name"
+      done
+      ;;
+    *)
+      result 1 "unknown step $step"
+      ;;
+  esac
+done
+
+echo "unit: $passed passed, $failed failed"
+for failure in "${failures[@]}"; do
+  echo "  failed: $failure"
+done
 [ "$failed" -eq 0 ]

@@ -32,7 +32,6 @@ module seq_tb;
   logic [4:0]         op_link;
   logic [4:0]         op_col0;
   logic               op_pass_start;
-  logic               op_res_strobe;
   logic [2*LANES*16-1:0] op_coef_group;
   logic [2*LANES*8-1:0] op_coef_member;
   logic [LANES-1:0]   st_valid;
@@ -65,7 +64,7 @@ module seq_tb;
     .table0, .table1, .table_valid, .cfg_base_acc(72'h123456789abcdef012),
     .running, .run_ctx, .ctx_in_use, .out_busy,
     .op_valid, .op_src_kind, .op_src_vec, .op_src_elem, .op_first, .op_wb_kind, .op_wb_vec,
-    .op_wb_elem, .op_cond, .op_link, .op_col0, .op_pass_start, .op_res_strobe, .op_coef_group,
+    .op_wb_elem, .op_cond, .op_link, .op_col0, .op_pass_start, .op_coef_group,
     .op_coef_member,
     .st_valid, .st_a_select_early(st_a_select), .st_a_early, .st_b_group, .st_b_member, .st_first, .st_w,
     .ld_start, .ld_kind, .ld_link, .ld_parent, .ld_par_fwd, .ld_leaf, .ld_leaf_fwd, .ld_last,
@@ -78,11 +77,18 @@ module seq_tb;
 
   localparam int OP_W_TB = TOP_W - 1;
 
+  int checks = 0;
   int errors = 0;
 
   task automatic fail(input string what);
     $display("FAIL %0t: %s", $time, what);
     errors++;
+  endtask
+
+  task automatic check(input bit ok, input string what);
+    checks++;
+    if (!ok)
+      fail(what);
   endtask
 
   // a message is sent 600 cycles after the hand-over
@@ -183,8 +189,8 @@ module seq_tb;
     if (tile_clk_en != '0 && enable_cycle < take_cycle)
       enable_cycle = cycle;
     // pass_start reaches the tiles' port registers 4 cycles after the clock enables
-    if (op_pass_start && cycle - enable_cycle != 2)
-      fail($sformatf("pass_start %0d cycles after the clock enables", cycle - enable_cycle));
+    if (op_pass_start)
+      check(cycle - enable_cycle == 2, $sformatf("pass_start %0d cycles after the clock enables", cycle - enable_cycle));
     if (dut.launch)
       steps.push_back(describe());
     if (dut.next_valid && dut.next_head.wait_result && out_busy && dut.state == 3'd4 && !dut.address_run)
@@ -198,8 +204,8 @@ module seq_tb;
       refused_events++;
     if (res_write)
       res_links.push_back(int'(res_link));
-    if (running && dut.state == 3'd4 && tile_clk_en != active)
-      fail("active differs from the clock enables");
+    if (running && dut.state == 3'd4)
+      check(tile_clk_en == active, "active differs from the clock enables");
   end
 
   // patch spot checks on the outputs
@@ -211,26 +217,24 @@ module seq_tb;
         if (!dut.tile_on)
           continue;
         if (op[TOP_ADDEND_LSB] && op_valid[l]) begin
-          if (dut.step.add_zero && op_src_kind[2*l +: 2] != 2'(SRC_ZERO))
-            fail("addend not zero for a base parent");
-          if (!dut.step.add_zero && dut.step.add_fin && op_src_kind[2*l +: 2] != 2'(SRC_FIN))
-            fail("addend not fin for a last child");
-          if (!dut.step.add_zero && !dut.step.add_fin
-              && op_src_vec[3*l +: 3] != 3'(dut.step.base_r1 + op[TOP_SRC_IDX_LSB +: 3]))
-            fail("addend not from the target slot");
+          if (dut.step.add_zero)
+            check(op_src_kind[2*l +: 2] == 2'(SRC_ZERO), "addend not zero for a base parent");
+          else if (dut.step.add_fin)
+            check(op_src_kind[2*l +: 2] == 2'(SRC_FIN), "addend not fin for a last child");
+          else
+            check(op_src_vec[3*l +: 3] == 3'(dut.step.base_r1 + op[TOP_SRC_IDX_LSB +: 3]), "addend not from the target slot");
         end
-        if (op[TOP_FORM_LSB] && op[TOP_VALID_LSB] && op_valid[l] != dut.step.leaf_load)
-          fail("form operation not dropped or not kept");
+        if (op[TOP_FORM_LSB] && op[TOP_VALID_LSB])
+          check(op_valid[l] == dut.step.leaf_load, "form operation not dropped or not kept");
         if (op[TOP_VALID_LSB] && !op[TOP_ADDEND_LSB] && op[TOP_SRC_KIND_LSB +: 2] == 2'(SRC_VSTORE)
             && op[TOP_SRC_ROLE_LSB +: 2] == 2'd0 && !op[TOP_FORM_LSB]) begin
-          if (dut.step.r0_zero && op_src_kind[2*l +: 2] != 2'(SRC_ZERO))
-            fail("R0 operand not zero for a base parent");
-          if (!dut.step.r0_zero && op_src_vec[3*l +: 3] != 3'(dut.step.base_r0 + op[TOP_SRC_IDX_LSB +: 3]))
-            fail("R0 operand vector");
+          if (dut.step.r0_zero)
+            check(op_src_kind[2*l +: 2] == 2'(SRC_ZERO), "R0 operand not zero for a base parent");
+          else
+            check(op_src_vec[3*l +: 3] == 3'(dut.step.base_r0 + op[TOP_SRC_IDX_LSB +: 3]), "R0 operand vector");
         end
-        if (op[TOP_VALID_LSB] && op[TOP_WB_KIND_LSB +: 2] == 2'(WB_VSTORE) && op[TOP_WB_ROLE_LSB +: 2] == 2'd1
-            && op_wb_kind[2*l +: 2] != (dut.step.r1_no_write ? 2'(WB_NONE) : 2'(WB_VSTORE)))
-          fail("R1 write enable");
+        if (op[TOP_VALID_LSB] && op[TOP_WB_KIND_LSB +: 2] == 2'(WB_VSTORE) && op[TOP_WB_ROLE_LSB +: 2] == 2'd1)
+          check(op_wb_kind[2*l +: 2] == (dut.step.r1_no_write ? 2'(WB_NONE) : 2'(WB_VSTORE)), "R1 write enable");
       end
 
   function automatic logic [143:0] joints(input int parent [], input int prismatic []);
@@ -270,35 +274,27 @@ module seq_tb;
     q_valid = 1'b0;
     while (!done_valid)
       @(posedge clk);
-    if (done_reason != 3'(reason) || done_tag != 16'(tag) || done_links != 5'(links) || done_ctx != ctx)
-      fail($sformatf("%s: reason %0d tag %0h, expected %0d %0h", name, done_reason, done_tag, reason, tag));
+    check(!(done_reason != 3'(reason) || done_tag != 16'(tag) || done_links != 5'(links) || done_ctx != ctx), $sformatf("%s: reason %0d tag %0h, expected %0d %0h", name, done_reason, done_tag, reason, tag));
     n_steps = steps.size();
-    if (n_steps != expect_steps.size())
-      fail($sformatf("%s: %0d steps, expected %0d", name, n_steps, expect_steps.size()));
+    check(!(n_steps != expect_steps.size()), $sformatf("%s: %0d steps, expected %0d", name, n_steps, expect_steps.size()));
     for (int k = 0; k < n_steps && k < expect_steps.size(); k++)
-      if (steps[k] != expect_steps[k])
-        fail($sformatf("%s step %0d:\n  got      %s\n  expected %s", name, k, steps[k], expect_steps[k]));
+      check(!(steps[k] != expect_steps[k]), $sformatf("%s step %0d:\n  got      %s\n  expected %s", name, k, steps[k], expect_steps[k]));
     if (reason == 0) begin
-      if (pushes - start_pushes != 12 * links + 24 * saves)
-        fail($sformatf("%s: %0d pushes", name, pushes - start_pushes));
+      check(!(pushes - start_pushes != 12 * links + 24 * saves), $sformatf("%s: %0d pushes", name, pushes - start_pushes));
       // LOAD and the 2n state tasks swap, every task is loaded, every forward task written
-      if (swaps - start_swaps != 2 * links + 1 || loads - start_loads != 2 * links || writes - start_writes != links)
-        fail($sformatf("%s: %0d swaps, %0d loads, %0d writes", name, swaps - start_swaps, loads - start_loads,
-                       writes - start_writes));
-      if (res_links.size() != links)
-        fail($sformatf("%s: %0d result rows", name, res_links.size()));
+      check(swaps - start_swaps == 2 * links + 1 && loads - start_loads == 2 * links && writes - start_writes == links,
+            $sformatf("%s: %0d swaps, %0d loads, %0d writes", name, swaps - start_swaps, loads - start_loads,
+                      writes - start_writes));
+      check(!(res_links.size() != links), $sformatf("%s: %0d result rows", name, res_links.size()));
       foreach (res_links[k])
-        if (res_links[k] != links - 1 - k)
-          fail($sformatf("%s: result row %0d is link %0d", name, k, res_links[k]));
+        check(!(res_links[k] != links - 1 - k), $sformatf("%s: result row %0d is link %0d", name, k, res_links[k]));
     end
     $display("%s: %0d steps, reason %0d, %0d cycles from take to hand-over", name, n_steps, done_reason,
              cycle - take_cycle);
     @(posedge clk);
     @(negedge clk);
-    if (tile_clk_en != '0)
-      fail("clock enables left on");
-    if (refused_events - start_refused != (reason != 0 ? 1 : 0))
-      fail($sformatf("%s: %0d refusal events", name, refused_events - start_refused));
+    check(!(tile_clk_en != '0), "clock enables left on");
+    check(!(refused_events - start_refused != (reason != 0 ? 1 : 0)), $sformatf("%s: %0d refusal events", name, refused_events - start_refused));
   endtask
 
   // hand-derived step tables
@@ -350,6 +346,38 @@ module seq_tb;
   };
 
   string none [] = '{};
+  int reset_points [] = '{1, 4, 6};
+
+  // A compute reset in the middle of the walks drops the pass. With +bad_held_pass the queue keeps offering
+  // it through the reset, against the rule that a reset empties the queue, so it must be taken again.
+  task automatic reset_in_walk(input int links, input int after);
+    int start_refused;
+    start_refused = refused_events;
+    @(negedge clk);
+    q_valid = 1'b1;
+    q_ctx = 1'b0;
+    q_links = 5'(links);
+    q_col0 = '0;
+    q_ncols = 4'd2;
+    q_tag = 16'h0d00 + 16'(after);
+    @(posedge clk);
+    while (!q_take)
+      @(posedge clk);
+    @(negedge clk);
+    q_valid = $test$plusargs("bad_held_pass");
+    repeat (after) @(negedge clk);
+    check(!done_valid && tile_clk_en == '0, $sformatf("walks of %0d links over %0d cycles after the take", links, after));
+    rst_n = 1'b0;
+    repeat (3) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (4 * links + 12) begin
+      @(negedge clk);
+      check(!done_valid && !running && tile_clk_en == '0 && !op_pass_start,
+            $sformatf("pass taken or handed over after a reset in the walks, %0d cycles after the take", after));
+    end
+    q_valid = 1'b0;
+    check(refused_events == start_refused, "refusal event after a reset in the walks");
+  endtask
 
   initial begin
     repeat (20) @(posedge clk);
@@ -362,8 +390,7 @@ module seq_tb;
     run_pass("chain", 1'b0, 3, 0, 2, 16'h0c01, 0, chain_steps, 0);
     // the star follows while the chain's message is still going out
     run_pass("star", 1'b1, 4, 0, 4, 16'h0c02, 0, star_steps, 0);
-    if (interlock_waits == 0)
-      fail("the backward sweep never waited for the output stream");
+    check(interlock_waits != 0, "the backward sweep never waited for the output stream");
 
     table0 = joints('{31, 0, 1, 1, 0}, '{0, 0, 1, 0, 1});
     run_pass("tree", 1'b0, 5, 1, 4, 16'h0c03, 0, tree_steps, 1);
@@ -377,10 +404,26 @@ module seq_tb;
     table_valid = 2'b01;
     run_pass("table invalid", 1'b1, 7, 5, 3, 16'h0e01, 1, none, 0);
 
+    // a refusal by the counts stops the walks that began with the take, and the next pass follows at once
+    table0 = joints('{31, 0, 1}, '{0, 1, 0});
+    run_pass("counts before a chain", 1'b0, 3, 2, 2, 16'h0e05, 2, none, 0);
+    run_pass("chain after a count refusal", 1'b0, 3, 0, 2, 16'h0c04, 0, chain_steps, 0);
+
+    // compute resets in the first walk, in the second and in the last cycle of the walks, each followed by
+    // a whole pass
+    foreach (reset_points[i]) begin
+      int after;
+      after = reset_points[i];
+      reset_in_walk(3, after);
+      run_pass($sformatf("chain after a reset %0d cycles into the walks", after), 1'b0, 3, 0, 2, 16'h0c10 + after, 0,
+               chain_steps, 0);
+    end
+
+    $display("seq_tb: %0d checks, %0d errors", checks, errors);
     if (errors == 0)
-      $display("PASS seq_tb");
+      $display("seq_tb: PASS");
     else
-      $display("FAIL seq_tb: %0d errors", errors);
+      $display("seq_tb: FAIL");
     $finish;
   end
 

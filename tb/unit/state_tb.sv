@@ -149,15 +149,15 @@ module state_tb;
       fwd1_mem[fwd1_wr_addr] <= (fwd1_mem[fwd1_wr_addr] & ~fwd1_wr_mask) | (fwd1_wr_data & fwd1_wr_mask);
   end
 
-  int passed = 0;
-  int failed = 0;
+  int checks = 0;
+  int errors = 0;
 
   task automatic check(input bit condition, input string what);
-    if (condition)
-      passed++;
-    else begin
-      failed++;
-      $display("FAIL %0t: %s", $time, what);
+    checks++;
+    if (!condition) begin
+      errors++;
+      if (errors <= 20)
+        $display("FAIL %0t: %s", $time, what);
     end
   endtask
 
@@ -534,7 +534,8 @@ module state_tb;
     finish_step();
     check_kept(0, SS_SIZE - 1, "swap without a load");
 
-    // deliberate misuse: a swap before the loader has finished
+    // Against the rule, the swap comes in cycle 6 of a load, before the staging is complete, so the
+    // store must then miss part of the record.
     if ($test$plusargs("bad_swap")) begin
       start_load(2'd1, 1, 0, 1'b1, 1'b0, 1'b0, 1'b0);
       tick();
@@ -544,11 +545,13 @@ module state_tb;
       tick();
       swap = 1'b0;
       repeat (2) tick();
+      check_link(1, 24, "swap before the loader finished");
     end
 
-    $display("state_tb: %0d passed, %0d failed", passed, failed);
-    if (failed != 0)
+    $display("state_tb: %0d checks, %0d errors", checks, errors);
+    if (errors != 0)
       $fatal(1, "state_tb failed");
+    $display("state_tb: PASS");
     $finish;
   end
 

@@ -32,12 +32,9 @@ module tile_tb;
   logic [4:0]          bc_link;
   logic [4:0]          bc_col0;
   logic                bc_pass_start;
-  logic                bc_res_strobe;
   logic                fin_valid;
   logic [23:0]         fin_data;
-  logic                fout_valid;
   logic [23:0]         fout_data;
-  logic                res_valid;
   logic [23:0]         res_q;
   logic [23:0]         res_qd;
   logic                res_sat;
@@ -64,12 +61,9 @@ module tile_tb;
     .bc_link       (bc_link),
     .bc_col0       (bc_col0),
     .bc_pass_start (bc_pass_start),
-    .bc_res_strobe (bc_res_strobe),
     .fin_valid     (fin_valid),
     .fin_data      (fin_data),
-    .fout_valid    (fout_valid),
     .fout_data     (fout_data),
-    .res_valid     (res_valid),
     .res_q         (res_q),
     .res_qd        (res_qd),
     .res_sat       (res_sat),
@@ -96,7 +90,6 @@ module tile_tb;
   // stimulus of the coming cycle
   op_t         next_op [LANES];
   logic        next_pass_start;
-  logic        next_res_strobe;
   logic        next_fin_valid;
   logic [23:0] next_fin_data;
   logic [4:0]  next_link;
@@ -110,10 +103,8 @@ module tile_tb;
   logic [23:0] model_store [8][6];
   longint      model_acc [LANES];
   logic        lane_started [LANES];
-  logic        model_fout_valid;
   logic [23:0] model_fout_data;
   logic        model_fout_known;
-  logic        model_res_valid;
   logic [23:0] model_res_q;
   logic [23:0] model_res_qd;
   logic        model_res_q_known;
@@ -133,7 +124,6 @@ module tile_tb;
   logic [23:0] event_res_q_data [16];
   logic        event_res_qd [16];
   logic [23:0] event_res_qd_data [16];
-  logic        event_res_valid [16];
   logic        event_sat [16];
   logic        event_ovf [16];
   logic        event_clear [16];
@@ -179,14 +169,13 @@ module tile_tb;
       next_op[k] = idle_op();
     end
     next_pass_start = 1'b0;
-    next_res_strobe = 1'b0;
     next_fin_valid = 1'b0;
     next_fin_data = 24'($urandom);
     next_link = 5'($urandom);
     next_col0 = 5'($urandom);
   endtask
 
-  task automatic drive(input op_t op [LANES], input logic pass_start, input logic res_strobe, input logic fin_v,
+  task automatic drive(input op_t op [LANES], input logic pass_start, input logic fin_v,
                        input logic [23:0] fin_d, input logic [4:0] link, input logic [4:0] col0);
     for (int k = 0; k < LANES; k++) begin
       bc_valid[k] = op[k].valid;
@@ -201,7 +190,6 @@ module tile_tb;
       bc_cond[k] = op[k].cond;
     end
     bc_pass_start = pass_start;
-    bc_res_strobe = res_strobe;
     fin_valid = fin_v;
     fin_data = fin_d;
     bc_link = link;
@@ -229,7 +217,6 @@ module tile_tb;
     match = {1'b0, next_link} == {1'b0, next_col0} + {2'b00, tile_id};
     landing = int'((model_time + 5) % 16);
     event_clear[landing] = next_pass_start;
-    event_res_valid[int'((model_time + 2) % 16)] = next_res_strobe;
 
     for (int k = 0; k < LANES; k++) begin
       if (next_op[k].valid) begin
@@ -271,10 +258,12 @@ module tile_tb;
             if (next_op[k].wb_elem == 3'd0) begin
               event_res_q[landing] = 1'b1;
               event_res_q_data[landing] = clamped;
+              count_res++;
             end
             if (next_op[k].wb_elem == 3'd1) begin
               event_res_qd[landing] = 1'b1;
               event_res_qd_data[landing] = clamped;
+              count_res++;
             end
           end
           default: begin
@@ -288,7 +277,6 @@ module tile_tb;
   task automatic model_land();
     int slot;
     slot = int'(model_time % 16);
-    model_fout_valid = event_fout[slot];
     if (event_fout[slot]) begin
       model_fout_data = event_fout_data[slot];
       model_fout_known = 1'b1;
@@ -302,10 +290,6 @@ module tile_tb;
       model_res_qd = event_res_qd_data[slot];
       model_res_qd_known = 1'b1;
     end
-    model_res_valid = event_res_valid[slot];
-    if (model_res_valid) begin
-      count_res++;
-    end
     model_sat = (model_sat & ~event_clear[slot]) | event_sat[slot];
     model_ovf = (model_ovf & ~event_clear[slot]) | event_ovf[slot];
     if (event_sat[slot]) count_sat++;
@@ -313,21 +297,25 @@ module tile_tb;
     event_fout[slot] = 1'b0;
     event_res_q[slot] = 1'b0;
     event_res_qd[slot] = 1'b0;
-    event_res_valid[slot] = 1'b0;
     event_sat[slot] = 1'b0;
     event_ovf[slot] = 1'b0;
     event_clear[slot] = 1'b0;
   endtask
 
   task automatic check_outputs();
-    checks++;
-    if (fout_valid !== model_fout_valid) fail($sformatf("fout_valid %b expected %b", fout_valid, model_fout_valid));
-    if (model_fout_known && fout_data !== model_fout_data) begin
-      fail($sformatf("fout_data %h expected %h", fout_data, model_fout_data));
+    checks += 3;
+    if (model_fout_known) begin
+      checks++;
+      if (fout_data !== model_fout_data) fail($sformatf("fout_data %h expected %h", fout_data, model_fout_data));
     end
-    if (res_valid !== model_res_valid) fail($sformatf("res_valid %b expected %b", res_valid, model_res_valid));
-    if (model_res_q_known && res_q !== model_res_q) fail($sformatf("res_q %h expected %h", res_q, model_res_q));
-    if (model_res_qd_known && res_qd !== model_res_qd) fail($sformatf("res_qd %h expected %h", res_qd, model_res_qd));
+    if (model_res_q_known) begin
+      checks++;
+      if (res_q !== model_res_q) fail($sformatf("res_q %h expected %h", res_q, model_res_q));
+    end
+    if (model_res_qd_known) begin
+      checks++;
+      if (res_qd !== model_res_qd) fail($sformatf("res_qd %h expected %h", res_qd, model_res_qd));
+    end
     if (res_sat !== model_sat) fail($sformatf("res_sat %b expected %b", res_sat, model_sat));
     if (res_ovf !== model_ovf) fail($sformatf("res_ovf %b expected %b", res_ovf, model_ovf));
     if (scan_out !== 2'b00) fail("scan_out not tied low");
@@ -341,7 +329,7 @@ module tile_tb;
     clk_en_history[int'(cycle % 4)] = next_clk_en;
     tick = clk_en_history[int'((cycle + 3) % 4)];
     if (tick) begin
-      drive(next_op, next_pass_start, next_res_strobe, next_fin_valid, next_fin_data, next_link, next_col0);
+      drive(next_op, next_pass_start, next_fin_valid, next_fin_data, next_link, next_col0);
       model_issue();
     end else begin
       // the root clock is stopped, so the tile must ignore whatever is on its ports
@@ -357,7 +345,7 @@ module tile_tb;
         garbage[k].wb_elem = 3'($urandom);
         garbage[k].cond = 1'($urandom);
       end
-      drive(garbage, 1'($urandom), 1'($urandom), 1'($urandom), 24'($urandom), 5'($urandom), 5'($urandom));
+      drive(garbage, 1'($urandom), 1'($urandom), 24'($urandom), 5'($urandom), 5'($urandom));
     end
     @(negedge clk);
     cycle++;
@@ -450,7 +438,6 @@ module tile_tb;
     next_col0 = 5'($urandom_range(23));
     next_link = ($urandom_range(1) == 0) ? 5'(next_col0 + 5'(tile_id)) : 5'($urandom_range(23));
     next_pass_start = $urandom_range(99) == 0;
-    next_res_strobe = $urandom_range(19) == 0;
   endtask
 
   function automatic logic [23:0] dut_element(input int n, input int e);
@@ -525,24 +512,15 @@ module tile_tb;
 
     if (model_time != issue_time + 5) fail("timing check ran with a stopped clock");
     if (dut_element(3, 2) !== new_value) fail("element not written at t+5");
-    if (fout_valid !== 1'b0) fail("fout_valid before t+5");
     repeat (3) step();
 
-    if (fout_valid !== 1'b1 || fout_data !== old_value) begin
-      fail($sformatf("read issued at t+3: fout %b %h, expected the old value %h", fout_valid, fout_data, old_value));
+    if (fout_data !== old_value) begin
+      fail($sformatf("read issued at t+3: fout %h, expected the old value %h", fout_data, old_value));
     end
-    next_res_strobe = 1'b1;
     step();
 
-    if (fout_valid !== 1'b0) fail("fout_valid longer than one cycle");
     if (res_q !== new_value) fail($sformatf("read issued at t+4: res_q %h, expected the new value %h", res_q, new_value));
-    if (res_valid !== 1'b0) fail("res_valid before s+2");
     step();
-
-    if (res_valid !== 1'b1 || res_q !== new_value) fail("res_valid not at s+2 with the result");
-    step();
-
-    if (res_valid !== 1'b0) fail("res_valid longer than one cycle");
   endtask
 
   int random_cycles;
@@ -558,7 +536,6 @@ module tile_tb;
       event_fout[i] = 1'b0;
       event_res_q[i] = 1'b0;
       event_res_qd[i] = 1'b0;
-      event_res_valid[i] = 1'b0;
       event_sat[i] = 1'b0;
       event_ovf[i] = 1'b0;
       event_clear[i] = 1'b0;
@@ -567,22 +544,20 @@ module tile_tb;
       lane_started[k] = 1'b0;
       model_acc[k] = 0;
     end
-    model_fout_valid = 1'b0;
     model_fout_known = 1'b0;
-    model_res_valid = 1'b0;
     model_res_q_known = 1'b0;
     model_res_qd_known = 1'b0;
     model_sat = 1'b0;
     model_ovf = 1'b0;
     clear_next();
-    drive(next_op, 1'b0, 1'b0, 1'b0, '0, '0, '0);
+    drive(next_op, 1'b0, 1'b0, '0, '0, '0);
 
     // reset with the clock enable low, then idle cycles
     repeat (20) @(negedge clk);
     rst_n = 1'b1;
     clk_en = 1'b1;
     repeat (4) @(negedge clk);
-    if (fout_valid !== 1'b0 || res_valid !== 1'b0 || res_sat !== 1'b0 || res_ovf !== 1'b0) begin
+    if (res_sat !== 1'b0 || res_ovf !== 1'b0) begin
       fail("outputs not cleared by reset");
     end
     for (int i = 0; i < 4; i++) begin
@@ -640,9 +615,9 @@ module tile_tb;
       end
     end
 
-    $display("tile_tb: tile_id %0d, %0d cycles, %0d operations, %0d output checks, %0d fout, %0d res_valid, %0d sat, %0d ovf, %0d cond zeroed, %0d stops, %0d errors",
-             tile_id, cycle, issued, checks, count_fout, count_res, count_sat, count_ovf, count_cond_zero, count_stops,
-             errors);
+    $display("tile_tb: tile_id %0d, %0d cycles, %0d operations, %0d fout, %0d res, %0d sat, %0d ovf, %0d cond zeroed, %0d stops",
+             tile_id, cycle, issued, count_fout, count_res, count_sat, count_ovf, count_cond_zero, count_stops);
+    $display("tile_tb: %0d checks, %0d errors", checks, errors);
     if (errors != 0) begin
       $display("tile_tb: FAIL");
       $fatal(1);

@@ -61,6 +61,7 @@ module top_smoke_tb;
   int           model_cycles;
   int           model_interval;
   int           passes;
+  int           checks = 0;
   int           errors = 0;
 
   // cycle counter and pass timing from the sequencer's take and hand-over
@@ -212,6 +213,7 @@ module top_smoke_tb;
     for (int i = 0; i < received.size(); i++) begin
       logic [127:0] expected;
       expected = vectors[26 + 9 * link_count + (i % beats)];
+      checks++;
       if (received[i] !== expected) begin
         if (errors < 20)
           fail($sformatf("pass %0d beat %0d (link %0d word %0d): got %032h expected %032h", i / beats, i % beats,
@@ -220,6 +222,7 @@ module top_smoke_tb;
           errors++;
       end
     end
+    checks++;
     if (received.size() > passes * beats)
       fail($sformatf("%0d output beats, expected %0d", received.size(), passes * beats));
 
@@ -230,6 +233,7 @@ module top_smoke_tb;
       int rtl_cycles;
       rtl_cycles = handoff_cycle[0] - take_cycle[0];
       $display("top_smoke_tb: %s pass cycles rtl %0d model %0d", case_name, rtl_cycles, model_cycles);
+      checks++;
       if (rtl_cycles != model_cycles)
         fail($sformatf("pass cycles %0d, model %0d", rtl_cycles, model_cycles));
     end
@@ -237,10 +241,12 @@ module top_smoke_tb;
       int interval;
       interval = header_cycle[1] - header_cycle[0];
       $display("top_smoke_tb: %s interval rtl %0d model %0d", case_name, interval, model_interval);
+      checks++;
       if (interval != model_interval)
         fail($sformatf("interval %0d, model %0d", interval, model_interval));
     end
 
+    $display("top_smoke_tb: %0d checks, %0d errors", checks, errors);
     if (errors == 0)
       $display("top_smoke_tb: PASS %s", case_name);
     else
