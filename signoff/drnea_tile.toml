@@ -27,6 +27,14 @@ model = ["sim/fakeram_256x128.v"]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.v"]
 
+# the tile at its own ports, under a random microprogram with a reference of the operations; the system
+# bench reaches only what the present schedule uses
+[[extra_bench]]
+top = "tile_prog_tb"
+files = ["tb/unit/tile_prog_tb.sv"]
+plusargs = ["+test=program +seed=1", "+test=program +seed=2", "+test=stops +seed=3", "+test=resets +seed=4",
+            "+test=resets +seed=5"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -26,6 +26,10 @@ mutants=(
   "tile_tb||drnea_tile.sv|s/pass_start_delay\[4\];/pass_start_delay[3];/"
   "tile_tb||drnea_tile.sv|s/+ {2'b00, tile_id_q}/+ 6'd0/"
   "tile_tb||drnea_tile.sv|s/acc_wb_kind != 2'(WB_NONE) \&\& wb_sat/wb_sat/"
+  "tile_prog_tb|+test=program +seed=1|drnea_lane.sv|s/(product_valid | ~rst_n)/(product_valid | rst_n)/"
+  "tile_prog_tb|+test=program +seed=1|drnea_tile.sv|s/clk_en_q <= 1'b0;/clk_en_q <= 1'b1;/"
+  "tile_prog_tb|+test=program +seed=1|drnea_vstore.sv|s/wr_elem\[k\*3 +: 3\] == 3'(e)/wr_elem[k*3 +: 3] == 3'(e ^ (n == 5 ? 2 : 0))/"
+  "tile_prog_tb|+test=stops +seed=3|drnea_tile.sv|s/(fin_valid | ~rst_n_q)/(1'b1)/"
 )
 
 status=0

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Lint and parse every unit, then build and run every unit bench with its bad-input runs.
-# tb/unit/run_units.sh [STEP...]   STEP: lint, lane, tile, fstore, state, seq, io, top_smoke
+# tb/unit/run_units.sh [STEP...]   STEP: lint, lane, tile, tile_prog, fstore, state, seq, io, top_smoke
 # A run passes when it ends normally and prints "NAME: N checks, 0 errors" with N above zero, and no
 # error. A bad-input run passes when the bench fails on it with the named check.
 set -u
@@ -13,7 +13,7 @@ mkdir -p "$build"
 
 steps=("$@")
 if [ ${#steps[@]} -eq 0 ]; then
-  steps=(lint lane tile fstore state seq io top_smoke)
+  steps=(lint lane tile tile_prog fstore state seq io top_smoke)
 fi
 
 passed=0
@@ -145,6 +145,15 @@ for step in "${steps[@]}"; do
     tile)
       build_bench tile_tb $tile_rtl tb/unit/tile_tb.sv
       run_bench tile_tb random
+      ;;
+    tile_prog)
+      # the runs of the tile's sign-off configuration
+      build_bench tile_prog_tb $tile_rtl tb/unit/tile_prog_tb.sv
+      for run in "test=program seed=1" "test=program seed=2" "test=stops seed=3" "test=resets seed=4" \
+                 "test=resets seed=5"; do
+        run_bench tile_prog_tb "${run// /,}" $(printf '+%s ' $run) +period_ns=1
+      done
+      expect_failure tile_prog_tb bad_two_writers "ERROR [a-z_]* [0-9a-f]*, expected" +test=program +seed=1 +bad_two_writers
       ;;
     fstore)
       build_bench fstore_tb $gate rtl/drnea_fstore_stream.sv rtl/drnea_fstore.sv tb/unit/fstore_tb.sv
