@@ -103,17 +103,22 @@ scan-flush:
 idle-power:
 	bash scripts/idle_power.sh
 
-# the test command of every landing: bench, coverage and mutants, the tile through global placement with its
-# equivalence to the RTL, the early sign-off of both levels and the floorplan targets
-.PHONY: ci model
+# the test command of every landing: bench, coverage and mutants, the unit benches, the tile through global
+# placement with its equivalence to the RTL, the early sign-off of both levels and the floorplan targets
+.PHONY: ci model unit
 ci:
 	signoff run signoff/drnea.toml --only lock,design,bench,coverage,mutants --out build/ci/bench
+	$(MAKE) unit
 	$(MAKE) place-tile
 	$(LEVEL_MAKE) DESIGN_CONFIG=flow/drnea_tile/config.mk equiv
 	signoff run signoff/drnea_tile.toml --early build/drnea_tile/placed.def --out build/ci/early_tile
 	python3 scripts/check_floorplan.py flow/drnea_tile/targets.toml
 	$(MAKE) views-tile synth-top
 	signoff run signoff/drnea.toml --early build/drnea/synth.v --out build/ci/early_top
+
+# lint and parse of every unit, and every unit bench with its bad-input runs
+unit:
+	tb/unit/run_units.sh
 
 # the reference model's own checks, the microprogram and the test vectors
 model:
