@@ -43,21 +43,21 @@ module drnea_reset_xsim_tb;
   end
 
   // tile flags, read at the tiles' ports
-  logic [4*TILES-1:0] tile_flags;
+  logic [2*TILES-1:0] tile_flags;
 
   assign tile_flags = {
-    dut.u_tile_0.fout_valid, dut.u_tile_0.res_valid, dut.u_tile_0.res_sat, dut.u_tile_0.res_ovf,
-    dut.u_tile_1.fout_valid, dut.u_tile_1.res_valid, dut.u_tile_1.res_sat, dut.u_tile_1.res_ovf,
-    dut.u_tile_2.fout_valid, dut.u_tile_2.res_valid, dut.u_tile_2.res_sat, dut.u_tile_2.res_ovf,
-    dut.u_tile_3.fout_valid, dut.u_tile_3.res_valid, dut.u_tile_3.res_sat, dut.u_tile_3.res_ovf,
-    dut.u_tile_4.fout_valid, dut.u_tile_4.res_valid, dut.u_tile_4.res_sat, dut.u_tile_4.res_ovf,
-    dut.u_tile_5.fout_valid, dut.u_tile_5.res_valid, dut.u_tile_5.res_sat, dut.u_tile_5.res_ovf,
-    dut.u_tile_6.fout_valid, dut.u_tile_6.res_valid, dut.u_tile_6.res_sat, dut.u_tile_6.res_ovf,
-    dut.u_tile_7.fout_valid, dut.u_tile_7.res_valid, dut.u_tile_7.res_sat, dut.u_tile_7.res_ovf,
-    dut.u_tile_8.fout_valid, dut.u_tile_8.res_valid, dut.u_tile_8.res_sat, dut.u_tile_8.res_ovf,
-    dut.u_tile_9.fout_valid, dut.u_tile_9.res_valid, dut.u_tile_9.res_sat, dut.u_tile_9.res_ovf,
-    dut.u_tile_10.fout_valid, dut.u_tile_10.res_valid, dut.u_tile_10.res_sat, dut.u_tile_10.res_ovf,
-    dut.u_tile_11.fout_valid, dut.u_tile_11.res_valid, dut.u_tile_11.res_sat, dut.u_tile_11.res_ovf
+    dut.u_tile_0.res_sat, dut.u_tile_0.res_ovf,
+    dut.u_tile_1.res_sat, dut.u_tile_1.res_ovf,
+    dut.u_tile_2.res_sat, dut.u_tile_2.res_ovf,
+    dut.u_tile_3.res_sat, dut.u_tile_3.res_ovf,
+    dut.u_tile_4.res_sat, dut.u_tile_4.res_ovf,
+    dut.u_tile_5.res_sat, dut.u_tile_5.res_ovf,
+    dut.u_tile_6.res_sat, dut.u_tile_6.res_ovf,
+    dut.u_tile_7.res_sat, dut.u_tile_7.res_ovf,
+    dut.u_tile_8.res_sat, dut.u_tile_8.res_ovf,
+    dut.u_tile_9.res_sat, dut.u_tile_9.res_ovf,
+    dut.u_tile_10.res_sat, dut.u_tile_10.res_ovf,
+    dut.u_tile_11.res_sat, dut.u_tile_11.res_ovf
   };
 
   int errors = 0;

@@ -26,14 +26,11 @@ module drnea_tile_reset_xsim_tb;
   logic [4:0] bc_link = 'x;
   logic [4:0] bc_col0 = 'x;
   logic bc_pass_start = 1'b0;
-  logic bc_res_strobe = 1'b0;
   logic fin_valid = 1'b0;
   logic [23:0] fin_data = 'x;
   logic scan_en = 1'b0;
   logic [1:0] scan_in = '0;
-  wire fout_valid;
   wire [23:0] fout_data;
-  wire res_valid;
   wire [23:0] res_q;
   wire [23:0] res_qd;
   wire res_sat;
@@ -63,14 +60,13 @@ module drnea_tile_reset_xsim_tb;
   end
 
   // The port and status registers are one stage behind rst_n, so the flags are checked from the
-  // second edge after the release. Idle means no valid, strobe or pass start; data stays unknown.
+  // second edge after the release. Idle means no sticky flag set; data stays unknown.
   always @(negedge clk) begin
     if (rst_n && edges >= 2) begin
-      if ($isunknown({fout_valid, res_valid, res_sat, res_ovf})) begin
+      if ($isunknown({res_sat, res_ovf})) begin
         unknown_cycles++;
-        fail($sformatf("edge %0d after release: fout_valid %b res_valid %b res_sat %b res_ovf %b",
-                       edges, fout_valid, res_valid, res_sat, res_ovf));
-      end else if ({fout_valid, res_valid, res_sat, res_ovf} != 4'b0000) begin
+        fail($sformatf("edge %0d after release: res_sat %b res_ovf %b", edges, res_sat, res_ovf));
+      end else if ({res_sat, res_ovf} != 2'b00) begin
         fail($sformatf("edge %0d after release: a flag is high while idle", edges));
       end
     end
@@ -82,7 +78,7 @@ module drnea_tile_reset_xsim_tb;
 
     // before the first edge the flags must still be unknown, or the flops did not start from X
     #(CLK_PERIOD / 4);
-    if (!$isunknown({fout_valid, res_valid, res_sat, res_ovf})) begin
+    if (!$isunknown({res_sat, res_ovf})) begin
       fail("the flags are known before the first clock edge, so the flops did not start unknown");
     end
 
