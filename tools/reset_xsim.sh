@@ -22,7 +22,7 @@ done
 
 case $level in
   drnea) bench=tb/reset/drnea_reset_xsim_tb.sv; top=drnea_reset_xsim_tb; victim='u_stream_out.entry_valid[0]' ;;
-  drnea_tile) bench=tb/reset/drnea_tile_reset_xsim_tb.sv; top=drnea_tile_reset_xsim_tb; victim='fout_valid' ;;
+  drnea_tile) bench=tb/reset/drnea_tile_reset_xsim_tb.sv; top=drnea_tile_reset_xsim_tb; victim='res_sat' ;;
   *) echo "reset xsim: no bench for level $level" >&2; exit 2 ;;
 esac
 
