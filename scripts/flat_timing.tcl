@@ -1,8 +1,10 @@
+set level $::env(DESIGN_NAME)
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set top_dir build/drnea
 set tile_dir build/drnea_tile
-set out $top_dir/flat
+set out [expr {[info exists ::env(FLAT_OUT)] ? $::env(FLAT_OUT) : "build/$level/flat"}]
+set sdc [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : "constraints/$level.$mode.sdc"}]
 file mkdir $out
 set_thread_count $::env(NUM_CORES)
 
@@ -33,24 +35,33 @@ foreach lib $::env(ADDITIONAL_LIBS) {
   }
 }
 read_verilog $tile_dir/final.v
-read_verilog $top_dir/final.v
-link_design -hier drnea
+if {$level eq "drnea"} {
+  read_verilog $top_dir/final.v
+}
+link_design -hier $level
 
-set ::clock_tree_built 1
-read_sdc constraints/drnea.$mode.sdc
-
-# parasitics of the top, then of each tile under its instance
-set tiles {}
-for {set index 0} {$index < 12} {incr index} {
-  if {[llength [get_cells -quiet u_tile_$index]] != 1} {
-    error "flat timing: no instance u_tile_$index"
+# parasitics of the top, then of each tile under its instance; the tile alone has its own
+proc read_parasitics {level} {
+  global top_dir tile_dir
+  if {$level eq "drnea"} {
+    read_spef $top_dir/final.spef
+    for {set index 0} {$index < 12} {incr index} {
+      if {[llength [get_cells -quiet u_tile_$index]] != 1} {
+        error "flat timing: no instance u_tile_$index"
+      }
+      read_spef -path u_tile_$index $tile_dir/final.spef
+    }
+  } else {
+    read_spef $tile_dir/final.spef
   }
-  lappend tiles u_tile_$index
 }
-read_spef $top_dir/final.spef
-foreach tile $tiles {
-  read_spef -path $tile $tile_dir/final.spef
-}
+
+# As in sign-off, the parasitics come before the constraints, so that the port budgets' reference registers
+# follow the extracted clock tree, and again after them, so that the SDC's loads are timed.
+read_parasitics $level
+set ::clock_tree_built 1
+read_sdc $sdc
+read_parasitics $level
 
 set report $out/${mode}_${corner}_$name.rpt
 set summary $out/${mode}_${corner}_$name.txt
@@ -74,3 +85,8 @@ if {![regexp {slack \((MET|VIOLATED)\)} $text]} {
 set handle [open $summary]
 puts [read $handle]
 close $handle
+
+# worst setup and hold at each port group, for the check of the hand-off views
+source scripts/port_groups.tcl
+set memories [lmap cell [get_cells -hierarchical -filter "ref_name =~ fake*"] {get_full_name $cell}]
+write_port_slack $level $out/${mode}_${corner}_ports.txt $memories
