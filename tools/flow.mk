@@ -70,13 +70,24 @@ image:
 	python3 flow/scripts/density_map.py $(BUILD_DIR)/placed.def $(BUILD_DIR)/placed_density.png 2.16 \
 	  $(SC_LEF_FILES) $(ADDITIONAL_LEFS) | tee $(BUILD_DIR)/placed_density.txt
 
-views: $(foreach corner,ss tt ff,$(BUILD_DIR)/views/$(DESIGN_NAME)_$(corner).lib)
+views: $(foreach corner,ss tt ff,$(BUILD_DIR)/views/$(DESIGN_NAME)_$(corner).lib $(BUILD_DIR)/views/$(DESIGN_NAME)_shift_$(corner).lib) \
+       $(foreach mode,func shift,$(BUILD_DIR)/views/$(DESIGN_NAME).$(mode).sdc)
 
-# one session for each corner, so that each view holds its own corner's delays
-$(BUILD_DIR)/views/$(DESIGN_NAME)_%.lib: $(BUILD_DIR)/final.def flow/scripts/views.tcl
+# one session for each corner and mode (NAME_ss.lib is func, NAME_shift_ss.lib shift), so that each view
+# holds its own corner's delays and its mode's arcs
+$(BUILD_DIR)/views/$(DESIGN_NAME)_%.lib: $(BUILD_DIR)/final.def flow/scripts/views.tcl flow/scripts/view_arcs.py \
+                                         $(foreach mode,func shift,$(BUILD_DIR)/views/$(DESIGN_NAME).$(mode).sdc)
 	mkdir -p $(BUILD_DIR)/views
-	VIEW_CORNER=$* VIEW_LIB_FILES="$(call corner_libs,$(shell echo $* | tr a-z A-Z))" VIEW_MACRO_LIBS="$(subst %,$*,$(VIEW_MACRO_LIBS))" \
+	VIEW_CORNER=$(lastword $(subst _, ,$*)) VIEW_MODE=$(if $(findstring shift_,$*),shift,func) \
+	  VIEW_LIB_FILES="$(call corner_libs,$(shell echo $(lastword $(subst _, ,$*)) | tr a-z A-Z))" \
+	  VIEW_MACRO_LIBS="$(subst %,$*,$(VIEW_MACRO_LIBS))" \
 	  $(PNR) -exit flow/scripts/views.tcl > $(BUILD_DIR)/views_$*.log 2>&1 || (tail -20 $(BUILD_DIR)/views_$*.log; exit 1)
+
+# the constraints of each mode as written from the extracted layout at SS, for the hand-off
+$(BUILD_DIR)/views/$(DESIGN_NAME).%.sdc: $(BUILD_DIR)/final.def flow/scripts/view_sdc.tcl constraints/$(DESIGN_NAME).%.sdc
+	mkdir -p $(BUILD_DIR)/views
+	VIEW_MODE=$* VIEW_LIB_FILES="$(LIB_FILES)" VIEW_MACRO_LIBS="$(subst %,ss,$(VIEW_MACRO_LIBS))" \
+	  $(PNR) -exit flow/scripts/view_sdc.tcl > $(BUILD_DIR)/view_sdc_$*.log 2>&1 || (tail -20 $(BUILD_DIR)/view_sdc_$*.log; exit 1)
 
 # the tree builder's own limits: skew in ps, with a reserve for routing, and the slew aim at the registers
 export CTS_ARGS ?= -max_skew 25 -max_slew 70
@@ -116,9 +127,10 @@ congestion: $(BUILD_DIR)/placed.def flow/scripts/congestion.tcl
 	$(PNR) -exit flow/scripts/congestion.tcl > $(BUILD_DIR)/congestion.log 2>&1 || (tail -20 $(BUILD_DIR)/congestion.log; exit 1)
 	grep -E 'GRT-|^M[0-9] |^Total|Layer' $(BUILD_DIR)/congestion.log
 
-# flat timing of the top with the tiles' routed netlists and parasitics, one session for each mode and
-# corner; a missing or empty report stops the target
-flat_reports = $(foreach mode,func shift,$(BUILD_DIR)/flat/$(mode)_ss_setup.rpt $(BUILD_DIR)/flat/$(mode)_ff_hold.rpt)
+# flat timing of the top with the tiles' routed netlists and parasitics (of the tile alone with its own), one
+# session for each mode and corner; a missing or empty report stops the target
+flat_reports = $(foreach mode,func shift,$(BUILD_DIR)/flat/$(mode)_ss_setup.rpt $(BUILD_DIR)/flat/$(mode)_ff_hold.rpt \
+                 $(BUILD_DIR)/flat/$(mode)_ss_ports.txt $(BUILD_DIR)/flat/$(mode)_ff_ports.txt)
 
 flat-timing: $(BUILD_DIR)/final.def scripts/flat_timing.tcl
 	rm -rf $(BUILD_DIR)/flat
@@ -130,6 +142,26 @@ flat-timing: $(BUILD_DIR)/final.def scripts/flat_timing.tcl
 	done
 	for report in $(flat_reports); do \
 	  test -s $$report || { echo "missing $$report"; exit 1; }; \
+	done
+
+# the level's hand-off views in a chip-level session of the open timer, one for each mode and corner, and the
+# flat run's port slack under the hand-off constraints, whose reference registers are sign-off's
+INTEGRATION_STA = openroad
+HANDOFF_DIR ?= build/handoff
+CHECK_DIR   ?= build/view_check
+
+view-check: $(BUILD_DIR)/final.def scripts/view_check.tcl scripts/port_groups.tcl scripts/flat_timing.tcl
+	rm -rf $(CHECK_DIR)/$(DESIGN_NAME)
+	mkdir -p $(CHECK_DIR)/$(DESIGN_NAME)
+	for run in func:ss func:ff shift:ss shift:ff; do \
+	  mode=$${run%:*}; corner=$${run#*:}; log=$(CHECK_DIR)/$(DESIGN_NAME)/$${mode}_$$corner; \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=$(HANDOFF_DIR)/$(DESIGN_NAME).$$mode.sdc \
+	    FLAT_OUT=$(CHECK_DIR)/$(DESIGN_NAME)/flat $(PNR) -exit scripts/flat_timing.tcl > $${log}_flat.log 2>&1 \
+	    || { tail -20 $${log}_flat.log; exit 1; }; \
+	  CHECK_LEVEL=$(DESIGN_NAME) CHECK_MODE=$$mode CHECK_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) \
+	    CHECK_DIR=$(CHECK_DIR)/$(DESIGN_NAME) $(INTEGRATION_STA) -no_splash -exit scripts/view_check.tcl > $$log.log 2>&1 \
+	    || { tail -20 $$log.log; exit 1; }; \
+	  grep '^view check' $$log.log; \
 	done
 
 # equivalence of the placed netlist with the RTL, with scan held off
