@@ -1,6 +1,6 @@
 LEVEL_MAKE = $(MAKE) -f tools/flow.mk
 
-.PHONY: synth-tile place-tile route-tile gds-tile views-tile signoff-tile synth-top place-top route-top gds-top views-top handoff layout-picture \
+.PHONY: synth-tile place-tile route-tile gds-tile views-tile signoff-tile synth-top place-top route-top gds-top views-top handoff view-check layout-picture \
         flat-timing signoff-top signoff
 
 synth-tile:
@@ -36,21 +36,24 @@ gds-top: route-top
 views-top: gds-top
 	$(LEVEL_MAKE) DESIGN_CONFIG=flow/drnea/config.mk views
 
-# the hand-off views of both levels in one folder: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC
+# the hand-off views of both levels, with a manifest, in one folder
 handoff: views-tile views-top
-	rm -rf build/handoff
-	for level in drnea_tile drnea; do \
-	  mkdir -p build/handoff/$$level; \
-	  cp build/$$level/final.gds build/$$level/final.v build/$$level/final.spef build/$$level/views/* \
-	    constraints/$$level.func.sdc constraints/$$level.shift.sdc build/handoff/$$level/; \
-	done
-	ls -l build/handoff/*
+	python3 scripts/handoff.py build/handoff
+
+# the hand-off views read as integration would, in a chip-level session, against the flat run's port timing;
+# HANDOFF_DIR and CHECK_DIR point it at other views
+CHECK_DIR ?= build/view_check
+view-check: handoff
+	$(LEVEL_MAKE) DESIGN_CONFIG=flow/drnea_tile/config.mk view-check
+	$(LEVEL_MAKE) DESIGN_CONFIG=flow/drnea/config.mk view-check
+	python3 scripts/view_compare.py $(CHECK_DIR) --rst $(CHECK_DIR)/comparison.rst
 
 # the README's picture of the top, from its final DEF
 layout-picture: gds-top
 	$(LEVEL_MAKE) DESIGN_CONFIG=flow/drnea/config.mk image-final IMAGE_PNG=runs/layout.png IMAGE_WIDTH=900
 
 flat-timing: gds-top
+	$(LEVEL_MAKE) DESIGN_CONFIG=flow/drnea_tile/config.mk flat-timing
 	$(LEVEL_MAKE) DESIGN_CONFIG=flow/drnea/config.mk flat-timing
 
 signoff-top: gds-top
