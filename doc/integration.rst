@@ -6,27 +6,113 @@ tahoma-drnea is delivered as a hard macro for the ASAP7 kit. This note gives wha
 Views
 -----
 
-``make handoff`` builds every view from the checkout and gathers both levels' views in ``build/handoff``:
+``make handoff`` builds the views from the checkout and gathers both levels' views in ``build/handoff``, with ``manifest.txt``, which gives the commit, the date of each level's layout, whether its synthesis read the commit's RTL and constraints, and the sha256 checksum and the maker of every file. The top (``drnea``) is what the chip places. The tile's views (``drnea_tile``) are those that the top's own flow and sign-off read.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - File
+     - File (``NAME`` is ``drnea`` or ``drnea_tile``)
+     - Written by
    * - layout
-     - ``build/drnea/final.gds``, with the twelve tiles and the kit's memory macros merged in
+     - ``NAME.gds``; the top's holds the twelve tiles and empty cells for the nine memories, whose kit has no layout
+     - the layout flow's GDS merge
    * - abstract
-     - ``build/drnea/views/drnea.lef``
-   * - timing
-     - ``build/drnea/views/drnea_ss.lib``, ``drnea_tt.lib`` and ``drnea_ff.lib``, each written in a session of its own corner
+     - ``NAME.lef``
+     - ``flow/scripts/views.tcl``
+   * - timing, functional mode
+     - ``NAME_ss.lib``, ``NAME_tt.lib``, ``NAME_ff.lib``
+     - ``flow/scripts/views.tcl``, one session for each corner and mode
+   * - timing, shift mode
+     - ``NAME_shift_ss.lib``, ``NAME_shift_tt.lib``, ``NAME_shift_ff.lib``
+     - as above
+   * - clock arrival of each view
+     - ``NAME_ss.arrival`` and so on, beside each Liberty view
+     - as above
    * - netlist
-     - ``build/drnea/final.v`` and the tile's ``build/drnea_tile/final.v``
+     - ``NAME.v`` without and ``NAME_physical.v`` with fillers and tap cells (the layout has no decap cells)
+     - the finishing stage and ``flow/scripts/views.tcl``
    * - parasitics
-     - ``build/drnea/final.spef`` and the tile's ``build/drnea_tile/final.spef``, extracted once with the kit's rules
+     - ``NAME.spef``
+     - the finishing stage's extraction
    * - constraints
-     - ``constraints/drnea.func.sdc`` and ``constraints/drnea.shift.sdc``
+     - ``NAME.func.sdc``, ``NAME.shift.sdc``
+     - ``flow/scripts/view_sdc.tcl``, from ``constraints/NAME.MODE.sdc``
 
-The memory macros' Liberty views are typical only, so every figure that depends on them carries a 10% derate and is an estimate.
+The kit has one set of extraction rules, which sign-off applies at SS, TT and FF alike, so one SPEF serves all three corners. The constraint files are the sign-off constraints as the timer reads them on the extracted layout at SS. The helper that the committed constraints source is resolved there, so they stand alone, and each port delay names its reference register with ``-reference_pin``.
+
+The Liberty views are extracted timing models. Each was written in a session that loaded only its own corner, because with several corners loaded the fast view took the slow clock-to-output delay. They are written from constraints without ``set_driving_cell``, because the model would otherwise count the clock port's driver into every arc. The two modes need views of their own, because in shift mode ``scan_mode`` opens the reset synchronizers' bypass, which gives a path from ``cfg_rst_n`` to ``cfg_ack`` that the functional view does not have. Every check and late delay of a view is 3 ps larger, and every early delay 3 ps smaller, than the model gave, to cover the differences from flat timing that the view check found at the top (see below).
+
+Reading the views in
+--------------------
+
+The chip reads ``NAME.lef`` with the kit's LEFs, and in each timing session the Liberty view of that mode and corner. The macro's ports are then constrained from the mode's hand-off SDC as follows.
+
+- Clocks, uncertainty, case analysis, drivers, loads and the global derates apply at the chip's ports as written. The 10% derates on the memories stay inside the macro and are not applied again.
+- Each port delay counts from the macro's clock pin, plus the arrival in the view's ``.arrival`` file for that clock: the late arrival for an input's ``-max`` delay and an output's ``-min`` delay, and the early arrival otherwise. An input's delay is the SDC's value plus the arrival. An output's delay is the SDC's value less the arrival. Use ``-reference_pin MACRO/clk`` (or ``MACRO/cfg_clk``).
+- ``rst_n`` in functional mode takes ``set_max_delay 1000 -ignore_clock_latency`` from its source to the macro's pin and ``set_false_path -hold`` (see Exceptions). In shift mode it is held high.
+- The clock crossings' exceptions need nothing at the chip.
+
+The arrival is taken with the SDC's ``BUFx4_ASAP7_75t_R`` driving the clock pin. A slower clock edge at the pin lengthens the macro's tree a little, so the chip's clock should reach the pin with a slew of about 20 ps at SS, as that driver gives. Measured on the layout of r09:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, clock
+     - SS early, late (ps)
+     - TT
+     - FF
+   * - ``drnea``, ``clk``
+     - 482.3, 554.8
+     - 357.1, 409.0
+     - 286.3, 326.8
+   * - ``drnea``, ``cfg_clk``
+     - 128.2, 146.4
+     - 95.6, 109.1
+     - 76.8, 87.4
+   * - ``drnea_tile``, ``clk``
+     - 229.0, 275.9
+     - 166.3, 198.0
+     - 131.4, 154.8
+
+Both modes give the same arrivals. ``scripts/view_check.tcl`` applies exactly these rules in OpenROAD, with the macro placed on a small die and every macro pin wired to a chip port. ``make view-check`` runs it in both modes at SS and FF for both levels and compares the worst setup and hold slack of every port and port group with flat timing of the level's routed netlists under the same hand-off SDC. It fails if a view reads better than the flat run anywhere, if it lacks a check that the flat run has, or if the LEF and the Liberty view disagree on a pin's name or direction. In r09 it passed for all 112 group checks and 5,584 port checks. Clocked inputs read 2.6 to 7.5 ps worse than flat at the top and 3.0 to 3.2 ps worse at the tile. Clocked outputs read 5.7 to 31.8 ps worse at the top and 12.3 to 49.7 ps worse at the tile, because the chip cannot take the credit between the launching register and the reference register that flat timing takes, and because the recipe uses the early and late arrivals where the flat run used a value between them. The recipe is therefore safe but not exact at the outputs.
+
+Exceptions
+----------
+
+The tile's constraints have no exceptions. The model writer drops every exception that has ``-to`` or ``-through``. The top's are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception (mode)
+     - In the views
+     - Effect on the chip's timing
+   * - ``set_max_delay 1000 -ignore_clock_latency`` from ``cfg_clk`` to ``clk`` (both)
+     - dropped
+     - none. It bounds only register-to-register crossings inside the macro, which sign-off and flat timing check. Apart from ``rst_n``, each port's checks and arcs are against one clock, so no port path crosses clocks.
+   * - ``set_false_path -hold`` from ``cfg_clk`` to ``clk`` (both)
+     - dropped
+     - none, as above
+   * - ``set_max_delay 1000 -ignore_clock_latency`` from ``clk`` to ``cfg_clk``, and ``set_false_path -hold`` (both)
+     - dropped
+     - none, as above
+   * - ``set_max_delay 1000 -ignore_clock_latency`` from ``rst_n`` to every register (func)
+     - replaced: the setup checks of ``rst_n`` are taken from a second model written from ideal clocks
+     - With the model's own checks, which subtract the clock tree's latency, the chip's latency-free bound read 317.5 ps (SS) and 167.5 ps (FF) better than flat timing, so such a view is optimistic and is not handed off. With the checks from ideal clocks the view reads 16.8 ps (SS) and 8.4 ps (FF) worse than flat (r09).
+   * - ``set_false_path -hold`` from ``rst_n`` (func)
+     - kept: ``rst_n`` has no hold check
+     - none; the chip applies it too
+   * - ``set_case_analysis 1`` on ``rst_n`` (shift)
+     - the shift views have no arc on ``rst_n``
+     - none while the chip holds ``rst_n`` high in shift mode
+
+``flow/scripts/views.tcl`` finds a port that needs checks from ideal clocks by itself: an input without an input delay whose timed paths start unclocked, which at the top is ``rst_n`` alone.
+
+Estimates
+---------
+
+The memory macros' Liberty views are typical only, so each figure that depends on them carries a 10% derate and is an estimate. No port path passes a memory (the view check's memory column, r09), so the port timing of the views and its comparison rest on the cells' views alone. The figures that rest on the memories are the top's internal paths into and out of them (in r09 the worst through a memory had +185.9 ps of setup at SS and +13.6 ps of hold at FF, flat), the top's power with its assumption of 1.5 mW for each memory, and the IR drop that follows from it.
 
 Placement
 ---------
@@ -41,7 +127,7 @@ One supply (VDD, VSS). The static IR-drop budget is 2.5% of the supply for the m
 Clocks and resets
 -----------------
 
-``clk`` (1.0 GHz) and ``cfg_clk`` (200 MHz) are asynchronous. The macro's own clock tree balances its registers, including those inside the tiles, to one mean arrival. The port budgets (450 ps outside on the streams, 2.0 ns on the register port) count from that mean arrival, so the chip's constraints for these ports refer to it, as ``constraints/drnea.func.sdc`` does.
+``clk`` (1.0 GHz) and ``cfg_clk`` (200 MHz) are asynchronous. The macro's own clock tree balances its registers, including those inside the tiles, to one mean arrival. The port budgets (450 ps outside on the streams, 2.0 ns on the register port) count from that mean arrival, as given above under Reading the views in.
 
 ``rst_n`` and ``cfg_rst_n`` are asynchronous, active low, and synchronized inside. Their minimum lengths are in the interface specification.
 
