@@ -86,3 +86,13 @@ One row for each run that decided something. ``signoff.csv`` holds the main figu
      - 0 router markers, deck clean
      - 20,214 tile and 84,682 top synthesized
      - 
+   * - r09_views
+     - both levels, rebuild on the RTL of ``dad9f90``
+     - hand-off views of each mode and corner, chip-level check of the views
+     - -17.5 (flat, top); tile +22.3; views never better than flat at any port
+     - -0.05 (flat, top)
+     - +2.9 (flat, top); tile +11.7
+     - 
+     - 
+     - 
+     - 
