@@ -37,7 +37,7 @@ export PLACE_DENSITY = 0.60
 
 # scan: the tile's two chains, as its chain walk counts them, join three to a top chain
 export SCAN_TCL         = flow/scripts/scan_top.tcl
-export TILE_CHAIN_FLOPS = 1262 1261
+export TILE_CHAIN_FLOPS = 1260 1260
 
 # fast corner of the macros; the memories have one view, taken at both corners
 export FAST_ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \

@@ -171,10 +171,10 @@ proc scan_check {} {
       foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} $master]} {
+        if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV|CKINV)} $master]} {
           set out [[$inst findITerm Y] getNet]
           if {$out ne "NULL" && ![dict exists $reached [$out getName]]} {
-            dict set reached [$out getName] [expr {($parity + [string match INV* $master]) % 2}]
+            dict set reached [$out getName] [expr {($parity + [regexp {^(CK)?INV} $master]) % 2}]
             lappend next $out
           }
         }
@@ -244,10 +244,10 @@ proc chain_successors {net out_net} {
       set master [[$inst getMaster] getName]
       if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
         lappend found [list $inst $inverted]
-      } elseif {[regexp {^(BUF|HB|INV)} $master] && [$iterm isInputSignal] && $depth < 8} {
+      } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master] && [$iterm isInputSignal] && $depth < 8} {
         set out [[$inst findITerm Y] getNet]
         if {$out ne "NULL"} {
-          lappend stack [list $out [expr {$inverted + [string match INV* $master]}] [expr {$depth + 1}]]
+          lappend stack [list $out [expr {$inverted + [regexp {^(CK)?INV} $master]}] [expr {$depth + 1}]]
         }
       }
     }

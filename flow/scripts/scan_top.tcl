@@ -393,10 +393,10 @@ proc top_chain_successors {net out_net} {
         lappend found [list $inst $inverted]
       } elseif {[$master isBlock] && [string match {scan_in*} $pin]} {
         lappend found [list [list $inst [bit_of $pin]] $inverted]
-      } elseif {[regexp {^(BUF|HB|INV)} [$master getName]] && [$iterm isInputSignal] && $depth < 64} {
+      } elseif {[regexp {^(BUF|HB|INV|CKINV)} [$master getName]] && [$iterm isInputSignal] && $depth < 64} {
         set out [[$inst findITerm Y] getNet]
         if {$out ne "NULL"} {
-          lappend stack [list $out [expr {$inverted + [string match INV* [$master getName]]}] [expr {$depth + 1}]]
+          lappend stack [list $out [expr {$inverted + [regexp {^(CK)?INV} [$master getName]]}] [expr {$depth + 1}]]
         }
       }
     }
@@ -420,10 +420,10 @@ proc scan_check {} {
       foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} $master]} {
+        if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV|CKINV)} $master]} {
           set out [[$inst findITerm Y] getNet]
           if {$out ne "NULL" && ![dict exists $reached [$out getName]]} {
-            dict set reached [$out getName] [expr {($parity + [string match INV* $master]) % 2}]
+            dict set reached [$out getName] [expr {($parity + [regexp {^(CK)?INV} $master]) % 2}]
             lappend next $out
           }
         }
