@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Hold a placed DEF and the flow settings to the floorplan and scan targets of its level."""
+"""Hold a level's floorplan, a placed or final DEF and the flow settings to the floorplan and scan
+targets of the level."""
 
 import argparse
 import fnmatch
@@ -161,7 +162,7 @@ def check_spine(design, lefs, target, report):
     return x0, low, x1, high
 
 
-def check_utilization(design, lefs, target, report):
+def utilization(design, lefs, target):
     units = design["units"]
     row_area = 0.0
     for x, y, nx, ny, sx, sy in design["rows"]:
@@ -184,9 +185,21 @@ def check_utilization(design, lefs, target, report):
         elif any(fnmatch.fnmatchcase(name, pattern) for pattern in target.get("macros", [])):
             macros += area
     pct = 100.0 * (cells + macros) / (row_area + macros)
-    report.append("utilization %.1f%% (cells %.0f um2, counted macros %.0f um2, row area %.0f um2)" % (pct, cells, macros, row_area))
-    if not target["min_pct"] <= pct <= target["max_pct"]:
-        raise CheckError("utilization %.1f%% outside %.1f..%.1f%%" % (pct, target["min_pct"], target["max_pct"]))
+    return pct, cells, macros, row_area
+
+
+# The specification's starting utilization is held on the floorplan, with the synthesized cells and
+# the taps; the utilization of the given (placed or final) DEF is only reported.
+def check_utilization(design, start, lefs, target, report):
+    if start["die"] != design["die"]:
+        raise CheckError("the floorplan DEF's die %s differs from the checked DEF's %s" % (start["die"], design["die"]))
+    pct, cells, macros, row_area = utilization(start, lefs, target)
+    report.append("starting utilization %.1f%% (cells %.0f um2, counted macros %.0f um2, row area %.0f um2)" % (pct, cells, macros, row_area))
+    low, high = target["start_pct"] - target["tolerance_pct"], target["start_pct"] + target["tolerance_pct"]
+    if not low <= pct <= high:
+        raise CheckError("starting utilization %.1f%% outside %.1f..%.1f%%" % (pct, low, high))
+    pct, cells, macros, row_area = utilization(design, lefs, target)
+    report.append("utilization of the checked DEF %.1f%% (cells %.0f um2, row area %.0f um2), not bounded" % (pct, cells, row_area))
 
 
 def pin_edge(design, pin):
@@ -428,6 +441,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("targets", help="targets file of the level (TOML)")
     parser.add_argument("--def", dest="def_file", help="placed DEF; default from the targets file")
+    parser.add_argument("--floorplan-def", help="DEF of the floorplan, before scan; default from the targets file")
     parser.add_argument("--config", help="flow configuration; default from the targets file")
     args = parser.parse_args()
     report = []
@@ -444,6 +458,7 @@ def main():
             lef_paths += found
         lefs = read_lef_macros(lef_paths)
         design = read_def(def_file)
+        start = read_def(args.floorplan_def or targets["utilization"]["floorplan_def"])
         settings = read_config(config)
         unplaced = [n for n, c in design["components"].items() if not c["placed"]]
         if unplaced:
@@ -453,7 +468,7 @@ def main():
         spine = None
         if "spine" in targets:
             spine = check_spine(design, lefs, targets["spine"], report)
-        check_utilization(design, lefs, targets["utilization"], report)
+        check_utilization(design, start, lefs, targets["utilization"], report)
         check_pins(design, targets["pins"], report)
         check_layers(settings, design, targets["routing"], report)
         boxes = check_macros(design, lefs, targets.get("macro", []), report, spine)

@@ -25,10 +25,10 @@ if {[info exists ::env(SCAN_TCL)] && $::env(SCAN_TCL) ne ""} {
   source [file join [file dirname [info script]] scan.tcl]
 }
 
-# floorplan
+# floorplan, written before the scan swap for its starting utilization
 source $::env(FLOORPLAN_TCL)
-scan_swap
 write_def $build/floorplan.def
+scan_swap
 
 # power grid
 source $::env(PDN_TCL)
