@@ -13,13 +13,12 @@ export ASAP7_USE_VT = RVT LVT SLVT
 export CORNER       = WC
 
 # floorplan
-export CORE_UTILIZATION  = 58
-export CORE_ASPECT_RATIO = 1
-export CORE_MARGIN       = 1.08
-# five lanes with scan flops fill about 56% of the core, on the top's 0.432 um by 2.16 um macro grid
-export DIE_AREA          = 0 0 75.6 75.6
-export CORE_AREA         = 1.08 1.08 74.52 74.52
-export FLOORPLAN_TCL     = flow/scripts/floorplan_tile.tcl
+# The die is a square on the top's 2.16 um grid, sized by the floorplan script from the synthesized
+# cells and taps: the largest side whose rows they fill to CORE_UTILIZATION within the tolerance.
+export CORE_UTILIZATION           = 58
+export CORE_UTILIZATION_TOLERANCE = 2
+export CORE_MARGIN                = 1.08
+export FLOORPLAN_TCL              = flow/scripts/floorplan_tile.tcl
 export PDN_TCL           = flow/scripts/pdn_tile.tcl
 export PIN_LAYER         = M3
 

@@ -1,19 +1,54 @@
 set block [ord::get_db_block]
 set site $::env(PLACE_SITE)
 
-# die
-if {$::env(DIE_AREA) ne ""} {
-  initialize_floorplan -die_area $::env(DIE_AREA) -core_area $::env(CORE_AREA) -site $site
-} else {
-  initialize_floorplan -utilization $::env(CORE_UTILIZATION) \
-    -aspect_ratio $::env(CORE_ASPECT_RATIO) \
-    -core_space $::env(CORE_MARGIN) \
-    -site $site
+proc cell_area {} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set area [expr {$area + [$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
+  }
+  return $area
+}
+
+proc row_area {} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set area 0.0
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    set area [expr {$area + [$box dx] * double([$box dy]) / ($dbu * $dbu)}]
+  }
+  return $area
+}
+
+# die from the synthesized cells
+# The tile is square on the top's 2.16 um grid. Its side is the largest at which the synthesized
+# cells and the taps still fill CORE_UTILIZATION of the rows, less CORE_UTILIZATION_TOLERANCE, so
+# that the core keeps the most room for scan, the clock tree and hold repair within that band.
+set grid 2.16
+set margin $::env(CORE_MARGIN)
+set least [expr {$::env(CORE_UTILIZATION) - $::env(CORE_UTILIZATION_TOLERANCE)}]
+set most [expr {$::env(CORE_UTILIZATION) + $::env(CORE_UTILIZATION_TOLERANCE)}]
+set synthesized [cell_area]
+set steps [expr {int(ceil((sqrt($synthesized * 100.0 / $least) + 2 * $margin) / $grid)) + 1}]
+while {1} {
+  set side [expr {$steps * $grid}]
+  initialize_floorplan -die_area [list 0 0 $side $side] \
+    -core_area [list $margin $margin [expr {$side - $margin}] [expr {$side - $margin}]] -site $site
+  tapcell -distance 25 -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME)
+  set start [expr {100.0 * [cell_area] / [row_area]}]
+  if {$start >= $least} {
+    break
+  }
+  tapcell_ripup
+  incr steps -1
+}
+if {$start > $most} {
+  error [format "no tile side on the %.2f um grid starts between %.1f and %.1f%%" $grid $least $most]
 }
 source $::env(MAKE_TRACKS)
-
-# taps
-tapcell -distance 25 -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME)
+puts [format "tile %.2f x %.2f um, core %.2f um, starting utilization %.1f%% (cells %.0f um2, taps %.0f um2)" \
+  $side $side [expr {$side - 2 * $margin}] $start $synthesized [expr {[cell_area] - $synthesized}]]
 
 # signal pins
 # Every pin is on the north edge. The south row of tiles faces north to the spine, and the
