@@ -463,28 +463,49 @@ def main():
         unplaced = [n for n, c in design["components"].items() if not c["placed"]]
         if unplaced:
             raise CheckError("%d components are not placed (first %s)" % (len(unplaced), unplaced[0]))
-        if "die" in targets:
-            check_die(design, targets["die"], report)
-        spine = None
-        if "spine" in targets:
-            spine = check_spine(design, lefs, targets["spine"], report)
-        check_utilization(design, start, lefs, targets["utilization"], report)
-        check_pins(design, targets["pins"], report)
-        check_layers(settings, design, targets["routing"], report)
-        boxes = check_macros(design, lefs, targets.get("macro", []), report, spine)
-        check_keepouts(design, lefs, boxes, report)
-        if "channels" in targets:
-            check_channels(design, lefs, targets["channels"], report)
-        check_chains(design, lefs, targets["scan"], settings, report)
     except (CheckError, KeyError, OSError, ValueError, tomllib.TOMLDecodeError) as error:
-        for line in report:
-            print("  " + line)
-        print("FLOORPLAN FAIL: %s" % error)
+        print("FLOORPLAN FAIL: %s" % describe(error))
         return 1
+
+    # every target is judged, so that one miss does not hide the others
+    failures = []
+
+    def judge(check, *arguments):
+        try:
+            return check(*arguments)
+        except (CheckError, KeyError, ValueError) as error:
+            failures.append(describe(error))
+            return None
+
+    if "die" in targets:
+        judge(check_die, design, targets["die"], report)
+    spine = None
+    if "spine" in targets:
+        spine = judge(check_spine, design, lefs, targets["spine"], report)
+    judge(check_utilization, design, start, lefs, targets["utilization"], report)
+    judge(check_pins, design, targets["pins"], report)
+    judge(check_layers, settings, design, targets["routing"], report)
+    boxes = judge(check_macros, design, lefs, targets.get("macro", []), report, spine)
+    if boxes is not None:
+        judge(check_keepouts, design, lefs, boxes, report)
+    if "channels" in targets:
+        judge(check_channels, design, lefs, targets["channels"], report)
+    judge(check_chains, design, lefs, targets["scan"], settings, report)
     for line in report:
         print("  " + line)
+    if failures:
+        for failure in failures:
+            print("  miss: " + failure)
+        print("FLOORPLAN FAIL: %d target(s) missed, first: %s" % (len(failures), failures[0]))
+        return 1
     print("FLOORPLAN PASS")
     return 0
+
+
+def describe(error):
+    if isinstance(error, CheckError):
+        return str(error)
+    return "%s %s" % (type(error).__name__, error)
 
 
 if __name__ == "__main__":
