@@ -210,7 +210,7 @@ proc net_driver {net} {
 
 # the port net behind the buffers that placement put ahead of a pin
 proc driving_port {net} {
-  for {set depth 0} {$depth < 12} {incr depth} {
+  for {set depth 0} {$depth < 64} {incr depth} {
     if {[llength [$net getBTerms]]} {
       return $net
     }
