@@ -32,6 +32,13 @@ export PIN_LAYER     = M4
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+# Share of each layer's tracks that global routing leaves to detailed routing. M6 and M7 carry few
+# pins and keep 10%: at 25% the routes past force memory 1 overflowed 9,921 gcell edges (6,470 on
+# M6), and their detours missed setup by 181 ps, although detailed routing then found room for them.
+# Placement keeps 25% on every layer, which spreads the cells there: placed at 10%, the same die
+# overflowed 1,319 edges, and 333 when placed at 25%.
+export ROUTING_ADJUSTMENTS = M2-M5 0.25 M6-M7 0.10
+
 # placement
 export PLACE_DENSITY = 0.60
 

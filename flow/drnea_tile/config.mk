@@ -25,6 +25,9 @@ export PIN_LAYER         = M3
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
 
+# share of each layer's tracks that global routing leaves to detailed routing
+export ROUTING_ADJUSTMENTS = M2-M5 0.25
+
 # placement
 export PLACE_DENSITY = 0.66
 

@@ -9,5 +9,7 @@ read_def $build/placed.def
 
 # a trial global route of the placement, judged by its overflow only
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+foreach {layers adjustment} $::env(ROUTING_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 global_route -allow_congestion -verbose -congestion_report_file $build/placed_congestion.rpt

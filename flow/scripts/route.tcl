@@ -1,7 +1,9 @@
 source [file join [file dirname [info script]] load_corners.tcl]
 
 # global route
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+foreach {layers adjustment} $::env(ROUTING_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 global_route -congestion_report_file $build/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_corners "global route"
