@@ -92,7 +92,7 @@ ROUTE_TCL ?= flow/scripts/route.tcl
 
 route: $(BUILD_DIR)/routed.odb
 
-$(BUILD_DIR)/routed.odb: $(BUILD_DIR)/cts.odb $(ROUTE_TCL) flow/scripts/load_corners.tcl
+$(BUILD_DIR)/routed.odb: $(BUILD_DIR)/cts.odb $(ROUTE_TCL) flow/scripts/load_corners.tcl flow/scripts/upsize.tcl
 	STAGE_INPUT=cts $(PNR) -exit $(ROUTE_TCL) > $(BUILD_DIR)/route.log 2>&1 || (tail -40 $(BUILD_DIR)/route.log; exit 1)
 
 eco: $(BUILD_DIR)/eco.odb
