@@ -193,13 +193,13 @@ def utilization(design, lefs, target):
 def check_utilization(design, start, lefs, target, report):
     if start["die"] != design["die"]:
         raise CheckError("the floorplan DEF's die %s differs from the checked DEF's %s" % (start["die"], design["die"]))
-    pct, cells, macros, row_area = utilization(start, lefs, target)
-    report.append("starting utilization %.1f%% (cells %.0f um2, counted macros %.0f um2, row area %.0f um2)" % (pct, cells, macros, row_area))
-    low, high = target["start_pct"] - target["tolerance_pct"], target["start_pct"] + target["tolerance_pct"]
-    if not low <= pct <= high:
-        raise CheckError("starting utilization %.1f%% outside %.1f..%.1f%%" % (pct, low, high))
+    start_pct, cells, macros, row_area = utilization(start, lefs, target)
+    report.append("starting utilization %.1f%% (cells %.0f um2, counted macros %.0f um2, row area %.0f um2)" % (start_pct, cells, macros, row_area))
     pct, cells, macros, row_area = utilization(design, lefs, target)
     report.append("utilization of the checked DEF %.1f%% (cells %.0f um2, row area %.0f um2), not bounded" % (pct, cells, row_area))
+    low, high = target["start_pct"] - target["tolerance_pct"], target["start_pct"] + target["tolerance_pct"]
+    if not low <= start_pct <= high:
+        raise CheckError("starting utilization %.1f%% outside %.1f..%.1f%%" % (start_pct, low, high))
 
 
 def pin_edge(design, pin):
