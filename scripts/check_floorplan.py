@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Hold a placed DEF and the flow settings to the floorplan and scan targets of its level."""
+"""Hold a level's floorplan, a placed or final DEF and the flow settings to the floorplan and scan
+targets of the level."""
 
 import argparse
 import fnmatch
@@ -161,7 +162,7 @@ def check_spine(design, lefs, target, report):
     return x0, low, x1, high
 
 
-def check_utilization(design, lefs, target, report):
+def utilization(design, lefs, target):
     units = design["units"]
     row_area = 0.0
     for x, y, nx, ny, sx, sy in design["rows"]:
@@ -184,9 +185,21 @@ def check_utilization(design, lefs, target, report):
         elif any(fnmatch.fnmatchcase(name, pattern) for pattern in target.get("macros", [])):
             macros += area
     pct = 100.0 * (cells + macros) / (row_area + macros)
-    report.append("utilization %.1f%% (cells %.0f um2, counted macros %.0f um2, row area %.0f um2)" % (pct, cells, macros, row_area))
-    if not target["min_pct"] <= pct <= target["max_pct"]:
-        raise CheckError("utilization %.1f%% outside %.1f..%.1f%%" % (pct, target["min_pct"], target["max_pct"]))
+    return pct, cells, macros, row_area
+
+
+# The specification's starting utilization is held on the floorplan, with the synthesized cells and
+# the taps; the utilization of the given (placed or final) DEF is only reported.
+def check_utilization(design, start, lefs, target, report):
+    if start["die"] != design["die"]:
+        raise CheckError("the floorplan DEF's die %s differs from the checked DEF's %s" % (start["die"], design["die"]))
+    start_pct, cells, macros, row_area = utilization(start, lefs, target)
+    report.append("starting utilization %.1f%% (cells %.0f um2, counted macros %.0f um2, row area %.0f um2)" % (start_pct, cells, macros, row_area))
+    pct, cells, macros, row_area = utilization(design, lefs, target)
+    report.append("utilization of the checked DEF %.1f%% (cells %.0f um2, row area %.0f um2), not bounded" % (pct, cells, row_area))
+    low, high = target["start_pct"] - target["tolerance_pct"], target["start_pct"] + target["tolerance_pct"]
+    if not low <= start_pct <= high:
+        raise CheckError("starting utilization %.1f%% outside %.1f..%.1f%%" % (start_pct, low, high))
 
 
 def pin_edge(design, pin):
@@ -428,6 +441,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("targets", help="targets file of the level (TOML)")
     parser.add_argument("--def", dest="def_file", help="placed DEF; default from the targets file")
+    parser.add_argument("--floorplan-def", help="DEF of the floorplan, before scan; default from the targets file")
     parser.add_argument("--config", help="flow configuration; default from the targets file")
     args = parser.parse_args()
     report = []
@@ -444,32 +458,54 @@ def main():
             lef_paths += found
         lefs = read_lef_macros(lef_paths)
         design = read_def(def_file)
+        start = read_def(args.floorplan_def or targets["utilization"]["floorplan_def"])
         settings = read_config(config)
         unplaced = [n for n, c in design["components"].items() if not c["placed"]]
         if unplaced:
             raise CheckError("%d components are not placed (first %s)" % (len(unplaced), unplaced[0]))
-        if "die" in targets:
-            check_die(design, targets["die"], report)
-        spine = None
-        if "spine" in targets:
-            spine = check_spine(design, lefs, targets["spine"], report)
-        check_utilization(design, lefs, targets["utilization"], report)
-        check_pins(design, targets["pins"], report)
-        check_layers(settings, design, targets["routing"], report)
-        boxes = check_macros(design, lefs, targets.get("macro", []), report, spine)
-        check_keepouts(design, lefs, boxes, report)
-        if "channels" in targets:
-            check_channels(design, lefs, targets["channels"], report)
-        check_chains(design, lefs, targets["scan"], settings, report)
     except (CheckError, KeyError, OSError, ValueError, tomllib.TOMLDecodeError) as error:
-        for line in report:
-            print("  " + line)
-        print("FLOORPLAN FAIL: %s" % error)
+        print("FLOORPLAN FAIL: %s" % describe(error))
         return 1
+
+    # every target is judged, so that one miss does not hide the others
+    failures = []
+
+    def judge(check, *arguments):
+        try:
+            return check(*arguments)
+        except (CheckError, KeyError, ValueError) as error:
+            failures.append(describe(error))
+            return None
+
+    if "die" in targets:
+        judge(check_die, design, targets["die"], report)
+    spine = None
+    if "spine" in targets:
+        spine = judge(check_spine, design, lefs, targets["spine"], report)
+    judge(check_utilization, design, start, lefs, targets["utilization"], report)
+    judge(check_pins, design, targets["pins"], report)
+    judge(check_layers, settings, design, targets["routing"], report)
+    boxes = judge(check_macros, design, lefs, targets.get("macro", []), report, spine)
+    if boxes is not None:
+        judge(check_keepouts, design, lefs, boxes, report)
+    if "channels" in targets:
+        judge(check_channels, design, lefs, targets["channels"], report)
+    judge(check_chains, design, lefs, targets["scan"], settings, report)
     for line in report:
         print("  " + line)
+    if failures:
+        for failure in failures:
+            print("  miss: " + failure)
+        print("FLOORPLAN FAIL: %d target(s) missed, first: %s" % (len(failures), failures[0]))
+        return 1
     print("FLOORPLAN PASS")
     return 0
+
+
+def describe(error):
+    if isinstance(error, CheckError):
+        return str(error)
+    return "%s %s" % (type(error).__name__, error)
 
 
 if __name__ == "__main__":

@@ -174,7 +174,7 @@ proc scan_check {} {
         if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV|CKINV)} $master]} {
           set out [[$inst findITerm Y] getNet]
           if {$out ne "NULL" && ![dict exists $reached [$out getName]]} {
-            dict set reached [$out getName] [expr {($parity + [regexp {^(INV|CKINV)} $master]) % 2}]
+            dict set reached [$out getName] [expr {($parity + [regexp {^(CK)?INV} $master]) % 2}]
             lappend next $out
           }
         }
@@ -247,7 +247,7 @@ proc chain_successors {net out_net} {
       } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master] && [$iterm isInputSignal] && $depth < 8} {
         set out [[$inst findITerm Y] getNet]
         if {$out ne "NULL"} {
-          lappend stack [list $out [expr {$inverted + [regexp {^(INV|CKINV)} $master]}] [expr {$depth + 1}]]
+          lappend stack [list $out [expr {$inverted + [regexp {^(CK)?INV} $master]}] [expr {$depth + 1}]]
         }
       }
     }

@@ -210,12 +210,12 @@ proc net_driver {net} {
 
 # the port net behind the buffers that placement put ahead of a pin
 proc driving_port {net} {
-  for {set depth 0} {$depth < 12} {incr depth} {
+  for {set depth 0} {$depth < 64} {incr depth} {
     if {[llength [$net getBTerms]]} {
       return $net
     }
     set driver [net_driver $net]
-    if {$driver eq "NULL" || ![regexp {^(BUF|HB|INV|CKINV)} [[[$driver getInst] getMaster] getName]]} {
+    if {$driver eq "NULL" || ![regexp {^(BUF|HB|INV)} [[[$driver getInst] getMaster] getName]]} {
       return NULL
     }
     set net [[[$driver getInst] findITerm A] getNet]
@@ -233,7 +233,7 @@ proc strip_buffers_forward {net} {
         lappend loads $iterm
       }
     }
-    if {[llength $loads] != 1 || ![regexp {^(BUF|HB|INV|CKINV)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    if {[llength $loads] != 1 || ![regexp {^(BUF|HB|INV)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
       error "scan: [$net getName] does not lead to a scan_out port through buffers alone"
     }
     set buffer [[lindex $loads 0] getInst]
@@ -396,7 +396,7 @@ proc top_chain_successors {net out_net} {
       } elseif {[regexp {^(BUF|HB|INV|CKINV)} [$master getName]] && [$iterm isInputSignal] && $depth < 64} {
         set out [[$inst findITerm Y] getNet]
         if {$out ne "NULL"} {
-          lappend stack [list $out [expr {$inverted + [regexp {^(INV|CKINV)} [$master getName]]}] [expr {$depth + 1}]]
+          lappend stack [list $out [expr {$inverted + [regexp {^(CK)?INV} [$master getName]]}] [expr {$depth + 1}]]
         }
       }
     }
@@ -423,7 +423,7 @@ proc scan_check {} {
         if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV|CKINV)} $master]} {
           set out [[$inst findITerm Y] getNet]
           if {$out ne "NULL" && ![dict exists $reached [$out getName]]} {
-            dict set reached [$out getName] [expr {($parity + [regexp {^(INV|CKINV)} $master]) % 2}]
+            dict set reached [$out getName] [expr {($parity + [regexp {^(CK)?INV} $master]) % 2}]
             lappend next $out
           }
         }
