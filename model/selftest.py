@@ -109,9 +109,9 @@ def main():
         dm.ucode.PUSH_QUEUE = 2
         results.append(("model flags two live push records with a queue of one", bool(short.errors),
                         "%d findings" % len(short.errors)))
-        dm.ucode.READ_TO_POP += 2
+        dm.ucode.READ_TO_POP += 1
         slow = dm.Machine(5).run(nest)
-        results.append(("model flags pops when the port's reads land two cycles later", bool(slow.errors),
+        results.append(("model flags pops when the port's reads land a cycle later", bool(slow.errors),
                         "%d findings" % len(slow.errors)))
     finally:
         dm.ucode.READ_TO_POP = read_to_pop

@@ -64,7 +64,9 @@ SCHED_RAW = RAW_DIST  # lowered only by the self-test, to show that the checks f
 SCHED_PORT = True     # cleared only by the self-test
 FM_LAND = 8           # a push issued at t is in the force memory by the end of cycle t + 8
 PUSH_WRITE = 6        # a push issued at t holds the force memory port in cycle t + 6 (tuple phases 1 to 3)
-READ_TO_POP = 2       # a word read in cycle c can be popped from cycle c + 2
+# a word read in cycle c lands in the reader's window at the end of c + 1, and the pop that selects it is
+# registered a cycle ahead of its row, so the row popping it issues no sooner than c + 3
+READ_TO_POP = 3
 STREAM_WINDOW = 4     # words the stream reader keeps ahead of the next pop
 PUSH_QUEUE = 2        # push descriptors the force store holds, the running one and one queued
 POP_AFTER_STREAM = 4
