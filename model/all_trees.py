@@ -21,7 +21,7 @@ def main():
     ap = argparse.ArgumentParser()
     ap.add_argument("--lanes", type=int, default=5)
     ap.add_argument("--links", type=int, default=12)
-    ap.add_argument("--scheme", choices=("steps", "overlap"), default="steps")
+    ap.add_argument("--scheme", choices=("steps", "overlap"), default="overlap")
     args = ap.parse_args()
     ucode.SCHEME = args.scheme
     tables = dm.load_tables(args.lanes)

@@ -24,7 +24,7 @@ def main():
     ap.add_argument("--lanes", type=int, nargs="+", default=[3, 4, 5])
     ap.add_argument("--steps", action="store_true")
     ap.add_argument("--unmasked-pops", action="store_true")
-    ap.add_argument("--scheme", choices=("steps", "overlap"), default="steps")
+    ap.add_argument("--scheme", choices=("steps", "overlap"), default="overlap")
     args = ap.parse_args()
     dm.ucode.MASKED_POPS = not args.unmasked_pops
     ucode.SCHEME = args.scheme

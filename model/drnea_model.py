@@ -991,7 +991,8 @@ def load_tables(lanes):
     key = (lanes, ucode.MASKED_POPS, ucode.SCHEME)
     if key in _TABLE_CACHE:
         return _TABLE_CACHE[key]
-    path = os.path.join(HERE, "ucode_tables_overlap.json" if ucode.SCHEME == "overlap" else "ucode_tables.json")
+    # only the overlapped tables are stored, the present steps are built when asked for
+    path = os.path.join(HERE, "ucode_tables.json")
     tables = None
     if os.path.exists(path):
         with open(path) as fh:

@@ -48,10 +48,10 @@ def cases():
 
     named = trees.named_inputs()
     add("chain12", named["chain12"], "12-link revolute chain, every column, one FORM; back-to-back interval")
-    add("star12", named["star12"], "link 0 with eleven leaf children, leaf loads in BWD and two FORMs; back-to-back interval")
+    add("star12", named["star12"], "link 0 with eleven leaf children, leaf loads in BWD, one BWDL; back-to-back interval")
     add("quad_legs12", named["quad_legs12"], "fixed-base quadruped numbered leg by leg, base parents in BWD; back-to-back interval")
     add("branch2_nested", named["branch2_nested"],
-        "two nested branch links in both branch slots, SAVE and RESTORE, prismatic joints; back-to-back interval")
+        "two nested branch links in both branch slots, FWDS, FWDR and BWDL, prismatic joints; back-to-back interval")
     add("robot18_a", named["robot18_a"],
         "18-joint floating-base-like tree, columns 0 to 11, three prismatic joints")
     add("robot18_b", named["robot18_b"], "same tree, columns 12 to 17 (six tiles stopped)")
@@ -64,7 +64,7 @@ def cases():
         "the state's f and a tile's df clamp in a base leaf, no output clamps, header shows saturation")
     add("sat_wide", trees.sat_input(before=7, after=4),
         "heavy base leaf at link 7, so tile 7 saturates; run before robot18_b, whose header must stay clean")
-    add("fan6x2", trees.make_input("fan6x2"), "six two-link legs on link 0, five RESTOREs")
+    add("fan6x2", trees.make_input("fan6x2"), "six two-link legs on link 0, five FWDR steps")
     refuse = trees.make_input("chain12", 6, 6)
     refuse.ncols = 8
     add("refuse_counts", refuse, "first column plus column count exceeds the link count, reason 2", False)
@@ -82,7 +82,7 @@ def cases():
     add("sat_first", trees.sat_first_input(),
         "heavy base leaf as link 0, so that the state's f clamps in the pass's first step; run right after chain12")
     add("nest12", trees.make_input("nest12"),
-        "five branch links nested in pairs, six RESTOREs, five SAVEs and six FORMs, slowest 12-link tree found")
+        "five branch links nested in pairs, six restores, five saves and five BWDL steps, slowest 12-link tree found")
     return out
 
 

@@ -42,7 +42,7 @@ def package_matches_tables(text):
         roms[name] = [int(x, 16) for x in re.findall(r"'h([0-9a-f]+)", body)]
     pos = {f: (lsb, w) for f, lsb, w in ucode.TOP_FIELDS}
     mismatches = 0
-    rows = [r for n in ucode.TILE_TEMPLATES for r in tables["tile"][n]["rows"]]
+    rows = [r for n in ucode.OVERLAP_TILE_TEMPLATES for r in tables["tile"][n]["rows"]]
     if len(rows) != len(roms["TT_ROM"]):
         return False, "tile rows %d in the package, %d in the tables" % (len(roms["TT_ROM"]), len(rows))
     for word, row in zip(roms["TT_ROM"], rows):
@@ -93,12 +93,15 @@ def main():
     results.append(("model flags reads when state write-backs land a cycle later", bool(late.errors),
                     "%d findings" % len(late.errors)))
 
-    code, out = run(["ucode.py", "--scheme", "overlap", "--selftest"])
+    code, out = run(["ucode.py", "--selftest"])
     results.append(("generator refuses overlapped pops placed without the port's writes", code == 0,
                     out.strip().splitlines()[-1] if out.strip() else "no output"))
     nest = trees.make_input("nest12")
-    steps = dm.Machine(5).run(nest)
-    dm.ucode.SCHEME = "overlap"
+    dm.ucode.SCHEME = "steps"
+    try:
+        steps = dm.Machine(5).run(nest)
+    finally:
+        dm.ucode.SCHEME = "overlap"
     read_to_pop = dm.ucode.READ_TO_POP
     try:
         over = dm.Machine(5).run(nest)
@@ -115,7 +118,6 @@ def main():
                         "%d findings" % len(slow.errors)))
     finally:
         dm.ucode.READ_TO_POP = read_to_pop
-        dm.ucode.SCHEME = "steps"
 
     code, out = run(["rnea.py"])
     results.append(("fixed point matches central differences", code == 0, out.strip().splitlines()[-1]))

@@ -66,7 +66,7 @@ def main():
     ap.add_argument("--starts", type=int, default=400)
     ap.add_argument("--moves", type=int, default=1500)
     ap.add_argument("--seed", type=int, default=1)
-    ap.add_argument("--scheme", choices=("steps", "overlap"), default="steps")
+    ap.add_argument("--scheme", choices=("steps", "overlap"), default="overlap")
     ap.add_argument("--revolute-only", action="store_true")
     args = ap.parse_args()
     ucode.SCHEME = args.scheme

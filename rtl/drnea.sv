@@ -251,6 +251,7 @@ module drnea (
   logic            st_ovf;
   logic            stream_start;
   logic [7:0]      stream_base;
+  logic [7:0]      stream_second_base;
   logic [4:0]      stream_words;
   logic            pop;
   logic            push_desc;
@@ -322,6 +323,7 @@ module drnea (
     .st_ovf         (st_ovf),
     .stream_start   (stream_start),
     .stream_base    (stream_base),
+    .stream_second_base (stream_second_base),
     .stream_words   (stream_words),
     .pop            (pop),
     .push_desc      (push_desc),
@@ -500,6 +502,7 @@ module drnea (
     .active          (active),
     .stream_start    (stream_start),
     .stream_base     (stream_base),
+    .stream_second_base (stream_second_base),
     .stream_words    (stream_words),
     .pop             (pop),
     .push_desc       (push_desc),

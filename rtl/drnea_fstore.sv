@@ -6,6 +6,7 @@ module drnea_fstore (
 
   input  logic stream_start,
   input  logic [7:0] stream_base,
+  input  logic [7:0] stream_second_base,
   input  logic [4:0] stream_words,
   input  logic pop,
 
@@ -44,6 +45,7 @@ module drnea_fstore (
     if (!rst_n) begin
       current_valid <= 1'b0;
       queued_valid <= 1'b0;
+      current_phase <= '0;
     end else begin
       if (current_free)
         current_valid <= queued_valid || push_desc;
@@ -51,20 +53,21 @@ module drnea_fstore (
         queued_valid <= queued_valid && push_desc;
       else if (push_desc)
         queued_valid <= 1'b1;
+      if (current_free)
+        current_phase <= '0;
+      else if (push)
+        current_phase <= current_phase + 2'd1;
     end
 
   always_ff @(posedge clk) begin
     if (current_free && queued_valid) begin
       current_address <= queued_base;
       current_left <= queued_tuples;
-      current_phase <= '0;
     end else if (current_free) begin
       current_address <= push_base;
       current_left <= push_tuples;
-      current_phase <= '0;
     end else if (push) begin
       current_left <= current_left - 5'd1;
-      current_phase <= current_phase + 2'd1;
       if (current_phase != 2'd0)
         current_address <= current_address + 8'd1;
     end
@@ -133,6 +136,7 @@ module drnea_fstore (
     .active,
     .stream_start,
     .stream_base,
+    .stream_second_base,
     .stream_words,
     .pop,
     .rd_req(read_request),

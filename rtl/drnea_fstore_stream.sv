@@ -6,6 +6,7 @@ module drnea_fstore_stream (
 
   input  logic stream_start,
   input  logic [7:0] stream_base,
+  input  logic [7:0] stream_second_base,
   input  logic [4:0] stream_words,
   input  logic pop,
 
@@ -20,6 +21,7 @@ module drnea_fstore_stream (
 
   logic streaming;
   logic [7:0] base;
+  logic [7:0] second_base;
   logic [4:0] words;
   logic [4:0] read_word;
   logic [4:0] tuple;
@@ -40,9 +42,10 @@ module drnea_fstore_stream (
   assign tuple_next = tuple + {4'b0000, pop};
   assign low_word_next = first_word(tuple_next);
 
+  // a stream of two records takes words 9 to 17 from the second base
   always_comb begin
     rd_req = 1'b0;
-    rd_addr = base + {3'b000, read_word};
+    rd_addr = (read_word < 5'd9) ? base + {3'b000, read_word} : second_base + {3'b000, read_word - 5'd9};
     if (stream_start) begin
       rd_req = 1'b1;
       rd_addr = stream_base;
@@ -52,14 +55,13 @@ module drnea_fstore_stream (
   end
 
   always_ff @(posedge clk)
-    if (!rst_n)
+    if (!rst_n) begin
       streaming <= 1'b0;
-    else if (stream_start)
+      words <= '0;
+      read_word <= '0;
+      tuple <= '0;
+    end else if (stream_start) begin
       streaming <= 1'b1;
-
-  always_ff @(posedge clk)
-    if (stream_start) begin
-      base <= stream_base;
       words <= stream_words;
       read_word <= {4'b0000, rd_grant};
       tuple <= '0;
@@ -67,6 +69,12 @@ module drnea_fstore_stream (
       if (rd_req && rd_grant)
         read_word <= read_word + 5'd1;
       tuple <= tuple_next;
+    end
+
+  always_ff @(posedge clk)
+    if (stream_start) begin
+      base <= stream_base;
+      second_base <= stream_second_base;
     end
 
   // read pipeline: address register, then memory data; a new stream drops

@@ -65,6 +65,7 @@ module drnea_seq
 
   output logic               stream_start,
   output logic [7:0]         stream_base,
+  output logic [7:0]         stream_second_base,
   output logic [4:0]         stream_words,
   output logic               pop,
   output logic               push_desc,
@@ -100,12 +101,12 @@ module drnea_seq
   // the last operation are in
   localparam logic [3:0] DRAIN_CYCLES = 4'd5;
   localparam int TT_AW = $clog2(TT_ROWS);
+  localparam int TT_TW = $clog2(TT_COUNT);
   localparam int ST_AW = $clog2(ST_ROWS);
   localparam int OP_W = TOP_W - 1;
 
   // step kinds
-  localparam logic [2:0] K_LOAD = 3'd0, K_LEAD = 3'd1, K_RESTORE = 3'd2, K_FWD = 3'd3,
-                         K_SAVE = 3'd4, K_FORM = 3'd5, K_BWD = 3'd6;
+  localparam logic [2:0] K_LOAD = 3'd0, K_LEAD = 3'd1, K_FWD = 3'd2, K_FORM = 3'd3, K_BWD = 3'd4;
 
   // pass control
   typedef enum logic [2:0] {S_IDLE, S_CHECK, S_WALK, S_WAKE, S_RUN, S_DRAIN, S_DONE} pass_state_t;
@@ -304,7 +305,7 @@ module drnea_seq
   // task after it, one a cycle, then writes the next step descriptor
   typedef enum logic [2:0] {P_IDLE, P_READ_LINK, P_READ_TASK, P_READ_NEXT, P_MAKE, P_FULL, P_END} plan_state_t;
   typedef enum logic [2:0] {PH_LOAD, PH_LEAD, PH_FWD, PH_BWD, PH_END} phase_t;
-  localparam logic [1:0] SUB_PRE = 2'd0, SUB_MAIN = 2'd1, SUB_POST = 2'd2;
+  localparam logic [1:0] SUB_PRE = 2'd0, SUB_MAIN = 2'd1;
 
   plan_state_t plan_state;
   phase_t      phase;
@@ -411,7 +412,6 @@ module drnea_seq
   logic       track_valid;
   logic [1:0] track_g;
   logic [1:0] track_target;
-  logic       track_last;
   logic       track_parent_link;
   logic       track_form;
   logic       leaf_slot;
@@ -423,13 +423,14 @@ module drnea_seq
   assign new_g = task_branch ? {1'b1, task_slot}
                : task_leaf ? {1'b0, leaf_slot} : track_target;
   assign new_target = task_parent_branch ? {1'b1, task_parent_slot} : {1'b0, new_g == 2'd0};
-  assign new_form = task_leaf && !(track_valid && !track_last);
+  // every backward step loads the leaf before it, so only the last link needs a FORM
+  assign new_form = task_leaf && !track_valid;
 
   // next step
   typedef struct packed {
     logic [7:0] length;
-    logic [8:0] tile_row;
-    logic [2:0] tile_template;
+    logic [TT_AW-1:0] tile_row;
+    logic [TT_TW-1:0] tile_template;
     logic [7:0] tile_rows;
     logic [8:0] state_row;
     logic [7:0] state_rows;
@@ -449,10 +450,13 @@ module drnea_seq
     logic       leaf_load;
     logic       stream_en;
     logic [7:0] stream_base;
+    logic [7:0] stream_second_base;
     logic [4:0] stream_words;
     logic       push_en;
     logic [7:0] push_base;
     logic [4:0] push_tuples;
+    logic       push_second_en;
+    logic [7:0] push_second_base;
     logic [7:0] state_g;
     logic [7:0] state_target;
     logic [7:0] state_add;
@@ -489,7 +493,7 @@ module drnea_seq
   logic       task_forward;
   logic       next_forward;
   logic       next_exists;
-  logic [2:0] tile_template;
+  logic [TT_TW-1:0] tile_template;
   logic [2:0] state_template;
   logic [7:0] tile_rows;
   logic [7:0] state_rows;
@@ -504,7 +508,7 @@ module drnea_seq
     plan_head = '0;
     plan_kind = K_LOAD;
     plan.link = link;
-    tile_template = 3'(TT_IDLE);
+    tile_template = TT_TW'(TT_IDLE);
     state_template = 3'(ST_IDLE);
     state_works = 1'b0;
 
@@ -522,31 +526,35 @@ module drnea_seq
         state_works = 1'b1;
       end
       PH_FWD: begin
-        if (sub == SUB_PRE && link_restore) begin
-          plan_kind = K_RESTORE;
-          tile_template = 3'(TT_RESTORE);
-          plan.base_r1 = {link_parent_half, 2'b00};
-          plan.stream_en = 1'b1;
-          plan.stream_base = link_parent_slot ? 8'd234 : 8'd216;
-          plan.stream_words = 5'd18;
-        end else if (sub == SUB_POST) begin
-          plan_kind = K_SAVE;
-          tile_template = 3'(TT_SAVE);
-          plan.base_r0 = {link_half, 2'b00};
-          plan.push_en = 1'b1;
+        plan_kind = K_FWD;
+        case ({link_restore, link_save, link_prismatic})
+          3'b001:  tile_template = TT_TW'(TT_FWD_PRI);
+          3'b010:  tile_template = TT_TW'(TT_FWDS_REV);
+          3'b011:  tile_template = TT_TW'(TT_FWDS_PRI);
+          3'b100:  tile_template = TT_TW'(TT_FWDR_REV);
+          3'b101:  tile_template = TT_TW'(TT_FWDR_PRI);
+          3'b110:  tile_template = TT_TW'(TT_FWDRS_REV);
+          3'b111:  tile_template = TT_TW'(TT_FWDRS_PRI);
+          default: tile_template = TT_TW'(TT_FWD_REV);
+        endcase
+        plan.base_r0 = {link_parent_half, 2'b00};
+        plan.base_r1 = {link_half, 2'b00};
+        plan.r0_zero = link_parent == BASE;
+        plan.stream_en = link_restore;
+        plan.stream_base = link_parent_slot ? 8'd234 : 8'd216;
+        plan.stream_second_base = link_parent_slot ? 8'd243 : 8'd225;
+        plan.stream_words = 5'd18;
+        plan.push_en = 1'b1;
+        if (link_save) begin
           plan.push_base = link_slot ? 8'd234 : 8'd216;
           plan.push_tuples = 5'd24;
+          plan.push_second_en = 1'b1;
+          plan.push_second_base = times9(link);
         end else begin
-          plan_kind = K_FWD;
-          tile_template = link_prismatic ? 3'(TT_FWD_PRI) : 3'(TT_FWD_REV);
-          plan.base_r0 = {link_parent_half, 2'b00};
-          plan.base_r1 = {link_half, 2'b00};
-          plan.r0_zero = link_parent == BASE;
-          plan.push_en = 1'b1;
           plan.push_base = times9(link);
           plan.push_tuples = 5'd12;
-          state_works = 1'b1;
         end
+        state_works = 1'b1;
       end
       PH_BWD: begin
         plan.r1_no_write = link_parent == BASE;
@@ -558,18 +566,25 @@ module drnea_seq
         plan_head.wait_result = link == links - 5'd1 && sub == SUB_PRE;
         if (sub == SUB_PRE && track_form) begin
           plan_kind = K_FORM;
-          tile_template = 3'(TT_FORM);
+          tile_template = TT_TW'(TT_FORM);
           plan.base_r2 = {track_g, 1'b0};
           plan.leaf_load = 1'b1;
           plan.stream_en = 1'b1;
           plan.stream_base = times9(link);
         end else begin
           plan_kind = K_BWD;
-          tile_template = link_prismatic ? 3'(TT_BWD_PRI) : 3'(TT_BWD_REV);
           plan.base_r2 = {new_g, 1'b0};
-          plan.leaf_load = link != 5'd0 && task_leaf && !link_last;
+          plan.leaf_load = link != 5'd0 && task_leaf;
           plan.stream_en = link_last || plan.leaf_load;
-          plan.stream_base = link_last ? times9(link_parent) : times9(link - 5'd1);
+          if (plan.leaf_load && link_last) begin
+            tile_template = link_prismatic ? TT_TW'(TT_BWDL_PRI) : TT_TW'(TT_BWDL_REV);
+            plan.stream_base = times9(link - 5'd1);
+            plan.stream_second_base = times9(link_parent);
+            plan.stream_words = 5'd18;
+          end else begin
+            tile_template = link_prismatic ? TT_TW'(TT_BWD_PRI) : TT_TW'(TT_BWD_REV);
+            plan.stream_base = link_last ? times9(link_parent) : times9(link - 5'd1);
+          end
           plan_head.final_step = link == 5'd0;
           state_works = link != 5'd0;
         end
@@ -603,7 +618,7 @@ module drnea_seq
 
     tile_rows = 8'(TT_LEN[tile_template]);
     state_rows = 8'(ST_LEN[state_template]);
-    plan_head.tile_row = 9'(TT_BASE[tile_template]);
+    plan_head.tile_row = TT_AW'(TT_BASE[tile_template]);
     plan_head.tile_template = tile_template;
     plan_head.tile_rows = tile_rows;
     plan_head.state_row = 9'(ST_BASE[state_template]);
@@ -635,17 +650,10 @@ module drnea_seq
         PH_LOAD: phase <= PH_LEAD;
         PH_LEAD: phase <= PH_FWD;
         PH_FWD:
-          if (plan_kind == K_RESTORE)
-            sub <= SUB_MAIN;
-          else if (plan_kind == K_FWD && link_save)
-            sub <= SUB_POST;
-          else if (link == links - 5'd1) begin
+          if (link == links - 5'd1)
             phase <= PH_BWD;
-            sub <= SUB_PRE;
-          end else begin
+          else
             link <= link + 5'd1;
-            sub <= SUB_PRE;
-          end
         PH_BWD:
           if (plan_kind == K_FORM)
             sub <= SUB_MAIN;
@@ -666,7 +674,6 @@ module drnea_seq
       if (state_works && !task_forward) begin
         track_g <= new_g;
         track_target <= new_target;
-        track_last <= task_last;
         track_parent_link <= task_parent != BASE;
       end
     end
@@ -941,10 +948,23 @@ module drnea_seq
           && (|fin_reader || !POP_MASKED);
     end
   assign stream_base = step.stream_base;
+  assign stream_second_base = step.stream_second_base;
   assign stream_words = step.stream_words;
-  assign push_desc = row_run && row_first && step.push_en;
-  assign push_base = step.push_base;
-  assign push_tuples = step.push_tuples;
+
+  // Push descriptors go out with the pushes, the first one a cycle ahead of the
+  // earliest push of its step and a second one behind it. By then every push of
+  // the step before has gone out, so the force store never holds more than two.
+  logic [5:0] desc_delay;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      desc_delay <= '0;
+    else
+      desc_delay <= {desc_delay[4:0], row_run && row_first && step.push_en};
+
+  assign push_desc = desc_delay[4] || (desc_delay[5] && step.push_second_en);
+  assign push_base = desc_delay[4] ? step.push_base : step.push_second_base;
+  assign push_tuples = desc_delay[4] ? step.push_tuples : 5'd12;
 
   // pushes follow the tiles' fout (t+5), result writes their res_valid (s+2)
   logic [5:0] push_delay;
