@@ -76,6 +76,7 @@ MIN_STATE_STEP = 14   # the staging of the next state step is complete at the en
 MASKED_POPS = True    # see --unmasked-pops
 SCHEME = "overlap"    # "steps" for the separate RESTORE, SAVE and FORM steps, model only
 TRIALS = 60
+STEP_MAX = 1          # the longest state template, set by build()
 REVERSE_FACTOR = 8
 
 
@@ -968,15 +969,17 @@ def port_ready(tpls):
             tb = tpls[b]
             if not b.startswith(("FWDR", "BWDL")) or tb.stream_start is None:
                 continue
-            writes = push_writes(tpls[a], -tpls[a].length) | push_writes(tb, 0)
-            pops = pop_times(tb)
-            read_at, late = play_stream(tb.stream_start, stream_words_of(b), pops, writes)
-            for q in late:
-                word = last_word(q)
-                ready = read_at.get(word, pops[q]) + READ_TO_POP
-                if word not in read_at:
-                    ready = pops[q] + 1
-                need[b][q] = max(need[b].get(q, 0), ready)
+            # the step before lasts as long as its tile template or as the state template beside it
+            for length in range(tpls[a].length, max(tpls[a].length, STEP_MAX) + 1):
+                writes = push_writes(tpls[a], -length) | push_writes(tb, 0)
+                pops = pop_times(tb)
+                read_at, late = play_stream(tb.stream_start, stream_words_of(b), pops, writes)
+                for q in late:
+                    word = last_word(q)
+                    ready = read_at.get(word, pops[q]) + READ_TO_POP
+                    if word not in read_at:
+                        ready = pops[q] + 1
+                    need[b][q] = max(need[b].get(q, 0), ready)
     return need
 
 
@@ -1136,6 +1139,7 @@ def empty_template(tpl, lanes):
 def build(lanes):
     if lanes not in (3, 4, 5):
         raise GenError("lanes must be 3, 4 or 5")
+    global STEP_MAX
     tiles = {n: make_tile_template(n) for n in tile_templates()}
     states = {n: make_state_template(n) for n in STATE_TEMPLATES}
     for n, t in states.items():
@@ -1143,8 +1147,10 @@ def build(lanes):
             schedule(t, lanes, {}, None, False)
         else:
             empty_template(t, lanes)
+    STEP_MAX = max(t.length for t in states.values())
     ready = {n: {} for n in tiles}
     sstart = {n: 0 for n in tiles}
+    errors = []
     for n, t in tiles.items():
         if t.rows:
             schedule(t, lanes, ready[n], sstart[n], True)
@@ -1169,8 +1175,8 @@ def build(lanes):
         if not changed:
             break
     else:
-        raise GenError("cross-step padding did not settle")
-    errors = []
+        # checked all the same, so that a refusal lists what the padding could not mend
+        errors.append("cross-step padding did not settle")
     for t in list(tiles.values()) + list(states.values()):
         errors += check_template(t, lanes)
     errors += check_tile_pairs(tiles)
@@ -1350,9 +1356,12 @@ def selftest(lanes):
     try:
         build(lanes)
     except GenError as err:
-        lines = str(err).splitlines()
-        print("selftest: pass, %d violations found with distance %d, first: %s" % (len(lines), SCHED_RAW, lines[0]))
-        return 0
+        lines = [x for x in str(err).splitlines() if "did not settle" not in x]
+        if lines:
+            print("selftest: pass, %d violations found with distance %d, first: %s" % (len(lines), SCHED_RAW, lines[0]))
+            return 0
+        print("selftest: FAIL, refused only because the padding did not settle")
+        return 1
     finally:
         SCHED_RAW = RAW_DIST
     print("selftest: FAIL, templates scheduled with distance %d were accepted" % (RAW_DIST - 1))
