@@ -116,8 +116,8 @@ Found during implementation
      - ``reset_sweep_stream`` run
    * - I3. A branch link with several legs of two or more links needs a 36-cycle restore before every leg after the first, because each leg's second link overwrites the half that holds the branch link's partials. Saves and leaf loads add 24 cycles each, and the state unit is idle in all three. Link 0 with six legs of two links takes 1,266 cycles, and ``nest12``, the slowest accepted 12-link tree found by search, takes 1,493, over the limit of 1,200.
      - high
-     - The plan's overlapped steps play restores and saves inside ``FWD`` and leaf loads inside ``BWD``, which brings every accepted 12-link tree to 1,180 cycles or less in the model (``nest12`` 1,180, ``fan6x2`` 1,109). Open until the RTL has the change; the limit holds today for the four trees of the throughput figure.
-     - ``model/cycles.py``, ``model/slowest_tree.py`` and ``model/all_trees.py`` with and without ``--scheme overlap``; ``nest12`` and ``fan6x2`` in the ``trees`` run check results only
+     - Overlapped steps: restores and saves are played inside ``FWD`` and leaf loads inside ``BWD``, which brings every accepted 12-link tree to 1,186 cycles or less (``nest12`` 1,186, ``fan6x2`` 1,114).
+     - ``model/all_trees.py``; ``FIGURE pass_cycles`` of the ``workload`` run, which sends ``nest12`` and ``fan6x2`` back to back with the four other trees
    * - I4. In functional mode ``rst_n`` reached 490 registers through the reset synchronizers' scan bypass, which synthesis had mapped as an OA222 with a consensus term and merged into the logic behind, so that case analysis on ``scan_mode`` could not cut it.
      - medium
      - The bypass is an inverter and an OA22 cell of the kit inside the synchronizer wrapper, and synthesis keeps the wrapper whole.
@@ -145,20 +145,20 @@ Review of the overlapped steps
    * - O1. With both push descriptors of ``FWDS`` given at the step's start, the force store needs three: in ``nest12`` the last ``df_0`` tuples of ``FWDS(0)`` (57 rows) still take the port in cycles 0 to 5 of ``FWDS(1)``, so the tail of ``df_0`` would land in save slot 1, and ``BWDL(3)``, ``FWDRS(4)`` and ``FWDR(6)`` would read corrupt records.
      - high
      - A step's descriptors reach the force store 6 cycles after the step starts, in line with the pushes, so at most a running and a queued descriptor are live.
-     - model check of the live push records, shown failing with a store of one descriptor (``model/selftest.py``); RTL not built yet
+     - model check of the live push records, shown failing with a store of one descriptor (``model/selftest.py``); ``workload`` and ``trees`` runs, whose ``nest12`` has four such steps
    * - O2. The plan's Steps, Roles and Force store sections still said that a stream reads one record, that pops never meet the pushes of an earlier step, and that a step that streams ``df_p`` is followed by ``FORM``; and a forward step was said to last 54 cycles unless a restore lengthens it, although ``FWDS`` does too.
      - medium
      - The overlapped steps section names the sentences and table rows that it replaces when it is built, and gives the lengths of every variant.
-     - this document; the plan is rewritten with the RTL
+     - the plan's Steps, Roles, Force store and Cycle budget sections
    * - O3. Every interval in the table was one cycle above the pass length that the stated rules give, and the search quoted the pass length.
      - low
      - The table states that an interval is the pass length plus one, because the next pass is taken in the cycle after the hand-off.
-     - ``model/cycles.py``
+     - ``model/cycles.py``; ``FIGURE pass_cycles``
    * - O4. The tile row table grows from 231 rows to 615, which the plan did not size.
      - medium
      - Trial synthesis of the table alone, untimed: 1,632 cells (145 um2) at 231 rows and 6,100 cells (466 um2) at 615. The spine's utilization is derived again with the change.
-     - trial synthesis (run record of the overlapped steps); the floorplan check of the top once the RTL is built
+     - trial synthesis (run record of the overlapped steps); the top's floorplan check of its starting utilization
    * - O5. The plan left open which save slot a branch link takes when it is the last child of an open branch link, whether ``BWDL`` applies to a child of the base, how many pushes a row may hold, which force store flops are reset, and how the reader crosses between the records of a stream.
      - low
      - Stated: the parent still counts as open while its last child opens, so they take different slots; ``df_p`` streams only when the parent is a link; one push a row; every descriptor, phase and reader register is reset; the reader takes the records' words in order and stops at the stream's end.
-     - model (``analyze`` and the port check); RTL not built yet
+     - model (``analyze`` and the port check); ``trees`` and ``reset_mid`` runs
