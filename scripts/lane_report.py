@@ -1,9 +1,13 @@
 #!/usr/bin/env python3
-# usage: scripts/lane_report.py [LEVEL] [--period PS] [--threads N] [--out DIR]
+# usage: scripts/lane_report.py [LEVEL] [--period PS] [--threads N] [--out DIR] [--clones TABLE]
 #
 # A stage's share is the clock period minus the worst setup slack into its registers, over the period,
 # so it counts launch and capture latency, setup, uncertainty and derate, and 100% is zero slack.
 # The data column is the path alone, from the launching clock pin to the data pin.
+#
+# Registers copied in the RTL are listed from the clone table, each group with the placed slack that
+# justified it (from the run without the copy) and its placed slack now. Every register of the netlist
+# that has an equal twin, or that the layout added, must fall under a row of the table.
 import argparse
 import os
 import re
@@ -15,8 +19,10 @@ import cell_shares
 LOW = 70.0
 HIGH = 100.0
 
-# layout copies carry one of these in their names, the RTL's in a generate scope
-COPY_NAME = re.compile(r"(clone|_dup|dup_|split|_copy\b|\bg_copy\[)", re.I)
+TCL = os.path.join(os.path.dirname(os.path.abspath(__file__)), "lane_report.tcl")
+CLONE_TABLE = "runs/r04_clones.tsv"
+TABLE_COLUMNS = ("level", "kind", "group", "copies", "pattern", "run", "original", "original_bits", "slack_out_ps",
+                 "slack_in_ps")
 FLOW_SETTINGS = ("TECH_LEF", "SC_LEF_FILES", "ADDITIONAL_LEFS", "LIB_FILES", "ADDITIONAL_LIBS",
                  "SYNTH_SDC_FILE", "SET_RC_TCL")
 
@@ -117,11 +123,29 @@ def copies(level):
             for name in group:
                 found[name] = "twin"
     for name, _ in flops:
-        if COPY_NAME.search(name):
-            found.setdefault(name, "named")
         if name not in synthesized:
             found[name] = "layout"
-    return found
+    return found, [name for name, _ in flops]
+
+
+def read_clone_table(path):
+    if not os.path.isfile(path):
+        raise CheckError(f"missing clone table {path}")
+    lines = [line.rstrip("\n") for line in open(path) if line.strip() and not line.startswith("#")]
+    if not lines or tuple(lines[0].split("\t")) != TABLE_COLUMNS:
+        raise CheckError(f"{path} does not begin with the columns {' '.join(TABLE_COLUMNS)}")
+    rows = []
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if len(fields) != len(TABLE_COLUMNS) or fields[1] not in ("copy", "equal"):
+            raise CheckError(f"{path}: unparsed row {number}: {line}")
+        row = dict(zip(TABLE_COLUMNS, fields))
+        try:
+            row["regex"] = re.compile(row["pattern"])
+        except re.error as error:
+            raise CheckError(f"{path}: bad pattern in row {number}: {error}")
+        rows.append(row)
+    return TABLE_COLUMNS, rows
 
 
 def run_session(level, database, settings, args, clones=None):
@@ -136,7 +160,7 @@ def run_session(level, database, settings, args, clones=None):
     log = f"{out}/{database}.log"
     try:
         with open(log, "w") as handle:
-            result = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", "scripts/lane_report.tcl"],
+            result = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", TCL],
                                     stdout=handle, stderr=subprocess.STDOUT, env=environment,
                                     timeout=args.timeout)
     except subprocess.TimeoutExpired:
@@ -193,12 +217,26 @@ def main():
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=1800)
     parser.add_argument("--out", help="folder for the sessions' logs, build/LEVEL/lane_report by default")
+    parser.add_argument("--clones", default=CLONE_TABLE, help="clone table, runs/r04_clones.tsv by default")
     args = parser.parse_args()
     level = args.level
     settings = flow_settings(level)
     for name in ("final.def", "final.spef"):
         if not os.path.isfile(f"build/{level}/{name}"):
             raise CheckError(f"missing build/{level}/{name}")
+
+    # the clone table against the netlist, before the timing sessions
+    found, registers = copies(level)
+    _, table = read_clone_table(args.clones)
+    rows = [row for row in table if row["level"] == level]
+    members = {}
+    for row in rows:
+        members[row["group"]] = [name for name in registers if row["regex"].search(name)]
+        if not members[row["group"]]:
+            raise CheckError(f"clone table row '{row['group']}' matches no register of build/{level}/final.v")
+    covered = set(name for names in members.values() for name in names)
+    outside = sorted(name for name in found if name not in covered)
+    copied = [row for row in rows if row["kind"] == "copy"]
 
     # stages on the routed layout
     period, paths = parse_paths(run_session(level, "final", settings, args))
@@ -220,41 +258,66 @@ def main():
         mark = ""
         if not LOW <= share <= HIGH:
             mark = "  out of range"
-            failures.append(f"{lane} {stage} at {share:.1f}%")
+            failures.append(f"stage {lane} {stage} at {share:.1f}%, outside {LOW:.0f}% to {HIGH:.0f}%")
         print(f"{lane:34s} {stage:8s} {slack:8.1f} {data:8.1f} {share:6.1f}%  {end}{mark}")
     print(f"FIGURE lane_stage_share_max {worst_share:.1f}")
     print(f"FIGURE lane_stage_share_min {least_share:.1f}")
 
-    # copies: twins by data and clock, named as copies, or added by the layout
-    found = copies(level)
-    clones = sorted(found)
+    # copies from the table, and every twin or layout register under a row of it
+    clones = sorted(set(name for row in copied for name in members[row["group"]]))
     print(f"FIGURE lane_clones {len(clones)}")
-    if clones:
+    print(f"FIGURE lane_clone_groups {len(copied)}")
+    listed = sorted(set(clones) | set(outside))
+    placed = {}
+    if listed:
         placed_def = f"build/{level}/placed.def"
         if not os.path.isfile(placed_def):
             raise CheckError(f"missing {placed_def} for the clones' placed slack")
         if os.path.getmtime(placed_def) > os.path.getmtime(f"build/{level}/final.def"):
             print(f"note: {placed_def} is newer than final.def and may come from a later placement")
-        _, placed = parse_paths(run_session(level, "placed", settings, args, clones), strict=False)
-        # bits of one register are shown together, with their worst slack
-        groups = {}
-        for name in clones:
-            key = re.sub(r"\[\d+\]$", "", name.split("$")[0])
+        _, placed = parse_paths(run_session(level, "placed", settings, args, listed), strict=False)
+        for name in listed:
             if name not in placed:
                 raise CheckError(f"no placed slack reported for {name}")
-            into, out = (float("inf") if value is None else value for value in placed[name])
-            origin = found[name]
-            count, worst_in, worst_out, _ = groups.get(key, (0, float("inf"), float("inf"), origin))
-            groups[key] = (count + 1, min(worst_in, into), min(worst_out, out), origin)
-        print("cloned registers: placed slack into and out of each (ps), worst over its bits, inf where no path or not placed")
-        print(f"  {'register':56s} {'bits':>4s} {'in':>8s} {'out':>8s}  found as")
-        for key, (count, into, out, origin) in sorted(groups.items()):
-            print(f"  {key:56s} {count:4d} {into:8.1f} {out:8.1f}  {origin}")
+
+    def worst(names):
+        into = [placed[name][0] for name in names if placed[name][0] is not None]
+        out = [placed[name][1] for name in names if placed[name][1] is not None]
+        return (min(into) if into else None), (min(out) if out else None)
+
+    def text(value):
+        return "none" if value in (None, "none", "-") else "%.1f" % float(value)
+
+    if copied:
+        print("cloned registers: worst setup slack (ps) into and out of each group's registers, placed now and at")
+        print("placement of the RTL without the copies (the run), where the copies replace the registers named")
+        print(f"  {'group':38s} {'copies':>6s} {'bits':>5s} {'now in':>8s} {'now out':>8s}  {'then out':>8s} "
+              f"{'then in':>8s} {'bits':>5s}  registers replaced, run")
+        unneeded = 0
+        for row in copied:
+            into, out = worst(members[row["group"]])
+            print(f"  {row['group']:38s} {row['copies']:>6s} {len(members[row['group']]):5d} {text(into):>8s} {text(out):>8s}  "
+                  f"{text(row['slack_out_ps']):>8s} {text(row['slack_in_ps']):>8s} {row['original_bits']:>5s}  "
+                  f"{row['original']}, {row['run']}")
+            if row["slack_out_ps"] in ("", "-", "none"):
+                failures.append(f"clone group '{row['group']}' has no placed slack from a run without the copy")
+            elif float(row["slack_out_ps"]) >= 0.0:
+                unneeded += 1
+                print(f"    the registers replaced met timing at placement, so no slack called for this copy")
+        print(f"FIGURE lane_clone_groups_without_need {unneeded}")
     else:
         print("cloned registers: none")
+    for row in rows:
+        if row["kind"] == "equal":
+            print(f"equal registers without an RTL copy: {row['group']}, {len(members[row['group']])} bits")
+    for name in outside:
+        into, out = placed[name]
+        how = "has an equal twin" if found[name] == "twin" else "was added by the layout"
+        print(f"register outside the clone table: {name} {how}, placed slack in {text(into)} out {text(out)}")
+        failures.append(f"register {name} {how} but falls under no row of {args.clones}")
 
     for failure in failures:
-        print(f"lane report: FAIL stage {failure}, outside {LOW:.0f}% to {HIGH:.0f}%", file=sys.stderr)
+        print(f"lane report: FAIL {failure}", file=sys.stderr)
     return 1 if failures else 0
 
 
