@@ -1,22 +1,20 @@
 #!/usr/bin/env bash
-# Standard-cell power of the routed design in two windows of the system bench's workload run: a window
-# of back-to-back passes and the idle window that the bench marks. Each window is dumped as VCD by a
-# run of its own, and OpenROAD reports power at TT with the extracted parasitics of each level.
+# Standard-cell power of the routed design in two windows of the system bench's workload run: the
+# back-to-back passes from the first result header to the last, and the idle window that the bench
+# marks. OpenROAD reports power at TT with the extracted parasitics of each level.
 #
 # Verilator ran out of memory on the top and twelve tile netlists together (32 GB and still growing
-# after 17 minutes), so each level is taken on its own. The simulation runs the top's routed netlist
-# with the routed netlist of u_tile_0 and the RTL of the other eleven tiles. The top's cells are
-# reported with the tiles as macros, and the tile's cells from u_tile_0's activity, counted twelve
-# times. The run prints each tile's clock-enable duty in both windows, which shows how far the other
-# tiles follow u_tile_0.
+# after 17 minutes), so the levels are simulated apart. The top's routed netlist runs the workload
+# with the RTL of all twelve tiles, and every tile's ports are recorded at each clock. The tile's
+# routed netlist then replays each tile's record on its own, with its outputs compared against the RTL
+# tile's in every cycle of the window, so each tile is counted from its own activity.
 set -euo pipefail
 
 top=build/drnea
 tile=build/drnea_tile
 work=${POWER_WORK:-build/idle_power}
 lib_dir=${LIB_DIR:-$FLOW_HOME/platforms/asap7/lib/NLDM}
-threads=${POWER_THREADS:-2}
-full_passes=${POWER_FULL_PASSES:-2}
+threads=${POWER_THREADS:-3}
 bench_source=${POWER_BENCH:-tb/drnea_tb.sv}
 limit_pct=15.0
 tiles=12
@@ -26,7 +24,7 @@ fail() {
   exit 1
 }
 
-# --reuse-dumps takes the VCD files of an earlier run in the work folder and repeats only the power
+# --reuse-dumps takes the dumps of an earlier run in the work folder and repeats only the power
 reuse=0
 for argument in "$@"; do
   case $argument in
@@ -35,20 +33,51 @@ for argument in "$@"; do
   esac
 done
 
-for tool in verilator yosys openroad python3 timeout; do
+# POWER_IDLE_WINDOW=FROM:TO (ns) replaces the bench's idle window, to see the check fail on a busy one
+idle_window=${POWER_IDLE_WINDOW:-}
+if [ -n "$idle_window" ] && ! [[ $idle_window =~ ^[0-9]+(\.[0-9]+)?:[0-9]+(\.[0-9]+)?$ ]]; then
+  fail "POWER_IDLE_WINDOW must be FROM:TO in ns, not '$idle_window'"
+fi
+[ "$threads" -ge 1 ] 2>/dev/null || fail "POWER_THREADS must be a positive count"
+
+for tool in verilator yosys openroad python3 timeout xargs; do
   command -v $tool > /dev/null || fail "$tool is not on the path"
 done
 for file in $top/final.v $top/final.spef $tile/final.v $tile/final.spef $tile/views/drnea_tile.lef \
             $tile/views/drnea_tile_tt.lib $bench_source sim/ICGx1_ASAP7_75t_R.sv sim/fakeram_256x64.v \
             sim/fakeram_256x128.v sim/fakeregfile_128x64.v constraints/drnea.func.sdc \
-            constraints/drnea_tile.func.sdc scripts/idle_power.tcl rtl/drnea_pkg.sv rtl/drnea_ucode_pkg.sv; do
+            constraints/drnea_tile.func.sdc scripts/idle_power.tcl scripts/idle_power.py rtl/drnea_pkg.sv \
+            rtl/drnea_ucode_pkg.sv; do
   [ -s $file ] || fail "$file is missing or empty"
 done
-mkdir -p $work/lib $work/inputs
+mkdir -p $work/lib $work/inputs $work/records $work/tiles
 
 bench() {
   timeout ${POWER_SIM_TIMEOUT:-7200} $work/obj/Vdrnea_power_tb +test=workload +period_ns=1 \
     +verilator+rand+reset+2 +verilator+seed+1 "$@"
+}
+
+# build of a bench, again whenever one of its sources changes
+build() {
+  local name=$1 folder=$2 jobs=$3
+  shift 3
+  local stamp
+  stamp=$(cat "$@" | md5sum | cut -c1-32)
+  if [ -x $folder/V$name ] && [ "$(cat $folder.stamp 2>/dev/null)" = "$stamp" ]; then
+    return 0
+  fi
+  rm -rf $folder $folder.stamp
+  local start
+  start=$(date +%s)
+  # The data-flow graph optimization takes most of the verilation of a routed netlist, and far more
+  # than its share as the netlist grows, so it is left out. Optimized, the C++ of the netlists took
+  # over ten minutes a file, so it is compiled without.
+  verilator --binary --timing --trace --trace-underscore -fno-dfg -Wno-fatal -Wno-lint -Wno-style \
+    -Wno-MULTIDRIVEN --x-initial unique --x-assign unique -j $jobs --Mdir $folder \
+    -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --top-module $name "$@" > $folder.log 2>&1 \
+    || { tail -20 $folder.log; return 1; }
+  echo "idle power: $name built in $(( $(date +%s) - start )) s"
+  echo $stamp > $folder.stamp
 }
 
 simulate() {
@@ -58,22 +87,10 @@ simulate() {
   cp $tile/final.v $work/inputs/drnea_tile.v
   cp $tile/final.spef $work/inputs/drnea_tile.spef
   cp $tile/views/drnea_tile.lef $tile/views/drnea_tile_tt.lib $work/inputs/
+  grep -q '^module drnea ' $work/inputs/drnea.v || fail "no drnea module in the top netlist"
+  [ "$(grep -c '^ *drnea_tile u_tile_[0-9]* (' $work/inputs/drnea.v)" = $tiles ] \
+    || fail "the top netlist does not hold $tiles tile instances"
 
-  # u_tile_0 as its netlist, under a name of its own, and the other tiles as RTL
-  python3 - $work/inputs $work <<'PY'
-import re, sys
-inputs, work = sys.argv[1:3]
-tile = open(inputs + "/drnea_tile.v").read()
-tile, count = re.subn(r"^module drnea_tile \(", "module drnea_tile_gates (", tile, flags=re.M)
-if count != 1:
-    sys.exit("IDLE POWER FAIL: no single drnea_tile module in the tile netlist")
-open(work + "/drnea_tile_gates.v", "w").write(tile)
-top = open(inputs + "/drnea.v").read()
-top, count = re.subn(r"^(\s*)drnea_tile u_tile_0 \(", r"\1drnea_tile_gates u_tile_0 (", top, flags=re.M)
-if count != 1:
-    sys.exit("IDLE POWER FAIL: no single u_tile_0 in the top netlist")
-open(work + "/drnea_sim.v", "w").write(top)
-PY
   rtl_files="rtl/drnea_pkg.sv rtl/drnea_ucode_pkg.sv"
   for file in rtl/*.sv; do
     case $file in
@@ -95,290 +112,163 @@ PY
     mv $work/cells.v.part $work/cells.v
   fi
 
-  # bench wrapper
-  # The wrapper reports each result header from the bench's own record. In a dump run it writes the
-  # design's signals between two times, counts the cycles in which each tile's clock enable is high,
-  # and then stops the run.
-  cat > $work/drnea_power_tb.sv <<'EOF'
-`timescale 1ns/1ps
-module drnea_power_tb;
+  python3 scripts/idle_power.py benches $work/inputs/drnea_tile.v $work $tiles
 
-  drnea_tb u_bench ();
+  # Only the top's nets are traced, not the pins of every cell model, whose trace code was some 2 GB
+  # of C++, nor the RTL tiles, whose netlists are traced in their replays. The dumps are given pin
+  # names afterwards.
+  printf '`verilator_config\ntracing_off -file "*/cells.v"\ntracing_off -file "*/rtl/*"\n' > $work/top.vlt
+  printf '`verilator_config\ntracing_off -file "*/cells.v"\n' > $work/tile.vlt
 
-  int headers = 0;
-  always @(posedge u_bench.clk) begin
-    if (u_bench.hdr_cycle.num() != headers) begin
-      headers = u_bench.hdr_cycle.num();
-      $display("power: result header %0d at %0.3f ns", headers, $realtime);
-    end
-  end
+  # the top's bench and the tile's replay side by side, the replay on one job
+  top_jobs=$(( threads > 1 ? threads - 1 : 1 ))
+  build drnea_power_tb $work/obj $top_jobs $work/top.vlt $work/drnea_power_tb.sv $bench_source sim/ICGx1_ASAP7_75t_R.sv \
+    sim/fakeram_256x64.v sim/fakeram_256x128.v sim/fakeregfile_128x64.v $rtl_files $work/cells.v $work/inputs/drnea.v &
+  top_build=$!
+  build drnea_tile_replay $work/replay 1 $work/tile.vlt $work/drnea_tile_replay.sv sim/ICGx1_ASAP7_75t_R.sv $work/cells.v $work/inputs/drnea_tile.v &
+  replay_build=$!
+  top_status=0
+  replay_status=0
+  wait $top_build || top_status=$?
+  wait $replay_build || replay_status=$?
+  [ $top_status = 0 ] || fail "the top's netlist bench did not build"
+  [ $replay_status = 0 ] || fail "the tile's replay bench did not build"
 
-  logic [11:0] clk_en;
-  assign clk_en = {u_bench.dut.u_tile_11.clk_en, u_bench.dut.u_tile_10.clk_en, u_bench.dut.u_tile_9.clk_en,
-                   u_bench.dut.u_tile_8.clk_en, u_bench.dut.u_tile_7.clk_en, u_bench.dut.u_tile_6.clk_en,
-                   u_bench.dut.u_tile_5.clk_en, u_bench.dut.u_tile_4.clk_en, u_bench.dut.u_tile_3.clk_en,
-                   u_bench.dut.u_tile_2.clk_en, u_bench.dut.u_tile_1.clk_en, u_bench.dut.u_tile_0.clk_en};
-  bit counting = 0;
-  int cycles = 0;
-  int enabled [12];
-  always @(posedge u_bench.clk) begin
-    if (counting) begin
-      cycles++;
-      for (int index = 0; index < 12; index++) begin
-        if (clk_en[index] === 1'b1) enabled[index]++;
-      end
-    end
-  end
-
-  real dump_from;
-  real dump_to;
-  string dump_file;
-  string duty;
-  initial begin
-    if ($value$plusargs("dump_from_ns=%f", dump_from)) begin
-      if (!$value$plusargs("dump_to_ns=%f", dump_to) || !$value$plusargs("dump_file=%s", dump_file) || dump_to <= dump_from) begin
-        $fatal(1, "power: a dump needs +dump_to_ns after +dump_from_ns and +dump_file");
-      end
-      foreach (enabled[index]) enabled[index] = 0;
-      #(dump_from);
-      $dumpfile(dump_file);
-      $dumpvars(0, u_bench.dut);
-      counting = 1;
-      #(dump_to - dump_from);
-      $dumpflush;
-      duty = "";
-      foreach (enabled[index]) duty = {duty, $sformatf(" %0.1f", 100.0 * enabled[index] / cycles)};
-      $display("power: clock enable high in %0d cycles, %% by tile:%s", cycles, duty);
-      $display("power: dumped %0.3f to %0.3f ns", dump_from, $realtime);
-      $finish;
-    end
-  end
-
-endmodule
-EOF
-
-  # Only the nets are traced, not the pins of every cell model, whose trace code was some 2 GB of C++.
-  # The dumps are given pin names afterwards.
-  printf '`verilator_config\ntracing_off -file "*/cells.v"\n' > $work/trace.vlt
-
-  # build, again whenever a netlist or a model changes
-  sources="$work/trace.vlt $work/drnea_power_tb.sv $bench_source sim/ICGx1_ASAP7_75t_R.sv sim/fakeram_256x64.v sim/fakeram_256x128.v
-           sim/fakeregfile_128x64.v $rtl_files $work/cells.v $work/drnea_tile_gates.v $work/drnea_sim.v"
-  stamp=$(cat $sources | md5sum | cut -c1-32)
-  if [ ! -x $work/obj/Vdrnea_power_tb ] || [ "$(cat $work/build.stamp 2>/dev/null)" != "$stamp" ]; then
-    rm -rf $work/obj $work/build.stamp
-    start=$(date +%s)
-    # The data-flow graph optimization takes most of the verilation of a routed netlist, and far more
-    # than its share as the netlist grows, so it is left out. Optimized, the C++ of the netlists took
-    # over ten minutes a file, so it is compiled without.
-    verilator --binary --timing --trace --trace-underscore -fno-dfg -Wno-fatal -Wno-lint -Wno-style \
-      -Wno-MULTIDRIVEN --x-initial unique --x-assign unique -j $threads --Mdir $work/obj \
-      -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --top-module drnea_power_tb $sources > $work/build.log 2>&1 \
-      || { tail -20 $work/build.log; fail "the netlist bench did not build"; }
-    echo "idle power: bench built in $(( $(date +%s) - start )) s"
-    echo $stamp > $work/build.stamp
-  fi
-
-  # whole workload without a dump, for the windows
+  # whole workload without a dump, for the windows and the tiles' records
   start=$(date +%s)
-  bench > $work/whole.log 2>&1 || { tail -20 $work/whole.log; fail "the workload run on the netlist failed"; }
+  rm -f $work/records/*
+  bench +record_dir=$work/records > $work/whole.log 2>&1 || { tail -20 $work/whole.log; fail "the workload run on the netlist failed"; }
   echo "idle power: workload run in $(( $(date +%s) - start )) s"
   grep -q '^BENCH PASS$' $work/whole.log || { grep -m 10 'ERROR\|BENCH' $work/whole.log; fail "the workload run on the netlist did not pass"; }
-  idle_from=$(sed -n 's/^FIGURE idle_start_ns \([0-9]*\)$/\1/p' $work/whole.log)
-  idle_to=$(sed -n 's/^FIGURE idle_end_ns \([0-9]*\)$/\1/p' $work/whole.log)
+  record=$(grep '^power: recorded tile ports' $work/whole.log) || fail "the workload run wrote no tile record"
+  echo "idle power: ${record#power: }"
+  [[ $record =~ ,\ 0\ away\ from ]] || fail "tile inputs changed away from a rising edge, so a record cannot replay them"
+  for index in $(seq 0 $((tiles - 1))); do
+    [ -s $work/records/tile_$index.txt ] || fail "no record of tile $index"
+  done
+
+  # full load: every pass interval of the back-to-back run
   headers=$(sed -n 's/^power: result header [0-9]* at \([0-9.]*\) ns$/\1/p' $work/whole.log)
   header_count=$(echo "$headers" | grep -c . || true)
-  [ -n "$idle_from" ] && [ -n "$idle_to" ] || fail "no idle window in $work/whole.log"
-  [ $header_count -ge $((full_passes + 2)) ] || fail "$header_count result headers, too few for a window of $full_passes passes"
+  [ $header_count -ge 2 ] || fail "$header_count result headers, too few for a full-load window"
+  full_from=$(echo "$headers" | head -1)
+  full_to=$(echo "$headers" | tail -1)
+  if [ -n "$idle_window" ]; then
+    idle_from=${idle_window%:*}
+    idle_to=${idle_window#*:}
+    echo "idle power: idle window set by POWER_IDLE_WINDOW, not by the bench"
+  else
+    idle_from=$(sed -n 's/^FIGURE idle_start_ns \([0-9]*\)$/\1/p' $work/whole.log)
+    idle_to=$(sed -n 's/^FIGURE idle_end_ns \([0-9]*\)$/\1/p' $work/whole.log)
+    [ -n "$idle_from" ] && [ -n "$idle_to" ] || fail "no idle window in $work/whole.log"
+  fi
+  python3 -c "import sys; a, b, c, d = map(float, sys.argv[1:]); sys.exit(not (a < b and c < d))" \
+    $full_from $full_to $idle_from $idle_to || fail "a window ends before it starts"
+  echo "idle power: full-load window $full_from to $full_to ns ($((header_count - 1)) pass intervals between" \
+       "result headers 1 and $header_count), idle window $idle_from to $idle_to ns"
 
-  # full load: whole pass intervals in the middle of the back-to-back run
-  first=$(( (header_count - full_passes) / 2 ))
-  full_from=$(echo "$headers" | sed -n "${first}p")
-  full_to=$(echo "$headers" | sed -n "$((first + full_passes))p")
-  echo "idle power: full-load window $full_from to $full_to ns (result headers $first to $((first + full_passes)) of $header_count), idle window $idle_from to $idle_to ns"
-
-  rm -f $work/full.vcd $work/idle.vcd
+  # the top in both windows
+  start=$(date +%s)
+  rm -f $work/full.vcd $work/idle.vcd $work/tiles/*
   bench +dump_from_ns=$full_from +dump_to_ns=$full_to +dump_file=$work/full.vcd > $work/full.log 2>&1 &
   full_job=$!
   bench +dump_from_ns=$idle_from +dump_to_ns=$idle_to +dump_file=$work/idle.vcd > $work/idle.log 2>&1 &
   idle_job=$!
-  wait $full_job || { tail -5 $work/full.log; fail "the full-load dump run failed"; }
-  wait $idle_job || { tail -5 $work/idle.log; fail "the idle dump run failed"; }
+  full_status=0
+  idle_status=0
+  wait $full_job || full_status=$?
+  wait $idle_job || idle_status=$?
+  [ $full_status = 0 ] || { tail -5 $work/full.log; fail "the full-load dump run failed"; }
+  [ $idle_status = 0 ] || { tail -5 $work/idle.log; fail "the idle dump run failed"; }
   for window in full idle; do
     grep -q '^power: dumped' $work/$window.log || fail "the $window run stopped before its window ended"
     [ -s $work/$window.vcd ] || fail "$work/$window.vcd is missing or empty"
-  done
-
-  # the dump runs must follow the same course as the whole run
-  for window in full idle; do
-    expected=$(grep '^power: result header' $work/$window.log | tail -1)
-    grep -qxF "$expected" $work/whole.log || fail "the $window run departs from the whole run at '$expected'"
+    expected=$(grep '^power: result header' $work/$window.log | tail -1 || true)
+    if [ -n "$expected" ]; then
+      grep -qxF "$expected" $work/whole.log || fail "the $window run departs from the whole run at '$expected'"
+    fi
     grep '^power: clock enable high' $work/$window.log | sed "s/^power: /idle power: $window window, /"
   done
-  echo "idle power: dumps $(du -h $work/full.vcd | cut -f1) and $(du -h $work/idle.vcd | cut -f1), in $(( $(date +%s) - start )) s"
 
-  # Each net of the two netlists becomes the output pin that drives it. Loads take their driver's
-  # activity in the power analysis, so one pin a net is enough.
+  # each tile's netlist in both windows, from its own record
+  for index in $(seq 0 $((tiles - 1))); do
+    for window in full idle; do
+      eval "from=\$${window}_from to=\$${window}_to"
+      echo "$index $window $from $to"
+    done
+  done > $work/tiles/jobs.txt
+  xargs -P $threads -L 1 sh -c 'timeout ${POWER_SIM_TIMEOUT:-7200} "$0"/replay/Vdrnea_tile_replay +period_ns=1 \
+      +verilator+rand+reset+2 +verilator+seed+1 +record="$0"/records/tile_$1.txt +dump_from_ns=$3 +dump_to_ns=$4 \
+      +dump_file="$0"/tiles/$1_$2.vcd > "$0"/tiles/$1_$2.log 2>&1' $work < $work/tiles/jobs.txt \
+    || true
+  mismatched=""
+  while read -r index window from to; do
+    log=$work/tiles/${index}_$window.log
+    grep -q '^replay: dumped' $log || { tail -5 $log; fail "the replay of tile $index in the $window window failed"; }
+    [ -s $work/tiles/${index}_$window.vcd ] || fail "no dump of tile $index in the $window window"
+    result=$(grep '^replay: [0-9]* cycles compared' $log) || fail "no comparison in $log"
+    [[ $result =~ ,\ 0\ with\ other\ outputs,\ 0\ record ]] || mismatched="$mismatched $index/$window"
+  done < $work/tiles/jobs.txt
+  [ -z "$mismatched" ] || fail "replayed tile netlists departed from the RTL tiles in$mismatched (see $work/tiles)"
+  echo "idle power: $((2 * tiles)) tile replays matched the RTL tiles' outputs in every cycle of their windows"
+  echo "idle power: dumps and replays in $(( $(date +%s) - start )) s"
+
+  # Each net becomes the output pin that drives it.
+  models="$work/cells.v sim/fakeram_256x64.v sim/fakeram_256x128.v sim/fakeregfile_128x64.v sim/ICGx1_ASAP7_75t_R.sv $work/inputs/drnea_tile.v"
   for window in full idle; do
-    python3 - $work/$window.vcd $work/${window}_pins.vcd $work/cells.v sim/fakeram_256x64.v sim/fakeram_256x128.v \
-      sim/fakeregfile_128x64.v sim/ICGx1_ASAP7_75t_R.sv $work/inputs/drnea_tile.v -- \
-      drnea_power_tb/u_bench/dut=$work/inputs/drnea.v drnea_power_tb/u_bench/dut/u_tile_0=$work/inputs/drnea_tile.v <<'PY' \
-      || fail "the $window dump could not be given pin names"
-import re, shutil, sys
-
-source, target = sys.argv[1:3]
-split = sys.argv.index("--")
-model_files, scopes = sys.argv[3:split], dict(entry.split("=", 1) for entry in sys.argv[split + 1:])
-
-# output ports of every cell, memory, clock gate and tile
-outputs = {}
-for path in model_files:
-    text = open(path).read()
-    for match in re.finditer(r"^\s*module\s+(\S+?)\s*[#(;](.*?)^\s*endmodule", text, re.S | re.M):
-        names = re.findall(r"\boutput\b(?:\s+(?:reg|wire|logic))?\s*(?:\[[^\]]*\]\s*)?(\w+)", match.group(2))
-        outputs[match.group(1)] = set(names)
-outputs["drnea_tile_gates"] = outputs.get("drnea_tile", set())
-
-def net_name(text):
-    return text.strip().lstrip("\\").strip()
-
-def drivers(path):
-    text = open(path).read()
-    body = text[text.index(");") + 2:]
-    found = {}
-    for match in re.finditer(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", body, re.S | re.M):
-        master, instance, connections = match.groups()
-        if master not in outputs:
-            continue
-        instance = net_name(instance)
-        for pin, value in re.findall(r"\.(\w+)\s*\(\s*(\{[^}]*\}|[^()]*?)\s*\)", connections):
-            if pin not in outputs[master] or not value:
-                continue
-            if value.startswith("{"):
-                nets = [net_name(v) for v in value[1:-1].split(",")]
-                for index, net in enumerate(nets):
-                    found[net] = (instance, "%s[%d]" % (pin, len(nets) - 1 - index))
-            else:
-                found[net_name(value)] = (instance, pin)
-    if not found:
-        sys.exit("IDLE POWER FAIL: no driven net found in %s" % path)
-    return found
-
-maps = {scope: drivers(path) for scope, path in scopes.items()}
-moved = {scope: {} for scope in scopes}
-
-# The simulator dumps the clocks, which the bench drives from delays, with no change after the first
-# value, and the ungated tree shares their codes. Those codes are dropped, so that the clock network
-# takes its activity from the clock definitions.
-with open(source) as vcd:
-    header = []
-    for line in vcd:
-        header.append(line)
-        if line.startswith("$enddefinitions"):
-            break
-clocks = set()
-stack = []
-for line in header:
-    words = line.split()
-    if words[:1] == ["$scope"]:
-        stack.append(words[2])
-    elif words[:1] == ["$upscope"]:
-        stack.pop()
-    elif words[:1] == ["$var"] and "/".join(stack) in scopes and words[4] in ("clk", "cfg_clk"):
-        clocks.add(words[3])
-if len(clocks) < 2:
-    sys.exit("IDLE POWER FAIL: no clk and cfg_clk in %s" % source)
-
-stack = []
-with open(source) as vcd, open(target, "w") as out:
-    for line in vcd:
-        words = line.split()
-        if words[:1] == ["$var"] and words[3] in clocks:
-            continue
-        if words[:1] == ["$scope"]:
-            stack.append(words[2])
-        elif words[:1] == ["$upscope"]:
-            path = "/".join(stack)
-            for instance, pins in moved.get(path, {}).items():
-                out.write("$scope module %s $end\n" % instance)
-                for code, pin in pins:
-                    out.write("$var wire 1 %s %s $end\n" % (code, pin))
-                out.write("$upscope $end\n")
-            stack.pop()
-        elif words[:1] == ["$var"] and words[2] == "1":
-            path = "/".join(stack)
-            if path in maps and words[4] in maps[path]:
-                instance, pin = maps[path][words[4]]
-                moved[path].setdefault(instance, []).append((words[3], pin))
-                continue
-        out.write(line)
-        if words[:1] == ["$enddefinitions"]:
-            break
-    shutil.copyfileobj(vcd, out)
-for scope in scopes:
-    count = sum(len(pins) for pins in moved[scope].values())
-    if count == 0:
-        sys.exit("IDLE POWER FAIL: no net of %s in %s" % (scope, source))
-    print("idle power: %s, %d nets of %s given their driver pins" % (target, count, scope))
-PY
+    python3 scripts/idle_power.py pins $work/$window.vcd $work/${window}_pins.vcd $models -- \
+      drnea_power_tb/u_bench/dut=$work/inputs/drnea.v || fail "the $window dump could not be given pin names"
   done
+  while read -r index window from to; do
+    echo "$work/tiles/${index}_$window.vcd $work/tiles/${index}_${window}_pins.vcd"
+  done < $work/tiles/jobs.txt \
+    | xargs -P $threads -L 1 sh -c 'python3 scripts/idle_power.py pins $0 $1 '"$models"' -- \
+        drnea_tile_replay/u_tile='"$work"'/inputs/drnea_tile.v > $1.log 2>&1 || { cat $1.log; exit 255; }' \
+    || fail "a tile dump could not be given pin names"
+  rm -f $work/tiles/*_full.vcd $work/tiles/*_idle.vcd
   echo "$full_from $full_to $idle_from $idle_to" > $work/windows.txt
 }
 
 if [ $reuse = 1 ]; then
   for file in $work/inputs/drnea.v $work/inputs/drnea.spef $work/inputs/drnea_tile.v $work/inputs/drnea_tile.spef \
               $work/inputs/drnea_tile.lef $work/inputs/drnea_tile_tt.lib $work/full_pins.vcd $work/idle_pins.vcd \
-              $work/windows.txt; do
+              $work/windows.txt $work/tiles/jobs.txt; do
     [ -s $file ] || fail "$file is missing, so the dumps cannot be reused"
   done
+  while read -r index window from to; do
+    [ -s $work/tiles/${index}_${window}_pins.vcd ] || fail "no dump of tile $index in the $window window to reuse"
+  done < $work/tiles/jobs.txt
 else
   simulate
 fi
-read full_from full_to idle_from idle_to < $work/windows.txt
 
-# power at TT, one session for each level
+# Power at TT, one session for the top and the tiles' dumps shared among the others, one thread each.
+# A tile's report takes about two minutes whatever its dump, so the sessions are what the run time is.
 start=$(date +%s)
-for level in top tile; do
-  POWER_WORK=$work POWER_LEVEL=$level POWER_THREADS=1 timeout ${POWER_STA_TIMEOUT:-5400} \
-    openroad -exit -no_init scripts/idle_power.tcl > $work/power_$level.log 2>&1 &
-  eval ${level}_job=$!
+rm -f $work/power_*.log
+POWER_WORK=$work POWER_LEVEL=top POWER_THREADS=1 timeout ${POWER_STA_TIMEOUT:-5400} \
+  openroad -exit -no_init scripts/idle_power.tcl > $work/power_top.log 2>&1 &
+top_job=$!
+sessions=$(( threads > 1 ? threads - 1 : 1 ))
+tile_jobs=""
+for session in $(seq 0 $((sessions - 1))); do
+  dumps=$(awk -v n=$sessions -v s=$session '(NR - 1) % n == s { printf "%s:%s ", $1, $2 }' $work/tiles/jobs.txt)
+  POWER_WORK=$work POWER_LEVEL=tile POWER_THREADS=1 POWER_TILE_DUMPS="$dumps" timeout ${POWER_STA_TIMEOUT:-5400} \
+    openroad -exit -no_init scripts/idle_power.tcl > $work/power_tiles_$session.log 2>&1 &
+  tile_jobs="$tile_jobs $!"
 done
-wait $top_job || { tail -20 $work/power_top.log; fail "the power run of the top failed"; }
-wait $tile_job || { tail -20 $work/power_tile.log; fail "the power run of the tile failed"; }
+failed=""
+wait $top_job || failed="$failed top"
+for job in $tile_jobs; do
+  wait $job || failed="$failed tiles"
+done
+[ -z "$failed" ] || { tail -20 $work/power_*.log; fail "power runs failed:$failed"; }
+cat $work/power_tiles_*.log > $work/power_tiles.log
 echo "idle power: power runs in $(( $(date +%s) - start )) s"
 
-python3 - $work $limit_pct $tiles $full_from $full_to $idle_from $idle_to <<'PY'
-import re, sys
-work = sys.argv[1]
-limit = float(sys.argv[2])
-tiles = int(sys.argv[3])
-full_from, full_to, idle_from, idle_to = (float(v) for v in sys.argv[4:8])
-print("FIGURE full_window_ns %.0f" % (full_to - full_from))
-print("FIGURE idle_window_ns %.0f" % (idle_to - idle_from))
-cells = {}
-for window in ("full", "idle"):
-    cells[window] = 0.0
-    for level, count in (("top", 1), ("tile", tiles)):
-        text = open("%s/power_%s.log" % (work, level)).read()
-        pattern = r"^power %s %s total ([-\d.e+]+) macro ([-\d.e+]+) pad ([-\d.e+]+) annotated (\d+) unannotated (\d+)$" % (level, window)
-        match = re.search(pattern, text, re.M)
-        if not match:
-            sys.exit("IDLE POWER FAIL: no %s figures of the %s in %s/power_%s.log" % (window, level, work, level))
-        total, macro, pad = (float(v) for v in match.groups()[:3])
-        annotated, unannotated = (int(v) for v in match.groups()[3:])
-        power = total - macro - pad
-        cells[window] += count * power
-        print("FIGURE %s_%s_cell_power_mw %.4f" % (window, level, 1e3 * power))
-        if level == "top":
-            print("FIGURE %s_top_macro_power_mw %.4f" % (window, 1e3 * macro))
-        print("FIGURE %s_%s_pins_annotated %d" % (window, level, annotated))
-        print("FIGURE %s_%s_pins_unannotated %d" % (window, level, unannotated))
-    print("FIGURE %s_cell_power_mw %.4f" % (window, 1e3 * cells[window]))
-if cells["full"] <= 0:
-    sys.exit("IDLE POWER FAIL: full-load power is %g W" % cells["full"])
-ratio = 100.0 * cells["idle"] / cells["full"]
-print("FIGURE idle_to_full_pct %.2f" % ratio)
-if ratio > limit:
-    sys.exit("IDLE POWER FAIL: idle power is %.2f%% of full load, above %.1f%%" % (ratio, limit))
-print("IDLE POWER PASS")
-PY
+echo "idle power: method: the top's routed netlist ran the workload with RTL tiles, whose ports were recorded,"
+echo "idle power: and each tile's routed netlist replayed its own record, so every tile counts its own activity"
+echo "idle power: left out: memories and tile macro views, and glitches, since the simulation has zero delay;"
+echo "idle power: clock nets ahead of the gates take the clock definitions' activity, and the replayed tile"
+echo "idle power: inputs change at the falling edge, half a cycle after they did in the workload run"
+python3 scripts/idle_power.py figures $work $limit_pct $tiles

@@ -16,7 +16,7 @@ foreach vt {RVT LVT SLVT} {
   read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_TT_nldm_220123.lib
 }
 
-# The top takes the tiles as macros and the tile takes the activity of u_tile_0.
+# The top takes the tiles as macros. The tile session takes each tile's replay in turn.
 set memories {fakeram_256x64 fakeram_256x128 fakeregfile_128x64}
 switch $level {
   top {
@@ -31,9 +31,12 @@ switch $level {
     set ::clock_tree_built 1
     read_sdc constraints/drnea.func.sdc
     read_spef $snapshot/drnea.spef
-    set scope drnea_power_tb/u_bench/dut
     set macros [concat [get_cells -filter "ref_name =~ fake*"] [get_cells -filter "ref_name == drnea_tile"]]
     set expected 21
+    set dumps {}
+    foreach window {full idle} {
+      lappend dumps [list top $window drnea_power_tb/u_bench/dut $work/${window}_pins.vcd]
+    }
   }
   tile {
     read_verilog $snapshot/drnea_tile.v
@@ -41,9 +44,13 @@ switch $level {
     set ::clock_tree_built 1
     read_sdc constraints/drnea_tile.func.sdc
     read_spef $snapshot/drnea_tile.spef
-    set scope drnea_power_tb/u_bench/dut/u_tile_0
     set macros {}
     set expected 0
+    set dumps {}
+    foreach entry $::env(POWER_TILE_DUMPS) {
+      lassign [split $entry :] tile window
+      lappend dumps [list tile_$tile $window drnea_tile_replay/u_tile $work/tiles/${tile}_${window}_pins.vcd]
+    }
   }
   default {
     error "idle power: level $level is neither top nor tile"
@@ -51,6 +58,9 @@ switch $level {
 }
 if {[llength $macros] != $expected} {
   error "idle power: [llength $macros] macros in the $level, not $expected"
+}
+if {[llength $dumps] == 0} {
+  error "idle power: no dumps given to the $level session"
 }
 
 proc group_total {report group} {
@@ -67,11 +77,12 @@ proc read_report {file} {
   return $text
 }
 
-# each window replaces the activity of every pin that the other annotated
+# each dump replaces the activity of every pin that the one before annotated
 set counts {}
-foreach window {full idle} {
-  set prefix $work/${level}_$window
-  read_vcd -scope $scope $work/${window}_pins.vcd
+foreach dump $dumps {
+  lassign $dump name window scope file
+  set prefix $work/${name}_$window
+  read_vcd -scope $scope $file
   report_activity_annotation > ${prefix}_annotation.txt
   report_power -digits 6 > ${prefix}_power.rpt
 
@@ -80,7 +91,7 @@ foreach window {full idle} {
     error "idle power: no annotation counts in ${prefix}_annotation.txt"
   }
   if {$annotated == 0} {
-    error "idle power: no pin of the $level was annotated in the $window window"
+    error "idle power: no pin of $name was annotated in the $window window"
   }
   lappend counts $annotated
 
@@ -102,8 +113,8 @@ foreach window {full idle} {
   if {abs($macro_sum - $macro) > 0.01 * abs($macro) + 1e-9} {
     error "idle power: the macro group ($macro W) is not the sum of the memories and tiles ($macro_sum W)"
   }
-  puts "power $level $window total $total macro $macro pad $pad annotated $annotated unannotated $unannotated"
+  puts "power $name $window total $total macro $macro pad $pad annotated $annotated unannotated $unannotated"
 }
-if {[lindex $counts 0] != [lindex $counts 1]} {
-  error "idle power: the windows annotate different pins ($counts)"
+if {[llength [lsort -unique $counts]] != 1} {
+  error "idle power: the dumps annotate different pin counts ($counts)"
 }
