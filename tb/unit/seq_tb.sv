@@ -47,7 +47,7 @@ module seq_tb;
   logic [4:0] ld_link, ld_parent, wr_link;
   logic [71:0] base_acc;
   logic stream_start, pop, push_desc, push, res_write;
-  logic [7:0] stream_base, push_base;
+  logic [7:0] stream_base, stream_second_base, push_base;
   logic [4:0] stream_words, push_tuples, res_link;
   logic [11:0] active, tile_clk_en;
   logic running, run_ctx;
@@ -69,7 +69,7 @@ module seq_tb;
     .st_valid, .st_a_select_early(st_a_select), .st_a_early, .st_b_group, .st_b_member, .st_first, .st_w,
     .ld_start, .ld_kind, .ld_link, .ld_parent, .ld_par_fwd, .ld_leaf, .ld_leaf_fwd, .ld_last,
     .swap, .wr_start, .wr_link, .base_acc, .pass_start, .st_sat(1'b0), .st_ovf(1'b0),
-    .stream_start, .stream_base, .stream_words, .pop, .push_desc, .push_base, .push_tuples, .push,
+    .stream_start, .stream_base, .stream_second_base, .stream_words, .pop, .push_desc, .push_base, .push_tuples, .push,
     .active, .res_write_early(res_write), .res_link_early(res_link), .tile_clk_en, .tile_res_sat(12'h000), .tile_res_ovf(12'h000),
     .done_valid, .done_ctx, .done_links, .done_col0, .done_ncols, .done_reason, .done_ovf,
     .done_sat, .done_tag, .done_ready(1'b1), .ev_refused
@@ -104,6 +104,7 @@ module seq_tb;
   string steps [$];
   int    interlock_waits = 0;
   int    pushes = 0;
+  int    pops = 0;
   int    swaps = 0;
   int    loads = 0;
   int    writes = 0;
@@ -138,32 +139,34 @@ module seq_tb;
     st = template_of(int'(dut.next_head.state_row), 1'b0);
     case (tt)
       TT_IDLE: s = (st == ST_IDLE) ? string'("LOAD") : string'("LEAD");
-      TT_FWD_REV, TT_FWD_PRI:
-        s = $sformatf("FWD%s %0d r0=%s r1=%0d p=%0d", when(tt == TT_FWD_PRI, "p"), dut.next_step.link,
-                      slot_text(8'(dut.next_step.base_r0), dut.next_step.r0_zero),
-                      dut.next_step.base_r1, dut.next_step.push_base);
-      TT_RESTORE:
-        s = $sformatf("RST %0d r1=%0d s=%0d", dut.next_step.link, dut.next_step.base_r1, dut.next_step.stream_base);
-      TT_SAVE:
-        s = $sformatf("SAVE %0d r0=%0d p=%0d", dut.next_step.link, dut.next_step.base_r0, dut.next_step.push_base);
+      TT_FWD_REV, TT_FWD_PRI, TT_FWDR_REV, TT_FWDR_PRI, TT_FWDS_REV, TT_FWDS_PRI, TT_FWDRS_REV, TT_FWDRS_PRI: begin
+        s = "FWD";
+        if (tt == TT_FWDR_REV || tt == TT_FWDR_PRI || tt == TT_FWDRS_REV || tt == TT_FWDRS_PRI)
+          s = {s, "R"};
+        if (tt == TT_FWDS_REV || tt == TT_FWDS_PRI || tt == TT_FWDRS_REV || tt == TT_FWDRS_PRI)
+          s = {s, "S"};
+        if (tt == TT_FWD_PRI || tt == TT_FWDR_PRI || tt == TT_FWDS_PRI || tt == TT_FWDRS_PRI)
+          s = {s, "p"};
+        s = $sformatf("%s %0d r0=%s r1=%0d", s, dut.next_step.link,
+                      slot_text(8'(dut.next_step.base_r0), dut.next_step.r0_zero), dut.next_step.base_r1);
+      end
       TT_FORM: begin
-        s = $sformatf("FORM %0d r0=%0d r1=%0d s=%0d", dut.next_step.link, dut.next_step.base_r0,
-                      dut.next_step.base_r1, dut.next_step.stream_base);
+        s = $sformatf("FORM %0d r0=%0d r1=%0d", dut.next_step.link, dut.next_step.base_r0, dut.next_step.base_r1);
         if (dut.next_step.base_r2 != dut.next_step.base_r0 || !dut.next_step.leaf_load)
           s = {s, " bad-r2"};
       end
-      default: begin
-        s = $sformatf("BWD%s %0d r0=%0d r1=%0d", when(tt == TT_BWD_PRI, "p"), dut.next_step.link,
-                      dut.next_step.base_r0, dut.next_step.base_r1);
+      TT_BWD_REV, TT_BWD_PRI, TT_BWDL_REV, TT_BWDL_PRI: begin
+        s = $sformatf("BWD%s%s %0d r0=%0d r1=%s", when(tt == TT_BWDL_REV || tt == TT_BWDL_PRI, "L"),
+                      when(tt == TT_BWD_PRI || tt == TT_BWDL_PRI, "p"), dut.next_step.link, dut.next_step.base_r0,
+                      dut.next_step.r1_no_write ? "-" : $sformatf("%0d", dut.next_step.base_r1));
         if (dut.next_step.leaf_load)
           s = {s, $sformatf(" r2=%0d", dut.next_step.base_r2)};
         s = {s, when(dut.next_step.add_zero, " a=z"), when(!dut.next_step.add_zero && dut.next_step.add_fin, " a=f"),
              when(!dut.next_step.add_zero && !dut.next_step.add_fin, " a=s")};
-        if (dut.next_step.stream_en)
-          s = {s, $sformatf(" s=%0d", dut.next_step.stream_base)};
         if (dut.next_step.add_zero != dut.next_step.r1_no_write)
           s = {s, " bad-nw"};
       end
+      default: s = $sformatf("template %0d", tt);
     endcase
     if (st == ST_FWD_REV || st == ST_FWD_PRI)
       s = {s, when(st == ST_FWD_PRI, " | sFp"), when(st == ST_FWD_REV, " | sF")};
@@ -191,12 +194,21 @@ module seq_tb;
     // pass_start reaches the tiles' port registers 4 cycles after the clock enables
     if (op_pass_start)
       check(cycle - enable_cycle == 2, $sformatf("pass_start %0d cycles after the clock enables", cycle - enable_cycle));
+    // stream and push descriptors at the force store ports go with the step launched last, and one in the
+    // cycle of a launch with the step before it
+    if (stream_start && steps.size() != 0)
+      steps[$] = {steps[$], stream_words == 5'd18 ? $sformatf(" | s=%0d,%0d/18", stream_base, stream_second_base)
+                                                : $sformatf(" | s=%0d/%0d", stream_base, stream_words)};
+    if (push_desc && steps.size() != 0)
+      steps[$] = {steps[$], $sformatf(" | p=%0d/%0d", push_base, push_tuples)};
     if (dut.launch)
       steps.push_back(describe());
     if (dut.next_valid && dut.next_head.wait_result && out_busy && dut.state == 3'd4 && !dut.address_run)
       interlock_waits++;
     if (push)
       pushes++;
+    if (pop)
+      pops++;
     swaps += int'(swap);
     loads += int'(ld_start);
     writes += int'(wr_start);
@@ -235,6 +247,20 @@ module seq_tb;
         end
         if (op[TOP_VALID_LSB] && op[TOP_WB_KIND_LSB +: 2] == 2'(WB_VSTORE) && op[TOP_WB_ROLE_LSB +: 2] == 2'd1)
           check(op_wb_kind[2*l +: 2] == (dut.step.r1_no_write ? 2'(WB_NONE) : 2'(WB_VSTORE)), "R1 write enable");
+
+        // vectors of the other roles: restores write R0, saves and forward rows read R1, leaf loads write R2
+        if (op[TOP_VALID_LSB] && op_valid[l] && op[TOP_WB_KIND_LSB +: 2] == 2'(WB_VSTORE)) begin
+          if (op[TOP_WB_ROLE_LSB +: 2] == 2'd0)
+            check(op_wb_vec[3*l +: 3] == 3'(dut.step.base_r0 + op[TOP_WB_IDX_LSB +: 3]), "R0 write vector");
+          if (op[TOP_WB_ROLE_LSB +: 2] == 2'd1 && !dut.step.r1_no_write)
+            check(op_wb_vec[3*l +: 3] == 3'(dut.step.base_r1 + op[TOP_WB_IDX_LSB +: 3]), "R1 write vector");
+          if (op[TOP_WB_ROLE_LSB +: 2] == 2'd2)
+            check(op_wb_vec[3*l +: 3] == 3'(dut.step.base_r2 + op[TOP_WB_IDX_LSB +: 3]), "R2 write vector");
+        end
+        if (op[TOP_VALID_LSB] && op_valid[l] && !op[TOP_ADDEND_LSB] && op[TOP_SRC_KIND_LSB +: 2] == 2'(SRC_VSTORE)
+            && op[TOP_SRC_ROLE_LSB +: 2] == 2'd1)
+          check(op_src_kind[2*l +: 2] == 2'(SRC_VSTORE)
+                && op_src_vec[3*l +: 3] == 3'(dut.step.base_r1 + op[TOP_SRC_IDX_LSB +: 3]), "R1 operand vector");
       end
 
   function automatic logic [143:0] joints(input int parent [], input int prismatic []);
@@ -246,9 +272,11 @@ module seq_tb;
   endfunction
 
   task automatic run_pass(input string name, input logic ctx, input int links, input int col0, input int ncols,
-                          input int tag, input int reason, input string expect_steps [], input int saves);
+                          input int tag, input int reason, input string expect_steps [], input int saves,
+                          input int popped);
     int n_steps;
     int start_pushes;
+    int start_pops;
     int start_refused;
     int start_swaps;
     int start_loads;
@@ -257,6 +285,7 @@ module seq_tb;
     start_loads = loads;
     start_writes = writes;
     start_pushes = pushes;
+    start_pops = pops;
     start_refused = refused_events;
     steps.delete();
     res_links.delete();
@@ -281,6 +310,7 @@ module seq_tb;
       check(!(steps[k] != expect_steps[k]), $sformatf("%s step %0d:\n  got      %s\n  expected %s", name, k, steps[k], expect_steps[k]));
     if (reason == 0) begin
       check(!(pushes - start_pushes != 12 * links + 24 * saves), $sformatf("%s: %0d pushes", name, pushes - start_pushes));
+      check(pops - start_pops == popped, $sformatf("%s: %0d pops, expected %0d", name, pops - start_pops, popped));
       // LOAD and the 2n state tasks swap, every task is loaded, every forward task written
       check(swaps - start_swaps == 2 * links + 1 && loads - start_loads == 2 * links && writes - start_writes == links,
             $sformatf("%s: %0d swaps, %0d loads, %0d writes", name, swaps - start_swaps, loads - start_loads,
@@ -301,48 +331,65 @@ module seq_tb;
   string chain_steps [] = '{
     "LOAD ld=F0",
     "LEAD | sF ld=F1.pf",
-    "FWD 0 r0=z r1=0 p=0 | sFp ld=F2.pf w0",
-    "FWDp 1 r0=0 r1=4 p=9 | sF ld=B2.l.lf.L w1",
-    "FWD 2 r0=4 r1=0 p=18 | sB g=116 t=134 a=122 ld=B1.L w2",
-    "FORM 2 r0=0 r1=2 s=18 W",
-    "BWD 2 r0=0 r1=2 a=f s=9 | sBp g=134 t=128 a=122 ld=B0",
-    "BWDp 1 r0=2 r1=0 a=f s=0 | sB g=128 t=z a=z",
-    "BWD 0 r0=0 r1=2 a=z"
+    "FWD 0 r0=z r1=0 | sFp ld=F2.pf w0 | p=0/12",
+    "FWDp 1 r0=0 r1=4 | sF ld=B2.l.lf.L w1 | p=9/12",
+    "FWD 2 r0=4 r1=0 | sB g=116 t=134 a=122 ld=B1.L w2 | p=18/12",
+    "FORM 2 r0=0 r1=2 W | s=18/9",
+    "BWD 2 r0=0 r1=2 a=f | sBp g=134 t=128 a=122 ld=B0 | s=9/9",
+    "BWDp 1 r0=2 r1=0 a=f | sB g=128 t=z a=z | s=0/9",
+    "BWD 0 r0=0 r1=- a=z"
   };
 
   string star_steps [] = '{
     "LOAD ld=F0",
     "LEAD | sF ld=F1.pf",
-    "FWD 0 r0=z r1=0 p=0 | sF ld=F2 w0",
-    "FWD 1 r0=0 r1=4 p=9 | sF ld=F3 w1",
-    "FWD 2 r0=0 r1=4 p=18 | sF ld=B3.l.lf.L w2",
-    "FWD 3 r0=0 r1=4 p=27 | sB g=116 t=140 a=122 ld=B2.l w3",
-    "FORM 3 r0=0 r1=4 s=27 W",
-    "BWD 3 r0=0 r1=4 a=f s=0 | sB g=116 t=140 a=140 ld=B1.l",
-    "FORM 2 r0=2 r1=4 s=18",
-    "BWD 2 r0=2 r1=4 r2=0 a=s s=9 | sB g=116 t=140 a=140 ld=B0",
+    "FWD 0 r0=z r1=0 | sF ld=F2 w0 | p=0/12",
+    "FWD 1 r0=0 r1=4 | sF ld=F3 w1 | p=9/12",
+    "FWD 2 r0=0 r1=4 | sF ld=B3.l.lf.L w2 | p=18/12",
+    "FWD 3 r0=0 r1=4 | sB g=116 t=140 a=122 ld=B2.l w3 | p=27/12",
+    "FORM 3 r0=0 r1=4 W | s=27/9",
+    "BWDL 3 r0=0 r1=4 r2=2 a=f | sB g=116 t=140 a=140 ld=B1.l | s=18,0/18",
+    "BWD 2 r0=2 r1=4 r2=0 a=s | sB g=116 t=140 a=140 ld=B0 | s=9/9",
     "BWD 1 r0=0 r1=4 a=s | sB g=140 t=z a=z",
-    "BWD 0 r0=4 r1=0 a=z"
+    "BWD 0 r0=4 r1=- a=z"
   };
 
   string tree_steps [] = '{
     "LOAD ld=F0",
     "LEAD | sF ld=F1.pf",
-    "FWD 0 r0=z r1=0 p=0 | sF ld=F2.pf w0",
-    "SAVE 0 r0=0 p=216 w1",
-    "FWD 1 r0=0 r1=4 p=9 | sFp ld=F3",
-    "FWDp 2 r0=4 r1=0 p=18 | sF ld=F4 w2",
-    "FWD 3 r0=4 r1=0 p=27 | sFp ld=B4.l.lf.L w3",
-    "RST 4 r1=0 s=216 w4",
-    "FWDp 4 r0=0 r1=4 p=36 | sBp g=116 t=140 a=122 ld=B3.l.L",
-    "FORM 4 r0=0 r1=4 s=36 W",
-    "BWDp 4 r0=0 r1=4 a=f s=0 | sB g=116 t=146 a=122 ld=B2.l",
-    "FORM 3 r0=2 r1=6 s=27",
-    "BWD 3 r0=2 r1=6 a=f s=9 | sBp g=116 t=146 a=146 ld=B1",
-    "FORM 2 r0=0 r1=6 s=18",
+    "FWDS 0 r0=z r1=0 | sF ld=F2.pf w0 | p=216/24 | p=0/12",
+    "FWD 1 r0=0 r1=4 | sFp ld=F3 w1 | p=9/12",
+    "FWDp 2 r0=4 r1=0 | sF ld=F4 w2 | p=18/12",
+    "FWD 3 r0=4 r1=0 | sFp ld=B4.l.lf.L w3 | p=27/12",
+    "FWDRp 4 r0=0 r1=4 | sBp g=116 t=140 a=122 ld=B3.l.L w4 | s=216,225/18 | p=36/12",
+    "FORM 4 r0=0 r1=4 W | s=36/9",
+    "BWDLp 4 r0=0 r1=4 r2=2 a=f | sB g=116 t=146 a=122 ld=B2.l | s=27,0/18",
+    "BWDL 3 r0=2 r1=6 r2=0 a=f | sBp g=116 t=146 a=146 ld=B1 | s=18,9/18",
     "BWDp 2 r0=0 r1=6 a=s | sB g=146 t=140 a=140 ld=B0",
     "BWD 1 r0=6 r1=4 a=s | sB g=140 t=z a=z",
-    "BWD 0 r0=4 r1=0 a=z"
+    "BWD 0 r0=4 r1=- a=z"
+  };
+
+  string nest_steps [] = '{
+    "LOAD ld=F0",
+    "LEAD | sF ld=F1.pf",
+    "FWDS 0 r0=z r1=0 | sFp ld=F2.pf w0 | p=216/24 | p=0/12",
+    "FWDp 1 r0=0 r1=4 | sF ld=F3 w1 | p=9/12",
+    "FWD 2 r0=4 r1=0 | sF ld=F4 w2 | p=18/12",
+    "FWD 3 r0=4 r1=0 | sFp ld=F5.pf w3 | p=27/12",
+    "FWDRSp 4 r0=0 r1=4 | sF ld=F6.pf w4 | s=216,225/18 | p=234/24 | p=36/12",
+    "FWD 5 r0=4 r1=0 | sFp ld=F7 w5 | p=45/12",
+    "FWDp 6 r0=0 r1=4 | sFp ld=B7.l.lf.L w6 | p=54/12",
+    "FWDRp 7 r0=4 r1=0 | sBp g=116 t=146 a=122 ld=B6.l.L w7 | s=234,243/18 | p=63/12",
+    "FORM 7 r0=0 r1=6 W | s=63/9",
+    "BWDLp 7 r0=0 r1=6 r2=2 a=f | sBp g=116 t=128 a=122 ld=B5 | s=54,36/18",
+    "BWDp 6 r0=2 r1=0 a=f | sB g=128 t=146 a=146 ld=B4.L | s=45/9",
+    "BWD 5 r0=0 r1=6 a=s | sBp g=146 t=140 a=122 ld=B3.l.L",
+    "BWDLp 4 r0=6 r1=4 r2=0 a=f | sB g=116 t=146 a=122 ld=B2.l | s=27,0/18",
+    "BWDL 3 r0=0 r1=6 r2=2 a=f | sB g=116 t=146 a=146 ld=B1 | s=18,9/18",
+    "BWD 2 r0=2 r1=6 a=s | sBp g=146 t=140 a=140 ld=B0",
+    "BWDp 1 r0=6 r1=4 a=s | sB g=140 t=z a=z",
+    "BWD 0 r0=4 r1=- a=z"
   };
 
   string none [] = '{};
@@ -387,27 +434,30 @@ module seq_tb;
     table0 = joints('{31, 0, 1}, '{0, 1, 0});
     table1 = joints('{31, 0, 0, 0}, '{0, 0, 0, 0});
     table_valid = 2'b11;
-    run_pass("chain", 1'b0, 3, 0, 2, 16'h0c01, 0, chain_steps, 0);
+    run_pass("chain", 1'b0, 3, 0, 2, 16'h0c01, 0, chain_steps, 0, 36);
     // the star follows while the chain's message is still going out
-    run_pass("star", 1'b1, 4, 0, 4, 16'h0c02, 0, star_steps, 0);
+    run_pass("star", 1'b1, 4, 0, 4, 16'h0c02, 0, star_steps, 0, 48);
     check(interlock_waits != 0, "the backward sweep never waited for the output stream");
 
     table0 = joints('{31, 0, 1, 1, 0}, '{0, 0, 1, 0, 1});
-    run_pass("tree", 1'b0, 5, 1, 4, 16'h0c03, 0, tree_steps, 1);
+    run_pass("tree", 1'b0, 5, 1, 4, 16'h0c03, 0, tree_steps, 1, 84);
+    // a link that restores and saves (FWDRS), and a branch link under a branch link's last child
+    table1 = joints('{31, 0, 1, 1, 0, 4, 5, 4}, '{0, 1, 0, 0, 1, 0, 1, 1});
+    run_pass("nest", 1'b1, 8, 0, 8, 16'h0c05, 0, nest_steps, 2, 144);
 
     // refusals
     table1 = joints('{31, 31, 0, 1}, '{0, 0, 0, 0});
-    run_pass("quadruped order", 1'b1, 4, 0, 2, 16'h0e03, 3, none, 0);
+    run_pass("quadruped order", 1'b1, 4, 0, 2, 16'h0e03, 3, none, 0, 0);
     table1 = joints('{31, 0, 1, 2, 2, 1, 0}, '{0, 0, 0, 0, 0, 0, 0});
-    run_pass("three open branches", 1'b1, 7, 0, 2, 16'h0e04, 4, none, 0);
-    run_pass("counts", 1'b1, 7, 5, 3, 16'h0e02, 2, none, 0);
+    run_pass("three open branches", 1'b1, 7, 0, 2, 16'h0e04, 4, none, 0, 0);
+    run_pass("counts", 1'b1, 7, 5, 3, 16'h0e02, 2, none, 0, 0);
     table_valid = 2'b01;
-    run_pass("table invalid", 1'b1, 7, 5, 3, 16'h0e01, 1, none, 0);
+    run_pass("table invalid", 1'b1, 7, 5, 3, 16'h0e01, 1, none, 0, 0);
 
     // a refusal by the counts stops the walks that began with the take, and the next pass follows at once
     table0 = joints('{31, 0, 1}, '{0, 1, 0});
-    run_pass("counts before a chain", 1'b0, 3, 2, 2, 16'h0e05, 2, none, 0);
-    run_pass("chain after a count refusal", 1'b0, 3, 0, 2, 16'h0c04, 0, chain_steps, 0);
+    run_pass("counts before a chain", 1'b0, 3, 2, 2, 16'h0e05, 2, none, 0, 0);
+    run_pass("chain after a count refusal", 1'b0, 3, 0, 2, 16'h0c04, 0, chain_steps, 0, 36);
 
     // compute resets in the first walk, in the second and in the last cycle of the walks, each followed by
     // a whole pass
@@ -416,7 +466,7 @@ module seq_tb;
       after = reset_points[i];
       reset_in_walk(3, after);
       run_pass($sformatf("chain after a reset %0d cycles into the walks", after), 1'b0, 3, 0, 2, 16'h0c10 + after, 0,
-               chain_steps, 0);
+               chain_steps, 0, 36);
     end
 
     $display("seq_tb: %0d checks, %0d errors", checks, errors);
