@@ -7,6 +7,7 @@ module fstore_tb;
   logic [11:0] active;
   logic stream_start;
   logic [7:0] stream_base;
+  logic [7:0] stream_second_base;
   logic [4:0] stream_words;
   logic pop;
   logic push_desc;
@@ -29,6 +30,7 @@ module fstore_tb;
     .active,
     .stream_start,
     .stream_base,
+    .stream_second_base,
     .stream_words,
     .pop,
     .push_desc,
@@ -78,7 +80,7 @@ module fstore_tb;
   endfunction
 
   // tile values pushed for each record: value[tuple][tile]
-  logic [23:0] pushed [2][24][12];
+  logic [23:0] pushed [5][24][12];
 
   task automatic idle_inputs();
     stream_start = 1'b0;
@@ -121,11 +123,27 @@ module fstore_tb;
               $sformatf("%s tile %0d tuple %0d: %h", name, t, tuple, fin_data[24*t +: 24]));
   endtask
 
-  // pops: one every cycle from start + 4, or with random gaps
-  task automatic stream(input int record, input int base, input int tuples, input bit gaps, input string name);
+  // A stream of one record reads from its first base alone, so the second base is random. In a stream of two
+  // records, tuples 0 to 11 come from the first and 12 to 23 from the second.
+  task automatic start_stream(input int base, input int second, input int words);
     stream_start = 1'b1;
     stream_base = 8'(base);
-    stream_words = 5'(tuples * 3 / 4);
+    stream_second_base = words == 18 && second >= 0 ? 8'(second) : 8'($urandom);
+    stream_words = 5'(words);
+  endtask
+
+  function automatic int record_of(input int first, input int second, input int tuple);
+    return (second >= 0 && tuple >= 12) ? second : first;
+  endfunction
+
+  function automatic int tuple_of(input int second, input int tuple);
+    return (second >= 0 && tuple >= 12) ? tuple - 12 : tuple;
+  endfunction
+
+  // pops: one every cycle from start + 4, or with random gaps
+  task automatic stream2(input int record, input int base, input int second_record, input int second_base,
+                         input int tuples, input bit gaps, input string name);
+    start_stream(base, second_base, tuples * 3 / 4);
     tick();
     stream_start = 1'b0;
     repeat (3) tick();
@@ -138,10 +156,14 @@ module fstore_tb;
       pop = 1'b1;
       tick();
       pop = 1'b0;
-      check_fin(record, q, name);
+      check_fin(record_of(record, second_record, q), tuple_of(second_record, q), name);
     end
     tick();
     check(fin_valid == '0, $sformatf("%s fin_valid after the last pop", name));
+  endtask
+
+  task automatic stream(input int record, input int base, input int tuples, input bit gaps, input string name);
+    stream2(record, base, -1, tuples == 24 ? base + 9 : -1, tuples, gaps, name);
   endtask
 
   initial begin
@@ -149,6 +171,7 @@ module fstore_tb;
     rst_n = 1'b0;
     active = '1;
     stream_base = '0;
+    stream_second_base = '0;
     stream_words = '0;
     push_base = '0;
     push_tuples = '0;
@@ -189,13 +212,9 @@ module fstore_tb;
     stream(1, 216, 24, 1'b1, "save with gaps");
 
     // a new stream drops the reads of the one it replaces
-    stream_start = 1'b1;
-    stream_base = 8'd216;
-    stream_words = 5'd18;
+    start_stream(216, 225, 18);
     tick();
-    stream_start = 1'b1;
-    stream_base = 8'd27;
-    stream_words = 5'd9;
+    start_stream(27, -1, 9);
     tick();
     stream_start = 1'b0;
     repeat (3) tick();
@@ -206,10 +225,72 @@ module fstore_tb;
       check_fin(0, q, "restarted stream");
     end
 
-    // six columns: the stopped tiles' outputs are dropped, and they get no fin_valid
-    active = 12'h03f;
+    // two records of one step: the save slot, then df a cycle later into the queued descriptor, pushed back to back
     push_desc = 1'b1;
-    push_base = 8'd9;
+    push_base = 8'd234;
+    push_tuples = 5'd24;
+    tick();
+    push_base = 8'd45;
+    push_tuples = 5'd12;
+    for (int q = 0; q < 36; q++) begin
+      drive_push(q < 24 ? 2 : 3, q < 24 ? q : q - 24);
+      tick();
+      push_desc = 1'b0;
+    end
+    idle_inputs();
+    repeat (2) tick();
+    check_memory(2, 234, 24, "save record of a step with two");
+    check_memory(3, 45, 12, "df record of a step with two");
+
+    // streams of two records: a leaf's df then its parent's, and the two halves of a save slot
+    stream2(3, 45, 0, 27, 24, 1'b0, "two records back to back");
+    stream2(3, 45, 0, 27, 24, 1'b1, "two records with gaps");
+    stream2(0, 27, 3, 45, 24, 1'b0, "two records, second below first");
+    stream(2, 234, 24, 1'b0, "save slot 1 back to back");
+    stream(2, 234, 24, 1'b1, "save slot 1 with gaps");
+
+    // a two-record stream replaced by another in its first pops
+    start_stream(45, 27, 18);
+    tick();
+    stream_start = 1'b0;
+    repeat (3) tick();
+    repeat (2) begin
+      pop = 1'b1;
+      tick();
+      pop = 1'b0;
+    end
+    stream2(0, 27, 3, 45, 24, 1'b0, "two records after a restart");
+
+    // A compute reset in the middle of a push record and of a stream. The next record and stream must
+    // start from an idle force store.
+    push_desc = 1'b1;
+    push_base = 8'd234;
+    push_tuples = 5'd24;
+    tick();
+    push_base = 8'd54;
+    push_tuples = 5'd12;
+    for (int q = 0; q < 5; q++) begin
+      drive_push(4, q);
+      tick();
+      push_desc = 1'b0;
+    end
+    push = 1'b0;
+    start_stream(45, 27, 18);
+    tick();
+    stream_start = 1'b0;
+    repeat (3) tick();
+    repeat (3) begin
+      pop = 1'b1;
+      tick();
+      pop = 1'b0;
+    end
+    rst_n = 1'b0;
+    repeat (2) tick();
+    rst_n = 1'b1;
+    tick();
+    check(fin_valid == '0, "fin_valid after a reset");
+    push_desc = 1'b1;
+    push_base = 8'd63;
     push_tuples = 5'd12;
     tick();
     push_desc = 1'b0;
@@ -219,8 +300,25 @@ module fstore_tb;
     end
     idle_inputs();
     repeat (2) tick();
-    check_memory(0, 9, 12, "six columns");
-    stream(0, 9, 12, 1'b0, "six columns");
+    check_memory(0, 63, 12, "df record after a reset");
+    stream(0, 63, 12, 1'b0, "df after a reset");
+    stream2(0, 63, 3, 45, 24, 1'b0, "two records after a reset");
+
+    // six columns: the stopped tiles' outputs are dropped, and they get no fin_valid
+    active = 12'h03f;
+    push_desc = 1'b1;
+    push_base = 8'd9;
+    push_tuples = 5'd12;
+    tick();
+    push_desc = 1'b0;
+    for (int q = 0; q < 12; q++) begin
+      drive_push(4, q);
+      tick();
+    end
+    idle_inputs();
+    repeat (2) tick();
+    check_memory(4, 9, 12, "six columns");
+    stream(4, 9, 12, 1'b0, "six columns");
 
     // Against the rule, a record is pushed while a stream pops one tuple a cycle. The writes take the
     // memory port, the reads fall behind the pops, and the popped tuples must then be wrong.
@@ -231,9 +329,7 @@ module fstore_tb;
       push_tuples = 5'd12;
       tick();
       push_desc = 1'b0;
-      stream_start = 1'b1;
-      stream_base = 8'd216;
-      stream_words = 5'd18;
+      start_stream(216, 225, 18);
       for (int c = 0; c < 28; c++) begin
         if (c < 12)
           drive_push(0, c);
