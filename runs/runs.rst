@@ -86,6 +86,16 @@ One row for each run that decided something. ``signoff.csv`` holds the main figu
      - 0 router markers, deck clean
      - 20,214 tile and 84,682 top synthesized
      - 
+   * - r08_floorplan
+     - both levels, 73.44 um tile, overlapped steps
+     - GDS, tile whole sign-off, flat timing, own checks
+     - +25.9 tile (sign-off); +19.7 (flat)
+     - 0
+     - +10.4 tile; +9.8 (flat)
+     - routed after the M6 and M7 adjustment was cut to 10%
+     - tile 0 router markers, deck clean
+     - 20,181 tile; 86,997 top instances synthesized
+     - 2,863 tile synthesized
    * - r09_views
      - both levels, rebuild on the RTL of ``dad9f90``
      - hand-off views of each mode and corner, chip-level check of the views
