@@ -80,7 +80,7 @@ Second review
      - ``refuse_order`` case
    * - S2. A star needed ten 24-cycle restores, and the 13 correction products a link were left out of the count, about 1,250 cycles in all.
      - high
-     - A link writes its partials to the half that its parent did not, so a restore is needed only when that half was overwritten; the star and the leg-by-leg quadruped need none. Corrections are scheduled in the microprogram and counted. A tree whose branch link has several legs of two or more links still restores for every leg after the first: link 0 with six legs of two takes 1,266 cycles, which stays open.
+     - A link writes its partials to the half that its parent did not, so a restore is needed only when that half was overwritten; the star and the leg-by-leg quadruped need none. Corrections are scheduled in the microprogram and counted. A tree whose branch link has several legs of two or more links still restores for every leg after the first: link 0 with six legs of two took 1,266 cycles, until the overlapped steps of I3 brought it to 1,114.
      - cycle model; ``FIGURE pass_cycles``
    * - S3. A tile stopped in a narrower second pass kept reporting the first pass's saturation.
      - medium
