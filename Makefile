@@ -21,8 +21,10 @@ synth-top:
 views-tile: gds-tile
 	$(LEVEL_MAKE) DESIGN_CONFIG=flow/drnea_tile/config.mk views
 
+# SIGNOFF_FLAGS='--record --release' applies the release bars in the same runs
+SIGNOFF_FLAGS ?= --record
 signoff-tile: views-tile
-	signoff run signoff/drnea_tile.toml --out build/signoff_tile -j 8 --record
+	signoff run signoff/drnea_tile.toml --out build/signoff_tile -j 8 $(SIGNOFF_FLAGS)
 
 place-top: synth-top views-tile
 	$(LEVEL_MAKE) DESIGN_CONFIG=flow/drnea/config.mk place
@@ -57,7 +59,7 @@ flat-timing: gds-top
 	$(LEVEL_MAKE) DESIGN_CONFIG=flow/drnea/config.mk flat-timing
 
 signoff-top: gds-top
-	signoff run signoff/drnea.toml --out build/signoff_top -j 8 --record
+	signoff run signoff/drnea.toml --out build/signoff_top -j 8 $(SIGNOFF_FLAGS)
 
 # one whole sign-off at a time: the tile's first, then the top's, then the project's own checks
 signoff: signoff-tile
