@@ -53,7 +53,7 @@ The chip reads ``NAME.lef`` with the kit's LEFs, and in each timing session the 
 - ``rst_n`` in functional mode takes ``set_max_delay 1000 -ignore_clock_latency`` from its source to the macro's pin and ``set_false_path -hold`` (see Exceptions). In shift mode it is held high.
 - The clock crossings' exceptions need nothing at the chip.
 
-The arrival is taken with the SDC's ``BUFx4_ASAP7_75t_R`` driving the clock pin. A slower clock edge at the pin lengthens the macro's tree a little, so the chip's clock should reach the pin with a slew of about 20 ps at SS, as that driver gives. Measured on the layout of r09:
+Each Liberty view has its ``.arrival`` file beside it, which gives for each clock the early and late arrival, in ps, from the clock pin to the register that the port delays count from, and that register's name. The chip must take the arrivals from the files handed off with the views it reads. The arrival is taken with the SDC's ``BUFx4_ASAP7_75t_R`` driving the clock pin. A slower clock edge at the pin lengthens the macro's tree a little, so the chip's clock should reach the pin with a slew of about 20 ps at SS, as that driver gives. On the layouts of r09, which are older than those of the release, the files gave:
 
 .. list-table::
    :header-rows: 1
@@ -80,32 +80,44 @@ Both modes give the same arrivals. ``scripts/view_check.tcl`` applies exactly th
 Exceptions
 ----------
 
-The tile's constraints have no exceptions. The model writer drops every exception that has ``-to`` or ``-through``. The top's are:
+An extracted timing model keeps no exception with ``-to`` or ``-through``, and a view is written for one mode, under that mode's case analysis. The table lists every exception and case analysis of the hand-off constraints that a view does not carry as written, with its effect on the chip's timing of the macro's ports. "Pessimistic" means that the view reads worse than flat timing of the same layout. The tile's constraints have no path exceptions, only the case analysis on ``scan_en``, and its views read 3.0 to 49.7 ps worse than flat at every port (r09).
 
 .. list-table::
    :header-rows: 1
+   :widths: 26 22 36 16
 
    * - Exception (mode)
      - In the views
      - Effect on the chip's timing
-   * - ``set_max_delay 1000 -ignore_clock_latency`` from ``cfg_clk`` to ``clk`` (both)
+     - Shown by
+   * - ``set_max_delay 1000 -ignore_clock_latency`` and ``set_false_path -hold`` from ``cfg_clk`` to ``clk`` (both modes)
      - dropped
-     - none. It bounds only register-to-register crossings inside the macro, which sign-off and flat timing check. Apart from ``rst_n``, each port's checks and arcs are against one clock, so no port path crosses clocks.
-   * - ``set_false_path -hold`` from ``cfg_clk`` to ``clk`` (both)
+     - None. They bound only register-to-register crossings inside the macro, which sign-off and flat timing check. Apart from ``rst_n``, each port's checks and arcs are against one clock, so no port path crosses clocks.
+     - view check, r09: every ``clk`` and ``cfg_clk`` port group 1.0 to 31.8 ps pessimistic
+   * - the same pair from ``clk`` to ``cfg_clk`` (both modes)
      - dropped
      - none, as above
-   * - ``set_max_delay 1000 -ignore_clock_latency`` from ``clk`` to ``cfg_clk``, and ``set_false_path -hold`` (both)
-     - dropped
-     - none, as above
-   * - ``set_max_delay 1000 -ignore_clock_latency`` from ``rst_n`` to every register (func)
-     - replaced: the setup checks of ``rst_n`` are taken from a second model written from ideal clocks
-     - With the model's own checks, which subtract the clock tree's latency, the chip's latency-free bound read 317.5 ps (SS) and 167.5 ps (FF) better than flat timing, so such a view is optimistic and is not handed off. With the checks from ideal clocks the view reads 16.8 ps (SS) and 8.4 ps (FF) worse than flat (r09).
-   * - ``set_false_path -hold`` from ``rst_n`` (func)
+     - as above
+   * - ``set_max_delay 1000 -ignore_clock_latency`` from ``rst_n`` to every register (``func``)
+     - replaced: the setup checks of ``rst_n`` come from a second model written with ideal clocks
+     - Pessimistic by 16.8 ps at SS and 8.4 ps at FF. The model's own checks subtract the clock tree's latency, and under the chip's latency-free bound they read 317.5 ps (SS) and 167.5 ps (FF) optimistic, so such a view is not handed off.
+     - view check, r09, failing with the model's own checks and passing with those from ideal clocks
+   * - ``set_false_path -hold`` from ``rst_n`` (``func``)
      - kept: ``rst_n`` has no hold check
-     - none; the chip applies it too
-   * - ``set_case_analysis 1`` on ``rst_n`` (shift)
+     - none, provided that the chip applies the same exception
+     - r09: no hold check on ``rst_n`` in flat timing or in the view
+   * - ``set_case_analysis 1`` on ``rst_n`` (``shift``)
      - the shift views have no arc on ``rst_n``
-     - none while the chip holds ``rst_n`` high in shift mode
+     - none while the chip holds ``rst_n`` high in shift mode, and optimistic otherwise, since no check of ``rst_n`` is then made
+     - r09: no check on ``rst_n`` in shift mode, flat or view
+   * - ``set_case_analysis`` on ``scan_en`` and ``scan_mode`` (0 in ``func``, 1 in ``shift``)
+     - each mode has views of its own, written under its constants
+     - None when the chip reads the view of the mode that it times. The functional view lacks the shift mode's arc from ``cfg_rst_n`` to ``cfg_ack`` through the synchronizer's bypass and read it 5,590.5 ps against 1,656.0 ps flat, which is optimistic, so it must never stand in for the shift view.
+     - view check, r09
+   * - 10% derate on the memory macros (both modes)
+     - inside the model
+     - none at the ports: no port path passes a memory, and the chip must not apply it again
+     - r09, memory column of the view check
 
 ``flow/scripts/views.tcl`` finds a port that needs checks from ideal clocks by itself: an input without an input delay whose timed paths start unclocked, which at the top is ``rst_n`` alone.
 
@@ -122,16 +134,16 @@ The macro is a 2:1 rectangle. All signal ports and both clocks lie on the west e
 Power
 -----
 
-One supply (VDD, VSS). The static IR-drop budget is 2.5% of the supply for the macro as a whole, shared as 1.0% inside each tile and 1.5% in the top's grid, assuming 1.5 mW for each memory. The supply pins are the M9 straps, 1.6 um wide, VDD and VSS every 21.6 um across the die (24 straps a net). The chip must feed them so that the drop at the macro's pins stays within the chip's own share.
+One supply (VDD, VSS). The static IR-drop budget is 2.5% of the supply for the macro as a whole, shared as 1.0% inside each tile and 1.5% in the top's grid, assuming 1.5 mW for each memory. The tile's sign-off measured 0.16% inside the tile (r08), and the release sign-off gives the drop in the top's grid as RELEASE-FIGURE. The supply pins are the M9 straps, 1.6 um wide, VDD and VSS every 21.6 um across the die (24 straps a net). The chip must feed them so that the drop at the macro's pins stays within the chip's own share.
 
 Clocks and resets
 -----------------
 
-``clk`` (1.0 GHz) and ``cfg_clk`` (200 MHz) are asynchronous. The macro's own clock tree balances its registers, including those inside the tiles, to one mean arrival. The port budgets (450 ps outside on the streams, 2.0 ns on the register port) count from that mean arrival, as given above under Reading the views in.
+``clk`` (1.0 GHz) and ``cfg_clk`` (200 MHz) are asynchronous. The macro's own clock tree balances its registers, including those inside the tiles, to one mean arrival, and the tiles' trees add 263.2 to 282.8 ps behind their clock pins at SS (r08), which the top's tree allows for. The port budgets of each mode are given in the specification, section Port budgets (450 ps outside on the streams and 2,000 ps on the register port in functional mode). They count from that mean arrival, as given above under Reading the views in.
 
 ``rst_n`` and ``cfg_rst_n`` are asynchronous, active low, and synchronized inside. Their minimum lengths are in the interface specification.
 
 Test
 ----
 
-In shift mode ``scan_en`` and ``scan_mode`` are 1 and both clocks run at 100 MHz. Nine chains: chains 0 to 7 shift on ``clk`` through the tiles and the top's registers, chain 8 on ``cfg_clk``. Each ``scan_out`` follows its ``scan_in`` after as many cycles as its chain has flops. The tester holds ``rst_n`` high while it shifts. Capture patterns are not provided. In functional mode the scan ports carry nothing. Chains 0 to 7 are timed there with 100 ps outside the macro, so the chip drives and takes them from registers beside the west edge, and chain 8 with the register port's 2.0 ns.
+In shift mode ``scan_en`` and ``scan_mode`` are 1 and both clocks run at 100 MHz. Nine chains: chains 0 to 7 shift on ``clk``, each through three of the tiles' chains and then the top's own registers, and chain 8 on ``cfg_clk``. Their order is given in the specification, section Scan. Each ``scan_out`` follows its ``scan_in`` after as many cycles as its chain has flops. The tester holds ``rst_n`` high while it shifts. Capture patterns are not provided. In functional mode the scan ports carry nothing. Chains 0 to 7 are timed there with 100 ps outside the macro, so the chip drives and takes them from registers beside the west edge, and chain 8 with the register port's 2.0 ns.
