@@ -1,164 +1,198 @@
 Design review
 =============
 
-The plan was reviewed twice by engineers who had only the requirements and the plan, and who worked concrete cases through it. Its change to overlapped steps was reviewed once more in the same way, with the requirements, the changed plan and the interface specification. Every finding below was checked and the plan changed as stated. The last column names the test or run that covers it. Tests are named by their testbench run (``+test=NAME``) or their reference model check.
+The plan was reviewed twice by engineers who had only the requirements and the plan, and who worked concrete cases through it. Its change to overlapped steps was reviewed once more in the same way, with the requirements, the changed plan and the interface specification. Every finding below was checked and the plan changed as stated. For each finding the table names the test or run that covers it and gives its state. Tests are named by their testbench run (``+test=NAME``), their unit bench or their reference model check, and runs by their run record. A finding is closed when its fix is in the design and its covering test or check passed, on the RTL with the overlapped steps or, for a layout finding, on the layouts of the run named. No finding is open.
 
 First review
 ------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 8 40 22
+   :widths: 28 7 36 21 8
 
    * - Failing case
      - Severity
      - Fix
      - Covered by
+     - State
    * - R1. The transform correction used the link's own force. In a 3-link chain dtau_0/dq_1 was +1.536 against -2.956 by finite differences, and 55 of 144 dtau/dq entries of a 12-link chain were wrong.
      - high
      - The state unit runs a nominal backward sweep and gives the tiles ``K = X_j' (S ×* F_j)`` with ``F_j`` the subtree force; tile ``j`` adds it into its parent's sum.
      - finite-difference check of the model on chain, star, quadruped and two-branch trees, and its failure with ``--wrong-correction``; testbench against the model
+     - closed
    * - R2. A two-lane state unit could not keep pace with the tiles (23 cycles a link against 19).
      - high
      - The state unit has LANES lanes and forms B, which takes 48 multiply-accumulates a link off every tile.
      - cycle model; ``FIGURE pass_cycles``
+     - closed
    * - R3. A star (link 0 with eleven leaves) read, added and wrote the parent's entry in a single-port memory at every sibling.
      - medium
      - Running sums of the parent and of open branch links stay in the tile's vector store.
      - cycle model and the workload run over chain, star, quadruped and two-branch trees
+     - closed
    * - R4. A closed root clock gate kept a tile out of reset, and a ``clk_en`` captured behind the gate could never reopen it.
      - high
      - Every gate enable is ORed with reset, the tile registers ``clk_en`` and ``rst_n`` on its ungated clock, ``scan_en`` drives the test enables.
-     - four-state reset simulation; reset runs from a random start with every tile idle
+     - four-state reset simulation of the routed netlists; ``reset_mid`` run, which starts from random flop contents
+     - closed
    * - R5. ``in_ready`` and ``cfg_ack`` completed a beat after reset was asserted.
      - low
      - ``in_ready``, ``out_valid`` and ``cfg_ack`` are ANDed with their domain's raw reset pin; the path has a written timing reason.
-     - reset run that asserts each reset in every cycle of a transfer
+     - ``reset_sweep_reg`` and ``reset_sweep_stream`` runs, which assert each reset in every cycle of a transfer
+     - closed
    * - R6. Saturation of an intermediate inside a tile was never reported.
      - medium
      - Sticky saturation and overflow bits in every tile, cleared at pass start, ORed into the pass status.
-     - ``sat_intermediate`` case
+     - ``sat_intermediate`` and ``tile_saturate_only`` in the ``saturate`` run
+     - closed
    * - R7. Trees that need a third branch save slot were rejected silently.
      - medium
      - The parent table is checked at pass start, and a tree with more than two open branch links is refused with reason 4.
-     - ``refuse_open`` and ``branch2_nested`` cases
+     - ``refuse_open`` in the ``refuse`` run, ``branch2_nested`` in the ``workload`` run
+     - closed
    * - R8. A table write to a busy context blocked the register port, and a pass could run on a half-written table.
      - medium
      - A table-valid bit per context, refusal with reason 1, and writes to a context in use acknowledged and discarded with an error flag.
-     - register race run
+     - ``races`` run
+     - closed
    * - R9. A backward link cannot issue in 14 cycles with one accumulator a lane.
      - low
      - The cycle model schedules the real rows.
      - cycle model
+     - closed
    * - R10. Register-file rows aligned to three-word groups needed 144 of 128 words.
      - medium
      - Register-file entries take 5 words, written with the mask.
-     - ``chain24`` case
+     - ``chain24`` in the ``trees`` run
+     - closed
    * - R11. Four lane stages could not each reach 70% of the period.
      - high
      - Two stages: Booth products with compression, then final add, rounding and accumulation.
      - lane report on the placed tile
+     - closed
    * - R12. Per-column broadcast clones had no slack to justify them.
      - low
      - One issue register drives all tiles through buffers; a register is cloned only where placed slack shows the need.
      - lane report's clone list
+     - closed
 
 Second review
 -------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 8 40 22
+   :widths: 28 7 36 21 8
 
    * - Failing case
      - Severity
      - Fix
      - Covered by
+     - State
    * - S1. A quadruped numbered joint by joint (hips, then thighs, then knees) has no branch link, so it passed the open-branch check, but link 4 found link 3's partials in place of link 0's and the result was wrong with a clean status.
      - high
      - A link's parent must be the base, the link before it, or an open branch link, or the pass is refused with reason 3.
-     - ``refuse_order`` case
+     - ``refuse_order`` in the ``refuse`` run
+     - closed
    * - S2. A star needed ten 24-cycle restores, and the 13 correction products a link were left out of the count, about 1,250 cycles in all.
      - high
-     - A link writes its partials to the half that its parent did not, so a restore is needed only when that half was overwritten; the star and the leg-by-leg quadruped need none. Corrections are scheduled in the microprogram and counted. A tree whose branch link has several legs of two or more links still restores for every leg after the first: link 0 with six legs of two took 1,266 cycles, until the overlapped steps of I3 brought it to 1,114.
+     - A link writes its partials to the half that its parent did not, so a restore is needed only when that half was overwritten; the star and the leg-by-leg quadruped need none. Corrections are scheduled in the microprogram and counted. A tree whose branch link has several legs of two or more links still restores for every leg after the first: link 0 with six legs of two took 1,266 cycles, until the overlapped steps of I3 brought it to 1,114 (r10).
      - cycle model; ``FIGURE pass_cycles``
+     - closed
    * - S3. A tile stopped in a narrower second pass kept reporting the first pass's saturation.
      - medium
      - The pass status takes the tiles' sticky bits only from tiles that have a column in the pass.
      - vector pair ``sat_wide`` then ``robot18_b`` in the reference model and in the ``saturate`` run
+     - closed
    * - S4. Saturation in a first link prefetched during the previous pass was charged to the wrong pass.
      - medium
      - The state unit does not start a pass before the previous one ends, and its sticky bits are cleared at pass start.
      - ``sat_first``, whose state unit clamps in the first step, queued between two ``chain12`` passes in the ``saturate`` run
+     - closed
    * - S5. A ``BASE_ACC`` write during a pass changed the gravity of its later links, and a table write to a context in use had no defined effect on the table.
      - medium
      - ``BASE_ACC_*`` is copied at pass start; table and table-valid writes to a context in use are discarded with ``ERROR.busy_write``.
      - ``races`` run, in which a new gravity and a parent change are written while ``quad_legs12`` runs, before its base links 6 and 9
+     - closed
 
 Found during implementation
 ---------------------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 8 40 22
+   :widths: 28 7 36 21 8
 
    * - Failing case
      - Severity
      - Fix
      - Covered by
+     - State
    * - I1. The interface asked both that a load header be taken at once while a pass is pending and that a third pass header not be taken while one is pending. ``in_ready`` cannot depend on ``in_data`` within the port budgets, so a beat's type is known only after it is taken.
      - low
      - A pass header that finds a pass pending is held in the input register, and ``in_ready`` stays low until the pending pass starts.
      - ``races`` run
+     - closed
    * - I2. An acknowledge already crossing into ``cfg_clk`` reached the host after ``rst_n`` fell, for a write that the reset had cleared.
      - medium
      - A third reset synchronizer brings ``rst_n`` to ``cfg_clk`` and holds ``cfg_ack`` low.
      - ``reset_sweep_stream`` run
-   * - I3. A branch link with several legs of two or more links needs a 36-cycle restore before every leg after the first, because each leg's second link overwrites the half that holds the branch link's partials. Saves and leaf loads add 24 cycles each, and the state unit is idle in all three. Link 0 with six legs of two links takes 1,266 cycles, and ``nest12``, the slowest accepted 12-link tree found by search, takes 1,493, over the limit of 1,200.
+     - closed
+   * - I3. A branch link with several legs of two or more links needs a 36-cycle restore before every leg after the first, because each leg's second link overwrites the half that holds the branch link's partials. Saves and leaf loads add 24 cycles each, and the state unit is idle in all three. Link 0 with six legs of two links takes 1,266 cycles between result headers, and ``nest12``, the slowest accepted 12-link tree, takes 1,494 (1,493 a pass), over the limit of 1,200.
      - high
-     - Overlapped steps: restores and saves are played inside ``FWD`` and leaf loads inside ``BWD``, which brings every accepted 12-link tree to 1,186 cycles or less (``nest12`` 1,186, ``fan6x2`` 1,114).
-     - ``model/all_trees.py``; ``FIGURE pass_cycles`` of the ``workload`` run, which sends ``nest12`` and ``fan6x2`` back to back with the four other trees
+     - Overlapped steps: restores and saves are played inside ``FWD`` and leaf loads inside ``BWD``, which brings every accepted 12-link tree to 1,186 cycles or less between result headers (``nest12`` 1,186, ``fan6x2`` 1,114, r10).
+     - ``model/all_trees.py`` over all 8,573,260 accepted trees; ``FIGURE pass_cycles`` 1,186 of the ``workload`` run, which sends ``nest12`` and ``fan6x2`` back to back with the four other trees; ``seq_tb``
+     - closed (r10)
    * - I4. In functional mode ``rst_n`` reached 490 registers through the reset synchronizers' scan bypass, which synthesis had mapped as an OA222 with a consensus term and merged into the logic behind, so that case analysis on ``scan_mode`` could not cut it.
      - medium
      - The bypass is an inverter and an OA22 cell of the kit inside the synchronizer wrapper, and synthesis keeps the wrapper whole.
      - sign-off crossings check; timing from ``rst_n`` past the synchronizers finds no path
+     - closed (r07)
    * - I5. The register files' signal pins lie 0.024 um in front of the ends of their own M4 supply stripes, and a via landed on such a pin reached the stripe (1,640 router markers, 17 shorts).
      - medium
      - V3 and V4 are barred 0.1 um either side of the register files' pin edge, so that the router reaches the pins on M4 from the west; stacked memories stand 0.96 um apart.
      - sign-off routing, drc and lvs checks of the top
+     - closed (r07)
    * - I6. With the top's scan flops stitched ahead of a chain's first tile, that tile's ``scan_in`` was driven by a functional register in functional mode, unlike the RTL, so equivalence failed. With the flops behind the last tile instead, ``scan_in`` runs up to 400 um to the first tile, which the stream ports' 450 ps outside could not meet.
      - low
      - All of a chain's top flops follow its last tile, and the clk chains' scan ports take 100 ps outside in functional mode, where they carry nothing.
      - sign-off equiv and slack checks; ``make scan-flush``
+     - closed (r07)
 
 Review of the overlapped steps
 ------------------------------
 
+The review of the change found four faults (O1 to O4) and five points that the plan left open, which O5 lists. The system bench and the unit benches ran on the changed RTL (r10). The top's coverage, mutants and gate-level benches have not been run with the change, and come with the release sign-off.
+
 .. list-table::
    :header-rows: 1
-   :widths: 30 8 40 22
+   :widths: 28 7 36 21 8
 
    * - Failing case
      - Severity
      - Fix
      - Covered by
+     - State
    * - O1. With both push descriptors of ``FWDS`` given at the step's start, the force store needs three: in ``nest12`` the last ``df_0`` tuples of ``FWDS(0)`` (57 rows) still take the port in cycles 0 to 5 of ``FWDS(1)``, so the tail of ``df_0`` would land in save slot 1, and ``BWDL(3)``, ``FWDRS(4)`` and ``FWDR(6)`` would read corrupt records.
      - high
      - A step's descriptors reach the force store 6 cycles after the step starts, in line with the pushes, so at most a running and a queued descriptor are live.
-     - model check of the live push records, shown failing with a store of one descriptor (``model/selftest.py``); ``workload`` and ``trees`` runs, whose ``nest12`` has four such steps
+     - model check of the live push records, shown failing with a store of one descriptor (``model/selftest.py``); ``fstore_tb`` with the two push records of one step; ``workload`` and ``trees`` runs, whose ``nest12`` has four such steps
+     - closed (r10)
    * - O2. The plan's Steps, Roles and Force store sections still said that a stream reads one record, that pops never meet the pushes of an earlier step, and that a step that streams ``df_p`` is followed by ``FORM``; and a forward step was said to last 54 cycles unless a restore lengthens it, although ``FWDS`` does too.
      - medium
-     - The overlapped steps section names the sentences and table rows that it replaces when it is built, and gives the lengths of every variant.
-     - the plan's Steps, Roles, Force store and Cycle budget sections
+     - The specification describes only the overlapped steps in those sections, gives the rows of every template and the length of every step, and keeps the separate steps as labelled history.
+     - the specification's Steps, Roles, Force store and Cycle budget sections
+     - closed
    * - O3. Every interval in the table was one cycle above the pass length that the stated rules give, and the search quoted the pass length.
      - low
-     - The table states that an interval is the pass length plus one, because the next pass is taken in the cycle after the hand-off.
-     - ``model/cycles.py``; ``FIGURE pass_cycles``
+     - The cycle budget states that an interval is the pass length plus one, because the next pass is taken in the cycle after the hand-off.
+     - ``model/cycles.py``; ``FIGURE pass_cycles`` equal to the model's interval for ``nest12``
+     - closed (r10)
    * - O4. The tile row table grows from 231 rows to 615, which the plan did not size.
      - medium
      - Trial synthesis of the table alone, untimed: 1,632 cells (145 um2) at 231 rows and 6,100 cells (466 um2) at 615. The spine's utilization is derived again with the change.
-     - trial synthesis (run record of the overlapped steps); the top's floorplan check of its starting utilization
+     - trial synthesis (r10); the top's floorplan check, which found the spine's rows 39.2% full at the start with the larger table (r08)
+     - closed (r08, r10)
    * - O5. The plan left open which save slot a branch link takes when it is the last child of an open branch link, whether ``BWDL`` applies to a child of the base, how many pushes a row may hold, which force store flops are reset, and how the reader crosses between the records of a stream.
      - low
      - Stated: the parent still counts as open while its last child opens, so they take different slots; ``df_p`` streams only when the parent is a link; one push a row; every descriptor, phase and reader register is reset; the reader takes the records' words in order and stops at the stream's end.
-     - model (``analyze`` and the port check); ``trees`` and ``reset_mid`` runs
+     - save slots: the model's ``analyze`` and the ``trees`` run (``nest12``); ``BWDL`` only under a link: ``seq_tb`` and the ``workload`` run's ``quad_legs12``, whose legs hang from the base; one push a row: the generator's check; reset: ``fstore_tb`` with a compute reset during a push record and a stream, and the ``reset_mid`` run; the reader's crossing: ``fstore_tb`` with streams of two records, and the model's port check
+     - closed (r10)
