@@ -352,7 +352,7 @@ While ``cfg_rst_n`` is low, ``cfg_ack`` is low from the falling edge of ``cfg_rs
 Scan
 ----
 
-In shift mode ``scan_mode`` and ``scan_en`` are high and both clocks run at 100 MHz. Chains 0 to 7 shift on ``clk`` and chain 8 on ``cfg_clk``. ``scan_en`` opens every clock gate. With ``scan_mode`` high the three reset synchronizers pass their pins (``rst_n`` on ``clk`` and on ``cfg_clk``, ``cfg_rst_n`` on ``cfg_clk``) straight through. The tester holds ``rst_n`` high while it shifts.
+In shift mode ``scan_mode`` and ``scan_en`` are high and both clocks run at 100 MHz. Chains 0 to 7 shift on ``clk``, each through three of the tiles' chains and then the top's own registers, and chain 8 on ``cfg_clk``. The chain order and the port budgets of each mode are given in the specification, sections Scan and Port budgets. ``scan_en`` opens every clock gate. With ``scan_mode`` high the three reset synchronizers pass their pins (``rst_n`` on ``clk`` and on ``cfg_clk``, ``cfg_rst_n`` on ``cfg_clk``) straight through. The tester holds ``rst_n`` high while it shifts.
 
 Throughput
 ----------
