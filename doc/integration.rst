@@ -39,7 +39,7 @@ Views
      - ``NAME.func.sdc``, ``NAME.shift.sdc``
      - ``flow/scripts/view_sdc.tcl``, from ``constraints/NAME.MODE.sdc``
 
-The kit has one set of extraction rules, which sign-off applies at SS, TT and FF alike, so one SPEF serves all three corners. The constraint files are the sign-off constraints as the timer reads them on the extracted layout at SS. The helper that the committed constraints source is resolved there, so they stand alone, and each port delay names its reference register with ``-reference_pin``.
+The kit has one set of extraction rules, which sign-off applies at SS, TT and FF alike, so one SPEF serves all three corners. The constraint files are the sign-off constraints as the timer reads them on the extracted layout at SS. The sign-off procedures that the committed constraints source are resolved there, so the files stand alone, and each port delay names its reference register with ``-reference_pin``.
 
 The Liberty views are extracted timing models. Each was written in a session that loaded only its own corner, because with several corners loaded the fast view took the slow clock-to-output delay. They are written from constraints without ``set_driving_cell``, because the model would otherwise count the clock port's driver into every arc. The two modes need views of their own, because in shift mode ``scan_mode`` opens the reset synchronizers' bypass, which gives a path from ``cfg_rst_n`` to ``cfg_ack`` that the functional view does not have. Every check and late delay of a view is 3 ps larger, and every early delay 3 ps smaller, than the model gave, to cover the differences from flat timing that the view check found at the top (see below).
 
