@@ -21,10 +21,9 @@ synth-top:
 views-tile: gds-tile
 	$(LEVEL_MAKE) DESIGN_CONFIG=flow/drnea_tile/config.mk views
 
-# SIGNOFF_FLAGS='--record --release' applies the release bars in the same runs
-SIGNOFF_FLAGS ?= --record
+SIGNOFF_JOBS ?= 8
 signoff-tile: views-tile
-	signoff run signoff/drnea_tile.toml --out build/signoff_tile -j 8 $(SIGNOFF_FLAGS)
+	signoff run signoff/drnea_tile.toml --out build/signoff_tile -j $(SIGNOFF_JOBS) --record
 
 place-top: synth-top views-tile
 	$(LEVEL_MAKE) DESIGN_CONFIG=flow/drnea/config.mk place
@@ -59,12 +58,19 @@ flat-timing: gds-top
 	$(LEVEL_MAKE) DESIGN_CONFIG=flow/drnea/config.mk flat-timing
 
 signoff-top: gds-top
-	signoff run signoff/drnea.toml --out build/signoff_top -j 8 $(SIGNOFF_FLAGS)
+	signoff run signoff/drnea.toml --out build/signoff_top -j $(SIGNOFF_JOBS) --record
 
 # one whole sign-off at a time: the tile's first, then the top's, then the project's own checks
 signoff: signoff-tile
 	$(MAKE) signoff-top
 	$(MAKE) flat-timing checks
+
+# the release bars on what make signoff built and recorded, one level at a time, then the hand-off views
+.PHONY: release
+release:
+	signoff run signoff/drnea_tile.toml --out build/release_tile -j $(SIGNOFF_JOBS) --release
+	signoff run signoff/drnea.toml --out build/release_top -j $(SIGNOFF_JOBS) --release
+	$(MAKE) handoff
 
 # The project's own checks of what the sign-off command does not measure. Each one judges what is in
 # build/ and writes its log to build/checks/, and the target fails if any of them fails.
