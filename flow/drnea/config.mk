@@ -54,10 +54,6 @@ export FAST_ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
 
 # clock tree and layout
 export CTS_TCL    = flow/scripts/cts_top.tcl
-
-# The tree is built to 50 ps of slew, under the typical corner's 60 ps at a register's clock pin. At the
-# common 70 ps, routing left one register 59 um from its leaf buffer at 68.7 ps at TT.
-export CTS_ARGS   = -max_skew 25 -max_slew 50
 export ROUTE_TCL  = flow/scripts/route_top.tcl
 export MEMORIES   = fakeram_256x64 fakeram_256x128 fakeregfile_128x64
 

@@ -99,6 +99,73 @@ foreach iterm $memory_pins {
     [[$iterm getMTerm] getName] [$buffer getName] [$leaf_driver getName] \
     [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
+# far registers of a leaf
+# The builder's clusters can take in a register 40 um or more from the leaf buffer, and once routed its clock
+# pin passed the 60 ps slew limit at TT. Registers more than 35 um from their leaf buffer are moved, in groups
+# of 20 um, to a twin of that buffer placed among them and driven from its input.
+set units [$block getDbUnitsPerMicron]
+set far_limit [expr {35 * $units}]
+set group_span [expr {20 * $units}]
+set far_twins 0
+set far_registers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [net_driver $net]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set leaf_driver [$driver getInst]
+  lassign [inst_center $leaf_driver] driver_x driver_y
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {![string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [inst_center [$iterm getInst]] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $far_limit} {
+      lappend far [list $iterm $x $y]
+    }
+  }
+  while {[llength $far]} {
+    lassign [lindex $far 0] first first_x first_y
+    set group {}
+    set rest {}
+    foreach sink $far {
+      lassign $sink iterm x y
+      if {abs($x - $first_x) + abs($y - $first_y) <= $group_span} {
+        lappend group $sink
+      } else {
+        lappend rest $sink
+      }
+    }
+    set far $rest
+    set sum_x 0
+    set sum_y 0
+    foreach sink $group {
+      lassign $sink iterm x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set buffer [odb::dbInst_create $block [$leaf_driver getMaster] "clkbuf_far_$far_twins"]
+    set far_net [odb::dbNet_create $block "clknet_far_$far_twins"]
+    $far_net setSigType CLOCK
+    [$buffer findITerm A] connect [[$leaf_driver findITerm A] getNet]
+    [$buffer findITerm Y] connect $far_net
+    foreach sink $group {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $far_net
+      incr far_registers
+    }
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    incr far_twins
+  }
+}
+puts "clock: $far_registers registers over 35 um from their leaf buffer moved to $far_twins twins"
+
 detailed_placement
 
 # constraints again with the tree built, for propagated latency and the port budgets
