@@ -169,6 +169,7 @@ for step in "${steps[@]}"; do
       build_bench seq_tb $seq_rtl tb/unit/seq_tb.sv
       run_bench seq_tb passes
       expect_failure seq_tb bad_held_pass "after a reset in the walks" +bad_held_pass
+      expect_failure seq_tb bad_no_flips "tile template [A-Z_]* never issued" +bad_no_flips
       ;;
     io)
       build_bench io_tb --one-file tb/unit/io_tb.sv $io_rtl $models

@@ -102,6 +102,9 @@ module seq_tb;
 
   // step log, built from the descriptor at each launch
   string steps [$];
+  int    step_templates [$];
+  int    issued [TT_COUNT];
+  int    matched [TT_COUNT];
   int    interlock_waits = 0;
   int    pushes = 0;
   int    pops = 0;
@@ -119,6 +122,26 @@ module seq_tb;
       if ((tile ? TT_BASE[k] : ST_BASE[k]) == row)
         return k;
     return -1;
+  endfunction
+
+  function automatic string template_name(input int tt);
+    case (tt)
+      TT_IDLE:      return "IDLE";
+      TT_FWD_REV:   return "FWD_REV";
+      TT_FWD_PRI:   return "FWD_PRI";
+      TT_FWDR_REV:  return "FWDR_REV";
+      TT_FWDR_PRI:  return "FWDR_PRI";
+      TT_FWDS_REV:  return "FWDS_REV";
+      TT_FWDS_PRI:  return "FWDS_PRI";
+      TT_FWDRS_REV: return "FWDRS_REV";
+      TT_FWDRS_PRI: return "FWDRS_PRI";
+      TT_BWD_REV:   return "BWD_REV";
+      TT_BWD_PRI:   return "BWD_PRI";
+      TT_BWDL_REV:  return "BWDL_REV";
+      TT_BWDL_PRI:  return "BWDL_PRI";
+      TT_FORM:      return "FORM";
+      default:      return $sformatf("template %0d", tt);
+    endcase
   endfunction
 
   function automatic string when(input bit condition, input string text);
@@ -201,8 +224,14 @@ module seq_tb;
                                                 : $sformatf(" | s=%0d/%0d", stream_base, stream_words)};
     if (push_desc && steps.size() != 0)
       steps[$] = {steps[$], $sformatf(" | p=%0d/%0d", push_base, push_tuples)};
-    if (dut.launch)
+    if (dut.launch) begin
+      int tt;
+      tt = template_of(int'(dut.next_head.tile_row), 1'b1);
       steps.push_back(describe());
+      step_templates.push_back(tt);
+      if (tt >= 0)
+        issued[tt]++;
+    end
     if (dut.next_valid && dut.next_head.wait_result && out_busy && dut.state == 3'd4 && !dut.address_run)
       interlock_waits++;
     if (push)
@@ -288,6 +317,7 @@ module seq_tb;
     start_pops = pops;
     start_refused = refused_events;
     steps.delete();
+    step_templates.delete();
     res_links.delete();
     @(negedge clk);
     q_valid = 1'b1;
@@ -306,8 +336,11 @@ module seq_tb;
     check(!(done_reason != 3'(reason) || done_tag != 16'(tag) || done_links != 5'(links) || done_ctx != ctx), $sformatf("%s: reason %0d tag %0h, expected %0d %0h", name, done_reason, done_tag, reason, tag));
     n_steps = steps.size();
     check(!(n_steps != expect_steps.size()), $sformatf("%s: %0d steps, expected %0d", name, n_steps, expect_steps.size()));
-    for (int k = 0; k < n_steps && k < expect_steps.size(); k++)
+    for (int k = 0; k < n_steps && k < expect_steps.size(); k++) begin
       check(!(steps[k] != expect_steps[k]), $sformatf("%s step %0d:\n  got      %s\n  expected %s", name, k, steps[k], expect_steps[k]));
+      if (steps[k] == expect_steps[k] && step_templates[k] >= 0)
+        matched[step_templates[k]]++;
+    end
     if (reason == 0) begin
       check(!(pushes - start_pushes != 12 * links + 24 * saves), $sformatf("%s: %0d pushes", name, pushes - start_pushes));
       check(pops - start_pops == popped, $sformatf("%s: %0d pops, expected %0d", name, pops - start_pops, popped));
@@ -392,6 +425,45 @@ module seq_tb;
     "BWD 0 r0=4 r1=- a=z"
   };
 
+  // the tree and the nest with every joint type inverted
+  string tree_flip_steps [] = '{
+    "LOAD ld=F0",
+    "LEAD | sFp ld=F1.pf",
+    "FWDSp 0 r0=z r1=0 | sFp ld=F2.pf w0 | p=216/24 | p=0/12",
+    "FWDp 1 r0=0 r1=4 | sF ld=F3 w1 | p=9/12",
+    "FWD 2 r0=4 r1=0 | sFp ld=F4 w2 | p=18/12",
+    "FWDp 3 r0=4 r1=0 | sF ld=B4.l.lf.L w3 | p=27/12",
+    "FWDR 4 r0=0 r1=4 | sB g=116 t=140 a=122 ld=B3.l.L w4 | s=216,225/18 | p=36/12",
+    "FORM 4 r0=0 r1=4 W | s=36/9",
+    "BWDL 4 r0=0 r1=4 r2=2 a=f | sBp g=116 t=146 a=122 ld=B2.l | s=27,0/18",
+    "BWDLp 3 r0=2 r1=6 r2=0 a=f | sB g=116 t=146 a=146 ld=B1 | s=18,9/18",
+    "BWD 2 r0=0 r1=6 a=s | sBp g=146 t=140 a=140 ld=B0",
+    "BWDp 1 r0=6 r1=4 a=s | sBp g=140 t=z a=z",
+    "BWDp 0 r0=4 r1=- a=z"
+  };
+
+  string nest_flip_steps [] = '{
+    "LOAD ld=F0",
+    "LEAD | sFp ld=F1.pf",
+    "FWDSp 0 r0=z r1=0 | sF ld=F2.pf w0 | p=216/24 | p=0/12",
+    "FWD 1 r0=0 r1=4 | sFp ld=F3 w1 | p=9/12",
+    "FWDp 2 r0=4 r1=0 | sFp ld=F4 w2 | p=18/12",
+    "FWDp 3 r0=4 r1=0 | sF ld=F5.pf w3 | p=27/12",
+    "FWDRS 4 r0=0 r1=4 | sFp ld=F6.pf w4 | s=216,225/18 | p=234/24 | p=36/12",
+    "FWDp 5 r0=4 r1=0 | sF ld=F7 w5 | p=45/12",
+    "FWD 6 r0=0 r1=4 | sF ld=B7.l.lf.L w6 | p=54/12",
+    "FWDR 7 r0=4 r1=0 | sB g=116 t=146 a=122 ld=B6.l.L w7 | s=234,243/18 | p=63/12",
+    "FORM 7 r0=0 r1=6 W | s=63/9",
+    "BWDL 7 r0=0 r1=6 r2=2 a=f | sB g=116 t=128 a=122 ld=B5 | s=54,36/18",
+    "BWD 6 r0=2 r1=0 a=f | sBp g=128 t=146 a=146 ld=B4.L | s=45/9",
+    "BWDp 5 r0=0 r1=6 a=s | sB g=146 t=140 a=122 ld=B3.l.L",
+    "BWDL 4 r0=6 r1=4 r2=0 a=f | sBp g=116 t=146 a=122 ld=B2.l | s=27,0/18",
+    "BWDLp 3 r0=0 r1=6 r2=2 a=f | sBp g=116 t=146 a=146 ld=B1 | s=18,9/18",
+    "BWDp 2 r0=2 r1=6 a=s | sB g=146 t=140 a=140 ld=B0",
+    "BWD 1 r0=6 r1=4 a=s | sBp g=140 t=z a=z",
+    "BWDp 0 r0=4 r1=- a=z"
+  };
+
   string none [] = '{};
   int reset_points [] = '{1, 4, 6};
 
@@ -445,6 +517,15 @@ module seq_tb;
     table1 = joints('{31, 0, 1, 1, 0, 4, 5, 4}, '{0, 1, 0, 0, 1, 0, 1, 1});
     run_pass("nest", 1'b1, 8, 0, 8, 16'h0c05, 0, nest_steps, 2, 144);
 
+    // FWDR and FWDRS at revolute links and FWDS at prismatic ones, each shape on the other context.
+    // +bad_no_flips leaves them out, and the template count below must then fail.
+    if (!$test$plusargs("bad_no_flips")) begin
+      table1 = joints('{31, 0, 1, 1, 0}, '{1, 1, 0, 1, 0});
+      run_pass("tree flipped", 1'b1, 5, 1, 4, 16'h0c06, 0, tree_flip_steps, 1, 84);
+      table0 = joints('{31, 0, 1, 1, 0, 4, 5, 4}, '{1, 0, 1, 1, 0, 1, 0, 0});
+      run_pass("nest flipped", 1'b0, 8, 0, 8, 16'h0c07, 0, nest_flip_steps, 2, 144);
+    end
+
     // refusals
     table1 = joints('{31, 31, 0, 1}, '{0, 0, 0, 0});
     run_pass("quadruped order", 1'b1, 4, 0, 2, 16'h0e03, 3, none, 0, 0);
@@ -467,6 +548,12 @@ module seq_tb;
       reset_in_walk(3, after);
       run_pass($sformatf("chain after a reset %0d cycles into the walks", after), 1'b0, 3, 0, 2, 16'h0c10 + after, 0,
                chain_steps, 0, 36);
+    end
+
+    // tile templates issued and matched against a step table
+    for (int k = 0; k < TT_COUNT; k++) begin
+      $display("seq_tb: %-9s issued %0d, matched %0d", template_name(k), issued[k], matched[k]);
+      check(matched[k] != 0, $sformatf("tile template %s never issued in a checked step", template_name(k)));
     end
 
     $display("seq_tb: %0d checks, %0d errors", checks, errors);
