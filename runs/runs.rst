@@ -116,3 +116,13 @@ One row for each run that decided something. ``signoff.csv`` holds the main figu
      - 
      - tile row table 1,632 at 231 rows, 6,100 at 615 (trial, untimed)
      - 145 / 466 for the table
+   * - r11_clock_slew
+     - top, five clock trees on the layout of ``ce912a8``
+     - GDS, clock check of the sign-off, TT sessions on the flow's extraction
+     - +22.6 to +43.6 (flow)
+     - 0
+     - +3.2 to +9.8 (flow)
+     - 
+     - 
+     - 128 registers moved to 69 twin leaf buffers in the kept tree
+     - 
