@@ -91,6 +91,14 @@ simulate() {
   [ "$(grep -c '^ *drnea_tile u_tile_[0-9]* (' $work/inputs/drnea.v)" = $tiles ] \
     || fail "the top netlist does not hold $tiles tile instances"
 
+  # Slew repair can size a clock gate up. Each larger gate gets the ICGx1 model under its own name.
+  : > $work/icg.sv
+  for cell in $(grep -ho '\bICGx[0-9a-zA-Z]*_ASAP7_75t_[A-Z]*\b' $work/inputs/drnea.v $work/inputs/drnea_tile.v | sort -u); do
+    [ $cell = ICGx1_ASAP7_75t_R ] && continue
+    sed "s/^module ICGx1_ASAP7_75t_R /module $cell /" sim/ICGx1_ASAP7_75t_R.sv >> $work/icg.sv
+    grep -q "^module $cell " $work/icg.sv || fail "no model could be made for $cell"
+  done
+
   rtl_files="rtl/drnea_pkg.sv rtl/drnea_ucode_pkg.sv"
   for file in rtl/*.sv; do
     case $file in
@@ -122,10 +130,10 @@ simulate() {
 
   # the top's bench and the tile's replay side by side, the replay on one job
   top_jobs=$(( threads > 1 ? threads - 1 : 1 ))
-  build drnea_power_tb $work/obj $top_jobs $work/top.vlt $work/drnea_power_tb.sv $bench_source sim/ICGx1_ASAP7_75t_R.sv \
+  build drnea_power_tb $work/obj $top_jobs $work/top.vlt $work/drnea_power_tb.sv $bench_source sim/ICGx1_ASAP7_75t_R.sv $work/icg.sv \
     sim/fakeram_256x64.v sim/fakeram_256x128.v sim/fakeregfile_128x64.v $rtl_files $work/cells.v $work/inputs/drnea.v &
   top_build=$!
-  build drnea_tile_replay $work/replay 1 $work/tile.vlt $work/drnea_tile_replay.sv sim/ICGx1_ASAP7_75t_R.sv $work/cells.v $work/inputs/drnea_tile.v &
+  build drnea_tile_replay $work/replay 1 $work/tile.vlt $work/drnea_tile_replay.sv sim/ICGx1_ASAP7_75t_R.sv $work/icg.sv $work/cells.v $work/inputs/drnea_tile.v &
   replay_build=$!
   top_status=0
   replay_status=0
@@ -214,7 +222,7 @@ simulate() {
   echo "idle power: dumps and replays in $(( $(date +%s) - start )) s"
 
   # Each net becomes the output pin that drives it.
-  models="$work/cells.v sim/fakeram_256x64.v sim/fakeram_256x128.v sim/fakeregfile_128x64.v sim/ICGx1_ASAP7_75t_R.sv $work/inputs/drnea_tile.v"
+  models="$work/cells.v sim/fakeram_256x64.v sim/fakeram_256x128.v sim/fakeregfile_128x64.v sim/ICGx1_ASAP7_75t_R.sv $work/icg.sv $work/inputs/drnea_tile.v"
   for window in full idle; do
     python3 scripts/idle_power.py pins $work/$window.vcd $work/${window}_pins.vcd $models -- \
       drnea_power_tb/u_bench/dut=$work/inputs/drnea.v || fail "the $window dump could not be given pin names"
