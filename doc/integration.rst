@@ -134,7 +134,7 @@ The macro is a 2:1 rectangle. All signal ports and both clocks lie on the west e
 Power
 -----
 
-One supply (VDD, VSS). The static IR-drop budget is 2.5% of the supply for the macro as a whole, shared as 1.0% inside each tile and 1.5% in the top's grid, assuming 1.5 mW for each memory. The tile's sign-off measured 0.16% inside the tile (r08), and the release sign-off gives the drop in the top's grid as RELEASE-FIGURE. The supply pins are the M9 straps, 1.6 um wide, VDD and VSS every 21.6 um across the die (24 straps a net). The chip must feed them so that the drop at the macro's pins stays within the chip's own share.
+One supply (VDD, VSS). The static IR-drop budget is 2.5% of the supply for the macro as a whole, shared as 1.0% inside each tile and 1.5% in the top's grid, assuming 1.5 mW for each memory. The tile's sign-off measured 0.16% inside the tile (r08), and the release sign-off measured 1.23% (8.6 mV) in the top's grid (r12). The supply pins are the M9 straps, 1.6 um wide, VDD and VSS every 21.6 um across the die (23 straps a net). The chip must feed them so that the drop at the macro's pins stays within the chip's own share.
 
 Clocks and resets
 -----------------

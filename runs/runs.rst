@@ -126,3 +126,13 @@ One row for each run that decided something. ``signoff.csv`` holds the main figu
      - 
      - 128 registers moved to 69 twin leaf buffers in the kept tree
      - 
+   * - r12_release
+     - both levels, release build in an empty folder
+     - GDS, whole sign-off and release bars of both levels, own checks, hand-off views and their check
+     - +25.9 tile, +40.8 top (sign-off); +19.7 (flat)
+     - 0
+     - +10.4 tile, +5.7 top; +4.8 (flat)
+     - no gcell edge short of tracks
+     - 0 router markers, deck clean at both levels
+     - 20,181 tile and 86,997 top synthesized; 328,997 over all levels
+     - 3,262 tile, 19,597 top (final)
