@@ -157,9 +157,11 @@ this build wrote into the clone. ``make view-check`` then read the views into a 
 compared every port group and port with the flat run at SS and FF in both modes: every view was worse than
 flat, by 2.7 to 33.1 ps in the tile and 0.8 to 28.9 ps at the top, and never better.
 
+``make unit`` ran afterwards in the working checkout on the same commit's sources: ``unit: 61 passed, 0 failed``
+in 6.5 minutes.
+
 Not run
 -------
 
 - ``make ci`` as a whole. CI runs it on landing.
-- ``make unit`` as a whole; only ``seq_tb`` ran in this session.
 - ``tile_prog_tb`` on the tile's netlists, and an ATPG.
