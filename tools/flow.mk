@@ -47,7 +47,7 @@ SYNTH  = gatesyn
 PNR    = laypnr
 VIEWER = openroad
 
-.PHONY: synth place image image-final views congestion cts groute route eco finish flat-timing clock-report
+.PHONY: synth place image image-final density-picture views congestion cts groute route eco finish flat-timing clock-report
 
 synth: $(BUILD_DIR)/synth.v
 
@@ -64,6 +64,11 @@ $(BUILD_DIR)/placed.def: $(BUILD_DIR)/synth.v $(FLOORPLAN_TCL) $(PDN_TCL) flow/s
 
 image-final:
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD_DIR)/final.def $(VIEWER) -exit flow/scripts/save_image.tcl > $(BUILD_DIR)/image_final.log 2>&1
+
+# the placement without the power grid: cell density in bins of DENSITY_BIN um, tiles and memories dark
+DENSITY_BIN ?= 2.16
+density-picture:
+	python3 flow/scripts/density_map.py $(BUILD_DIR)/placed.def $(DENSITY_PNG) $(DENSITY_BIN) $(SC_LEF_FILES) $(ADDITIONAL_LEFS)
 
 image:
 	QT_QPA_PLATFORM=offscreen $(VIEWER) -exit flow/scripts/save_image.tcl > $(BUILD_DIR)/image.log 2>&1
@@ -105,6 +110,10 @@ route: $(BUILD_DIR)/routed.odb
 
 $(BUILD_DIR)/routed.odb: $(BUILD_DIR)/cts.odb $(ROUTE_TCL) flow/scripts/load_corners.tcl flow/scripts/upsize.tcl
 	STAGE_INPUT=cts $(PNR) -exit $(ROUTE_TCL) > $(BUILD_DIR)/route.log 2>&1 || (tail -40 $(BUILD_DIR)/route.log; exit 1)
+
+# margins of the setup and hold repair on the routed database, in ps
+export ECO_SETUP_MARGIN ?= 5
+export ECO_HOLD_MARGIN  ?= 10
 
 eco: $(BUILD_DIR)/eco.odb
 
@@ -180,5 +189,6 @@ $(EQUIV_DIR)/pass: $(BUILD_DIR)/placed.v $(VERILOG_FILES) tools/equiv.sh
 # clock arrivals, skew and insertion delay of the level, flat at the top, and on the paths across the
 # tiles' ports
 clock-report: $(BUILD_DIR)/final.def scripts/clock_report.tcl
-	$(PNR) -exit scripts/clock_report.tcl > $(BUILD_DIR)/clock_report.log 2>&1 || (tail -20 $(BUILD_DIR)/clock_report.log; exit 1)
-	grep -E '^FIGURE|PASS' $(BUILD_DIR)/clock_report.log
+	status=0; $(PNR) -exit scripts/clock_report.tcl > $(BUILD_DIR)/clock_report.log 2>&1 || status=1; \
+	grep -E '^FIGURE|^clock report|PASS' $(BUILD_DIR)/clock_report.log; \
+	if [ $$status -ne 0 ]; then tail -5 $(BUILD_DIR)/clock_report.log; fi; exit $$status
