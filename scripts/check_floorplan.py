@@ -302,6 +302,13 @@ def check_macros(design, lefs, targets, report, spine=None):
                 x0, y0, x1, y1 = instance_box(design, lefs, name)
                 if x0 < spine[0] or y0 < spine[1] or x1 > spine[2] or y1 > spine[3]:
                     raise CheckError("macro %s reaches outside the spine" % name)
+            if "clearance_um" in entry:
+                if spine is None:
+                    raise CheckError("macro %s has a clearance target, but the targets have no spine" % name)
+                _, y0, _, y1 = instance_box(design, lefs, name)
+                gap = min(y0 - spine[1], spine[3] - y1) / units
+                if gap < entry["clearance_um"] - 0.0005:
+                    raise CheckError("macro %s is %.3f um from the tile rows, below the %.3f um clearance" % (name, gap, entry["clearance_um"]))
             if "center_x_um" in entry:
                 x0, _, x1, _ = instance_box(design, lefs, name)
                 center = (x0 + x1) / 2 / units

@@ -19,12 +19,21 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
-# floorplan
+# floorplan: the channel is chosen from the synthesized cells (flow/scripts/floorplan_top.tcl), unless
+# TILE_CHANNEL is given
 export DIE_AREA      =
 export CORE_AREA     =
-export TILE_CHANNEL  = 10.8
-export SPINE_HALO    = 4.32
+export TILE_CHANNEL ?=
+export TILE_CHANNEL_MAX  = 12
+export START_UTILIZATION = 52
+export DIE_AREA_MAX      = 126000
 export MEMORY_PIN_KEEPOUT = 6.48
+# Every memory keeps 1.2 um from the tile rows, whose pins face the spine: an 84 um force memory in an
+# 86.4 um spine. In the 86.4 um spine a force memory is a wall across M2 to M5, so force memories 1 and 2
+# stand at the east end, where they cut no central logic, and force memory 0 under channel 0 (r13).
+export MEMORY_CLEARANCE  ?= 1.2
+export MEMORY_PAIRS      ?= link side res stack fwd stack
+export FORCE_MEMORY_SITES ?= 0 east east
 export FLOORPLAN_TCL = flow/scripts/floorplan_top.tcl
 export PDN_TCL       = flow/scripts/pdn_top.tcl
 export PIN_LAYER     = M4
