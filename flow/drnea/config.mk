@@ -61,6 +61,10 @@ export FAST_ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
                               $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
                               $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
+# The repair on the routed database aims 20 ps over setup: flat timing across the tiles read the top's
+# worst path 7 ps lower than sign-off did, with the ECO aiming at 5 ps (r13).
+export ECO_SETUP_MARGIN = 20
+
 # clock tree and layout
 export CTS_TCL    = flow/scripts/cts_top.tcl
 export ROUTE_TCL  = flow/scripts/route_top.tcl

@@ -56,6 +56,68 @@ for {set round 1} {$round <= 4} {incr round} {
   global_route -end_incremental
   detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter 64
 }
+
+# setup
+# Setup misses that remain after routing are mended on the routed database with its extracted
+# parasitics: sizing and buffering on the failing paths, then hold repair, and every cell that was
+# added, taken out, resized or moved has its nets routed again.
+proc cell_states {} {
+  set states [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend nets [$net getName]
+      }
+    }
+    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
+  }
+  return $states
+}
+
+if {[sta::worst_slack_cmd max] < 0} {
+  set before [cell_states]
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  detailed_placement
+  set after [cell_states]
+  set net_names {}
+  dict for {name state} $after {
+    if {![dict exists $before $name] || [lrange [dict get $before $name] 0 2] ne [lrange $state 0 2]} {
+      lappend net_names {*}[lindex $state 3]
+    }
+  }
+  dict for {name state} $before {
+    if {![dict exists $after $name]} {
+      lappend net_names {*}[lindex $state 3]
+    }
+  }
+  set rerouted 0
+  foreach name [lsort -unique $net_names] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [set wire [$net getWire]] ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rerouted
+    }
+  }
+  puts "eco: setup round, $rerouted nets rerouted"
+  global_route -end_incremental
+  detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter 64
+  extract_parasitics -ext_model_file $::env(RCX_RULES) {*}$extract_args
+  write_spef $build/eco.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build/eco.spef
+  }
+  report_check_types -max_slew -violators > $build/eco_slew_setup.rpt
+  set handle [open $build/eco_slew_setup.rpt]
+  set slew_misses [regexp -all {\(VIOLATED\)} [read $handle]]
+  close $handle
+  if {$slew_misses} {
+    error "eco: $slew_misses slew misses after the setup round"
+  }
+}
 report_corners "after the ECO"
 if {[scan_check]} {
   error "scan chains or enables are broken"
