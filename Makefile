@@ -1,6 +1,6 @@
 LEVEL_MAKE = $(MAKE) -f tools/flow.mk
 
-.PHONY: synth-tile place-tile route-tile gds-tile views-tile signoff-tile synth-top place-top route-top gds-top views-top handoff view-check layout-picture \
+.PHONY: synth-tile place-tile route-tile gds-tile views-tile signoff-tile synth-top place-top route-top gds-top views-top handoff view-check layout-picture placement-pictures \
         flat-timing signoff-top signoff
 
 synth-tile:
@@ -53,6 +53,12 @@ view-check: handoff
 layout-picture: gds-top
 	$(LEVEL_MAKE) DESIGN_CONFIG=flow/drnea/config.mk image-final IMAGE_PNG=runs/layout.png IMAGE_WIDTH=900
 
+# the placement pictures of the run records, without the power grid: the top in 2.16 um bins, the tile in
+# 1.08 um bins
+placement-pictures: gds-top
+	$(LEVEL_MAKE) DESIGN_CONFIG=flow/drnea/config.mk density-picture DENSITY_PNG=runs/placement_top.png
+	$(LEVEL_MAKE) DESIGN_CONFIG=flow/drnea_tile/config.mk density-picture DENSITY_PNG=runs/placement_tile.png DENSITY_BIN=1.08
+
 flat-timing: gds-top
 	$(LEVEL_MAKE) DESIGN_CONFIG=flow/drnea_tile/config.mk flat-timing
 	$(LEVEL_MAKE) DESIGN_CONFIG=flow/drnea/config.mk flat-timing
@@ -73,7 +79,8 @@ release:
 	$(MAKE) handoff
 
 # The project's own checks of what the sign-off command does not measure. Each one judges what is in
-# build/ and writes its log to build/checks/, and the target fails if any of them fails.
+# build/ and writes its log to build/checks/, every level of a check runs even when another fails, and
+# the target fails if any of them fails.
 OWN_CHECKS = floorplan-tile floorplan-top shares reset-xsim lane-report clock-report scan-flush idle-power
 .PHONY: checks $(OWN_CHECKS)
 checks:
@@ -91,25 +98,35 @@ floorplan-top:
 	python3 scripts/check_floorplan.py flow/drnea/targets.toml --def build/drnea/final.def
 
 shares:
-	python3 scripts/cell_shares.py drnea_tile
-	python3 scripts/cell_shares.py drnea
+	status=0; \
+	python3 scripts/cell_shares.py drnea_tile || status=1; \
+	python3 scripts/cell_shares.py drnea || status=1; \
+	exit $$status
 
 reset-xsim:
-	tools/reset_xsim.sh drnea_tile
-	tools/reset_xsim.sh drnea
+	status=0; \
+	tools/reset_xsim.sh drnea_tile || status=1; \
+	tools/reset_xsim.sh drnea || status=1; \
+	exit $$status
 
 lane-report:
-	python3 scripts/lane_report.py drnea_tile
-	python3 scripts/lane_report.py drnea
+	status=0; \
+	python3 scripts/lane_report.py drnea_tile || status=1; \
+	python3 scripts/lane_report.py drnea || status=1; \
+	exit $$status
 
 clock-report:
-	$(LEVEL_MAKE) DESIGN_CONFIG=flow/drnea_tile/config.mk clock-report
-	$(LEVEL_MAKE) DESIGN_CONFIG=flow/drnea/config.mk clock-report
+	status=0; \
+	$(LEVEL_MAKE) DESIGN_CONFIG=flow/drnea_tile/config.mk clock-report || status=1; \
+	$(LEVEL_MAKE) DESIGN_CONFIG=flow/drnea/config.mk clock-report || status=1; \
+	exit $$status
 
 scan-flush:
-	tools/scan_flush.sh drnea_tile
-	tools/scan_flush.sh drnea
-	sh scripts/scan_shift.sh tile
+	status=0; \
+	tools/scan_flush.sh drnea_tile || status=1; \
+	tools/scan_flush.sh drnea || status=1; \
+	sh scripts/scan_shift.sh tile || status=1; \
+	exit $$status
 
 idle-power:
 	bash scripts/idle_power.sh
