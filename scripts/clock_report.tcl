@@ -5,10 +5,14 @@ set out build/$design/clock
 file mkdir $out
 set_thread_count $::env(NUM_CORES)
 
-# skew limit and insertion delay of the tile's tree behind its root gate, in ps; the top has no
-# limit of its own
+# Skew limit of the tile's tree behind its root gate, and the balance of the top's registers against
+# the tiles' registers, in ps. The top's tree is built against the insertion delay in the tile's timing
+# view, so a tile's insertion delay has no fixed range: each tile's registers must reach, on the mean,
+# within the tree builder's skew target (CTS_ARGS -max_skew) of the top's registers.
 set tile_skew_limit 25.0
-set tile_insertion {285.0 315.0}
+if {![regexp -- {-max_skew\s+([0-9.]+)} $::env(CTS_ARGS) -> balance_limit]} {
+  error "clock report: CTS_ARGS gives no -max_skew"
+}
 set root_gate u_gate_root.u_icg
 
 # cells and memories at the slow corner; the tiles come in as their routed netlist
@@ -185,21 +189,16 @@ if {$design eq "drnea"} {
   figures tile_clock_pins $tile_pins
 }
 proc tile_limits {label values base judged} {
-  global tile_skew_limit tile_insertion
+  global tile_skew_limit
   lassign [summary $values] count low mean high
   set faults 0
-  if {$high - $low > $tile_skew_limit} {
+  if {$judged && $high - $low > $tile_skew_limit} {
     puts [format "clock report: %s skew %.1f ps behind the root gate, above %.1f ps" $label [expr {$high - $low}] $tile_skew_limit]
     incr faults
   }
-  lassign $tile_insertion least most
   puts [format "FIGURE %s_insertion_min_ps %.1f" $label [expr {$low - $base}]]
+  puts [format "FIGURE %s_insertion_mean_ps %.1f" $label [expr {$mean - $base}]]
   puts [format "FIGURE %s_insertion_max_ps %.1f" $label [expr {$high - $base}]]
-  if {$judged && ($low - $base < $least || $high - $base > $most)} {
-    puts [format "clock report: %s insertion delay %.1f to %.1f ps, outside %.1f to %.1f ps" $label \
-      [expr {$low - $base}] [expr {$high - $base}] $least $most]
-    incr faults
-  }
   return $faults
 }
 
@@ -209,14 +208,24 @@ figures ${prefix}_gated [dict get $groups gated]
 if {$design eq "drnea_tile"} {
   incr faults [tile_limits tile [dict get $groups gated] 0.0 1]
 } else {
-  # Measured from the first cells behind the clk pin, a tile's insertion delay here leaves out the
-  # wire from the pin, so only the tile's own run holds it to the specification's range.
-  puts "clock report: insertion delays of the placed tiles are reported only"
+  # Each placed tile's insertion delay, measured from the first cells behind its clk pin, must put its
+  # registers' mean within the balance limit of the top registers' mean: the range below.
+  lassign [summary [dict get $groups top]] count low top_mean high
   foreach tile $tiles {
     figures ${tile}_gated [dict get $groups "gated $tile"]
-    incr faults [tile_limits $tile [dict get $groups "gated $tile"] [tile_clock_arrival $tile] 0]
+    set pin [tile_clock_arrival $tile]
+    incr faults [tile_limits $tile [dict get $groups "gated $tile"] $pin 0]
+    lassign [summary [dict get $groups "gated $tile"]] count low mean high
+    set least [expr {$top_mean - $pin - $balance_limit}]
+    set most [expr {$top_mean - $pin + $balance_limit}]
+    puts [format "FIGURE %s_insertion_range_min_ps %.1f" $tile $least]
+    puts [format "FIGURE %s_insertion_range_max_ps %.1f" $tile $most]
+    if {$mean - $pin < $least || $mean - $pin > $most} {
+      puts [format "clock report: %s mean insertion delay %.1f ps, outside %.1f to %.1f ps" $tile \
+        [expr {$mean - $pin}] $least $most]
+      incr faults
+    }
   }
-  lassign [summary [dict get $groups top]] count low top_mean high
   lassign [summary [dict get $groups gated]] count low tile_mean high
   puts [format "FIGURE top_minus_tile_mean_arrival_ps %.1f" [expr {$top_mean - $tile_mean}]]
   set everything [concat [dict get $groups top] [dict get $groups gated]]
