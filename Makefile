@@ -66,10 +66,18 @@ flat-timing: gds-top
 signoff-top: gds-top
 	signoff run signoff/drnea.toml --out build/signoff_top -j $(SIGNOFF_JOBS) --record
 
-# one whole sign-off at a time: the tile's first, then the top's, then the project's own checks
-signoff: signoff-tile
+# one whole sign-off at a time: the tile's first, then the top's, then the project's own checks; the
+# commit that builds the layouts goes to build/built_at.txt for the hand-off manifest
+signoff: built-at
+	$(MAKE) signoff-tile
 	$(MAKE) signoff-top
 	$(MAKE) flat-timing checks
+
+.PHONY: built-at
+built-at:
+	mkdir -p build
+	if [ -z "$$(git status --porcelain)" ]; then state=clean; else state="with uncommitted changes"; fi; \
+	echo "commit $$(git rev-parse HEAD) ($$state)" > build/built_at.txt
 
 # the release bars on what make signoff built and recorded, one level at a time, then the hand-off views
 .PHONY: release

@@ -106,6 +106,12 @@ def main():
     written = datetime.datetime.now(datetime.timezone.utc).strftime("%Y-%m-%d %H:%M UTC")
     lines = ["# hand-off views of tahoma-drnea, written by scripts/handoff.py (make handoff)",
              f"commit {commit} ({state}), written {written}"]
+    built = "build/built_at.txt"
+    if os.path.exists(built):
+        with open(built) as handle:
+            lines.append(f"layouts and views built by make signoff at {handle.read().strip()}")
+    else:
+        lines.append("layouts and views not built by make signoff (no build/built_at.txt)")
     for level in LEVELS:
         layout = f"build/{level}/final.def"
         made = datetime.datetime.fromtimestamp(os.path.getmtime(layout), datetime.timezone.utc)
