@@ -109,9 +109,9 @@ def main():
     built = "build/built_at.txt"
     if os.path.exists(built):
         with open(built) as handle:
-            lines.append(f"layouts and views built by make signoff at {handle.read().strip()}")
+            lines.append(f"layouts built by make signoff at {handle.read().strip()}; views written after it at the commit above")
     else:
-        lines.append("layouts and views not built by make signoff (no build/built_at.txt)")
+        lines.append("layouts not built by make signoff (no build/built_at.txt)")
     for level in LEVELS:
         layout = f"build/{level}/final.def"
         made = datetime.datetime.fromtimestamp(os.path.getmtime(layout), datetime.timezone.utc)
