@@ -196,3 +196,43 @@ The review of the change found four faults (O1 to O4) and five points that the p
      - Stated: the parent still counts as open while its last child opens, so they take different slots; ``df_p`` streams only when the parent is a link; one push a row; every descriptor, phase and reader register is reset; the reader takes the records' words in order and stops at the stream's end.
      - save slots: the model's ``analyze`` and the ``trees`` run (``nest12``); ``BWDL`` only under a link: ``seq_tb`` and the ``workload`` run's ``quad_legs12``, whose legs hang from the base; one push a row: the generator's check; reset: ``fstore_tb`` with a compute reset during a push record and a stream, and the ``reset_mid`` run; the reader's crossing: ``fstore_tb`` with streams of two records, and the model's port check
      - closed (r10)
+
+Review of the outline change
+----------------------------
+
+The change of the outline to the specification's starting utilization was reviewed with the requirements, the outline job and the floorplan scripts and records. The review worked the outline's arithmetic and its physical cases and found five points (V1 to V5). The trials that decided the outline are in r13, and the released layout in r14.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 7 36 21 8
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - V1. The first row model overstated the rows that a shorter spine removes: a memory blocks only its keep-out box clipped to the rows' band, and the register-file stacks do not shrink with the spine.
+     - high
+     - The specification derives the outline with each memory's keep-out box clipped to the rows' band and to the die, and the floorplan script prints its model for every channel and then the rows and cells of the floorplan it built. The model read 50.6% where the floorplan has 50.5%.
+     - the floorplan script's table and figures, and ``make floorplan-top`` at the start, within 2 points of 52% (r13, r14)
+     - closed (r13, r14)
+   * - V2. An 85 um stack of the link memories in an 86.4 um spine leaves 0.72 um to about 80 pins of tiles 0 and 6, and the floorplan script checked only the force memory's clearance.
+     - high
+     - The script checks every memory's clearance to the tile rows (1.2 um) and that no memory stands in another's pin keep-out, and the link memories stand side by side. The result and forward-state pairs stay stacked, at 68.16 um with 9.12 um to the tiles.
+     - the script stopping on the stacked link memories (r13); ``make floorplan-top``, which holds each memory's clearance; the router's pin access at the tile edges, 0 markers (r14)
+     - closed (r13, r14)
+   * - V3. Routing past force memory 1 loses most of its lower-layer gaps, from 2 x 7.68 um to 2 x 1.2 um, and the region had overflowed before at 25% adjustment.
+     - medium
+     - Force memory 1 under the centre cut the state unit and the coefficient bank in two, and setup missed by 245.7 ps on global routes. Force memories 1 and 2 stand side by side at the east end of the spine, where no wall crosses the central logic.
+     - the trials' global routes, congestion and setup (r13); the routed layout's sign-off (r14)
+     - closed (r13, r14)
+   * - V4. Denser spine rows raise the final density and the IR drop, which scales from 1.23% to about 1.7% against the top's 1.5% share.
+     - medium
+     - The M8 and M9 straps stand every 10.8 um instead of 21.6 um, which doubles the supply pins and halves the resistance above M7 at no cost to signal routing. Placement keeps its density of 0.60, because the spine starts at 50.5% and the timing-driven placer raises the target to what it needs (0.68 to 0.73 in the trials).
+     - the IR drop of the trial layout and of the sign-off (r13, r14)
+     - closed (r13, r14)
+   * - V5. The plan closed a new tile before the top was shown to fit.
+     - medium
+     - Every trial used the signed-off tile, and the top closed on it, so the tile was not changed.
+     - the trials (r13)
+     - closed (r13)

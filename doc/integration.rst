@@ -129,12 +129,12 @@ The memory macros' Liberty views are typical only, so each figure that depends o
 Placement
 ---------
 
-The macro is a 2:1 rectangle. All signal ports and both clocks lie on the west edge, on M4, within the height of the central spine. Routing inside the macro uses M1 to M7, and M8 and M9 carry only the power grid, whose straps are the supply pins. The chip's grid joins them on M9.
+The macro is a 2:1 rectangle of 473.04 x 237.6 um. All signal ports and both clocks lie on the west edge, on M4, within the height of the central spine (y 75.6 to 162.0 um). Routing inside the macro uses M1 to M7, and M8 and M9 carry only the power grid, whose straps are the supply pins. The chip's grid joins them on M9.
 
 Power
 -----
 
-One supply (VDD, VSS). The static IR-drop budget is 2.5% of the supply for the macro as a whole, shared as 1.0% inside each tile and 1.5% in the top's grid, assuming 1.5 mW for each memory. The tile's sign-off measured 0.16% inside the tile (r08), and the release sign-off measured 1.23% (8.6 mV) in the top's grid (r12). The supply pins are the M9 straps, 1.6 um wide, VDD and VSS every 21.6 um across the die (23 straps a net). The chip must feed them so that the drop at the macro's pins stays within the chip's own share.
+One supply (VDD, VSS). The static IR-drop budget is 2.5% of the supply for the macro as a whole, shared as 1.0% inside each tile and 1.5% in the top's grid, assuming 1.5 mW for each memory. The tile's sign-off measured 0.16% inside the tile (r08), and the release sign-off measured 0.95% (6.6 mV) in the top's grid (r14). The supply pins are the M9 straps, 1.6 um wide, VDD and VSS every 10.8 um across the die (44 straps a net). The chip must feed them so that the drop at the macro's pins stays within the chip's own share.
 
 Clocks and resets
 -----------------

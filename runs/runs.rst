@@ -136,3 +136,13 @@ One row for each run that decided something. ``signoff.csv`` holds the main figu
      - 0 router markers, deck clean at both levels
      - 20,181 tile and 86,997 top synthesized; 328,997 over all levels
      - 3,262 tile, 19,597 top (final)
+   * - r13_outline
+     - top on the signed-off tile, five floorplans
+     - global route for each; the chosen one to GDS and a whole sign-off without record
+     - -245.7 (T1), -312.8 (T2b), -55.7 and -145.1 (T3) after repair on global routes; +30.4 (sign-off of the candidate); +13.0 (flat)
+     - 
+     - +11.3 (candidate); +11.0 (flat)
+     - 3.8% of the die over 100% for T3 against 8.7% for T1; T2a stopped at 16,937 gcells
+     - 0 router markers, deck clean (candidate)
+     - 86,997 top synthesized
+     - 13,156 at the start in 26,066 um2 of rows (50.5%)
