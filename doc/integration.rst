@@ -75,7 +75,7 @@ Each Liberty view has its ``.arrival`` file beside it, which gives for each cloc
      - 166.3, 198.0
      - 131.4, 154.8
 
-Both modes give the same arrivals. ``scripts/view_check.tcl`` applies exactly these rules in OpenROAD, with the macro placed on a small die and every macro pin wired to a chip port. ``make view-check`` runs it in both modes at SS and FF for both levels and compares the worst setup and hold slack of every port and port group with flat timing of the level's routed netlists under the same hand-off SDC. It fails if a view reads better than the flat run anywhere, if it lacks a check that the flat run has, or if the LEF and the Liberty view disagree on a pin's name or direction. In r09 it passed for all 112 group checks and 5,584 port checks. Clocked inputs read 2.6 to 7.5 ps worse than flat at the top and 3.0 to 3.2 ps worse at the tile. Clocked outputs read 5.7 to 31.8 ps worse at the top and 12.3 to 49.7 ps worse at the tile, because the chip cannot take the credit between the launching register and the reference register that flat timing takes, and because the recipe uses the early and late arrivals where the flat run used a value between them. The recipe is therefore safe but not exact at the outputs.
+Both modes give the same arrivals. ``scripts/view_check.tcl`` applies exactly these rules in OpenROAD, with the macro placed on a small die and every macro pin wired to a chip port. ``make view-check`` runs it in both modes at SS and FF for both levels and compares the worst setup and hold slack of every port and port group with flat timing of the level's routed netlists under the same hand-off SDC. It fails if a view reads better than the flat run anywhere, if it lacks a check that the flat run has, or if the LEF and the Liberty view disagree on a pin's name or direction. In r09 it passed for all 112 group checks and 5,584 port checks, and on the views of release 1.1 again (r14), where they read 1.9 to 20.2 ps worse than flat at the top and 2.7 to 33.1 ps worse in the tile. Clocked inputs read 2.6 to 7.5 ps worse than flat at the top and 3.0 to 3.2 ps worse at the tile. Clocked outputs read 5.7 to 31.8 ps worse at the top and 12.3 to 49.7 ps worse at the tile, because the chip cannot take the credit between the launching register and the reference register that flat timing takes, and because the recipe uses the early and late arrivals where the flat run used a value between them. The recipe is therefore safe but not exact at the outputs.
 
 Exceptions
 ----------

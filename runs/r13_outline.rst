@@ -190,6 +190,12 @@ With the link memories stacked and the channel set to 5.616 um, the floorplan sc
 
 Left to choose, the same stack takes the script to a 6.48 um channel and an 88.56 um spine, at 48.7%.
 
+The floorplan target check holds each memory's clearance too. Run on the released layout with a copy of the
+top's targets that asks 1.5 um, it fails::
+
+    FLOORPLAN FAIL: 1 target(s) missed, first: macro u_force_mem_0.u_ram is 1.200 um from the tile rows,
+    below the 1.500 um clearance
+
 Not done
 --------
 

@@ -146,3 +146,13 @@ One row for each run that decided something. ``signoff.csv`` holds the main figu
      - 0 router markers, deck clean (candidate)
      - 86,997 top synthesized
      - 13,156 at the start in 26,066 um2 of rows (50.5%)
+   * - r14_release_1_1
+     - both levels, release 1.1 build in an empty folder
+     - GDS, whole sign-off and release bars of both levels, own checks, hand-off views
+     - +25.9 tile, +30.4 top (sign-off); +13.0 (flat)
+     - 0
+     - +10.4 tile, +11.3 top; +11.0 (flat)
+     - no gcell edge short of tracks
+     - 0 router markers, deck clean at both levels
+     - 20,181 tile and 86,997 top synthesized; 328,997 over all levels
+     - 3,262 tile, 19,317 top (final), die 112,394 um2
