@@ -85,11 +85,12 @@ foreach iterm $memory_pins {
     }
   }
   set leaf_driver [[net_driver $best] getInst]
+  set feed [[$leaf_driver findITerm A] getNet]
   set index [llength $memory_buffers]
   set buffer [odb::dbInst_create $block [$leaf_driver getMaster] "clkbuf_memory_$index"]
   set memory_net [odb::dbNet_create $block "clknet_memory_$index"]
   $memory_net setSigType CLOCK
-  [$buffer findITerm A] connect [[$leaf_driver findITerm A] getNet]
+  [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $memory_net
   $iterm connect $memory_net
   $buffer setLocation [expr {$pin_x - 2 * [$block getDbUnitsPerMicron]}] $pin_y
@@ -101,70 +102,125 @@ foreach iterm $memory_pins {
 }
 # far registers of a leaf
 # The builder's clusters can take in a register 40 um or more from the leaf buffer, and once routed its clock
-# pin passed the 60 ps slew limit at TT. Registers more than 35 um from their leaf buffer are moved, in groups
-# of 20 um, to a twin of that buffer placed among them and driven from its input.
+# pin passed the 60 ps slew limit at TT (r11). Such a register first joins the nearest leaf of its own subtree,
+# which the builder has balanced with its own. One still over 35 um from its leaf moves, with its neighbours
+# within 20 um, to a twin of the leaf buffer placed among them and driven from the buffer's input, but only
+# in the ungated tree, whose upper buffers drive the twin's long input wire without notice. Behind a clock
+# gate the same twin loaded the gate's weak output, and the whole subtree came up to 160 ps late (r15).
+proc subtree_of {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return [$net getName]
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|CKINV|INV)} [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return [$net getName]
+}
+proc register_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
 set units [$block getDbUnitsPerMicron]
 set far_limit [expr {35 * $units}]
 set group_span [expr {20 * $units}]
-set far_twins 0
-set far_registers 0
+set subtree_leaves [dict create]
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
   }
   set driver [net_driver $net]
-  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] || ![llength [register_sinks $net]]} {
     continue
   }
-  set leaf_driver [$driver getInst]
-  lassign [inst_center $leaf_driver] driver_x driver_y
-  set far {}
-  foreach iterm [$net getITerms] {
-    if {![string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-      continue
-    }
-    lassign [inst_center [$iterm getInst]] x y
-    if {abs($x - $driver_x) + abs($y - $driver_y) > $far_limit} {
-      lappend far [list $iterm $x $y]
-    }
-  }
-  while {[llength $far]} {
-    lassign [lindex $far 0] first first_x first_y
-    set group {}
-    set rest {}
-    foreach sink $far {
-      lassign $sink iterm x y
-      if {abs($x - $first_x) + abs($y - $first_y) <= $group_span} {
-        lappend group $sink
-      } else {
-        lappend rest $sink
+  lassign [inst_center [$driver getInst]] x y
+  dict lappend subtree_leaves [subtree_of $net] [list $net $x $y]
+}
+set joined 0
+set far_twins 0
+set far_registers 0
+set left_far 0
+dict for {root leaves} $subtree_leaves {
+  foreach leaf $leaves {
+    lassign $leaf net driver_x driver_y
+    set far {}
+    foreach iterm [register_sinks $net] {
+      lassign [inst_center [$iterm getInst]] x y
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {$distance <= $far_limit} {
+        continue
+      }
+      set best $net
+      foreach other $leaves {
+        lassign $other other_net other_x other_y
+        set other_distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+        if {$other_distance < $distance} {
+          set best $other_net
+          set distance $other_distance
+        }
+      }
+      if {$best ne $net} {
+        $iterm disconnect
+        $iterm connect $best
+        incr joined
+      }
+      if {$distance > $far_limit} {
+        lappend far [list $iterm $x $y $best]
       }
     }
-    set far $rest
-    set sum_x 0
-    set sum_y 0
-    foreach sink $group {
-      lassign $sink iterm x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
+    if {[llength $far] == 0} {
+      continue
     }
-    set buffer [odb::dbInst_create $block [$leaf_driver getMaster] "clkbuf_far_$far_twins"]
-    set far_net [odb::dbNet_create $block "clknet_far_$far_twins"]
-    $far_net setSigType CLOCK
-    [$buffer findITerm A] connect [[$leaf_driver findITerm A] getNet]
-    [$buffer findITerm Y] connect $far_net
-    foreach sink $group {
-      set iterm [lindex $sink 0]
-      $iterm disconnect
-      $iterm connect $far_net
-      incr far_registers
+    set leaf_driver [[net_driver $net] getInst]
+    set feed [net_driver [[$leaf_driver findITerm A] getNet]]
+    if {$root ne "clk" || $feed eq "NULL" || ![string match BUF* [[[$feed getInst] getMaster] getName]]} {
+      incr left_far [llength $far]
+      continue
     }
-    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-    $buffer setPlacementStatus PLACED
-    incr far_twins
+    while {[llength $far]} {
+      lassign [lindex $far 0] first first_x first_y
+      set group {}
+      set rest {}
+      foreach sink $far {
+        lassign $sink iterm x y
+        if {abs($x - $first_x) + abs($y - $first_y) <= $group_span} {
+          lappend group $sink
+        } else {
+          lappend rest $sink
+        }
+      }
+      set far $rest
+      set sum_x 0
+      set sum_y 0
+      set buffer [odb::dbInst_create $block [$leaf_driver getMaster] "clkbuf_far_$far_twins"]
+      set far_net [odb::dbNet_create $block "clknet_far_$far_twins"]
+      $far_net setSigType CLOCK
+      [$buffer findITerm A] connect [[$leaf_driver findITerm A] getNet]
+      [$buffer findITerm Y] connect $far_net
+      foreach sink $group {
+        lassign $sink iterm x y
+        $iterm disconnect
+        $iterm connect $far_net
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr far_registers
+      }
+      $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+      incr far_twins
+    }
   }
 }
-puts "clock: $far_registers registers over 35 um from their leaf buffer moved to $far_twins twins"
+puts "clock: $joined far registers joined a nearer leaf of their subtree, $far_registers moved to $far_twins twins in the ungated tree, $left_far left over 35 um behind clock gates"
 
 detailed_placement
 
@@ -174,6 +230,45 @@ read_sdc $::env(SYNTH_SDC_FILE)
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 report_clock_skew
+
+# memories late against the registers
+# A memory far from its leaf, as the force memories at the east end are, is clocked up to 35 ps after the
+# registers' mean through its twin's long input wire (r15). Such a twin is fed one level up, from the input
+# of the buffer ahead of its leaf, which brings it about 30 ps earlier.
+proc register_mean {} {
+  set sum 0.0
+  set count 0
+  foreach pin [get_pins -hierarchical */CLK -filter "direction == input"] {
+    if {[string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+      incr count
+    }
+  }
+  return [expr {$sum / max(1, $count)}]
+}
+set mean [register_mean]
+set refed 0
+foreach buffer $memory_buffers {
+  set pin [lindex [[[$buffer findITerm Y] getNet] getITerms] 0]
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin $iterm
+    }
+  }
+  set arrival [get_property [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]] arrival_max_rise]
+  set feed [net_driver [[$buffer findITerm A] getNet]]
+  if {$arrival - $mean > 12.0 && $feed ne "NULL" && [string match BUF* [[[$feed getInst] getMaster] getName]]} {
+    set upper [[[$feed getInst] findITerm A] getNet]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $upper
+    incr refed
+    puts [format "clock: %s fed one level up, %.1f ps after the registers' mean of %.1f ps" [$buffer getName] \
+      [expr {$arrival - $mean}] $mean]
+  }
+}
+if {$refed} {
+  estimate_parasitics -placement
+}
 
 # mean arrival of the top's registers against that of the tiles' registers
 proc arrival_summary {} {
