@@ -115,6 +115,59 @@ proc clock_port_of {flop} {
   error "scan: no clock port found for [$flop getName]"
 }
 
+# the clock gate that a flop sits behind before the tree, or root for an ungated flop
+proc clock_gate_of {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  for {set depth 0} {$depth < 4} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return root
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$driver getName]
+    }
+    if {![regexp {^(BUF|CKINV|INV)} $master]} {
+      return root
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return root
+}
+
+# Flops westward, taken gate by gate: each clock gate's flops, and the ungated ones in windows of the
+# spine, follow one another, so that a shift path joins two flops of one subtree. Between subtrees the
+# clocks differ by their skew, and the shift paths there took most of the hold buffers (r15).
+proc gate_order {members window} {
+  set groups [dict create]
+  foreach member $members {
+    set flop [lindex $member 0]
+    set gate [clock_gate_of $flop]
+    if {$gate eq "root"} {
+      set gate "root [expr {[lindex $member 1] / $window}]"
+    }
+    dict lappend groups $gate $member
+  }
+  set keyed {}
+  dict for {gate group} $groups {
+    set sum 0
+    foreach member $group {
+      incr sum [lindex $member 1]
+    }
+    lappend keyed [list [expr {double($sum) / [llength $group]}] [lsort -integer -decreasing -index 1 $group]]
+  }
+  set ordered {}
+  foreach entry [lsort -real -decreasing -index 0 $keyed] {
+    lappend ordered {*}[lindex $entry 1]
+  }
+  return $ordered
+}
+
 # the second stage of each synchronizer follows its first stage directly, so that no chain ends on a
 # first stage and the first stage drives only its own second stage
 proc synchronizer_pairs {} {
@@ -318,8 +371,8 @@ proc scan_stitch {} {
   }
 
   for {set chain 0} {$chain < $chains} {incr chain} {
-    set members [lsort -integer -index 1 [lindex $groups $chain]]
-    set tail_flops [expand_pairs [lreverse $members] $pairs]
+    set window [expr {20 * [$block getDbUnitsPerMicron]}]
+    set tail_flops [expand_pairs [gate_order [lindex $groups $chain] $window] $pairs]
 
     # scan_in reaches the first tile as in the RTL, so that the tiles' scan inputs keep their function
     set in_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
