@@ -155,7 +155,7 @@ def histogram_picture(path, histogram, tables):
     picture.save(path)
 
 
-def die_picture(path, build, settings, tables):
+def placement(build, settings, tables):
     names = {name for name, row in tables["ss"].items() if row["clock"] == "clk"}
     lefs = [lef for lef in settings["ADDITIONAL_LEFS"].split() if not lef.startswith("build/")]
     lefs.append(os.path.join(build, "drnea_tile", "views", "drnea_tile.lef"))
@@ -164,6 +164,10 @@ def die_picture(path, build, settings, tables):
     missing = names - set(places)
     if missing:
         raise census.CheckError(f"{len(missing)} registers are not placed in final.def, {sorted(missing)[0]} first")
+    return names, sizes, die, places
+
+
+def die_picture(path, tables, names, sizes, die, places):
     scale = 3.0
     margin, bar = 20, 60
     width = int((die[2] - die[0]) * scale) + 2 * margin
@@ -219,6 +223,7 @@ def main():
                     for name in ("final.v", "final.spef")] + [os.path.join(build, "drnea", "final.def")])
 
     settings, tables = sessions(build, work, args)
+    placed = placement(build, settings, tables)
     stat = ("registers", "min", "p10", "median", "p90", "max", "mean", "spread")
     by_corner = [f"{corner}_{name}" for corner in CORNERS for name in ("min", "mean", "max")]
     summary = summary_rows(tables)
@@ -236,7 +241,7 @@ def main():
         census.write_table(f"{args.out}_{name}.tsv", "scripts/top_arrivals.py", label, columns, rows)
         print(f"top arrivals: wrote {args.out}_{name}.tsv")
     histogram_picture(f"{args.out}_top_arrivals.png", histogram, tables)
-    die_picture(f"{args.out}_top_arrivals_die.png", build, settings, tables)
+    die_picture(f"{args.out}_top_arrivals_die.png", tables, *placed)
     print(f"top arrivals: wrote {args.out}_top_arrivals.png and {args.out}_top_arrivals_die.png")
     for row in summary:
         print("top arrivals: " + "\t".join(census.text(value) for value in row))
