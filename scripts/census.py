@@ -43,9 +43,11 @@ def require(paths):
 
 
 def run_timer(script, environment, log, timeout):
-    # TIMER names the timer's command; the flow's make target passes its own
-    command = os.environ.get("TIMER", "openroad").split() + ["-no_init", "-no_splash", "-exit",
-                                                             os.path.join(ROOT, "scripts", script)]
+    # The stage lists read the layout's own databases, which only the flow's timer reads, so the command
+    # is named by the caller (the flow's make target passes its own) and never guessed.
+    if not os.environ.get("TIMER"):
+        raise CheckError("TIMER is not set: name the command of the flow's timer")
+    command = os.environ["TIMER"].split() + ["-no_init", "-no_splash", "-exit", os.path.join(ROOT, "scripts", script)]
     try:
         with open(log, "w") as handle:
             result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, env=environment, cwd=ROOT,

@@ -9,7 +9,7 @@ import sys
 
 import census
 
-STAGES = (("tree", "cts.odb"), ("global route", "grouted.odb"), ("detailed route", "routed.odb"), ("ECO", "final.odb"))
+STAGES = (("cts", "cts.odb"), ("grouted", "grouted.odb"), ("routed", "routed.odb"), ("eco", "final.odb"))
 CLASSES = ("memory", "port", "tile", "SI", "D", "reset", "SE", "gate", "other", "eco")
 CLASS_NAMES = {"memory": "memory inputs", "port": "ports", "tile": "tile inputs", "SI": "shift paths into SI",
                "D": "functional D pins", "reset": "reset pins", "SE": "scan enables", "gate": "clock gate enables",
@@ -45,7 +45,7 @@ def stage_lists(build, work, settings, args):
             names[fields[0]] = fields[1]
         found[stage] = names
         print(f"hold census: {len(names)} hold buffers in {database}")
-    if not found["ECO"]:
+    if not found["eco"]:
         raise census.CheckError("no hold buffers in final.odb")
     return found
 
@@ -62,7 +62,7 @@ def dates(found):
         for name in previous - names:
             removed[name] = stage
         previous = names
-    final = set(found["ECO"])
+    final = set(found["eco"])
     return {name: stage_of[name] for name in final}, removed
 
 
@@ -149,7 +149,7 @@ def cause_table(paths):
     # taken away: the skew after CRPR, the derates' share of it, or a memory's hold cut to a flop's.
     columns = ("class", "paths_of", "paths", "short_without_class_buffers", "short_without_buffers",
                "deficit_median_ps", "deficit_max_ps", "pass_at_zero_skew", "pass_at_nominal_skew", "pass_at_flop_hold",
-               "short_at_zero_skew", "through_ports")
+               "short_at_zero_skew", "through_ports", "margin_kept_without_class_buffers")
     rows = []
     for name in CLASSES:
         members = [path for path in paths if path["class"] == name]
@@ -171,9 +171,10 @@ def cause_table(paths):
                 counts[3] += not skew and not hold
             ports = sum(1 for path, _ in short if "port" in (path["start_kind"], path["end_kind"]))
             own = sum(1 for path in group if path["slack_ps"] - path["class_buffer_ps"] < 0)
+            kept = sum(1 for path in group if path["slack_ps"] - path["class_buffer_ps"] >= ECO_MARGIN)
             rows.append((name, kind, len(group), own, len(short),
                          census.quantile(deficits, 0.5) if deficits else 0.0, max(deficits) if deficits else 0.0)
-                        + tuple(counts) + (ports,))
+                        + tuple(counts) + (ports, kept))
     return columns, rows
 
 
@@ -222,7 +223,7 @@ def main():
     settings = census.flow_settings()
     found = stage_lists(build, work, settings, args)
     stage_of, removed = dates(found)
-    eco = sorted(name for name, stage in stage_of.items() if stage == "ECO")
+    eco = sorted(name for name, stage in stage_of.items() if stage == "eco")
     eco_file = os.path.join(work, "eco_buffers.txt")
     with open(eco_file, "w") as handle:
         handle.write("".join(f"{name}\n" for name in eco))
