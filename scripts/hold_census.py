@@ -86,7 +86,7 @@ def buffer_table(buffers, stage_of, areas, removed):
             mixed += len(set(parts) - {"logic"}) > 1
             for part in set(parts):
                 kinds[part] = kinds.get(part, 0) + 1
-        sinks = ",".join(f"{kind}:{count}" for kind, count in sorted(kinds.items(), key=lambda item: -item[1])) or "-"
+        sinks = ",".join(f"{kind}:{count}" for kind, count in sorted(kinds.items(), key=lambda item: (-item[1], item[0]))) or "-"
         area = sum(areas[row["master"]] for row in members)
         rows.append((name, CLASS_NAMES[name]) + tuple(counts) + (len(members), area, mixed, sinks))
     totals = [sum(row[index] for row in rows) for index in range(2, len(columns) - 1)]
