@@ -86,7 +86,8 @@ def buffer_table(buffers, stage_of, areas, removed):
             mixed += len(set(parts) - {"logic"}) > 1
             for part in set(parts):
                 kinds[part] = kinds.get(part, 0) + 1
-        sinks = ",".join(f"{kind}:{count}" for kind, count in sorted(kinds.items(), key=lambda item: (-item[1], item[0]))) or "-"
+        ranked = sorted(kinds.items(), key=lambda item: (-item[1], item[0]))
+        sinks = ",".join(f"{kind}:{count}" for kind, count in ranked) or "-"
         area = sum(areas[row["master"]] for row in members)
         rows.append((name, CLASS_NAMES[name]) + tuple(counts) + (len(members), area, mixed, sinks))
     totals = [sum(row[index] for row in rows) for index in range(2, len(columns) - 1)]
@@ -164,7 +165,8 @@ def cause_table(paths):
                 without = value["slack_without_buffers_ps"]
                 skew = without + value["effective_skew_ps"] >= 0
                 derate = without + value["effective_skew_ps"] - value["nominal_skew_ps"] >= 0
-                hold = value["hold_requirement_ps"] > FLOP_HOLD and without + value["hold_requirement_ps"] - FLOP_HOLD >= 0
+                excess = value["hold_requirement_ps"] - FLOP_HOLD
+                hold = excess > 0 and without + excess >= 0
                 counts[0] += skew
                 counts[1] += derate
                 counts[2] += hold
@@ -192,8 +194,8 @@ def surplus_table(buffers, stage_of):
             group = [row for row in members if stage in ("all", stage_of[row["buffer"]])]
             if not group:
                 continue
-            removable = sum(1 for row in group if all(row[f"worst_slack_{corner}"] - row[f"delay_{corner}"] >= ECO_MARGIN
-                                                      for corner in ("ff", "ss")))
+            removable = sum(1 for row in group if all(row[f"worst_slack_{corner}"] - row[f"delay_{corner}"]
+                                                      >= ECO_MARGIN for corner in ("ff", "ss")))
             timed = [row for row in group if not math.isnan(row["worst_slack_ff"] + row["worst_slack_ss"])]
             if not timed:
                 raise census.CheckError(f"no buffer of class {name} from the {stage} stage is on a timed path")

@@ -133,7 +133,8 @@ def histogram_picture(path, histogram, tables):
         low, high = rows[0][2], rows[-1][3]
         peak = max(row[4] for row in rows)
         plot = width - left - 30
-        picture.write(left, origin - 30, f"{corner} clock arrival of the top registers on clk (ps), {len(values)} registers: "
+        picture.write(left, origin - 30, f"{corner} clock arrival of the top registers on clk (ps), "
+                      f"{len(values)} registers: "
                       f"min {min(values):.1f} mean {sum(values) / len(values):.1f} max {max(values):.1f} "
                       f"spread {max(values) - min(values):.1f}, {rows[0][3] - rows[0][2]:.0f} ps bins", scale=1)
         picture.frame(left, origin, left + plot, origin + panel, (0, 0, 0))
