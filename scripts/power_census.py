@@ -398,14 +398,15 @@ def classify(netlist, instance):
 
 
 def run_timer(args):
-    script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "power_census.tcl")
+    scripts = os.path.dirname(os.path.abspath(__file__))
     environment = dict(os.environ, POWER_CENSUS_IDLE=os.path.abspath(args.idle),
                        POWER_CENSUS_WORK=os.path.abspath(args.work))
-    log = os.path.join(args.work, "timer.log")
+    log = os.path.abspath(os.path.join(args.work, "timer.log"))
     print(f"power census: timer running, log in {log}")
     with open(log, "w") as handle:
-        status = subprocess.call(["openroad", "-exit", "-no_init", "-threads", "4", script], stdout=handle,
-                                 stderr=subprocess.STDOUT, env=environment)
+        status = subprocess.call(["openroad", "-exit", "-no_init", "-threads", "4",
+                                  os.path.join(scripts, "power_census.tcl")],
+                                 stdout=handle, stderr=subprocess.STDOUT, env=environment, cwd=os.path.dirname(scripts))
     text = open(log).read()
     if status != 0 or re.search(r"^\[?ERROR|^Error", text, re.M) or text.count("power census:") != 2:
         print("\n".join(text.splitlines()[-10:]), file=sys.stderr)
