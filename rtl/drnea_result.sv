@@ -22,7 +22,6 @@ module drnea_result (
   logic busy;
   logic res_write;
   logic [4:0] res_link;
-  logic [9:0] load_row;
   logic [6:0] address;
   logic [287:0] row_q;
   logic [287:0] row_qd;
@@ -41,16 +40,12 @@ module drnea_result (
       end
   end
 
-  // The write strobe is registered here, with a copy for every word of the two
-  // rows, because it selects the D input of all 640 row flops.
+  // one strobe for both rows, the word counter and the address
   always_ff @(posedge clk)
-    if (!rst_n) begin
+    if (!rst_n)
       res_write <= 1'b0;
-      load_row <= '0;
-    end else begin
+    else
       res_write <= res_write_early;
-      load_row <= {10{res_write_early}};
-    end
 
   always_ff @(posedge clk)
     res_link <= res_link_early;
@@ -87,12 +82,8 @@ module drnea_result (
   assign shift_qd = {64'd0, row_qd[287:64]};
 
   always_ff @(posedge row_clk) begin
-    for (int w = 0; w < 4; w++) begin
-      row_q[64*w +: 64] <= load_row[w] ? capture_q[64*w +: 64] : shift_q[64*w +: 64];
-      row_qd[64*w +: 64] <= load_row[5 + w] ? capture_qd[64*w +: 64] : shift_qd[64*w +: 64];
-    end
-    row_q[287:256] <= load_row[4] ? capture_q[287:256] : shift_q[287:256];
-    row_qd[287:256] <= load_row[9] ? capture_qd[287:256] : shift_qd[287:256];
+    row_q <= res_write ? capture_q : shift_q;
+    row_qd <= res_write ? capture_qd : shift_qd;
   end
 
   assign rm0_wr_en = busy;

@@ -986,7 +986,7 @@ module drnea_seq
   end
 
   assign push = push_delay[5];
-  // a cycle early, for the result unit's own copies
+  // a cycle early, registered once more beside the result rows
   assign res_write_early = res_delay[1];
   assign res_link_early = res_link_delay[1];
 
