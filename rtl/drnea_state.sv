@@ -547,6 +547,7 @@ module drnea_state
   logic [6:0] write_base;
   logic [2:0] write_next;
   logic [6:0] write_next_address;
+  logic [6:0] fwd_wr_addr;
   logic [511:0] packed_va;
   logic [255:0] packed_f;
 
@@ -588,13 +589,16 @@ module drnea_state
   assign write_next = wr_start ? 3'd0 : write_word + 3'd1;
   assign write_next_address = (wr_start ? {wr_link, 2'b00} + {2'b00, wr_link} : write_base) + {4'b0000, write_next};
 
+  // one address register for both memories, which write the same words
   always_ff @(posedge clk) begin
-    fwd0_wr_addr <= write_next_address;
+    fwd_wr_addr <= write_next_address;
     fwd0_wr_data <= packed_va[64*write_next +: 64];
     fwd0_wr_mask <= (write_next == 3'd4) ? 64'h0000_0000_ffff_ffff : '1;
-    fwd1_wr_addr <= write_next_address;
     fwd1_wr_data <= packed_f[64*write_next[1:0] +: 64];
     fwd1_wr_mask <= (write_next == 3'd2) ? 64'h0000_0000_0000_ffff : '1;
   end
+
+  assign fwd0_wr_addr = fwd_wr_addr;
+  assign fwd1_wr_addr = fwd_wr_addr;
 
 endmodule
