@@ -77,3 +77,5 @@ The "before" column above is the four-lane placement of record r03, which kept n
      - +213.5
 
 The placed slack now is taken with estimated wires at global placement and ideal clocks, before the repair and clock-tree stages, so its negative figures are closed later in the flow. Three groups of copies met timing before they were made: the result row strobes (+11.3 ps), the forward memory write addresses (+136.7 ps) and the force stream selects (+78.1 ps). No placed slack called for them, against the design review's rule that a register is copied only where placed slack shows the need (item R12). They are kept because the RTL is frozen, and the lane report counts them as ``FIGURE lane_clone_groups_without_need``. The registers that synthesis found equal to another without an RTL copy (microprogram row bits of equal value, write mask bits of one decode, the result link delay and the input stream's start flag) are listed as such in the same table.
+
+After release 1.1 these three groups were taken out of the RTL, so that one register set serves all the loads of each, and their rows left the clone table. The tables above keep their figures as measured.
