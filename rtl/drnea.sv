@@ -270,6 +270,7 @@ module drnea (
   ) u_seq (
     .clk            (clk),
     .rst_n          (seq_rst_n),
+    .scan_en        (scan_en),
     .q_valid        (q_valid),
     .q_ctx          (q_ctx),
     .q_links        (q_links),

@@ -7,6 +7,7 @@ module drnea_seq
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   input  logic               q_valid,
   input  logic               q_ctx,
@@ -772,7 +773,19 @@ module drnea_seq
 
   assign tile_rom_row = TT_ROM[tile_address];
 
-  always_ff @(posedge clk) begin
+  // The row registers load only while the address stage runs. A row held
+  // otherwise is never played, because tile_on and state_on, which qualify every
+  // use of it, are low in the cycle after the address stage stopped.
+  logic row_clk;
+
+  drnea_clock_gate u_row_gate (
+    .clk,
+    .enable(address_run || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
     row_res_strobe <= tile_rom_row[0];
     for (int l = 0; l < LANES; l++)
       tile_row[OP_W*l +: OP_W] <= tile_rom_row[3 + TOP_W*l +: OP_W];
@@ -801,7 +814,20 @@ module drnea_seq
 
   assign coef_select_ahead = launch ? coef_select_first[next_head.tile_template] : coef_select_table[tile_address_plus];
 
-  always_ff @(posedge clk)
+  // The bank's reads with these selects are used only while the address stage
+  // runs, which is only in a pass, because a launch needs S_WAKE or S_RUN
+  // and the pass stays in S_RUN while a step plays. So they load only while
+  // running.
+  logic coef_select_clk;
+
+  drnea_clock_gate u_coef_select_gate (
+    .clk,
+    .enable(running || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(coef_select_clk)
+  );
+
+  always_ff @(posedge coef_select_clk)
     for (int c = 0; c < READ_COPIES; c++)
       for (int l = 0; l < LANES; l++) begin
         op_coef_group[16*(LANES*c + l) +: 16] <= coef_select_ahead[24*l +: 16];
@@ -823,7 +849,18 @@ module drnea_seq
       state_on <= address_run && state_left != 8'd0;
     end
 
-  always_ff @(posedge clk)
+  // The step descriptor has a gate of its own on its load enable, because
+  // synthesis left it ungated once the row registers had theirs.
+  logic step_clk;
+
+  drnea_clock_gate u_step_gate (
+    .clk,
+    .enable(address_first || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(step_clk)
+  );
+
+  always_ff @(posedge step_clk)
     if (address_first)
       step <= next_step;
 
@@ -1029,7 +1066,19 @@ module drnea_seq
   assign early_add_zero_state = address_first ? next_step.state_add_zero : step.state_add_zero;
   assign early_state_row = ST_ROM[state_address];
 
-  always_ff @(posedge clk)
+  // The state unit takes these in the next cycle and gives its reads to the lanes
+  // only with st_valid in the cycle after, which follows state_on, so they load
+  // only while the address stage runs.
+  logic state_select_clk;
+
+  drnea_clock_gate u_state_select_gate (
+    .clk,
+    .enable(address_run || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(state_select_clk)
+  );
+
+  always_ff @(posedge state_select_clk)
     for (int l = 0; l < LANES; l++) begin
       logic [7:0] address;
       address = resolve(early_state_row[SOP_W*l + 17 +: 8], early_g, early_target, early_target_zero,

@@ -59,7 +59,7 @@ module seq_tb;
   logic [15:0] done_tag;
 
   drnea_seq #(.READ_COPIES(COPIES)) dut (
-    .clk, .rst_n,
+    .clk, .rst_n, .scan_en(1'b0),
     .q_valid, .q_ctx, .q_links, .q_col0, .q_ncols, .q_tag, .q_take,
     .table0, .table1, .table_valid, .cfg_base_acc(72'h123456789abcdef012),
     .running, .run_ctx, .ctx_in_use, .out_busy,
