@@ -226,8 +226,10 @@ module drnea (
   logic            op_pass_start;
   logic [READ_COPIES*L*16-1:0] op_coef_group;
   logic [READ_COPIES*L*8-1:0] op_coef_member;
+  logic            op_read_on;
   logic [L*24-1:0] op_coef;
   logic [L-1:0]    st_valid;
+  logic            st_read_on;
   logic [READ_COPIES*L*(drnea_ucode_pkg::SS_COEF+2)-1:0] st_a_select_early;
   logic [L*8-1:0]  st_a_early;
   logic [READ_COPIES*L*8-1:0] st_b_group;
@@ -300,7 +302,9 @@ module drnea (
     .op_pass_start  (op_pass_start),
     .op_coef_group  (op_coef_group),
     .op_coef_member (op_coef_member),
+    .op_read_on     (op_read_on),
     .st_valid       (st_valid),
+    .st_read_on     (st_read_on),
     .st_a_select_early (st_a_select_early),
     .st_a_early     (st_a_early),
     .st_b_group     (st_b_group),
@@ -380,6 +384,7 @@ module drnea (
     .rst_n        (state_rst_n),
     .scan_en      (scan_en),
     .st_valid     (st_valid),
+    .st_read_on   (st_read_on),
     .st_a_select_early (st_a_select_early),
     .st_a_early   (st_a_early),
     .st_b_group   (st_b_group),
@@ -433,6 +438,7 @@ module drnea (
     .coef_bank   (coef_bank),
     .rd_group    (op_coef_group),
     .rd_member   (op_coef_member),
+    .rd_on       (op_read_on),
     .rd_value    (op_coef)
   );
 

@@ -13,6 +13,7 @@ module drnea_coef
   output logic [SS_COEF*24-1:0] coef_bank,
   input  logic [READ_COPIES*LANES*16-1:0] rd_group,
   input  logic [READ_COPIES*LANES*8-1:0] rd_member,
+  input  logic rd_on,
   output logic [LANES*24-1:0] rd_value
 );
 
@@ -74,7 +75,19 @@ module drnea_coef
       end
     end
 
-    always_ff @(posedge clk)
+    // Without rd_on the parts hold values that only the next cycle reads, and
+    // every operation of that cycle is invalid, because tile_on follows the
+    // address stage. The broadcast takes fields only with a valid operation.
+    logic part_clk;
+
+    drnea_clock_gate u_part_gate (
+      .clk,
+      .enable(rd_on || !rst_n),
+      .test_enable(scan_en),
+      .gated_clk(part_clk)
+    );
+
+    always_ff @(posedge part_clk)
       part <= ahead;
 
     always_comb begin

@@ -40,8 +40,10 @@ module drnea_seq
   output logic               op_pass_start,
   output logic [READ_COPIES*LANES*16-1:0] op_coef_group,
   output logic [READ_COPIES*LANES*8-1:0] op_coef_member,
+  output logic               op_read_on,
 
   output logic [LANES-1:0]   st_valid,
+  output logic               st_read_on,
   output logic [READ_COPIES*LANES*(SS_COEF+2)-1:0] st_a_select_early,
   output logic [LANES*8-1:0] st_a_early,
   output logic [READ_COPIES*LANES*8-1:0] st_b_group,
@@ -814,8 +816,8 @@ module drnea_seq
 
   assign coef_select_ahead = launch ? coef_select_first[next_head.tile_template] : coef_select_table[tile_address_plus];
 
-  // The bank's reads with these selects are used only while the address stage
-  // runs, which is only in a pass, because a launch needs S_WAKE or S_RUN
+  // The bank's read ahead takes these selects only while the address stage runs
+  // (op_read_on), which is only in a pass, because a launch needs S_WAKE or S_RUN
   // and the pass stays in S_RUN while a step plays. So they load only while
   // running.
   logic coef_select_clk;
@@ -826,6 +828,8 @@ module drnea_seq
     .test_enable(scan_en),
     .gated_clk(coef_select_clk)
   );
+
+  assign op_read_on = address_run;
 
   always_ff @(posedge coef_select_clk)
     for (int c = 0; c < READ_COPIES; c++)
@@ -1066,9 +1070,9 @@ module drnea_seq
   assign early_add_zero_state = address_first ? next_step.state_add_zero : step.state_add_zero;
   assign early_state_row = ST_ROM[state_address];
 
-  // The state unit takes these in the next cycle and gives its reads to the lanes
-  // only with st_valid in the cycle after, which follows state_on, so they load
-  // only while the address stage runs.
+  // The state unit's read ahead takes these in the next cycle and loads its parts
+  // only with st_read_on (state_on) there, so they load only while the address
+  // stage runs.
   logic state_select_clk;
 
   drnea_clock_gate u_state_select_gate (
@@ -1077,6 +1081,8 @@ module drnea_seq
     .test_enable(scan_en),
     .gated_clk(state_select_clk)
   );
+
+  assign st_read_on = state_on;
 
   always_ff @(posedge state_select_clk)
     for (int l = 0; l < LANES; l++) begin

@@ -10,6 +10,7 @@ module drnea_state
   input  logic scan_en,
 
   input  logic [LANES-1:0] st_valid,
+  input  logic st_read_on,
   input  logic [READ_COPIES*LANES*(SS_COEF+2)-1:0] st_a_select_early,
   input  logic [LANES*8-1:0] st_a_early,
   input  logic [READ_COPIES*LANES*8-1:0] st_b_group,
@@ -71,7 +72,7 @@ module drnea_state
 
   logic [23:0] store [SS_SIZE];
   logic [23:0] store_ahead [SS_COEF];
-  logic [23:0] written_value [LANES];
+  logic [23:0] written [LANES];
 
   logic [23:0] coef_value [LANES];
   logic [23:0] operand_value [LANES];
@@ -135,7 +136,19 @@ module drnea_state
       for (int k = 0; k < LANES; k++)
         a_forward_next[k] = lane_we[k] && write_address[k] == st_a_early[8*l +: 8];
 
-    always_ff @(posedge clk) begin
+    // A read taken without st_read_on is never given to the lane: st_valid
+    // follows st_read_on by a cycle, and the lane's operand registers load only
+    // with st_valid.
+    logic read_clk;
+
+    drnea_clock_gate u_read_gate (
+      .clk,
+      .enable(st_read_on || !rst_n),
+      .test_enable(scan_en),
+      .gated_clk(read_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
       a_read_part <= a_ahead;
       a_forward <= a_forward_next;
     end
@@ -149,7 +162,7 @@ module drnea_state
     always_comb begin
       a_forward_value = '0;
       for (int k = 0; k < LANES; k++)
-        a_forward_value = a_forward_value | ({24{a_forward[k]}} & written_value[k]);
+        a_forward_value = a_forward_value | ({24{a_forward[k]}} & written[k]);
       a_value = |a_forward ? a_forward_value : a_read;
     end
 
@@ -200,6 +213,23 @@ module drnea_state
     );
 
     assign lane_we[l] = acc_valid[l] && acc_we[l];
+
+    // A written value is read only through a_forward, which a write-back of the
+    // cycle before sets, and a lane writes back only with acc_valid.
+    logic written_clk;
+    logic [23:0] written_value;
+
+    drnea_clock_gate u_written_gate (
+      .clk,
+      .enable(acc_valid[l] || !rst_n),
+      .test_enable(scan_en),
+      .gated_clk(written_clk)
+    );
+
+    always_ff @(posedge written_clk)
+      written_value <= wb_value[l];
+
+    assign written[l] = written_value;
 
     // write address beside the lane, decoded one stage ahead of the accumulator
     always_ff @(posedge clk) begin
@@ -498,10 +528,6 @@ module drnea_state
   always_comb
     for (int i = 0; i < SS_COEF; i++)
       store_ahead[i] = swap_we[i] ? swap_wd[i] : store[i];
-
-  always_ff @(posedge clk)
-    for (int l = 0; l < LANES; l++)
-      written_value[l] <= wb_value[l];
 
   // store, one clock gate a value
   for (genvar i = 0; i < SS_SIZE; i++) begin : g_entry

@@ -34,7 +34,9 @@ module seq_tb;
   logic               op_pass_start;
   logic [2*LANES*16-1:0] op_coef_group;
   logic [2*LANES*8-1:0] op_coef_member;
+  logic               op_read_on;
   logic [LANES-1:0]   st_valid;
+  logic               st_read_on;
   localparam int COPIES = 2;
   logic [COPIES*LANES*(SS_COEF+2)-1:0] st_a_select;
   logic [LANES*8-1:0] st_a_early;
@@ -65,8 +67,8 @@ module seq_tb;
     .running, .run_ctx, .ctx_in_use, .out_busy,
     .op_valid, .op_src_kind, .op_src_vec, .op_src_elem, .op_first, .op_wb_kind, .op_wb_vec,
     .op_wb_elem, .op_cond, .op_link, .op_col0, .op_pass_start, .op_coef_group,
-    .op_coef_member,
-    .st_valid, .st_a_select_early(st_a_select), .st_a_early, .st_b_group, .st_b_member, .st_first, .st_w,
+    .op_coef_member, .op_read_on,
+    .st_valid, .st_read_on, .st_a_select_early(st_a_select), .st_a_early, .st_b_group, .st_b_member, .st_first, .st_w,
     .ld_start, .ld_kind, .ld_link, .ld_parent, .ld_par_fwd, .ld_leaf, .ld_leaf_fwd, .ld_last,
     .swap, .wr_start, .wr_link, .base_acc, .pass_start, .st_sat(1'b0), .st_ovf(1'b0),
     .stream_start, .stream_base, .stream_second_base, .stream_words, .pop, .push_desc, .push_base, .push_tuples, .push,

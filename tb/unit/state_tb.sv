@@ -50,6 +50,7 @@ module state_tb;
   logic st_ovf;
   logic [COPIES*LANES*16-1:0] rd_group;
   logic [COPIES*LANES*8-1:0] rd_member;
+  logic rd_on;
   logic [LANES*24-1:0] rd_value;
 
   // The coefficient select goes to the unit a cycle ahead of the rest of the
@@ -73,6 +74,7 @@ module state_tb;
     .rst_n,
     .scan_en(1'b0),
     .st_valid(issue_valid),
+    .st_read_on(|st_valid),
     .st_a_select_early(st_a_select),
     .st_a_early(st_a_address),
     .st_b_group(issue_b_group),
@@ -124,6 +126,7 @@ module state_tb;
     .coef_bank,
     .rd_group,
     .rd_member,
+    .rd_on,
     .rd_value
   );
 
@@ -246,6 +249,7 @@ module state_tb;
   endtask
 
   task automatic set_coef_index(input int lane, input int index);
+    rd_on = 1'b1;
     for (int c = 0; c < COPIES; c++) begin
       rd_group[16*(LANES*c + lane) +: 16] = 16'(1) << (index / 8);
       rd_member[8*(LANES*c + lane) +: 8] = 8'(1) << (index % 8);
@@ -257,6 +261,7 @@ module state_tb;
     swap = 1'b0;
     wr_start = 1'b0;
     pass_start = 1'b0;
+    rd_on = 1'b0;
   endtask
 
   task automatic start_load(input logic [1:0] kind, input int link, input int parent,
