@@ -102,6 +102,7 @@ module drnea (
     .cfg_rst_n_clear (cfg_side_rst_n),
     .clk            (clk),
     .rst_n          (rst_n_sync),
+    .scan_en        (scan_en),
     .cfg_req        (cfg_req),
     .cfg_we         (cfg_we),
     .cfg_addr       (cfg_addr),

@@ -4,6 +4,7 @@ module drnea_cfg (
   input  logic         cfg_rst_n_clear,
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         cfg_req,
   input  logic         cfg_we,
@@ -163,10 +164,32 @@ module drnea_cfg (
   assign valid_blocked = ctx_in_use & (req_wdata[1:0] ^ table_valid);
   assign busy_write = joint_blocked || (write && sel_table_valid && valid_blocked != 2'b00);
 
+  // The tables, their valid bits and the base acceleration change only in
+  // ACCESS, so their clock runs only while a transfer is open. transfer is set a
+  // cycle ahead, from req_sync in IDLE, and is high exactly while the state is not
+  // IDLE.
+  logic transfer;
+  logic table_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      transfer <= 1'b0;
+    end else begin
+      transfer <= req_sync || state == ACCESS;
+    end
+  end
+
+  drnea_clock_gate u_table_gate (
+    .clk,
+    .enable(transfer || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(table_clk)
+  );
+
   // joint tables
   logic [5:0] joint [2][24];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge table_clk) begin
     if (!rst_n) begin
       for (int c = 0; c < 2; c++) begin
         for (int i = 0; i < 24; i++) begin
@@ -186,7 +209,7 @@ module drnea_cfg (
   end
 
   // table valid
-  always_ff @(posedge clk) begin
+  always_ff @(posedge table_clk) begin
     if (!rst_n) begin
       table_valid <= '0;
     end else if (write && sel_table_valid) begin
@@ -197,7 +220,7 @@ module drnea_cfg (
   // base acceleration
   logic [23:0] base_acc_axis [3];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge table_clk) begin
     if (!rst_n) begin
       for (int a = 0; a < 3; a++) begin
         base_acc_axis[a] <= '0;

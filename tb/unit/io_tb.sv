@@ -75,6 +75,7 @@ module io_tb;
     .cfg_rst_n_clear (cfg_rst_n),
     .clk            (clk),
     .rst_n          (rst_n_sync),
+    .scan_en        (1'b0),
     .cfg_req        (cfg_req),
     .cfg_we         (cfg_we),
     .cfg_addr       (cfg_addr),

@@ -32,6 +32,7 @@ models="$root/sim/fakeram_256x64.v $root/sim/fakeram_256x128.v $root/sim/fakereg
 
 sync=$(resolve drnea_sync)
 reset_sync=$(resolve drnea_reset_sync)
+gate="$(resolve drnea_clock_gate) $root/sim/ICGx1_ASAP7_75t_R.sv"
 
 # structure of the register port and the streams, from the sources in a folder
 # The raw reset pins may reach only the forced ports (cfg_ack, in_ready,
@@ -44,7 +45,7 @@ structure() {
   local cone='%co*:-[Q]'
   : > "$log"
   cat > "$log.cfg.ys" <<YS
-read_slang $sync $dir/drnea_cfg.sv --top drnea_cfg
+read_slang $sync $gate $dir/drnea_cfg.sv --top drnea_cfg
 hierarchy -top drnea_cfg
 proc
 flatten
@@ -98,7 +99,7 @@ simulate() {
   for module in $own; do
     units="$units $dir/$module.sv"
   done
-  "$sim" build "$out" io_tb --one-file "$root/tb/unit/io_tb.sv" $sync $reset_sync $units $models || return 2
+  "$sim" build "$out" io_tb --one-file "$root/tb/unit/io_tb.sv" $sync $reset_sync $gate $units $models || return 2
   "$sim" run "$out" "$out/sim.log" 1 || return 1
   grep -q "io_tb: [0-9]* checks, 0 errors" "$out/sim.log" || return 1
 }

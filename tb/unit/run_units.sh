@@ -40,7 +40,7 @@ core="rtl/drnea_pkg.sv rtl/drnea_ucode_pkg.sv rtl/drnea_lane.sv $gate"
 spine="rtl/drnea_state.sv rtl/drnea_coef.sv rtl/drnea_bcast.sv rtl/drnea_fstore_stream.sv rtl/drnea_fstore.sv
        rtl/drnea_result.sv"
 seq_rtl="rtl/drnea_pkg.sv rtl/drnea_ucode_pkg.sv $gate rtl/drnea_seq_walk.sv rtl/drnea_seq.sv"
-io_rtl="rtl/drnea_sync.sv rtl/drnea_reset_sync.sv rtl/drnea_cfg.sv rtl/drnea_stream_in.sv rtl/drnea_stream_out.sv
+io_rtl="rtl/drnea_sync.sv rtl/drnea_reset_sync.sv rtl/drnea_clock_gate.sv rtl/drnea_cfg.sv rtl/drnea_stream_in.sv rtl/drnea_stream_out.sv
         rtl/drnea_sram_sp256x64.sv rtl/drnea_sram_sp256x128.sv rtl/drnea_rf_1r1w128x64.sv"
 top_rtl="rtl/drnea_pkg.sv rtl/drnea_ucode_pkg.sv"
 for file in rtl/*.sv; do
