@@ -113,30 +113,29 @@ module drnea_fstore_stream (
   end
 
   // tuple select and output register; the slot and phase selects are kept
-  // one-hot in registers, one set for the three memories, to keep the wide
-  // select shallow
+  // one-hot in registers, a copy for each memory, to keep the wide select shallow
   logic [95:0] tuple_data [3];
   logic fin_clk;
-  logic [3:0] select_a;
-  logic [3:0] select_b;
-  logic [3:0] select_phase;
-
-  always_ff @(posedge clk)
-    if (!rst_n || stream_start) begin
-      select_a <= 4'b0001;
-      select_b <= 4'b0010;
-      select_phase <= 4'b0001;
-    end else if (pop) begin
-      select_phase <= {select_phase[2:0], select_phase[3]};
-      if (!select_phase[0]) begin
-        select_a <= {select_a[2:0], select_a[3]};
-        select_b <= {select_b[2:0], select_b[3]};
-      end
-    end
 
   for (genvar k = 0; k < 3; k++) begin : g_select
+    logic [3:0] select_a;
+    logic [3:0] select_b;
+    logic [3:0] select_phase;
     logic [127:0] word_a;
     logic [63:0] word_b;
+
+    always_ff @(posedge clk)
+      if (!rst_n || stream_start) begin
+        select_a <= 4'b0001;
+        select_b <= 4'b0010;
+        select_phase <= 4'b0001;
+      end else if (pop) begin
+        select_phase <= {select_phase[2:0], select_phase[3]};
+        if (!select_phase[0]) begin
+          select_a <= {select_a[2:0], select_a[3]};
+          select_b <= {select_b[2:0], select_b[3]};
+        end
+      end
 
     always_comb begin
       word_a = '0;

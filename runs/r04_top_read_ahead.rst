@@ -78,4 +78,22 @@ The "before" column above is the four-lane placement of record r03, which kept n
 
 The placed slack now is taken with estimated wires at global placement and ideal clocks, before the repair and clock-tree stages, so its negative figures are closed later in the flow. Three groups of copies met timing before they were made: the result row strobes (+11.3 ps), the forward memory write addresses (+136.7 ps) and the force stream selects (+78.1 ps). No placed slack called for them, against the design review's rule that a register is copied only where placed slack shows the need (item R12). They are kept because the RTL is frozen, and the lane report counts them as ``FIGURE lane_clone_groups_without_need``. The registers that synthesis found equal to another without an RTL copy (microprogram row bits of equal value, write mask bits of one decode, the result link delay and the input stream's start flag) are listed as such in the same table.
 
-After release 1.1 these three groups were taken out of the RTL, so that one register set serves all the loads of each, and their rows left the clone table. The tables above keep their figures as measured.
+After release 1.1 the three groups were taken out of a branch of the RTL, so that one register set serves all the loads of each, and the top was placed again in the release 1.1 outline (commit 3318a71, which also has the top's new clock gates, ``make place-top`` at four threads, WNS -69.9 ps and TNS -2.47 ns at global placement). Since r13 force memory 0 stands in the west and memories 1 and 2 at the east end, which is not where they stood in the second run above. The worst slack out of the registers that served the loads was as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers, without the copies
+     - Slack out, d205cca (ps)
+     - Slack out, 3318a71 (ps)
+   * - result write strobe (``u_result.res_write``)
+     - +11.3 (the sequencer's strobe)
+     - +5.9
+   * - forward memory write address (``u_state.fwd_wr_addr``)
+     - +136.7 (word count and base)
+     - +686.8
+   * - force stream slot and phase selects, one set
+     - +78.1 (second run)
+     - -69.8
+
+The worst path of that placement ran from the shared phase select to ``fin_data`` of force memory 0, through some 800 ps of buffers along the spine. So the result strobes and the write addresses stay single and leave the clone table, and the force stream selects keep their three copies, whose row now names the run 3318a71 as the run without them. The tables above keep the figures of the earlier runs.
