@@ -173,8 +173,10 @@ view-check: $(BUILD_DIR)/final.def scripts/view_check.tcl scripts/port_groups.tc
 	  grep '^view check' $$log.log; \
 	done
 
-# equivalence of the placed netlist with the RTL, with scan held off
+# equivalence of the placed netlist with the RTL, with scan held off; memories are their library cells and
+# hardened blocks black boxes
 EQUIV_DIR = $(BUILD_DIR)/equiv
+export EQUIV_THREADS = $(NUM_CORES)
 EQUIV_LIBS = $(foreach lib,$(LIB_FILES),$(EQUIV_DIR)/in/$(notdir $(basename $(lib))))
 
 equiv: $(EQUIV_DIR)/pass
@@ -184,7 +186,7 @@ $(BUILD_DIR)/placed.v: $(BUILD_DIR)/placed.def flow/scripts/placed_netlist.tcl
 
 $(EQUIV_DIR)/pass: $(BUILD_DIR)/placed.v $(VERILOG_FILES) tools/equiv.sh
 	rm -rf $(EQUIV_DIR) $(EQUIV_DIR).pass
-	bash tools/equiv.sh $(DESIGN_NAME) $(BUILD_DIR) $(EQUIV_DIR) "$(LIB_FILES)" "$(VERILOG_FILES)"
+	bash tools/equiv.sh $(DESIGN_NAME) $(BUILD_DIR) $(EQUIV_DIR) "$(LIB_FILES)" "$(VERILOG_FILES)" "$(MACRO_LIB_FILES)" "$(BLOCKS)"
 
 # clock arrivals, skew and insertion delay of the level, flat at the top, and on the paths across the
 # tiles' ports
