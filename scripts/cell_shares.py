@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
-# usage: scripts/cell_shares.py LEVEL [--build DIR] [--netlist FILE]
+# usage: scripts/cell_shares.py LEVEL [--build DIR] [--netlist FILE] [--def FILE]
 #
 # The routed netlist is read, not the DEF, because the gated-flop trace needs the connections and the
-# netlist holds exactly the logic cells. The DEF is read only to see that it agrees with the netlist.
+# netlist holds exactly the logic cells. The DEF is read only to see that it agrees with the netlist, so a
+# placed netlist goes with --def of the placed DEF.
 #
 # SLVT share: *_SL cells among the level's standard logic cells. Buffers, inverters, clock buffers,
 # flops and clock gates count. Tie cells, taps, fillers and decaps do not, nor do macros.
@@ -128,6 +129,7 @@ def main():
     parser.add_argument("level")
     parser.add_argument("--build", default="build")
     parser.add_argument("--netlist")
+    parser.add_argument("--def", dest="def_file", help="the DEF of the netlist, final.def by default")
     args = parser.parse_args()
 
     folder = os.path.join(args.build, args.level)
@@ -139,11 +141,12 @@ def main():
     if logic == 0 or flops == 0:
         raise CheckError(f"{netlist}: {logic} logic cells and {flops} flops")
 
-    components = count_def(os.path.join(folder, "final.def"))
+    def_file = args.def_file or os.path.join(folder, "final.def")
+    components = count_def(def_file)
     tied = sum(1 for master, _, _ in instances if master.startswith(TIE))
     macros = sum(1 for master, _, _ in instances if flavour(master)[0] is None)
     if components != logic + tied + macros:
-        raise CheckError(f"final.def has {components} logic components, the netlist {logic + tied + macros}")
+        raise CheckError(f"{def_file} has {components} logic components, the netlist {logic + tied + macros}")
 
     slvt_share = 100.0 * slvt / logic
     gated_share = 100.0 * gated / flops
