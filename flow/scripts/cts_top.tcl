@@ -106,7 +106,7 @@ foreach iterm $memory_pins {
 # which the builder has balanced with its own. One still over 35 um from its leaf moves, with its neighbours
 # within 20 um, to a twin of the leaf buffer placed among them and driven from the buffer's input, but only
 # in the ungated tree, whose upper buffers drive the twin's long input wire without notice. Behind a clock
-# gate the same twin loaded the gate's weak output, and the whole subtree came up to 160 ps late (r15).
+# gate the same twin loaded the gate's weak output, and the whole subtree came up to 160 ps late (r16).
 proc subtree_of {net} {
   for {set depth 0} {$depth < 32} {incr depth} {
     set driver [net_driver $net]
@@ -233,7 +233,7 @@ report_clock_skew
 
 # memories late against the registers
 # A memory far from its leaf, as the force memories at the east end are, is clocked up to 35 ps after the
-# registers' mean through its twin's long input wire (r15). Such a twin is fed one level up, from the input
+# registers' mean through its twin's long input wire (r16). Such a twin is fed one level up, from the input
 # of the buffer ahead of its leaf, which brings it about 30 ps earlier.
 proc register_mean {} {
   set sum 0.0

@@ -10,6 +10,12 @@ global_route -congestion_report_file $build/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_corners "global route"
 
+# clock branches that the global routes made early
+source [file join [file dirname [info script]] clock_balance.tcl]
+balance_clock_tree clk [tile_insertion_ps] BUFx8_ASAP7_75t_L 5
+report_clock_skew
+report_corners "global route, clock branches balanced"
+
 # repair on global routes
 # No repair_design here: on routed nets it buffers every net that passes over a tile or memory for
 # sharper edges (75,559 buffers in one trial), which no limit asks for. The slew margin is left in

@@ -1,0 +1,195 @@
+# The tree builder balances the top's registers on estimated wires. Routed globally, the branches that run
+# east from the clock port came 30 to 40 ps later than estimated and the western ones 8 ps, so the registers
+# spread over 100 ps or more (r16). On global routes, each branch whose sinks all come early is delayed by
+# clock buffers inserted after its driver, from the root down, until no branch gains.
+#
+# Sinks are the top's register and memory clock pins, and each tile's clock pin taken at the arrival of its
+# registers, which is the pin's arrival plus the tile's own insertion delay from its timing view's arrival file.
+
+# The tiles' registers are taken at the arrival of the register nearest their mean, which the view's
+# arrival file gives (written with the view, at SS).
+proc tile_insertion_ps {} {
+  set tile_lib [lsearch -inline $::env(ADDITIONAL_LIBS) build/*_ss.lib]
+  set file [file rootname $tile_lib].arrival
+  set handle [open $file]
+  set insertion ""
+  foreach line [split [read $handle] \n] {
+    if {[lindex $line 0] eq "clk"} {
+      set insertion [lindex $line 2]
+    }
+  }
+  close $handle
+  if {![string is double -strict $insertion]} {
+    error "clock balance: no clk arrival in $file"
+  }
+  return $insertion
+}
+
+proc balance_sinks {block tile_insertion} {
+  set arrivals [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || ![$iterm isInputSignal]} {
+        continue
+      }
+      set pin [[$iterm getMTerm] getName]
+      if {[string match SDFH* $name] && $pin eq "CLK"} {
+        set offset 0.0
+      } elseif {$name in $::env(MEMORIES) && $pin in {clk rclk wclk}} {
+        set offset 0.0
+      } elseif {[$master isBlock] && $pin eq "clk"} {
+        set offset $tile_insertion
+      } else {
+        continue
+      }
+      set arrival [get_property [get_pins [string map {[ \\[ ] \\]} "[$inst getName]/$pin"]] arrival_max_rise]
+      if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+        error "clock balance: no clock arrival at [$inst getName]/$pin"
+      }
+      dict set arrivals [$net getName] [concat [expr {[dict exists $arrivals [$net getName]] ? [dict get $arrivals [$net getName]] : {}}] [expr {$arrival + $offset}]]
+    }
+  }
+  return $arrivals
+}
+
+# clock nets below each net, through buffers, inverters and clock gates
+proc balance_children {net} {
+  set children {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|CKINV|INV)} $master] || ([string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK")} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend children [$output getNet]
+        }
+      }
+    }
+  }
+  return $children
+}
+
+proc balance_stats {net arrivals} {
+  global balance_cache
+  set name [$net getName]
+  if {[dict exists $balance_cache $name]} {
+    return [dict get $balance_cache $name]
+  }
+  set values [expr {[dict exists $arrivals $name] ? [dict get $arrivals $name] : {}}]
+  foreach child [balance_children $net] {
+    lappend values {*}[balance_stats $child $arrivals]
+  }
+  dict set balance_cache $name $values
+  return $values
+}
+
+proc balance_mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# One round's plan from the present arrivals: the branches to delay, from the root down. A branch is delayed
+# if its mean is early by a buffer's delay or more and its latest sink stays under the ceiling with that delay
+# added. Moved by half a delay, branches overshot the ceiling by up to 30 ps, since a buffer adds 40 ps or
+# more on large branches.
+proc balance_plan {root tile_insertion step limits} {
+  global balance_cache
+  set block [ord::get_db_block]
+  set arrivals [balance_sinks $block $tile_insertion]
+  set balance_cache [dict create]
+  set all [lsort -real [balance_stats $root $arrivals]]
+  set count [llength $all]
+  set mean [balance_mean $all]
+  # a few stragglers at the top end set no ceiling
+  if {![llength $limits]} {
+    set limits [list [lindex $all [expr {int(0.998 * ($count - 1))}]]]
+  }
+  set ceiling [lindex $limits 0]
+  puts [format "clock balance: %d sinks, %.1f to %.1f ps, mean %.1f ps, ceiling %.1f ps, a buffer adds %.1f ps" \
+    $count [lindex $all 0] [lindex $all end] $mean $ceiling $step]
+
+  set delay {}
+  set frontier [balance_children $root]
+  while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+      set values [balance_stats $net $arrivals]
+      if {[llength $values] == 0} {
+        continue
+      }
+      set branch_mean [balance_mean $values]
+      set branch_max [tcl::mathfunc::max {*}$values]
+      if {$mean - $branch_mean >= $step && $ceiling - $branch_max >= $step} {
+        lappend delay [list $net $branch_mean $branch_max [llength $values]]
+      } else {
+        lappend next {*}[balance_children $net]
+      }
+    }
+    set frontier $next
+  }
+  return [list $delay $limits]
+}
+
+# Inserts a buffer after the driver of each branch to delay, of the driver's size where the driver is a
+# buffer, so that the branch keeps its slew: a smaller buffer ahead of two tile clock pins gave 73 ps at TT.
+proc balance_apply {delay buffer_cell} {
+  set block [ord::get_db_block]
+  foreach entry $delay {
+    lassign $entry net branch_mean branch_max sinks
+    set cell $buffer_cell
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+        set cell [[[$iterm getInst] getMaster] getName]
+      }
+    }
+    set buffer [insert_buffer -net [get_nets [string map {[ \\[ ] \\]} [$net getName]]] -buffer_cell $cell \
+      -buffer_name clkbuf_balance -net_name clknet_balance]
+    if {[catch {$buffer getName} name]} {
+      set name [get_full_name $buffer]
+    }
+    [[[$block findInst $name] findITerm Y] getNet] setSigType CLOCK
+    puts [format "clock balance: %s delayed by a %s, %d sinks, mean %.1f ps, latest %.1f ps" [$net getName] $cell \
+      $sinks $branch_mean $branch_max]
+  }
+}
+
+# on global routes, before their repair
+proc balance_clock_tree {root_name tile_insertion buffer_cell rounds} {
+  set block [ord::get_db_block]
+  set root [$block findNet $root_name]
+  set step 25.0
+  set limits {}
+  set before {}
+  set inserted 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    # a buffer's delay on a branch, measured again after every round
+    if {[llength $before]} {
+      set arrivals [balance_sinks $block $tile_insertion]
+      set ::balance_cache [dict create]
+      set gains {}
+      foreach entry $before {
+        lassign $entry name mean
+        lappend gains [expr {[balance_mean [balance_stats [$block findNet $name] $arrivals]] - $mean}]
+      }
+      set step [expr {max(10.0, [balance_mean $gains])}]
+    }
+    lassign [balance_plan $root $tile_insertion $step $limits] delay limits
+    if {$round == $rounds || [llength $delay] == 0} {
+      break
+    }
+    balance_apply $delay $buffer_cell
+    incr inserted [llength $delay]
+    set before [lmap entry $delay {list [[lindex $entry 0] getName] [lindex $entry 1]}]
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+  }
+  puts "clock balance: $inserted buffers inserted on global routes"
+  return $step
+}
