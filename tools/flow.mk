@@ -47,7 +47,7 @@ SYNTH  = gatesyn
 PNR    = laypnr
 VIEWER = openroad
 
-.PHONY: synth place image image-final density-picture views congestion cts groute route eco finish flat-timing clock-report
+.PHONY: synth place image image-final density-picture views congestion cts groute route eco finish flat-timing clock-report census
 
 synth: $(BUILD_DIR)/synth.v
 
@@ -194,3 +194,16 @@ clock-report: $(BUILD_DIR)/final.def scripts/clock_report.tcl
 	status=0; $(PNR) -exit scripts/clock_report.tcl > $(BUILD_DIR)/clock_report.log 2>&1 || status=1; \
 	grep -E '^FIGURE|^clock report|PASS' $(BUILD_DIR)/clock_report.log; \
 	if [ $$status -ne 0 ]; then tail -5 $(BUILD_DIR)/clock_report.log; fi; exit $$status
+
+# the top's censuses for a run record: hold buffers by class and stage, clock arrivals at SS and FF, and flops by
+# gating; CENSUS_BUILD holds the build's drnea/ and drnea_tile/, CENSUS_OUT is the prefix of the tables
+CENSUS_BUILD ?= build
+CENSUS_LABEL ?= the build in $(CENSUS_BUILD)
+CENSUS_OUT   ?= $(CENSUS_BUILD)/census/r
+census:
+	mkdir -p $(dir $(CENSUS_OUT))
+	TIMER="$(PNR)" python3 scripts/hold_census.py $(CENSUS_BUILD) --label "$(CENSUS_LABEL)" \
+	  --work $(CENSUS_BUILD)/census/hold --out $(CENSUS_OUT)
+	TIMER="$(PNR)" python3 scripts/top_arrivals.py $(CENSUS_BUILD) --label "$(CENSUS_LABEL)" \
+	  --work $(CENSUS_BUILD)/census/arrivals --out $(CENSUS_OUT)
+	python3 scripts/power_census.py flops $(CENSUS_BUILD) --label "$(CENSUS_LABEL)" --prefix $(CENSUS_OUT)_top
