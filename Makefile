@@ -59,6 +59,12 @@ placement-pictures: gds-top
 	$(LEVEL_MAKE) DESIGN_CONFIG=flow/drnea/config.mk density-picture DENSITY_PNG=runs/placement_top.png
 	$(LEVEL_MAKE) DESIGN_CONFIG=flow/drnea_tile/config.mk density-picture DENSITY_PNG=runs/placement_tile.png DENSITY_BIN=1.08
 
+# the top's censuses of hold buffers, clock arrivals and gated flops for a run record; CENSUS_BUILD names
+# another build folder, CENSUS_OUT the prefix of the tables
+.PHONY: census
+census:
+	$(LEVEL_MAKE) DESIGN_CONFIG=flow/drnea/config.mk census
+
 flat-timing: gds-top
 	$(LEVEL_MAKE) DESIGN_CONFIG=flow/drnea_tile/config.mk flat-timing
 	$(LEVEL_MAKE) DESIGN_CONFIG=flow/drnea/config.mk flat-timing
