@@ -93,11 +93,55 @@ proc balance_mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
 
+# The driver of a net, sized one step: down for an early branch, as long as its sinks see a sharp edge (a
+# leaf of 100 registers made weaker reached 67 ps at TT, over the 60 ps limit), or up for a late one. Each
+# driver is resized once at most.
+set ::balance_resized [dict create]
+proc balance_resize {net direction} {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || [dict exists $::balance_resized [$driver getName]]} {
+    return ""
+  }
+  set master [[$driver getMaster] getName]
+  if {$direction eq "down"} {
+    if {![regexp {^BUFx(12f|8|6f)_ASAP7_75t_(.*)$} $master -> size flavour]} {
+      return ""
+    }
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        return ""
+      }
+      set pin [get_pins [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+      if {[get_property $pin slew_max_rise] > 45.0 || [incr sinks] > 24} {
+        return ""
+      }
+    }
+    set next BUFx[dict get {12f 8 8 6f 6f 4} $size]_ASAP7_75t_$flavour
+  } elseif {[regexp {^BUFx(8|6f|4|2)_ASAP7_75t_(.*)$} $master -> size flavour]} {
+    set next BUFx[dict get {8 12f 6f 8 4 6f 2 4} $size]_ASAP7_75t_$flavour
+  } elseif {[regexp {^ICGx(1|2|3)_ASAP7_75t_(.*)$} $master -> size flavour]} {
+    set next ICGx[expr {$size + 1}]_ASAP7_75t_$flavour
+  } else {
+    return ""
+  }
+  return [list $driver [[ord::get_db] findMaster $next]]
+}
+
 # One round's plan from the present arrivals: the branches to delay, from the root down. A branch is delayed
 # if its mean is early by a buffer's delay or more and its latest sink stays under the ceiling with that delay
 # added. Moved by half a delay, branches overshot the ceiling by up to 30 ps, since a buffer adds 40 ps or
-# more on large branches.
-proc balance_plan {root tile_insertion step limits} {
+# more on large branches. A branch off the mean by 8 ps or more, but by less than that, has its driver
+# resized one step instead.
+proc balance_plan {root tile_insertion step limits {resize 0}} {
   global balance_cache
   set block [ord::get_db_block]
   set arrivals [balance_sinks $block $tile_insertion]
@@ -124,8 +168,17 @@ proc balance_plan {root tile_insertion step limits} {
       }
       set branch_mean [balance_mean $values]
       set branch_max [tcl::mathfunc::max {*}$values]
+      set branch_min [tcl::mathfunc::min {*}$values]
+      set resized ""
+      if {$resize && $mean - $branch_mean >= 8.0 && $ceiling - $branch_max >= 10.0} {
+        set resized [balance_resize $net down]
+      } elseif {$resize && $branch_min - $mean >= 8.0} {
+        set resized [balance_resize $net up]
+      }
       if {$mean - $branch_mean >= $step && $ceiling - $branch_max >= $step} {
         lappend delay [list $net $branch_mean $branch_max [llength $values]]
+      } elseif {$resized ne ""} {
+        lappend delay [list $net $branch_mean $branch_max [llength $values] {*}$resized]
       } else {
         lappend next {*}[balance_children $net]
       }
@@ -140,7 +193,14 @@ proc balance_plan {root tile_insertion step limits} {
 proc balance_apply {delay buffer_cell} {
   set block [ord::get_db_block]
   foreach entry $delay {
-    lassign $entry net branch_mean branch_max sinks
+    lassign $entry net branch_mean branch_max sinks driver master
+    if {$driver ne ""} {
+      puts [format "clock balance: %s made %s, %d sinks, mean %.1f ps, latest %.1f ps" [$driver getName] \
+        [$master getName] $sinks $branch_mean $branch_max]
+      $driver swapMaster $master
+      dict set ::balance_resized [$driver getName] 1
+      continue
+    }
     set cell $buffer_cell
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
@@ -178,13 +238,18 @@ proc balance_clock_tree {root_name tile_insertion buffer_cell rounds} {
       }
       set step [expr {max(10.0, [balance_mean $gains])}]
     }
-    lassign [balance_plan $root $tile_insertion $step $limits] delay limits
+    lassign [balance_plan $root $tile_insertion $step $limits 1] delay limits
     if {$round == $rounds || [llength $delay] == 0} {
       break
     }
     balance_apply $delay $buffer_cell
-    incr inserted [llength $delay]
-    set before [lmap entry $delay {list [[lindex $entry 0] getName] [lindex $entry 1]}]
+    incr inserted [llength [lsearch -all -inline -exact [lmap entry $delay {llength $entry}] 4]]
+    set before {}
+    foreach entry $delay {
+      if {[llength $entry] == 4} {
+        lappend before [list [[lindex $entry 0] getName] [lindex $entry 1]]
+      }
+    }
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental
@@ -192,4 +257,57 @@ proc balance_clock_tree {root_name tile_insertion buffer_cell rounds} {
   }
   puts "clock balance: $inserted buffers inserted on global routes"
   return $step
+}
+
+# On routed wires every change costs new routes, which move the neighbouring branches by a few ps, so only the
+# branches whose sinks all lie 18 ps or more from the mean are resized, one step each. Returns the nets whose
+# pins changed.
+proc balance_routed {root_name tile_insertion {apply 1}} {
+  global balance_cache
+  set block [ord::get_db_block]
+  set root [$block findNet $root_name]
+  set arrivals [balance_sinks $block $tile_insertion]
+  set balance_cache [dict create]
+  set all [lsort -real [balance_stats $root $arrivals]]
+  set mean [balance_mean $all]
+  puts [format "clock balance, routed: %d sinks, %.1f to %.1f ps, mean %.1f ps" [llength $all] [lindex $all 0] \
+    [lindex $all end] $mean]
+  set touched {}
+  set frontier [expr {$apply ? [balance_children $root] : {}}]
+  while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+      set values [balance_stats $net $arrivals]
+      if {[llength $values] == 0} {
+        continue
+      }
+      set branch_min [tcl::mathfunc::min {*}$values]
+      set branch_max [tcl::mathfunc::max {*}$values]
+      set resized ""
+      if {$branch_max <= $mean - 18.0} {
+        set resized [balance_resize $net down]
+      } elseif {$branch_min >= $mean + 18.0} {
+        set resized [balance_resize $net up]
+      }
+      if {$resized eq ""} {
+        lappend next {*}[balance_children $net]
+        continue
+      }
+      lassign $resized driver master
+      puts [format "clock balance, routed: %s made %s, %d sinks, %.1f to %.1f ps" [$driver getName] [$master getName] \
+        [llength $values] $branch_min $branch_max]
+      $driver swapMaster $master
+      dict set ::balance_resized [$driver getName] 1
+      if {[$driver getPlacementStatus] eq "LOCKED"} {
+        $driver setPlacementStatus PLACED
+      }
+      foreach iterm [$driver getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+          lappend touched [[$iterm getNet] getName]
+        }
+      }
+    }
+    set frontier $next
+  }
+  return [lsort -unique $touched]
 }
