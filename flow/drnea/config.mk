@@ -67,6 +67,8 @@ export ECO_SETUP_MARGIN = 20
 
 # clock tree and layout
 export CTS_TCL    = flow/scripts/cts_top.tcl
+# the clock branches are balanced again on routed wires in the ECO stage (flow/scripts/clock_balance.tcl)
+export CLOCK_BALANCE = 1
 export ROUTE_TCL  = flow/scripts/route_top.tcl
 export MEMORIES   = fakeram_256x64 fakeram_256x128 fakeregfile_128x64
 

@@ -61,39 +61,42 @@ for {set round 1} {$round <= 4} {incr round} {
 # Global and detailed routes disagree by 10 to 20 ps on some clock branches, so the balance made on global
 # routes is finished here: the drivers of branches whose sinks all lie far from the mean are resized, only
 # those cells move, and their nets are routed again.
-source [file join [file dirname [info script]] clock_balance.tcl]
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# A level asks for it with CLOCK_BALANCE; the tiles, balanced behind their root gate, do not.
+if {[info exists ::env(CLOCK_BALANCE)] && $::env(CLOCK_BALANCE)} {
+  source [file join [file dirname [info script]] clock_balance.tcl]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
-}
-global_route -start_incremental
-set touched [balance_routed clk [tile_insertion_ps]]
-detailed_placement
-foreach inst $locked {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
+  global_route -start_incremental
+  set touched [balance_routed clk [tile_insertion_ps]]
+  detailed_placement
+  foreach inst $locked {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
   }
-}
-foreach name $touched {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [set wire [$net getWire]] ne "NULL"} {
-    odb::dbWire_destroy $wire
+  foreach name $touched {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [set wire [$net getWire]] ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
   }
-}
-global_route -end_incremental
-if {[llength $touched]} {
-  puts "eco: clock balance, [llength $touched] nets rerouted"
-  detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter 64
-  extract_parasitics -ext_model_file $::env(RCX_RULES) {*}$extract_args
-  write_spef $build/eco.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $build/eco.spef
+  global_route -end_incremental
+  if {[llength $touched]} {
+    puts "eco: clock balance, [llength $touched] nets rerouted"
+    detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter 64
+    extract_parasitics -ext_model_file $::env(RCX_RULES) {*}$extract_args
+    write_spef $build/eco.spef
+    foreach corner {slow fast} {
+      read_spef -corner $corner $build/eco.spef
+    }
   }
+  balance_routed clk [tile_insertion_ps] 0
 }
-balance_routed clk [tile_insertion_ps] 0
 
 # setup
 # Setup misses that remain after routing are mended on the routed database with its extracted
