@@ -9,6 +9,7 @@ module io_tb;
   logic cfg_clk = 1'b0;
   logic rst_n = 1'b0;
   logic cfg_rst_n = 1'b0;
+  logic scan_en = 1'b0;
 
   always #(CLK_PERIOD / 2) clk = ~clk;
   // Every cfg_clk half period used here ends in 5 ps, so cfg_clk rises only at
@@ -75,7 +76,7 @@ module io_tb;
     .cfg_rst_n_clear (cfg_rst_n),
     .clk            (clk),
     .rst_n          (rst_n_sync),
-    .scan_en        (1'b0),
+    .scan_en        (scan_en),
     .cfg_req        (cfg_req),
     .cfg_we         (cfg_we),
     .cfg_addr       (cfg_addr),
@@ -92,6 +93,26 @@ module io_tb;
     .ev_refused     (ev_refused),
     .ev_pass_sent   (ev_pass_sent || ev_pass_tb)
   );
+
+  // clock gate of the register file, open exactly while a transfer is out of IDLE
+  gate_watch #(.NAME("u_cfg.u_table_gate")) table_watch (
+    .clk       (clk),
+    .rst_n     (u_cfg.rst_n),
+    .scan_en   (scan_en),
+    .enable    (u_cfg.u_table_gate.enable),
+    .source    (u_cfg.transfer),
+    .gated_clk (u_cfg.u_table_gate.gated_clk),
+    .value     ({table0, table1, table_valid, base_acc})
+  );
+
+  bit reset_edge_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset_edge_seen)
+      check(u_cfg.transfer == (u_cfg.state != u_cfg.IDLE), "transfer differs from a handshake state out of IDLE");
+    if (!u_cfg.rst_n)
+      reset_edge_seen = 1'b1;
+  end
 
   // input stream
   logic         in_valid = 1'b0;
@@ -543,6 +564,13 @@ module io_tb;
     cfg_expect(16'h0160, 32'h0);
     cfg_expect(16'h0030, 32'h0);
     check(table0[6*5 +: 6] == 6'h3F && table1[6*23 +: 6] == 6'h03, "table outputs");
+
+    // shift mode with no transfer open; the reads below find the tables kept
+    @(negedge clk);
+    scan_en = 1'b1;
+    repeat (12) @(negedge clk);
+    scan_en = 1'b0;
+
     cfg_write(16'h0014, 32'hFFFF_FFFF);
     cfg_expect(16'h0014, 32'h3);
 
@@ -828,6 +856,10 @@ module io_tb;
     cfg_sweep(CFG_PERIOD, 200);
     cfg_sweep(2250, 300);
     cfg_sweep(1730, 300);
+
+    table_watch.finish();
+    checks += table_watch.checks;
+    errors += table_watch.errors;
 
     $display("io_tb: %0d checks, %0d errors", checks, errors);
     if (errors != 0) $fatal(1, "io_tb failed");

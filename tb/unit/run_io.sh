@@ -99,7 +99,8 @@ simulate() {
   for module in $own; do
     units="$units $dir/$module.sv"
   done
-  "$sim" build "$out" io_tb --one-file "$root/tb/unit/io_tb.sv" $sync $reset_sync $gate $units $models || return 2
+  "$sim" build "$out" io_tb --one-file "$root/tb/unit/io_tb.sv" "$root/tb/unit/gate_watch.sv" $sync $reset_sync $gate \
+    $units $models || return 2
   "$sim" run "$out" "$out/sim.log" 1 || return 1
   grep -q "io_tb: [0-9]* checks, 0 errors" "$out/sim.log" || return 1
 }

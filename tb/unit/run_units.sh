@@ -32,6 +32,7 @@ result() {
 }
 
 # sources
+watch=tb/unit/gate_watch.sv
 models="sim/ICGx1_ASAP7_75t_R.sv sim/INVx1_ASAP7_75t_R.sv sim/OA22x2_ASAP7_75t_R.sv sim/fakeram_256x64.v
         sim/fakeram_256x128.v sim/fakeregfile_128x64.v"
 gate="rtl/drnea_clock_gate.sv sim/ICGx1_ASAP7_75t_R.sv"
@@ -49,7 +50,7 @@ for file in rtl/*.sv; do
     *) top_rtl="$top_rtl $file" ;;
   esac
 done
-for file in $tile_rtl $core $spine $seq_rtl $io_rtl $top_rtl $models; do
+for file in $tile_rtl $core $spine $seq_rtl $io_rtl $top_rtl $models $watch; do
   if [ ! -f "$file" ]; then
     echo "FAIL missing source $file"
     exit 1
@@ -161,22 +162,22 @@ for step in "${steps[@]}"; do
       expect_failure fstore_tb bad_collision "stream beside a push" +bad_collision
       ;;
     state)
-      build_bench state_tb $core rtl/drnea_coef.sv rtl/drnea_state.sv tb/unit/state_tb.sv
+      build_bench state_tb $core rtl/drnea_coef.sv rtl/drnea_state.sv $watch tb/unit/state_tb.sv
       run_bench state_tb steps
       expect_failure state_tb bad_swap "swap before the loader finished" +bad_swap
       ;;
     seq)
-      build_bench seq_tb $seq_rtl tb/unit/seq_tb.sv
+      build_bench seq_tb $seq_rtl $watch tb/unit/seq_tb.sv
       run_bench seq_tb passes
       expect_failure seq_tb bad_held_pass "after a reset in the walks" +bad_held_pass
       expect_failure seq_tb bad_no_flips "tile template [A-Z_]* never issued" +bad_no_flips
       ;;
     io)
-      build_bench io_tb --one-file tb/unit/io_tb.sv $io_rtl $models
+      build_bench io_tb --one-file tb/unit/io_tb.sv $watch $io_rtl $models
       run_bench io_tb handshakes
       ;;
     top_smoke)
-      build_bench top_smoke_tb $top_rtl $models tb/unit/top_smoke_tb.sv
+      build_bench top_smoke_tb $top_rtl $models $watch tb/unit/top_smoke_tb.sv
       for name in chain12 star12 quad_legs12 branch2_nested robot18_a robot18_b chain24 rand_00 rand_01 rand_02 \
                   rand_03 rand_04 rand_05 sat_intermediate fan6x2 refuse_counts refuse_order refuse_open \
                   refuse_table; do

@@ -4,6 +4,7 @@ module seq_tb;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
+  logic scan_en = 1'b0;
   always #1 clk = !clk;
 
   // queue, configuration and output stream models
@@ -61,7 +62,7 @@ module seq_tb;
   logic [15:0] done_tag;
 
   drnea_seq #(.READ_COPIES(COPIES)) dut (
-    .clk, .rst_n, .scan_en(1'b0),
+    .clk, .rst_n, .scan_en,
     .q_valid, .q_ctx, .q_links, .q_col0, .q_ncols, .q_tag, .q_take,
     .table0, .table1, .table_valid, .cfg_base_acc(72'h123456789abcdef012),
     .running, .run_ctx, .ctx_in_use, .out_busy,
@@ -92,6 +93,61 @@ module seq_tb;
     if (!ok)
       fail(what);
   endtask
+
+  // clock gates of the playback registers
+  gate_watch #(.NAME("u_seq.u_row_gate")) row_watch (
+    .clk, .rst_n, .scan_en,
+    .enable(dut.u_row_gate.enable),
+    .source(dut.address_run),
+    .gated_clk(dut.u_row_gate.gated_clk),
+    .value({dut.tile_row, dut.row_res_strobe, dut.state_row})
+  );
+
+  gate_watch #(.NAME("u_seq.u_state_select_gate")) state_select_watch (
+    .clk, .rst_n, .scan_en,
+    .enable(dut.u_state_select_gate.enable),
+    .source(dut.address_run),
+    .gated_clk(dut.u_state_select_gate.gated_clk),
+    .value({st_a_select, st_a_early})
+  );
+
+  gate_watch #(.NAME("u_seq.u_coef_select_gate")) coef_select_watch (
+    .clk, .rst_n, .scan_en,
+    .enable(dut.u_coef_select_gate.enable),
+    .source(running),
+    .gated_clk(dut.u_coef_select_gate.gated_clk),
+    .value({op_coef_group, op_coef_member})
+  );
+
+  gate_watch #(.NAME("u_seq.u_step_gate")) step_watch (
+    .clk, .rst_n, .scan_en,
+    .enable(dut.u_step_gate.enable),
+    .source(dut.address_first),
+    .gated_clk(dut.u_step_gate.gated_clk),
+    .value(dut.step)
+  );
+
+  // A gated group is used only in the cycle after its gate was open: a row
+  // with tile_on or state_on, the state unit's read ahead with st_valid, the
+  // coefficient bank's with a valid operation.
+  logic address_run_before = 1'b0;
+  logic st_read_on_before = 1'b0;
+  logic op_read_on_before = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      check(!(dut.tile_on || dut.state_on) || address_run_before,
+            "tile_on or state_on without address_run in the cycle before");
+      check(st_valid == '0 || st_read_on_before, "st_valid without st_read_on in the cycle before");
+      check(op_valid == '0 || op_read_on_before, "op_valid without op_read_on in the cycle before");
+      check(!dut.address_run || running, "address_run without running");
+      // a reset or a refusal by the counts drops the walks of the pass
+      check(!dut.walk_done || dut.state == 3'd2, "the walks ended outside S_WALK");
+    end
+    address_run_before = dut.address_run;
+    st_read_on_before = st_read_on;
+    op_read_on_before = op_read_on;
+  end
 
   // a message is sent 600 cycles after the hand-over
   always_ff @(posedge clk) begin
@@ -502,6 +558,7 @@ module seq_tb;
 
   initial begin
     repeat (20) @(posedge clk);
+    @(negedge clk);
     rst_n = 1'b1;
     repeat (2) @(posedge clk);
 
@@ -552,11 +609,25 @@ module seq_tb;
                chain_steps, 0, 36);
     end
 
+    // shift mode between passes: every gate runs with its enable low
+    repeat (4) @(negedge clk);
+    scan_en = 1'b1;
+    repeat (12) @(negedge clk);
+    scan_en = 1'b0;
+    run_pass("chain after shift", 1'b0, 3, 0, 2, 16'h0c20, 0, chain_steps, 0, 36);
+
     // tile templates issued and matched against a step table
     for (int k = 0; k < TT_COUNT; k++) begin
       $display("seq_tb: %-9s issued %0d, matched %0d", template_name(k), issued[k], matched[k]);
       check(matched[k] != 0, $sformatf("tile template %s never issued in a checked step", template_name(k)));
     end
+
+    row_watch.finish();
+    state_select_watch.finish();
+    coef_select_watch.finish();
+    step_watch.finish();
+    checks += row_watch.checks + state_select_watch.checks + coef_select_watch.checks + step_watch.checks;
+    errors += row_watch.errors + state_select_watch.errors + coef_select_watch.errors + step_watch.errors;
 
     $display("seq_tb: %0d checks, %0d errors", checks, errors);
     if (errors == 0)

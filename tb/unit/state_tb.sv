@@ -6,6 +6,7 @@ module state_tb;
   always #5 clk = ~clk;
 
   logic rst_n;
+  logic scan_en = 1'b0;
   logic [LANES-1:0] st_valid;
   localparam int COPIES = 2;
   logic [COPIES*LANES*(SS_COEF+2)-1:0] st_a_select;
@@ -72,7 +73,7 @@ module state_tb;
   drnea_state #(.READ_COPIES(COPIES)) dut (
     .clk,
     .rst_n,
-    .scan_en(1'b0),
+    .scan_en,
     .st_valid(issue_valid),
     .st_read_on(|st_valid),
     .st_a_select_early(st_a_select),
@@ -120,7 +121,7 @@ module state_tb;
   drnea_coef #(.READ_COPIES(COPIES)) u_coef (
     .clk,
     .rst_n,
-    .scan_en(1'b0),
+    .scan_en,
     .swap,
     .coef_region,
     .coef_bank,
@@ -167,6 +168,45 @@ module state_tb;
   task automatic tick();
     @(negedge clk);
   endtask
+
+  // clock gates of the read ahead and of the write-back values, each lane
+  event finishing;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_watch
+    gate_watch #(.NAME("u_state.g_lane[%0d].u_read_gate"), .INDEX(l)) read_watch (
+      .clk, .rst_n, .scan_en,
+      .enable(dut.g_lane[l].u_read_gate.enable),
+      .source(dut.st_read_on),
+      .gated_clk(dut.g_lane[l].u_read_gate.gated_clk),
+      .value({dut.g_lane[l].a_read_part[0], dut.g_lane[l].a_read_part[1], dut.g_lane[l].a_read_part[2],
+              dut.g_lane[l].a_read_part[3], dut.g_lane[l].a_forward})
+    );
+
+    gate_watch #(.NAME("u_state.g_lane[%0d].u_written_gate"), .INDEX(l)) written_watch (
+      .clk, .rst_n, .scan_en,
+      .enable(dut.g_lane[l].u_written_gate.enable),
+      .source(dut.acc_valid[l]),
+      .gated_clk(dut.g_lane[l].u_written_gate.gated_clk),
+      .value(dut.g_lane[l].written_value)
+    );
+
+    gate_watch #(.NAME("u_coef.g_port[%0d].u_part_gate"), .INDEX(l)) part_watch (
+      .clk, .rst_n, .scan_en,
+      .enable(u_coef.g_port[l].u_part_gate.enable),
+      .source(rd_on),
+      .gated_clk(u_coef.g_port[l].u_part_gate.gated_clk),
+      .value({u_coef.g_port[l].part[0], u_coef.g_port[l].part[1], u_coef.g_port[l].part[2], u_coef.g_port[l].part[3]})
+    );
+
+    initial begin
+      @(finishing);
+      read_watch.finish();
+      written_watch.finish();
+      part_watch.finish();
+      checks += read_watch.checks + written_watch.checks + part_watch.checks;
+      errors += read_watch.errors + written_watch.errors + part_watch.errors;
+    end
+  end
 
   // step cycle counter, cycle 0 is the cycle of ld_start
   int cycle;
@@ -552,6 +592,17 @@ module state_tb;
       repeat (2) tick();
       check_link(1, 24, "swap before the loader finished");
     end
+
+    // shift mode after the last operation has drained
+    clear_ops();
+    idle_controls();
+    repeat (8) tick();
+    scan_en = 1'b1;
+    repeat (12) tick();
+    scan_en = 1'b0;
+    tick();
+    -> finishing;
+    tick();
 
     $display("state_tb: %0d checks, %0d errors", checks, errors);
     if (errors != 0)
