@@ -89,6 +89,137 @@ module top_smoke_tb;
     $display("top_smoke_tb: ERROR %s", message);
   endtask
 
+  // clock gates of the top's units, in place; scan_en stays low
+  event finishing;
+
+  gate_watch #(.NAME("u_seq.u_row_gate"), .SHIFT(1'b0)) row_watch (
+    .clk, .rst_n(u_dut.u_seq.rst_n), .scan_en(1'b0),
+    .enable(u_dut.u_seq.u_row_gate.enable),
+    .source(u_dut.u_seq.address_run),
+    .gated_clk(u_dut.u_seq.u_row_gate.gated_clk),
+    .value({u_dut.u_seq.tile_row, u_dut.u_seq.row_res_strobe, u_dut.u_seq.state_row})
+  );
+
+  gate_watch #(.NAME("u_seq.u_state_select_gate"), .SHIFT(1'b0)) state_select_watch (
+    .clk, .rst_n(u_dut.u_seq.rst_n), .scan_en(1'b0),
+    .enable(u_dut.u_seq.u_state_select_gate.enable),
+    .source(u_dut.u_seq.address_run),
+    .gated_clk(u_dut.u_seq.u_state_select_gate.gated_clk),
+    .value({u_dut.u_seq.st_a_select_early, u_dut.u_seq.st_a_early})
+  );
+
+  gate_watch #(.NAME("u_seq.u_coef_select_gate"), .SHIFT(1'b0)) coef_select_watch (
+    .clk, .rst_n(u_dut.u_seq.rst_n), .scan_en(1'b0),
+    .enable(u_dut.u_seq.u_coef_select_gate.enable),
+    .source(u_dut.u_seq.running),
+    .gated_clk(u_dut.u_seq.u_coef_select_gate.gated_clk),
+    .value({u_dut.u_seq.op_coef_group, u_dut.u_seq.op_coef_member})
+  );
+
+  gate_watch #(.NAME("u_seq.u_step_gate"), .SHIFT(1'b0)) step_watch (
+    .clk, .rst_n(u_dut.u_seq.rst_n), .scan_en(1'b0),
+    .enable(u_dut.u_seq.u_step_gate.enable),
+    .source(u_dut.u_seq.address_first),
+    .gated_clk(u_dut.u_seq.u_step_gate.gated_clk),
+    .value(u_dut.u_seq.step)
+  );
+
+  gate_watch #(.NAME("u_cfg.u_table_gate"), .SHIFT(1'b0)) table_watch (
+    .clk, .rst_n(u_dut.u_cfg.rst_n), .scan_en(1'b0),
+    .enable(u_dut.u_cfg.u_table_gate.enable),
+    .source(u_dut.u_cfg.transfer),
+    .gated_clk(u_dut.u_cfg.u_table_gate.gated_clk),
+    .value({u_dut.u_cfg.table0, u_dut.u_cfg.table1, u_dut.u_cfg.table_valid, u_dut.u_cfg.base_acc})
+  );
+
+  for (genvar l = 0; l < 5; l++) begin : g_watch
+    gate_watch #(.NAME("u_state.g_lane[%0d].u_read_gate"), .INDEX(l), .SHIFT(1'b0)) read_watch (
+      .clk, .rst_n(u_dut.u_state.rst_n), .scan_en(1'b0),
+      .enable(u_dut.u_state.g_lane[l].u_read_gate.enable),
+      .source(u_dut.u_state.st_read_on),
+      .gated_clk(u_dut.u_state.g_lane[l].u_read_gate.gated_clk),
+      .value({u_dut.u_state.g_lane[l].a_read_part[0], u_dut.u_state.g_lane[l].a_read_part[1],
+              u_dut.u_state.g_lane[l].a_read_part[2], u_dut.u_state.g_lane[l].a_read_part[3],
+              u_dut.u_state.g_lane[l].a_forward})
+    );
+
+    gate_watch #(.NAME("u_state.g_lane[%0d].u_written_gate"), .INDEX(l), .SHIFT(1'b0)) written_watch (
+      .clk, .rst_n(u_dut.u_state.rst_n), .scan_en(1'b0),
+      .enable(u_dut.u_state.g_lane[l].u_written_gate.enable),
+      .source(u_dut.u_state.acc_valid[l]),
+      .gated_clk(u_dut.u_state.g_lane[l].u_written_gate.gated_clk),
+      .value(u_dut.u_state.g_lane[l].written_value)
+    );
+
+    gate_watch #(.NAME("u_coef.g_port[%0d].u_part_gate"), .INDEX(l), .SHIFT(1'b0)) part_watch (
+      .clk, .rst_n(u_dut.u_coef.rst_n), .scan_en(1'b0),
+      .enable(u_dut.u_coef.g_port[l].u_part_gate.enable),
+      .source(u_dut.u_coef.rd_on),
+      .gated_clk(u_dut.u_coef.g_port[l].u_part_gate.gated_clk),
+      .value({u_dut.u_coef.g_port[l].part[0], u_dut.u_coef.g_port[l].part[1], u_dut.u_coef.g_port[l].part[2],
+              u_dut.u_coef.g_port[l].part[3]})
+    );
+
+    // the broadcast's operation fields, one gate a lane in each copy
+    gate_watch #(.NAME("u_bcast.g_copy[0].g_lane[%0d].u_gate"), .INDEX(l), .SHIFT(1'b0)) field_watch_0 (
+      .clk, .rst_n(u_dut.u_bcast.rst_n), .scan_en(1'b0),
+      .enable(u_dut.u_bcast.g_copy[0].g_lane[l].u_gate.enable),
+      .source(u_dut.u_bcast.op_valid[l]),
+      .gated_clk(u_dut.u_bcast.g_copy[0].g_lane[l].u_gate.gated_clk),
+      .value({u_dut.u_bcast.g_copy[0].g_lane[l].coef, u_dut.u_bcast.g_copy[0].g_lane[l].src_kind,
+              u_dut.u_bcast.g_copy[0].g_lane[l].src_vec, u_dut.u_bcast.g_copy[0].g_lane[l].src_elem,
+              u_dut.u_bcast.g_copy[0].g_lane[l].first, u_dut.u_bcast.g_copy[0].g_lane[l].wb_kind,
+              u_dut.u_bcast.g_copy[0].g_lane[l].wb_vec, u_dut.u_bcast.g_copy[0].g_lane[l].wb_elem,
+              u_dut.u_bcast.g_copy[0].g_lane[l].cond})
+    );
+
+    gate_watch #(.NAME("u_bcast.g_copy[1].g_lane[%0d].u_gate"), .INDEX(l), .SHIFT(1'b0)) field_watch_1 (
+      .clk, .rst_n(u_dut.u_bcast.rst_n), .scan_en(1'b0),
+      .enable(u_dut.u_bcast.g_copy[1].g_lane[l].u_gate.enable),
+      .source(u_dut.u_bcast.op_valid[l]),
+      .gated_clk(u_dut.u_bcast.g_copy[1].g_lane[l].u_gate.gated_clk),
+      .value({u_dut.u_bcast.g_copy[1].g_lane[l].coef, u_dut.u_bcast.g_copy[1].g_lane[l].src_kind,
+              u_dut.u_bcast.g_copy[1].g_lane[l].src_vec, u_dut.u_bcast.g_copy[1].g_lane[l].src_elem,
+              u_dut.u_bcast.g_copy[1].g_lane[l].first, u_dut.u_bcast.g_copy[1].g_lane[l].wb_kind,
+              u_dut.u_bcast.g_copy[1].g_lane[l].wb_vec, u_dut.u_bcast.g_copy[1].g_lane[l].wb_elem,
+              u_dut.u_bcast.g_copy[1].g_lane[l].cond})
+    );
+
+    initial begin
+      @(finishing);
+      read_watch.finish();
+      written_watch.finish();
+      part_watch.finish();
+      field_watch_0.finish();
+      field_watch_1.finish();
+      checks += read_watch.checks + written_watch.checks + part_watch.checks + field_watch_0.checks
+              + field_watch_1.checks;
+      errors += read_watch.errors + written_watch.errors + part_watch.errors + field_watch_0.errors
+              + field_watch_1.errors;
+    end
+  end
+
+  // A gated group is used only in the cycle after its gate was open: the state
+  // unit's read ahead with st_valid, the coefficient bank's with a valid
+  // operation into the broadcast.
+  logic st_read_on_before = 1'b0;
+  logic rd_on_before = 1'b0;
+
+  always @(posedge clk) begin
+    if (u_dut.u_state.rst_n) begin
+      checks++;
+      if (u_dut.u_state.st_valid != '0 && !st_read_on_before)
+        fail("st_valid without st_read_on in the cycle before");
+    end
+    if (u_dut.u_coef.rst_n) begin
+      checks++;
+      if (u_dut.u_bcast.op_valid != '0 && !rd_on_before)
+        fail("op_valid without the coefficient bank's rd_on in the cycle before");
+    end
+    st_read_on_before = u_dut.u_state.st_read_on;
+    rd_on_before = u_dut.u_coef.rd_on;
+  end
+
   task automatic cfg_write(input logic [15:0] address, input logic [31:0] data);
     int waited;
     @(negedge cfg_clk);
@@ -245,6 +376,18 @@ module top_smoke_tb;
       if (interval != model_interval)
         fail($sformatf("interval %0d, model %0d", interval, model_interval));
     end
+
+    row_watch.finish();
+    state_select_watch.finish();
+    coef_select_watch.finish();
+    step_watch.finish();
+    table_watch.finish();
+    checks += row_watch.checks + state_select_watch.checks + coef_select_watch.checks + step_watch.checks
+            + table_watch.checks;
+    errors += row_watch.errors + state_select_watch.errors + coef_select_watch.errors + step_watch.errors
+            + table_watch.errors;
+    -> finishing;
+    @(posedge clk);
 
     $display("top_smoke_tb: %0d checks, %0d errors", checks, errors);
     if (errors == 0)
