@@ -1,6 +1,7 @@
 #!/bin/bash
 # Structure rules of the register port and the two streams, and hand mutants of those units, each of which
-# must break a structure rule or fail the unit bench io_tb. A module that rtl/ lacks is taken from
+# must break a structure rule or fail the unit bench io_tb, and fail on the named check where the list gives
+# one. A module that rtl/ lacks is taken from
 # build/unit_io/standin/ and named in the output; with neither the run fails. The bench itself runs from
 # tb/unit/run_units.sh.
 # Usage: tb/unit/run_io.sh [structure]
@@ -105,7 +106,7 @@ simulate() {
   grep -q "io_tb: [0-9]* checks, 0 errors" "$out/sim.log" || return 1
 }
 
-# mutants: name, unit, text, replacement (each text occurs once in its unit)
+# mutants: name, unit, text, replacement (each text occurs once in its unit), and the check that must fail
 if [ "${1:-}" = mutants ]; then
   mutants="$build/mutants"
   rm -rf "$mutants"
@@ -157,10 +158,23 @@ mutants = [
      "          if (!req_sync) begin\n            state <= IDLE;\n            ack_level <= 1'b0;\n",
      "          state <= ACKED;\n        end\n        default: begin\n          ack_level <= req_sync;\n"
      "          if (!req_sync) begin\n            state <= IDLE;\n"),
+    # the register file's clock gate
+    ("table_reset", "drnea_cfg", ".enable(transfer || !rst_n),", ".enable(transfer),",
+     "u_cfg.u_table_gate: enable low in reset"),
+    ("table_shift", "drnea_cfg", ".test_enable(scan_en),\n    .gated_clk(table_clk)",
+     ".test_enable(1'b0),\n    .gated_clk(table_clk)", "u_cfg.u_table_gate: no clock pulse with scan_en high"),
+    ("table_high", "drnea_cfg", ".enable(transfer || !rst_n),", ".enable(1'b1),",
+     "u_cfg.u_table_gate: clock pulse with the enable low"),
+    ("table_low", "drnea_cfg", ".enable(transfer || !rst_n),", ".enable(1'b0),",
+     "u_cfg.u_table_gate: enable low in reset"),
+    ("transfer_late", "drnea_cfg", "transfer <= req_sync || state == ACCESS;", "transfer <= state == ACCESS;",
+     "transfer differs from a handshake state out of IDLE"),
+    ("transfer_reset", "drnea_cfg", "transfer <= 1'b0;", "transfer <= 1'b1;",
+     "transfer differs from a handshake state out of IDLE"),
 ]
 
 folder = sys.argv[1]
-for name, unit, text, replacement in mutants:
+for name, unit, text, replacement, *message in mutants:
     target = os.path.join(folder, name)
     os.makedirs(target)
     for source in sys.argv[2:]:
@@ -169,12 +183,12 @@ for name, unit, text, replacement in mutants:
     code = open(path).read()
     if code.count(text) == 1:
         open(path, "w").write(code.replace(text, replacement))
-        print(name, unit, "applied")
+        print(name, unit, "applied", *message)
     else:
         print(name, unit, "missing")
 PY
 )
-  while read -r name unit applied; do
+  while read -r name unit applied message; do
     folder="$mutants/$name"
     if [ "$applied" != applied ]; then
       echo "mutant $name ($unit): text not found once"
@@ -191,12 +205,18 @@ PY
     esac
     result=0
     simulate "$folder" "$folder" || result=$?
+    rm -rf "$folder/obj"
     case $result in
       0) ;;
       1) killed="${killed:+$killed, }simulation ($(grep -m1 -E 'FAIL|fatal' "$folder/sim.log" || true))" ;;
       *) echo "mutant $name ($unit): build failed, see $folder/build.log"; status=1; continue ;;
     esac
-    if [ -n "$killed" ]; then
+    if [ -n "$message" ] && ! grep -qF "$message" "$folder/sim.log"; then
+      echo "mutant $name ($unit): ${killed:-nothing} failed, but not on: $message (see $folder/sim.log)"
+      status=1
+    elif [ -n "$message" ]; then
+      echo "mutant $name ($unit): killed by simulation on: $message"
+    elif [ -n "$killed" ]; then
       echo "mutant $name ($unit): killed by $killed"
     else
       echo "mutant $name ($unit): SURVIVED"

@@ -1,8 +1,10 @@
 #!/usr/bin/env bash
-# Lint and parse every unit, then build and run every unit bench with its bad-input runs.
-# tb/unit/run_units.sh [STEP...]   STEP: lint, lane, tile, tile_prog, fstore, state, seq, io, top_smoke
+# Lint and parse every unit, then build and run every unit bench with its bad-input runs and hand mutants.
+# tb/unit/run_units.sh [STEP...]   STEP: lint, lane, tile, tile_prog, fstore, state, seq, io, top_smoke,
+#                                        mutants, io_mutants
 # A run passes when it ends normally and prints "NAME: N checks, 0 errors" with N above zero, and no
-# error. A bad-input run passes when the bench fails on it with the named check.
+# error. A bad-input run passes when the bench fails on it with the named check, and a hand mutant when
+# its bench fails on it.
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -13,7 +15,7 @@ mkdir -p "$build"
 
 steps=("$@")
 if [ ${#steps[@]} -eq 0 ]; then
-  steps=(lint lane tile tile_prog fstore state seq io top_smoke)
+  steps=(lint lane tile tile_prog fstore state seq io top_smoke mutants io_mutants)
 fi
 
 passed=0
@@ -93,6 +95,27 @@ run_bench() {
     result 0 "$name $label: $count checks"
   else
     result 1 "$name $label (status $status, see $log)"
+  fi
+}
+
+# one result for each mutant line of a hand-mutant list
+hand_mutants() {
+  local log=$1 status=$2 line lines=0 killed=0
+  while IFS= read -r line; do
+    case $line in
+      "mutant "*": killed by "*)
+        result 0 "$line"
+        lines=$((lines + 1))
+        killed=$((killed + 1))
+        ;;
+      "mutant "*)
+        result 1 "$line"
+        lines=$((lines + 1))
+        ;;
+    esac
+  done < "$log"
+  if [ $lines -eq 0 ] || { [ "$status" -ne 0 ] && [ $killed -eq $lines ]; }; then
+    result 1 "hand mutants (status $status, see $log)"
   fi
 }
 
@@ -183,6 +206,14 @@ for step in "${steps[@]}"; do
                   refuse_table; do
         run_bench top_smoke_tb "$name" "+case=$name"
       done
+      ;;
+    mutants)
+      tb/unit/run_mutants.sh > "$build/mutants.log" 2>&1
+      hand_mutants "$build/mutants.log" $?
+      ;;
+    io_mutants)
+      tb/unit/run_io.sh mutants > "$build/io_mutants.log" 2>&1
+      hand_mutants "$build/io_mutants.log" $?
       ;;
     *)
       result 1 "unknown step $step"
