@@ -1,8 +1,10 @@
 #!/usr/bin/env bash
-# Lint and parse every unit, then build and run every unit bench with its bad-input runs.
-# tb/unit/run_units.sh [STEP...]   STEP: lint, lane, tile, tile_prog, fstore, state, seq, io, top_smoke
+# Lint and parse every unit, then build and run every unit bench with its bad-input runs and hand mutants.
+# tb/unit/run_units.sh [STEP...]   STEP: lint, lane, tile, tile_prog, fstore, state, seq, io, top_smoke,
+#                                        mutants, io_mutants
 # A run passes when it ends normally and prints "NAME: N checks, 0 errors" with N above zero, and no
-# error. A bad-input run passes when the bench fails on it with the named check.
+# error. A bad-input run passes when the bench fails on it with the named check, and a hand mutant when
+# its bench fails on it.
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -13,7 +15,7 @@ mkdir -p "$build"
 
 steps=("$@")
 if [ ${#steps[@]} -eq 0 ]; then
-  steps=(lint lane tile tile_prog fstore state seq io top_smoke)
+  steps=(lint lane tile tile_prog fstore state seq io top_smoke mutants io_mutants)
 fi
 
 passed=0
@@ -32,6 +34,7 @@ result() {
 }
 
 # sources
+watch=tb/unit/gate_watch.sv
 models="sim/ICGx1_ASAP7_75t_R.sv sim/INVx1_ASAP7_75t_R.sv sim/OA22x2_ASAP7_75t_R.sv sim/fakeram_256x64.v
         sim/fakeram_256x128.v sim/fakeregfile_128x64.v"
 gate="rtl/drnea_clock_gate.sv sim/ICGx1_ASAP7_75t_R.sv"
@@ -49,7 +52,7 @@ for file in rtl/*.sv; do
     *) top_rtl="$top_rtl $file" ;;
   esac
 done
-for file in $tile_rtl $core $spine $seq_rtl $io_rtl $top_rtl $models; do
+for file in $tile_rtl $core $spine $seq_rtl $io_rtl $top_rtl $models $watch; do
   if [ ! -f "$file" ]; then
     echo "FAIL missing source $file"
     exit 1
@@ -92,6 +95,27 @@ run_bench() {
     result 0 "$name $label: $count checks"
   else
     result 1 "$name $label (status $status, see $log)"
+  fi
+}
+
+# one result for each mutant line of a hand-mutant list
+hand_mutants() {
+  local log=$1 status=$2 line lines=0 killed=0
+  while IFS= read -r line; do
+    case $line in
+      "mutant "*": killed by "*)
+        result 0 "$line"
+        lines=$((lines + 1))
+        killed=$((killed + 1))
+        ;;
+      "mutant "*)
+        result 1 "$line"
+        lines=$((lines + 1))
+        ;;
+    esac
+  done < "$log"
+  if [ $lines -eq 0 ] || { [ "$status" -ne 0 ] && [ $killed -eq $lines ]; }; then
+    result 1 "hand mutants (status $status, see $log)"
   fi
 }
 
@@ -161,27 +185,35 @@ for step in "${steps[@]}"; do
       expect_failure fstore_tb bad_collision "stream beside a push" +bad_collision
       ;;
     state)
-      build_bench state_tb $core rtl/drnea_coef.sv rtl/drnea_state.sv tb/unit/state_tb.sv
+      build_bench state_tb $core rtl/drnea_coef.sv rtl/drnea_state.sv $watch tb/unit/state_tb.sv
       run_bench state_tb steps
       expect_failure state_tb bad_swap "swap before the loader finished" +bad_swap
       ;;
     seq)
-      build_bench seq_tb $seq_rtl tb/unit/seq_tb.sv
+      build_bench seq_tb $seq_rtl $watch tb/unit/seq_tb.sv
       run_bench seq_tb passes
       expect_failure seq_tb bad_held_pass "after a reset in the walks" +bad_held_pass
       expect_failure seq_tb bad_no_flips "tile template [A-Z_]* never issued" +bad_no_flips
       ;;
     io)
-      build_bench io_tb --one-file tb/unit/io_tb.sv $io_rtl $models
+      build_bench io_tb --one-file tb/unit/io_tb.sv $watch $io_rtl $models
       run_bench io_tb handshakes
       ;;
     top_smoke)
-      build_bench top_smoke_tb $top_rtl $models tb/unit/top_smoke_tb.sv
+      build_bench top_smoke_tb $top_rtl $models $watch tb/unit/top_smoke_tb.sv
       for name in chain12 star12 quad_legs12 branch2_nested robot18_a robot18_b chain24 rand_00 rand_01 rand_02 \
                   rand_03 rand_04 rand_05 sat_intermediate fan6x2 refuse_counts refuse_order refuse_open \
                   refuse_table; do
         run_bench top_smoke_tb "$name" "+case=$name"
       done
+      ;;
+    mutants)
+      tb/unit/run_mutants.sh > "$build/mutants.log" 2>&1
+      hand_mutants "$build/mutants.log" $?
+      ;;
+    io_mutants)
+      tb/unit/run_io.sh mutants > "$build/io_mutants.log" 2>&1
+      hand_mutants "$build/io_mutants.log" $?
       ;;
     *)
       result 1 "unknown step $step"
