@@ -2,19 +2,19 @@ name,figure,value
 drnea,bench_idle_end_ns,16278
 drnea,bench_idle_start_ns,14078
 drnea,bench_pass_cycles,1186
-drnea,cell_area_um2,19216.1
+drnea,cell_area_um2,17780.1
 drnea,core_area_um2,33969.3
 drnea,die_area_um2,112394
 drnea,excepted_endpoints,308
 drnea,exceptions,15
-drnea,hold_slack_ns,0.011275
+drnea,hold_slack_ns,0.009068
 drnea,max_delays_ns,1
 drnea,period_ns,1
-drnea,power_mw,122.666
-drnea,setup_slack_ns,0.030376
-drnea,synth_cells,86997
-drnea,timed_endpoints,80484
-drnea,wire_length_um,1.66508e+06
+drnea,power_mw,120.718
+drnea,setup_slack_ns,0.066153
+drnea,synth_cells,87203
+drnea,timed_endpoints,80430
+drnea,wire_length_um,1.63329e+06
 drnea_tile,bench_idle_end_ns,16278
 drnea_tile,bench_idle_start_ns,14078
 drnea_tile,bench_pass_cycles,1186
