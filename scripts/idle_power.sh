@@ -270,7 +270,7 @@ wait $top_job || failed="$failed top"
 for job in $tile_jobs; do
   wait $job || failed="$failed tiles"
 done
-[ -z "$failed" ] || { tail -20 $work/power_*.log; fail "power runs failed:$failed"; }
+[ -z "$failed" ] || { tail -n 20 $work/power_*.log; fail "power runs failed:$failed"; }
 cat $work/power_tiles_*.log > $work/power_tiles.log
 echo "idle power: power runs in $(( $(date +%s) - start )) s"
 
