@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice by engineers who had only the requirements and the plan, and who worked concrete cases through it. Its change to overlapped steps was reviewed once more in the same way, with the requirements, the changed plan and the interface specification. Every finding below was checked and the plan changed as stated. For each finding the table names the test or run that covers it and gives its state. Tests are named by their testbench run (``+test=NAME``), their unit bench or their reference model check, and runs by their run record. A finding is closed when its fix is in the design and its covering test or check passed, on the RTL with the overlapped steps or, for a layout finding, on the layouts of the run named. No finding is open.
+The plan was reviewed twice by engineers who had only the requirements and the plan, and who worked concrete cases through it. Its change to overlapped steps was reviewed once more in the same way, with the requirements, the changed plan and the interface specification. Every finding below was checked and the plan changed as stated. For each finding the table names the test or run that covers it and gives its state. Tests are named by their testbench run (``+test=NAME``), their unit bench or their reference model check, and runs by their run record. A finding is closed when its fix is in the design and its covering test or check passed, on the RTL with the overlapped steps or, for a layout finding, on the layouts of the run named. Two findings of the review of the power and area recovery are open: P3, whose view check was not run on the release 1.2 views, and P5, whose idle power was not measured.
 
 First review
 ------------
@@ -236,3 +236,43 @@ The change of the outline to the specification's starting utilization was review
      - Every trial used the signed-off tile, and the top closed on it, so the tile was not changed.
      - the trials (r13)
      - closed (r13)
+
+Review of the power and area recovery
+-------------------------------------
+
+The recovery of release 1.2 (clock balance, scan order, copies and clock gates at the top) was reviewed against the flow and the run records before any change. The review found five points (P1 to P5). The baseline is in r15, the trials in r16 and r17, and the released layout in r18.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 7 36 21 8
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - P1. New clock gates need new enables, on paths that may be critical, and a gate is clocked earlier than its flops.
+     - high
+     - Every enable is a register's output, computed a cycle ahead and ORed with the unit's reset, with ``scan_en`` on the gate's test enable. No gate stands on an enable with less than 50 ps of slack at the tree stage.
+     - enable slack at every new gate at the tree stage, 203.6 ps or more (``scripts/gate_slack.tcl``, r17); the unit benches' gate checks and their 38 hand mutants, all caught (``make unit``); the gated share, 93.09% (``make shares``, r18)
+     - closed (r17, r18)
+   * - P2. The memories' flat 50 ps input hold sets a floor under the hold buffer count, whatever the balance.
+     - medium
+     - The memory-input class is counted apart from the target on hold buffers, with its baseline from the 1.1 database, and the late memory twins are fed one level up.
+     - the hold census of both builds, 2,588 and 2,353 memory-input buffers (``make census``, r15, r18)
+     - closed (r18)
+   * - P3. Editing the tile view's clock pin alone moves no measured insertion figure.
+     - medium
+     - The tile's view stays that of its 1.1 layout. The top's tree is balanced against the tile's registers, taken at the arrival in the view's arrival file, on global routes and again on routed wires.
+     - the clock report's insertion rows, all twelve tiles inside their ranges (``make clock-report``, r18); the view check was not run on the 1.2 views
+     - open: view check not run
+   * - P4. The balance is judged at SS, while hold is repaired at FF, and each figure must stand against its limit with 1.1's beside it.
+     - medium
+     - The census reads the top's arrivals at both corners, and the release record gives every limit with 1.1's figure beside it.
+     - the clock report at SS (45.7 ps) and the census at FF (33.9 ps); the release record's tables (r18)
+     - closed (r18)
+   * - P5. The idle target is a fixed 9.35 mW over the macro, because the ratio to full load rises as the full load falls.
+     - medium
+     - The target is judged as ``idle_cell_power_mw`` against 9.35 mW, with the full load beside it.
+     - ``make idle-power`` before (10.89 mW, r14) and after; the measurement after stopped in the timer's reading of the dumps, so the figure is listed in ``signoff/pending``
+     - open: not measured (r18)
