@@ -156,3 +156,43 @@ One row for each run that decided something. ``signoff.csv`` holds the main figu
      - 0 router markers, deck clean at both levels
      - 20,181 tile and 86,997 top synthesized; 328,997 over all levels
      - 3,262 tile, 19,317 top (final), die 112,394 um2
+   * - r15_baseline
+     - top, release 1.1 build
+     - census of hold buffers, clock arrival, gating and power
+     - 
+     - 
+     - 20,646 hold buffers
+     - 
+     - 
+     - 18,065 flops, 76.47% gated
+     - 
+   * - r16_clock_balance
+     - top, trials t1 to t9
+     - tree stage, global route and routed layouts
+     - +10.3 to +58.5 (flow)
+     - 
+     - 5,202 to 6,019 hold buffers
+     - 
+     - 
+     - register spread 151.7 to 45.7 ps at SS
+     - 
+   * - r17_copies_and_gates
+     - top, new RTL
+     - global placement and tree stage
+     - -54.3 (placed)
+     - -0.20
+     - 
+     - 
+     - 
+     - 18,049 flops, 93.09% gated
+     - 
+   * - r18_release_1_2
+     - both levels, release 1.2 build in an empty folder
+     - GDS, whole sign-off and release bars of both levels, own checks, hand-off views
+     - +25.9 tile, +66.2 top (sign-off); +19.7 (flat)
+     - 0
+     - +10.4 tile, +9.1 top; +9.4 (flat)
+     - no gcell edge short of tracks
+     - deck and router clean at both levels
+     - 87,203 top synthesized; 5,811 hold buffers
+     - top 17,780 (sign-off), die 112,394 um2
