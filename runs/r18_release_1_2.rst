@@ -92,7 +92,7 @@ Hold buffers by class, the same rules as in r15:
      - 0
      - the routed database met setup, so the ECO's repair round did not run
 
-The idle-power measurement (``make idle-power``) ran its simulations and stopped in the timer's reading of the pin activity of the routed top: ``read_vcd`` ends with ``stoll`` on both windows' dumps, in the build of record and in an earlier trial build, while the dumps of release 1.1 read. The cause was not found, so idle power, its share of full load and the top's full-load power stay unmeasured, and ``signoff/pending`` lists them. The power census of r15 estimated that gating the groups of r17 saves 3.66 to 4.95 mW of the top's 10.31 mW in idle, which would bring the macro to about 6 to 7 mW; that is an estimate, not a measurement. The sign-off's own power estimate, from the bench's activity without cell delays, fell by 1.95 mW.
+The idle-power measurement (``make idle-power``) ran its simulations and stopped in the timer's reading of the pin activity of the routed top: ``read_vcd`` ends with ``stoll`` on both windows' dumps, in the build of record and in an earlier trial build, while the dumps of release 1.1 read. A dump cut after its first time step still fails, and its header alone reads, so the reader stops on the first values. Wide values with their top bit set, such as the 64-bit memory pins, are one suspect, not confirmed. The cause was not found, so idle power, its share of full load and the top's full-load power stay unmeasured, and ``signoff/pending`` lists them. The power census of r15 estimated that gating the groups of r17 saves 3.66 to 4.95 mW of the top's 10.31 mW in idle, which would bring the macro to about 6 to 7 mW; that is an estimate, not a measurement. The sign-off's own power estimate, from the bench's activity without cell delays, fell by 1.95 mW.
 
 Specification limits
 --------------------
