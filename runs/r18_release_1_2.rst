@@ -1,7 +1,7 @@
 Release 1.2
 ===========
 
-Release 1.2 is the top's power and area recovery on the tile and outline of release 1.1: the clock tree balanced (r16), the scan chains taken gate by gate, two groups of register copies taken out and the top's ungated registers given clock gates (r17). ``make signoff`` built both levels at commit ``3d83631`` in an empty build folder, and ``make release`` wrote the hand-off views from that build. Both levels give ``SIGNOFF PASS`` in their whole runs (tile 26 checks, top 29) and under the release bars (tile 27). The tile's layout is that of release 1.1, rebuilt from the same files. The censuses of the top come from ``make census`` on this build, in ``runs/r18_*.tsv``.
+Release 1.2 is the top's power and area recovery on the tile and outline of release 1.1: the clock tree balanced (r16), the scan chains taken gate by gate, two groups of register copies taken out and the top's ungated registers given clock gates (r17). ``make signoff`` built both levels at commit ``3d83631`` in an empty build folder, and ``make release`` wrote the hand-off views from that build at ``f9ea61d``. Both levels give ``SIGNOFF PASS`` in their whole runs (tile 26 checks, top 29) and under the release bars (tile 27, top 30). The tile's layout is that of release 1.1, rebuilt from the same files. The censuses of the top come from ``make census`` on this build, in ``runs/r18_*.tsv``.
 
 Targets of the recovery
 -----------------------
