@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice by engineers who had only the requirements and the plan, and who worked concrete cases through it. Its change to overlapped steps was reviewed once more in the same way, with the requirements, the changed plan and the interface specification. Every finding below was checked and the plan changed as stated. For each finding the table names the test or run that covers it and gives its state. Tests are named by their testbench run (``+test=NAME``), their unit bench or their reference model check, and runs by their run record. A finding is closed when its fix is in the design and its covering test or check passed, on the RTL with the overlapped steps or, for a layout finding, on the layouts of the run named. Two findings of the review of the power and area recovery are open: P3, whose view check was not run on the release 1.2 views, and P5, whose idle power was not measured.
+The plan was reviewed twice by engineers who had only the requirements and the plan, and who worked concrete cases through it. Its change to overlapped steps was reviewed once more in the same way, with the requirements, the changed plan and the interface specification. Every finding below was checked and the plan changed as stated. For each finding the table names the test or run that covers it and gives its state. Tests are named by their testbench run (``+test=NAME``), their unit bench or their reference model check, and runs by their run record. A finding is closed when its fix is in the design and its covering test or check passed, on the RTL with the overlapped steps or, for a layout finding, on the layouts of the run named. One finding of the review of the power and area recovery is open: P5, whose idle power was not measured.
 
 First review
 ------------
@@ -264,8 +264,8 @@ The recovery of release 1.2 (clock balance, scan order, copies and clock gates a
    * - P3. Editing the tile view's clock pin alone moves no measured insertion figure.
      - medium
      - The tile's view stays that of its 1.1 layout. The top's tree is balanced against the tile's registers, taken at the arrival in the view's arrival file, on global routes and again on routed wires.
-     - the clock report's insertion rows, all twelve tiles inside their ranges (``make clock-report``, r18); the view check was not run on the 1.2 views
-     - open: view check not run
+     - the clock report's insertion rows, all twelve tiles inside their ranges (``make clock-report``, r18); the view check on the release 1.2 views, 112 group and 5,584 port checks, none better in the view than flat (``make view-check``, r18)
+     - closed (r18)
    * - P4. The balance is judged at SS, while hold is repaired at FF, and each figure must stand against its limit with 1.1's beside it.
      - medium
      - The census reads the top's arrivals at both corners, and the release record gives every limit with 1.1's figure beside it.

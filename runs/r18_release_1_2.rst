@@ -152,7 +152,11 @@ Specification limits
      - pass
      - pass
      - pass, with the chains in their new order
+   * - view check
+     - pass
+     - pass
+     - pass (112 group and 5,584 port checks)
 
-Hold at the top is 2.2 ps lower than in 1.1 in sign-off and 1.6 ps lower flat, still positive. The hold repair aims at 10 ps on each stage's estimate, and the extracted worst end came 0.9 ps under that aim. The top's SLVT share rose, in part because the hold buffers it lost were RVT cells, which shrinks the share's base; the rest was not traced. The view check (``make view-check``) was not run on these views.
+Hold at the top is 2.2 ps lower than in 1.1 in sign-off and 1.6 ps lower flat, still positive. The hold repair aims at 10 ps on each stage's estimate, and the extracted worst end came 0.9 ps under that aim. The top's SLVT share rose, in part because the hold buffers it lost were RVT cells, which shrinks the share's base; the rest was not traced. The view check (``make view-check``) passed on these views: 112 group checks and 5,584 port checks, none better in the view than in the flat run.
 
 .. image:: r18_top_arrivals.png
