@@ -158,9 +158,11 @@ ci:
 	$(MAKE) views-tile synth-top
 	signoff run signoff/drnea.toml --early build/drnea/synth.v --out build/ci/early_top
 
-# lint and parse of every unit, and every unit bench with its bad-input runs
+# lint and parse of every unit, and every unit bench with its bad-input runs and hand mutants, UNIT_JOBS
+# of them at a time
+UNIT_JOBS ?= 6
 unit:
-	tb/unit/run_units.sh
+	UNIT_JOBS=$(UNIT_JOBS) tb/unit/run_units.sh
 
 # the reference model's own checks, the microprogram and the test vectors
 model:

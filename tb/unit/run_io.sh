@@ -5,7 +5,7 @@
 # build/unit_io/standin/ and named in the output; with neither the run fails. The bench itself runs from
 # tb/unit/run_units.sh.
 # Usage: tb/unit/run_io.sh [structure]
-#        tb/unit/run_io.sh mutants
+#        tb/unit/run_io.sh mutants [--list] [NAME...]
 # IO_BUILD=DIR builds into DIR instead of build/unit_io.
 set -euo pipefail
 
@@ -108,15 +108,24 @@ simulate() {
 
 # mutants: name, unit, text, replacement (each text occurs once in its unit), and the check that must fail
 if [ "${1:-}" = mutants ]; then
+  shift
   mutants="$build/mutants"
-  rm -rf "$mutants"
+  listing=false
+  if [ "${1:-}" = --list ]; then
+    listing=true
+    shift
+  fi
+  # a run of named mutants leaves the other folders alone, so that several can go side by side
+  if [ $# -eq 0 ] && ! $listing; then
+    rm -rf "$mutants"
+  fi
   mkdir -p "$mutants"
   sources=""
   for unit in $own; do
     sources="$sources $(resolve "$unit")"
   done
   status=0
-  list=$(python3 - "$mutants" $sources <<'PY'
+  list=$(python3 - "$mutants" "$listing" "$*" $sources <<'PY'
 import os
 import shutil
 import sys
@@ -173,11 +182,21 @@ mutants = [
      "transfer differs from a handshake state out of IDLE"),
 ]
 
-folder = sys.argv[1]
+folder, listing, selected, sources = sys.argv[1], sys.argv[2] == "true", sys.argv[3].split(), sys.argv[4:]
+known = {name for name, *_ in mutants}
+for name in selected:
+    if name not in known:
+        print(name, "-", "unknown")
 for name, unit, text, replacement, *message in mutants:
+    if selected and name not in selected:
+        continue
+    if listing:
+        print(name)
+        continue
     target = os.path.join(folder, name)
+    shutil.rmtree(target, ignore_errors=True)
     os.makedirs(target)
-    for source in sys.argv[2:]:
+    for source in sources:
         shutil.copy(source, target)
     path = os.path.join(target, unit + ".sv")
     code = open(path).read()
@@ -188,8 +207,17 @@ for name, unit, text, replacement, *message in mutants:
         print(name, unit, "missing")
 PY
 )
+  if $listing; then
+    echo "$list"
+    exit 0
+  fi
   while read -r name unit applied message; do
     folder="$mutants/$name"
+    if [ "$applied" = unknown ]; then
+      echo "mutant $name: not in the list"
+      status=1
+      continue
+    fi
     if [ "$applied" != applied ]; then
       echo "mutant $name ($unit): text not found once"
       status=1

@@ -2,7 +2,9 @@
 # Hand mutants of the lane, the tile, the sequencer, the state unit, the coefficient bank and the broadcast:
 # each one, applied to a copy of the sources, must make its bench fail, and fail on the named check where
 # the list gives one. The benches themselves run from tb/unit/run_units.sh.
-# tb/unit/run_mutants.sh [BENCH...] runs the mutants of the named benches only.
+# tb/unit/run_mutants.sh [BENCH|NAME...] runs the mutants of the named benches, and the named mutants, only;
+# with --list first it prints their names and benches instead. Every mutant has its own folder, so that several runs
+# can go side by side.
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -156,6 +158,11 @@ mutant bcast_copy0_lane4 top_smoke_tb "+case=chain12" drnea_bcast.sv \
   "s/enable(op_valid\[l\] || !rst_n)/enable(op_valid[l] || !rst_n || (c == 0 \&\& l == 4))/" \
   "u_bcast.g_copy[0].g_lane[4].u_gate: clock pulse with the enable low"
 
+listing=false
+if [ "${1:-}" = --list ]; then
+  listing=true
+  shift
+fi
 selected=" $* "
 status=0
 for index in "${!names[@]}"; do
@@ -164,7 +171,11 @@ for index in "${!names[@]}"; do
   file=${files[$index]}
   expression=${expressions[$index]}
   message=${messages[$index]}
-  if [ $# -ne 0 ] && [[ "$selected" != *" $bench "* ]]; then
+  if [ $# -ne 0 ] && [[ "$selected" != *" $bench "* ]] && [[ "$selected" != *" $name "* ]]; then
+    continue
+  fi
+  if $listing; then
+    echo "$name $bench"
     continue
   fi
   folder="$out/$name"
