@@ -146,17 +146,28 @@ idle-power:
 	bash scripts/idle_power.sh
 
 # the test command of every landing: bench, coverage and mutants, the unit benches, the tile through global
-# placement with its equivalence to the RTL, the early sign-off of both levels and the floorplan targets
+# placement with its equivalence to the RTL, the early sign-off of both levels and the floorplan targets.
+# The bench run, the unit runner and the layout steps share no files and go side by side
+# (scripts/ci_parts.sh), the tile's steps one after another as before. A part that waits for another runs
+# only once that one passed. The job counts are fixed so that times repeat: three cores for the bench run
+# and three for the unit runner, with the short layout steps beside them.
+CI_BENCH_JOBS ?= 3
+CI_UNIT_JOBS ?= 3
+CI_EARLY_JOBS ?= 2
 .PHONY: ci model unit
 ci:
-	signoff run signoff/drnea.toml --only lock,design,bench,coverage,mutants --out build/ci/bench
-	$(MAKE) unit
-	$(MAKE) place-tile
-	$(LEVEL_MAKE) DESIGN_CONFIG=flow/drnea_tile/config.mk equiv
-	signoff run signoff/drnea_tile.toml --early build/drnea_tile/placed.def --out build/ci/early_tile
-	python3 scripts/check_floorplan.py flow/drnea_tile/targets.toml
-	$(MAKE) views-tile synth-top
-	signoff run signoff/drnea.toml --early build/drnea/synth.v --out build/ci/early_top
+	scripts/ci_parts.sh build/ci \
+	  bench "" "signoff run signoff/drnea.toml --only lock,design,bench,coverage,mutants --out build/ci/bench -j $(CI_BENCH_JOBS)" \
+	  unit "" "$(MAKE) --no-print-directory unit UNIT_JOBS=$(CI_UNIT_JOBS)" \
+	  place-tile "" "$(MAKE) --no-print-directory place-tile" \
+	  equiv place-tile "$(LEVEL_MAKE) --no-print-directory DESIGN_CONFIG=flow/drnea_tile/config.mk equiv" \
+	  early-tile equiv \
+	    "signoff run signoff/drnea_tile.toml --early build/drnea_tile/placed.def --out build/ci/early_tile -j $(CI_EARLY_JOBS)" \
+	  floorplan early-tile "python3 scripts/check_floorplan.py flow/drnea_tile/targets.toml" \
+	  views-tile floorplan "$(MAKE) --no-print-directory views-tile" \
+	  synth-top "" "$(MAKE) --no-print-directory synth-top" \
+	  early-top "views-tile synth-top" \
+	    "signoff run signoff/drnea.toml --early build/drnea/synth.v --out build/ci/early_top -j $(CI_EARLY_JOBS)"
 
 # lint and parse of every unit, and every unit bench with its bad-input runs and hand mutants, UNIT_JOBS
 # of them at a time
