@@ -303,7 +303,8 @@ for class in build heavy run mutant lint; do
   done
 done
 
-results=$build/results
+# each run of this script has its own folder of results, kept when a result failed
+results=$build/results.$$
 rm -rf "$results"
 mkdir -p "$results"
 declare -A group_done=() task_of=()
@@ -387,4 +388,4 @@ echo "unit: $passed passed, $failed failed"
 for failure in "${failures[@]}"; do
   echo "  failed: $failure"
 done
-[ "$failed" -eq 0 ] && [ $printed -eq ${#commands[@]} ]
+[ "$failed" -eq 0 ] && [ $printed -eq ${#commands[@]} ] && rm -rf "$results"
