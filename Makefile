@@ -150,9 +150,9 @@ idle-power:
 # The bench run, the unit runner and the layout steps share no files and go side by side
 # (scripts/ci_parts.sh), the tile's steps one after another as before. A part that waits for another runs
 # only once that one passed. The job counts are fixed so that times repeat: three cores for the bench run
-# and three for the unit runner, with the short layout steps beside them.
+# and four jobs for the unit runner, which has the most work, with the short layout steps beside them.
 CI_BENCH_JOBS ?= 3
-CI_UNIT_JOBS ?= 3
+CI_UNIT_JOBS ?= 4
 CI_EARLY_JOBS ?= 2
 .PHONY: ci model unit
 ci:
