@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 # usage: scripts/idle_power.py benches TILE_NETLIST WORK TILES
 #        scripts/idle_power.py pins SOURCE TARGET MODEL... -- SCOPE=NETLIST...
-#        scripts/idle_power.py figures WORK LIMIT_PCT TILES
+#        scripts/idle_power.py figures WORK LIMIT_PCT FLOOR_PCT TILES
+#        scripts/idle_power.py cut SOURCE TARGET SCOPE PREFIX
 #
 # Helpers of scripts/idle_power.sh: the two generated benches, the pin names of a dump, and the sums.
 import re
@@ -327,11 +328,41 @@ def pins(arguments):
     if not clocks:
         fail(f"no clock in {source}")
 
+    # The timer's reader takes the code after a real value as a statement of its own, so a code that
+    # begins with '#' reads as a time step and stops it ("stoll"). Real variables and every variable
+    # outside the analyzed scopes map to no pin of the netlist, so they are left out with their values.
+    def analyzed(path):
+        return any(path == scope or path.startswith(scope + "/") for scope in scopes)
+
+    kept_codes = set()
+    dropped_codes = set()
+    dropped_real = 0
+    dropped_outside = 0
     stack = []
+    for line in header:
+        words = line.split()
+        if words[:1] == ["$scope"]:
+            stack.append(words[2])
+        elif words[:1] == ["$upscope"]:
+            stack.pop()
+        elif words[:1] == ["$var"]:
+            if words[1] == "real":
+                dropped_real += 1
+                dropped_codes.add(words[3])
+            elif not analyzed("/".join(stack)):
+                dropped_outside += 1
+                dropped_codes.add(words[3])
+            else:
+                kept_codes.add(words[3])
+    # a code that an analyzed variable shares keeps its values
+    dropped_codes -= kept_codes
+
+    stack = []
+    dropped_values = 0
     with open(source) as vcd, open(target, "w") as out:
         for line in vcd:
             words = line.split()
-            if words[:1] == ["$var"] and words[3] in clocks:
+            if words[:1] == ["$var"] and (words[3] in clocks or words[3] in dropped_codes):
                 continue
             if words[:1] == ["$scope"]:
                 stack.append(words[2])
@@ -352,15 +383,66 @@ def pins(arguments):
             out.write(line)
             if words[:1] == ["$enddefinitions"]:
                 break
-        shutil.copyfileobj(vcd, out)
+        for line in vcd:
+            first = line[:1]
+            if first in "bBrR":
+                code = line.split()[1] if " " in line.strip() else ""
+            elif first in "01xXzZ":
+                code = line[1:].strip()
+            else:
+                out.write(line)
+                continue
+            if code in dropped_codes:
+                dropped_values += 1
+                continue
+            out.write(line)
     for scope in scopes:
         count = sum(len(entries) for entries in moved[scope].values())
         if count == 0:
             fail(f"no net of {scope} in {source}")
         print("idle power: %s, %d nets of %s given their driver pins" % (target, count, scope))
+    print("idle power: %s, %d real variables and %d variables outside the analyzed scopes left out, "
+          "%d value changes with them" % (target, dropped_real, dropped_outside, dropped_values))
 
 
-def figures(work, limit, tiles):
+def cut(source, target, scope, prefix):
+    # a bad input for the annotation floor: the dump without the nets of the instances under SCOPE whose
+    # names begin with PREFIX
+    stack = []
+    codes = set()
+    kept = set()
+    header = 0
+    with open(source) as vcd, open(target, "w") as out:
+        for line in vcd:
+            header += 1
+            words = line.split()
+            if words[:1] == ["$scope"]:
+                stack.append(words[2])
+            elif words[:1] == ["$upscope"]:
+                stack.pop()
+            elif words[:1] == ["$var"]:
+                path = "/".join(stack)
+                if path.startswith(scope + "/") and path[len(scope) + 1:].startswith(prefix):
+                    codes.add(words[3])
+                    continue
+                kept.add(words[3])
+            out.write(line)
+            if words[:1] == ["$enddefinitions"]:
+                break
+        codes -= kept
+        if not codes:
+            fail(f"no net of {scope}/{prefix}* in {source}")
+        for line in vcd:
+            first = line[:1]
+            if first in "bBrR" and line.split()[1:2] and line.split()[1] in codes:
+                continue
+            if first in "01xXzZ" and line[1:].strip() in codes:
+                continue
+            out.write(line)
+    print(f"idle power: {target}, {len(codes)} nets of {scope}/{prefix}* cut out")
+
+
+def figures(work, limit, floor, tiles):
     windows = open(f"{work}/windows.txt").read().split()
     if len(windows) != 4:
         fail(f"{work}/windows.txt does not hold two windows")
@@ -371,33 +453,46 @@ def figures(work, limit, tiles):
     def row(path, level, window):
         text = open(path).read()
         pattern = (r"^power %s %s total ([-\d.e+]+) macro ([-\d.e+]+) pad ([-\d.e+]+) annotated (\d+) "
-                   r"unannotated (\d+)$" % (re.escape(level), window))
+                   r"unannotated (\d+) drivers (\d+) unannotated_drivers (\d+)$" % (re.escape(level), window))
         match = re.search(pattern, text, re.M)
         if not match:
             fail(f"no {window} figures of {level} in {path}")
         total, macro, pad = (float(value) for value in match.groups()[:3])
-        return total - macro - pad, macro, int(match.group(4)), int(match.group(5))
+        annotated, unannotated, drivers, missing = (int(value) for value in match.groups()[3:])
+        share = 100.0 * (drivers - missing) / drivers
+        print("idle power: %s %s window, %d pins annotated, %d unannotated, %d of %d output pins annotated (%.2f%%)"
+              % (level, window, annotated, unannotated, drivers - missing, drivers, share))
+        if share < floor:
+            low.append("%s %s %.2f%%" % (level, window, share))
+        return total - macro - pad, macro, annotated, unannotated, share
 
     cells = {}
+    low = []
     for window in ("full", "idle"):
-        power, macro, annotated, unannotated = row(f"{work}/power_top.log", "top", window)
+        power, macro, annotated, unannotated, share = row(f"{work}/power_top.log", "top", window)
         print("FIGURE %s_top_cell_power_mw %.4f" % (window, 1e3 * power))
         print("FIGURE %s_top_macro_power_mw %.4f" % (window, 1e3 * macro))
         print("FIGURE %s_top_pins_annotated %d" % (window, annotated))
         print("FIGURE %s_top_pins_unannotated %d" % (window, unannotated))
+        print("FIGURE %s_top_outputs_annotated_pct %.2f" % (window, share))
         tile_powers = []
         tile_annotated = set()
+        tile_shares = []
         for tile in range(tiles):
-            power_tile, _, annotated, _ = row(f"{work}/power_tiles.log", f"tile_{tile}", window)
+            power_tile, _, annotated, _, share = row(f"{work}/power_tiles.log", f"tile_{tile}", window)
             tile_powers.append(power_tile)
             tile_annotated.add(annotated)
+            tile_shares.append(share)
         if len(tile_annotated) != 1:
             fail(f"the tiles' {window} dumps annotate different pin counts {sorted(tile_annotated)}")
         print("FIGURE %s_tile_cell_power_mw %s" % (window, " ".join("%.4f" % (1e3 * value) for value in tile_powers)))
         print("FIGURE %s_tile_pins_annotated %d" % (window, tile_annotated.pop()))
+        print("FIGURE %s_tile_outputs_annotated_pct %.2f" % (window, min(tile_shares)))
         cells[window] = power + sum(tile_powers)
         print("FIGURE %s_tiles_cell_power_mw %.4f" % (window, 1e3 * sum(tile_powers)))
         print("FIGURE %s_cell_power_mw %.4f" % (window, 1e3 * cells[window]))
+    if low:
+        fail("annotated output pins below the floor of %.2f%%: %s" % (floor, ", ".join(low)))
     if cells["full"] <= 0:
         fail("full-load power is %g W" % cells["full"])
     ratio = 100.0 * cells["idle"] / cells["full"]
@@ -415,8 +510,10 @@ def main():
         benches(arguments[0], arguments[1], int(arguments[2]))
     elif command == "pins" and "--" in arguments:
         pins(arguments)
-    elif command == "figures" and len(arguments) == 3:
-        figures(arguments[0], float(arguments[1]), int(arguments[2]))
+    elif command == "cut" and len(arguments) == 4:
+        cut(*arguments)
+    elif command == "figures" and len(arguments) == 4:
+        figures(arguments[0], float(arguments[1]), float(arguments[2]), int(arguments[3]))
     else:
         fail(f"bad arguments to scripts/idle_power.py {command}")
 

@@ -17,6 +17,8 @@ lib_dir=${LIB_DIR:-$FLOW_HOME/platforms/asap7/lib/NLDM}
 threads=${POWER_THREADS:-3}
 bench_source=${POWER_BENCH:-tb/drnea_tb.sv}
 limit_pct=15.0
+# least share of output pins annotated, at each level and window (run record r19)
+floor_pct=99.3
 tiles=12
 
 fail() {
@@ -279,4 +281,4 @@ echo "idle power: and each tile's routed netlist replayed its own record, so eve
 echo "idle power: left out: memories and tile macro views, and glitches, since the simulation has zero delay;"
 echo "idle power: clock nets ahead of the gates take the clock definitions' activity, and the replayed tile"
 echo "idle power: inputs change at the falling edge, half a cycle after they did in the workload run"
-python3 scripts/idle_power.py figures $work $limit_pct $tiles
+python3 scripts/idle_power.py figures $work $limit_pct $floor_pct $tiles

@@ -77,6 +77,44 @@ proc read_report {file} {
   return $text
 }
 
+# Loads take their driver's activity, so the dumps name driving pins only, and the reader counts every
+# input pin as unannotated. Coverage is judged on the output pins of the netlist's cells.
+set drivers [llength [get_pins -hierarchical * -filter "direction == output"]]
+if {$drivers == 0} {
+  error "idle power: no output pin in the $level"
+}
+
+proc unannotated_drivers {prefix} {
+  with_output_to_variable listing {report_activity_annotation -report_unannotated}
+  set handle [open ${prefix}_unannotated.txt w]
+  puts -nonewline $handle $listing
+  close $handle
+  set names 0
+  set outputs 0
+  set listed 0
+  foreach line [split $listing \n] {
+    if {[string match "Unannotated pins:" $line]} {
+      set listed 1
+      continue
+    }
+    set name [string trim $line]
+    if {!$listed || $name eq ""} continue
+    incr names
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 1} {
+      if {[get_property $pin direction] eq "output"} {
+        incr outputs
+      }
+    } elseif {[llength [get_ports -quiet $name]] != 1} {
+      error "idle power: unannotated name $name is neither one pin nor one port"
+    }
+  }
+  if {!$listed} {
+    error "idle power: no list of unannotated pins in the annotation report"
+  }
+  return [list $names $outputs]
+}
+
 # each dump replaces the activity of every pin that the one before annotated
 set counts {}
 foreach dump $dumps {
@@ -94,6 +132,10 @@ foreach dump $dumps {
     error "idle power: no pin of $name was annotated in the $window window"
   }
   lappend counts $annotated
+  lassign [unannotated_drivers $prefix] listed unannotated_outputs
+  if {$listed != $unannotated} {
+    error "idle power: $listed unannotated names listed, $unannotated counted"
+  }
 
   set report [read_report ${prefix}_power.rpt]
   set total [group_total $report Total]
@@ -113,7 +155,7 @@ foreach dump $dumps {
   if {abs($macro_sum - $macro) > 0.01 * abs($macro) + 1e-9} {
     error "idle power: the macro group ($macro W) is not the sum of the memories and tiles ($macro_sum W)"
   }
-  puts "power $name $window total $total macro $macro pad $pad annotated $annotated unannotated $unannotated"
+  puts "power $name $window total $total macro $macro pad $pad annotated $annotated unannotated $unannotated drivers $drivers unannotated_drivers $unannotated_outputs"
 }
 if {[llength [lsort -unique $counts]] != 1} {
   error "idle power: the dumps annotate different pin counts ($counts)"
