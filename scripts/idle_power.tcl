@@ -115,11 +115,32 @@ proc unannotated_drivers {prefix} {
   return [list $names $outputs]
 }
 
-# each dump replaces the activity of every pin that the one before annotated
+# A dump sets the activity only of the pins that it names, and the rest keep the one before's, so every
+# pin and port is cleared ahead of each dump.
+proc clear_activity {} {
+  unset_power_activity -pins [get_pins -hierarchical *]
+  set ports {}
+  foreach port [concat [all_inputs] [all_outputs]] {
+    set pin [sta::get_port_pin $port]
+    if {![sta::is_clock_src $pin]} {
+      lappend ports $pin
+    }
+  }
+  unset_power_activity -pins $ports
+  with_output_to_variable annotation {report_activity_annotation}
+  if {![regexp -line {^unannotated\s+\d+} $annotation]} {
+    error "idle power: no annotation counts after clearing the activity"
+  }
+  if {[regexp -line {^vcd\s+(\d+)} $annotation -> left] && $left > 0} {
+    error "idle power: $left pins keep a dump's activity after clearing"
+  }
+}
+
 set counts {}
 foreach dump $dumps {
   lassign $dump name window scope file
   set prefix $work/${name}_$window
+  clear_activity
   read_vcd -scope $scope $file
   report_activity_annotation > ${prefix}_annotation.txt
   report_power -digits 6 > ${prefix}_power.rpt

@@ -57,7 +57,8 @@ if {[llength $cells] == 0 || [llength $clock_pins] == 0} {
   error "power census: [llength $cells] cells and [llength $clock_pins] clock pins in the top"
 }
 
-# Each dump replaces the activity of every pin that the one before annotated, as in the idle-power run.
+# Each dump replaces the activity of every pin that the one before annotated. Both windows' dumps name the
+# same nets, so no pin keeps the other window's activity.
 foreach window $windows {
   read_vcd -scope drnea_power_tb/u_bench/dut $idle/${window}_pins.vcd
   report_activity_annotation > $work/${window}_annotation.txt
