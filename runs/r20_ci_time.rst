@@ -82,4 +82,4 @@ The runner was seen to fail on bad input in a scratch copy that was not committe
 
 The exit status was 1. An earlier try of the same demonstration ran two unit runners in one build folder, and they printed each other's results. Each run of the runner now keeps its results in a folder of its own.
 
-During the second run, another session's sign-off ran on the machine without pinning, and some of its processes were seen on cores 9 to 14, so that run shared its six cores at times. The job counts were not timed on the 15 cores of CI's own machine.
+During the second run, the release build's whole sign-off ran on the same machine without pinning, and some of its processes were seen on cores 9 to 14, so that run shared its six cores at times. The job counts were not timed on the 15 cores of CI's own machine.
