@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice by engineers who had only the requirements and the plan, and who worked concrete cases through it. Its change to overlapped steps was reviewed once more in the same way, with the requirements, the changed plan and the interface specification. Every finding below was checked and the plan changed as stated. For each finding the table names the test or run that covers it and gives its state. Tests are named by their testbench run (``+test=NAME``), their unit bench or their reference model check, and runs by their run record. A finding is closed when its fix is in the design and its covering test or check passed, on the RTL with the overlapped steps or, for a layout finding, on the layouts of the run named. One finding of the review of the power and area recovery is open: P5, whose idle power was not measured.
+The plan was reviewed twice by engineers who had only the requirements and the plan, and who worked concrete cases through it. Its change to overlapped steps was reviewed once more in the same way, with the requirements, the changed plan and the interface specification. Every finding below was checked and the plan changed as stated. For each finding the table names the test or run that covers it and gives its state. Tests are named by their testbench run (``+test=NAME``), their unit bench or their reference model check, and runs by their run record. A finding is closed when its fix is in the design and its covering test or check passed, on the RTL with the overlapped steps or, for a layout finding, on the layouts of the run named.
 
 First review
 ------------
@@ -274,5 +274,5 @@ The recovery of release 1.2 (clock balance, scan order, copies and clock gates a
    * - P5. The idle target is a fixed 9.35 mW over the macro, because the ratio to full load rises as the full load falls.
      - medium
      - The target is judged as ``idle_cell_power_mw`` against 9.35 mW, with the full load beside it.
-     - ``make idle-power`` before (10.89 mW, r14) and after; the measurement after stopped in the timer's reading of the dumps, so the figure is listed in ``signoff/pending``
-     - open: not measured (r18)
+     - ``make idle-power`` before (10.89 mW, r14) and after, on the release 1.2 layouts: 5.86 mW over the macro against 76.82 mW at full load (7.63%), once the dumps' pin names left out the bench's real variables that stopped the timer's reader (r19)
+     - closed (r19)

@@ -196,3 +196,23 @@ One row for each run that decided something. ``signoff.csv`` holds the main figu
      - deck and router clean at both levels
      - 87,203 top synthesized; 5,811 hold buffers
      - top 17,780 (sign-off), die 112,394 um2
+   * - r19_idle_power
+     - both levels, release 1.2 layouts rebuilt in an empty folder
+     - GDS, whole sign-off, own checks with idle power, release bars
+     - as r18
+     - 0
+     - as r18
+     - as r18
+     - as r18
+     - as r18 (identical layouts)
+     - as r18
+   * - r20_ci_time
+     - CI
+     - the test command in 1,219 s on six cores (3,200 s serial)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
