@@ -112,7 +112,7 @@ The fixed step ran on release 1.1's layouts (commit ``2d0b083``, its build folde
 Release 1.2
 -----------
 
-``make signoff`` ran at commit ``9ad7760`` in an empty build folder and exited with status 0: ``SIGNOFF PASS`` for the tile (26 checks) and the top (29), and every own check passed, idle power among them. No file that the layouts read had changed since ``3d83631``, and every layout file came out with release 1.2's checksum (``final.gds``, ``final.def``, ``final.v`` and ``final.spef`` of both levels, and both synthesized netlists), so the release is 1.2.1. The sign-off's figures in ``runs/signoff.csv`` are those of release 1.2, unchanged.
+``make signoff`` ran at commit ``9ad7760`` in an empty build folder and exited with status 0: ``SIGNOFF PASS`` for the tile (26 checks) and the top (29), and every own check passed, idle power among them. No file that the layouts read had changed since ``3d83631``, and every layout file came out with release 1.2's checksum (``final.gds``, ``final.def``, ``final.v`` and ``final.spef`` of both levels, and both synthesized netlists), so the release is 1.2.1. The sign-off's figures in ``runs/signoff.csv`` are those of release 1.2, unchanged. ``make release`` then ran from that build at ``f06c95b`` and exited with status 0: ``SIGNOFF PASS`` under the release bars for the tile (27 checks) and the top (30), and the hand-off views written. All 38 files of the views' manifest have the checksums of release 1.2's manifest.
 
 .. list-table::
    :header-rows: 1

@@ -83,3 +83,5 @@ The runner was seen to fail on bad input in a scratch copy that was not committe
 The exit status was 1. An earlier try of the same demonstration ran two unit runners in one build folder, and they printed each other's results. Each run of the runner now keeps its results in a folder of its own.
 
 During the second run, the release build's whole sign-off ran on the same machine without pinning, and some of its processes were seen on cores 9 to 14, so that run shared its six cores at times. The job counts were not timed on the 15 cores of CI's own machine.
+
+After the merge with the idle-power fix, ``.ci/run`` passed again from an empty build folder at ``f06c95b`` in 1,235 s on the same six cores, beside the release run of the top (``ci parts: 9 passed, 0 failed``).
