@@ -47,7 +47,7 @@ SYNTH  = gatesyn
 PNR    = laypnr
 VIEWER = openroad
 
-.PHONY: synth place image image-final density-picture views congestion cts groute route eco finish flat-timing clock-report census
+.PHONY: synth place image image-final density-picture views congestion cts groute route eco finish flat-timing clock-report census spare-cost
 
 synth: $(BUILD_DIR)/synth.v
 
@@ -58,7 +58,7 @@ $(BUILD_DIR)/synth.v: $(VERILOG_FILES) $(SYNTH_SDC_FILE) tools/synth.tcl $(DESIG
 
 place: $(BUILD_DIR)/placed.def
 
-$(BUILD_DIR)/placed.def: $(BUILD_DIR)/synth.v $(FLOORPLAN_TCL) $(PDN_TCL) flow/scripts/place.tcl flow/scripts/scan.tcl $(SCAN_TCL) $(DESIGN_CONFIG) $(filter build/%,$(ADDITIONAL_LEFS))
+$(BUILD_DIR)/placed.def: $(BUILD_DIR)/synth.v $(FLOORPLAN_TCL) $(PDN_TCL) flow/scripts/place.tcl flow/scripts/spares.tcl flow/scripts/scan.tcl $(SCAN_TCL) $(DESIGN_CONFIG) $(filter build/%,$(ADDITIONAL_LEFS))
 	$(PNR) -exit flow/scripts/place.tcl > $(BUILD_DIR)/place.log 2>&1 || (tail -40 $(BUILD_DIR)/place.log; exit 1)
 	$(MAKE) -f tools/flow.mk image
 
@@ -207,3 +207,8 @@ census:
 	TIMER="$(PNR)" python3 scripts/top_arrivals.py $(CENSUS_BUILD) --label "$(CENSUS_LABEL)" \
 	  --work $(CENSUS_BUILD)/census/arrivals --out $(CENSUS_OUT)
 	python3 scripts/power_census.py flops $(CENSUS_BUILD) --label "$(CENSUS_LABEL)" --prefix $(CENSUS_OUT)_top
+
+# power of the level's spare cells against its own, on the routed layout at SS
+spare-cost: $(BUILD_DIR)/final.def scripts/spare_cost.tcl
+	$(PNR) -exit scripts/spare_cost.tcl > $(BUILD_DIR)/spare_cost.log 2>&1 || { tail -5 $(BUILD_DIR)/spare_cost.log; exit 1; }
+	grep -E '^spare cost|^FIGURE' $(BUILD_DIR)/spare_cost.log
