@@ -53,7 +53,7 @@ export PLACE_DENSITY = 0.60
 
 # scan: the tile's two chains, as its chain walk counts them, join three to a top chain
 export SCAN_TCL         = flow/scripts/scan_top.tcl
-export TILE_CHAIN_FLOPS = 1260 1260
+export TILE_CHAIN_FLOPS = 1268 1267
 
 # fast corner of the macros; the memories have one view, taken at both corners
 export FAST_ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
@@ -96,3 +96,14 @@ export VIEW_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
                          build/drnea_tile/views/drnea_tile_%.lib
+
+# spare cells (plan, Spare cells): staggered rows over the spine and channels, flops on the clock
+# port's net like the other ungated registers
+export SPARE_MIX = INVx1_ASAP7_75t_R 2 NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2 AOI21x1_ASAP7_75t_R 1 \
+                   OAI21x1_ASAP7_75t_R 1 AO22x1_ASAP7_75t_R 1 XOR2x1_ASAP7_75t_R 1 BUFx2_ASAP7_75t_R 2
+export SPARE_FLOP       = SDFHx1_ASAP7_75t_R
+export SPARE_TIE        = TIELOx1_ASAP7_75t_R
+export SPARE_TIE_FANOUT = 13
+export SPARE_PITCH      = 64
+export SPARE_REACH      = 40
+export SPARE_CLOCK      = port

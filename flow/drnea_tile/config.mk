@@ -34,3 +34,14 @@ export PLACE_DENSITY = 0.66
 # threads
 export NUM_CORES     = 8
 export SYNTH_THREADS = 8
+
+# spare cells (plan, Spare cells): staggered rows a quarter of the core apart, flops behind the root
+# clock gate
+export SPARE_MIX = INVx1_ASAP7_75t_R 2 NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2 AOI21x1_ASAP7_75t_R 1 \
+                   OAI21x1_ASAP7_75t_R 1 AO22x1_ASAP7_75t_R 1 XOR2x1_ASAP7_75t_R 1 BUFx2_ASAP7_75t_R 2
+export SPARE_FLOP       = SDFHx1_ASAP7_75t_R
+export SPARE_TIE        = TIELOx1_ASAP7_75t_R
+export SPARE_TIE_FANOUT = 13
+export SPARE_PITCH      = 35.64
+export SPARE_REACH      = 23
+export SPARE_CLOCK      = root_gate

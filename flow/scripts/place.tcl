@@ -38,6 +38,14 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
+# Spares go in after global placement, where the logic now lies, and ahead of scan stitching, so
+# that their flops join the chains by location and the legaliser settles them with the rest.
+set spares [expr {[info exists ::env(SPARE_MIX)] && $::env(SPARE_MIX) ne ""}]
+if {$spares} {
+  source [file join [file dirname [info script]] spares.tcl]
+  spare_insert
+}
+
 # scan chains by location
 scan_stitch
 
@@ -46,6 +54,9 @@ buffer_ports
 estimate_parasitics -placement
 repair_design
 detailed_placement
+if {$spares} {
+  spare_fix
+}
 check_placement -verbose
 write_db $build/placed.odb
 if {[scan_check]} {
