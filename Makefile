@@ -105,11 +105,20 @@ checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; echo "checks passed"
 
+# the placed and the final layout of each level, and the spare targets' bad inputs on the final one
 floorplan-tile:
-	python3 scripts/check_floorplan.py flow/drnea_tile/targets.toml --def build/drnea_tile/final.def
+	status=0; \
+	python3 scripts/check_floorplan.py flow/drnea_tile/targets.toml --def build/drnea_tile/placed.def || status=1; \
+	python3 scripts/check_floorplan.py flow/drnea_tile/targets.toml --def build/drnea_tile/final.def || status=1; \
+	python3 scripts/spare_faults.py flow/drnea_tile/targets.toml build/drnea_tile/final.def build/drnea_tile/spare_faults || status=1; \
+	exit $$status
 
 floorplan-top:
-	python3 scripts/check_floorplan.py flow/drnea/targets.toml --def build/drnea/final.def
+	status=0; \
+	python3 scripts/check_floorplan.py flow/drnea/targets.toml --def build/drnea/placed.def || status=1; \
+	python3 scripts/check_floorplan.py flow/drnea/targets.toml --def build/drnea/final.def || status=1; \
+	python3 scripts/spare_faults.py flow/drnea/targets.toml build/drnea/final.def build/drnea/spare_faults || status=1; \
+	exit $$status
 
 shares:
 	status=0; \

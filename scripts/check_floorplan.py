@@ -83,6 +83,7 @@ def read_def(path):
             "x": int(place.group(2)) if place else 0,
             "y": int(place.group(3)) if place else 0,
             "orient": place.group(4) if place else "",
+            "status": place.group(1) if place else "",
         }
     pins = {}
     for match in re.finditer(r"^\s*-\s+(\S+)\s+\+\s+NET\s+(\S+)(.*?);", section(text, "PINS"), re.S | re.M):
@@ -190,11 +191,20 @@ def utilization(design, lefs, target):
 
 # The specification's starting utilization is held on the floorplan, with the synthesized cells and
 # the taps; the utilization of the given (placed or final) DEF is only reported.
-def check_utilization(design, start, lefs, target, report):
+# Spares go in after the floorplan, so their area, taken from the checked DEF, is added to it.
+def check_utilization(design, start, lefs, target, report, spare_prefix=None):
     if start["die"] != design["die"]:
         raise CheckError("the floorplan DEF's die %s differs from the checked DEF's %s" % (start["die"], design["die"]))
     start_pct, cells, macros, row_area = utilization(start, lefs, target)
-    report.append("starting utilization %.1f%% (cells %.0f um2, counted macros %.0f um2, row area %.0f um2)" % (start_pct, cells, macros, row_area))
+    spare_area = 0.0
+    if spare_prefix:
+        spare_area = sum(lefs[c["master"]]["w"] * lefs[c["master"]]["h"]
+                         for n, c in design["components"].items() if n.startswith(spare_prefix))
+        if spare_area == 0.0:
+            raise CheckError("the checked DEF holds no spare cells")
+        start_pct = 100.0 * (cells + spare_area + macros) / (row_area + macros)
+    report.append("starting utilization %.1f%% (cells %.0f um2, spares %.1f um2, counted macros %.0f um2, row area %.0f um2)"
+                  % (start_pct, cells, spare_area, macros, row_area))
     pct, cells, macros, row_area = utilization(design, lefs, target)
     report.append("utilization of the checked DEF %.1f%% (cells %.0f um2, row area %.0f um2), not bounded" % (pct, cells, row_area))
     low, high = target["start_pct"] - target["tolerance_pct"], target["start_pct"] + target["tolerance_pct"]
@@ -367,9 +377,9 @@ def check_channels(design, lefs, target, report):
                 raise CheckError("channel of %.3f um, target %.3f um" % (gap, target["width_um"]))
 
 
-def follow(net, end, design, lefs, target, by_inst_pin, depth):
+def follow(net, end, design, lefs, target, by_inst_pin, depth, chained):
     """Next scan flop's or block chain's output net and its flops, or the end net and 0, through
-    buffers and inverters."""
+    buffers and inverters. Flops passed go into chained."""
     if net == end:
         return end, 0
     loads = [(i, p) for i, p in design["nets"].get(net, []) if i != "PIN"]
@@ -378,6 +388,7 @@ def follow(net, end, design, lefs, target, by_inst_pin, depth):
             out = by_inst_pin.get((inst, target["scan_out_pin"]))
             if out is None:
                 raise CheckError("scan flop %s drives nothing" % inst)
+            chained.add(inst)
             return out, 1
         block = target.get("block")
         if block and design["components"][inst]["master"] == block["master"]:
@@ -396,7 +407,7 @@ def follow(net, end, design, lefs, target, by_inst_pin, depth):
             out = by_inst_pin.get((inst, "Y"))
             if out is None:
                 continue
-            found = follow(out, end, design, lefs, target, by_inst_pin, depth - 1)
+            found = follow(out, end, design, lefs, target, by_inst_pin, depth - 1, chained)
             if found is not None:
                 return found
     return None
@@ -414,6 +425,7 @@ def check_chains(design, lefs, target, settings, report):
         for inst, pin in conns:
             by_inst_pin[(inst, pin)] = net
     lengths = []
+    chained = set()
     for index in range(target["chains"]):
         start = pin_nets.get("%s[%d]" % (target["in_port"], index))
         end = pin_nets.get("%s[%d]" % (target["out_port"], index))
@@ -426,7 +438,7 @@ def check_chains(design, lefs, target, settings, report):
             if net in seen:
                 raise CheckError("chain %d loops at net %s" % (index, net))
             seen.add(net)
-            found = follow(net, end, design, lefs, target, by_inst_pin, target.get("max_buffers", 4))
+            found = follow(net, end, design, lefs, target, by_inst_pin, target.get("max_buffers", 4), chained)
             if found is None:
                 raise CheckError("chain %d is broken at net %s after %d flops" % (index, net, flops))
             net, was_flop = found
@@ -442,6 +454,116 @@ def check_chains(design, lefs, target, settings, report):
     plain = [n for n, c in design["components"].items() if fnmatch.fnmatchcase(c["master"], target["plain_flop_masters"])]
     if len(plain) > target.get("plain_flops_allowed", 0):
         raise CheckError("%d flops are not scan flops (first: %s)" % (len(plain), plain[:3]))
+    scan_flops = [n for n, c in design["components"].items() if fnmatch.fnmatchcase(c["master"], target["scan_flop_masters"])]
+    off = sorted(set(scan_flops) - chained)
+    report.append("%d of %d scan flops on the chains" % (len(chained), len(scan_flops)))
+    if off:
+        raise CheckError("%d scan flops are on no chain (first: %s)" % (len(off), off[:3]))
+
+
+def centre(comp, master, units):
+    width, height = master["w"] * units, master["h"] * units
+    if comp["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return comp["x"] + width / 2, comp["y"] + height / 2
+
+
+# Every register within the reach of a spare flop, and every standard cell within the reach of each
+# spare gate kind, in Manhattan distance between cell centres. Each spare input but the flop's clock,
+# scan enable and scan input is on a tie cell's net, no spare output drives anything but a chain
+# link, and every spare is fixed.
+def check_spares(design, lefs, target, report):
+    units = design["units"]
+    prefix = target["prefix"]
+    excluded = target["exclude_masters"]
+    spares = {n: c for n, c in design["components"].items() if n.startswith(prefix)}
+    if not spares:
+        raise CheckError("no spare cells (prefix %s)" % prefix)
+    kinds = {kind: [] for kind in target["kinds"] + [target["flop"]]}
+    ties = []
+    for name, comp in spares.items():
+        if comp["master"] in kinds:
+            kinds[comp["master"]].append(name)
+        elif any(fnmatch.fnmatchcase(comp["master"], p) for p in target["ties"]):
+            ties.append(name)
+        else:
+            raise CheckError("spare %s is a %s, which the targets do not list" % (name, comp["master"]))
+    report.append("%d spare cells: %s, %d ties" % (len(spares), ", ".join(
+        "%d %s" % (len(names), kind.split("_")[0]) for kind, names in kinds.items()), len(ties)))
+    empty = [kind for kind, names in kinds.items() if not names]
+    if empty:
+        raise CheckError("no spare of kind %s" % ", ".join(empty))
+
+    # placement status
+    loose = [n for n, c in spares.items() if c["status"] != "FIXED"]
+    if loose:
+        raise CheckError("%d spare cells are not FIXED (first: %s)" % (len(loose), loose[:3]))
+
+    # reach
+    points = {kind: [centre(spares[n], lefs[spares[n]["master"]], units) for n in names] for kind, names in kinds.items()}
+    worst = {kind: (0.0, None) for kind in kinds}
+    registers = 0
+    cells = 0
+    for name, comp in design["components"].items():
+        master = lefs[comp["master"]]
+        if name.startswith(prefix) or master["class"] == "BLOCK" or any(fnmatch.fnmatchcase(comp["master"], p) for p in excluded):
+            continue
+        x, y = centre(comp, master, units)
+        is_register = any(fnmatch.fnmatchcase(comp["master"], p) for p in target["registers"])
+        cells += 1
+        registers += is_register
+        for kind in kinds:
+            if kind == target["flop"] and not is_register:
+                continue
+            distance = min(abs(x - px) + abs(y - py) for px, py in points[kind]) / units
+            if distance > worst[kind][0]:
+                worst[kind] = (distance, name)
+    report.append("spare reach over %d cells and %d registers, worst um: %s" % (cells, registers, ", ".join(
+        "%s %.1f" % (kind.split("_")[0], worst[kind][0]) for kind in kinds)))
+    far = ["%s is %.1f um from a spare %s" % (worst[kind][1], worst[kind][0], kind.split("_")[0])
+           for kind in kinds if worst[kind][0] > target["reach_um"]]
+    if far:
+        raise CheckError("beyond the reach of %.1f um: %s" % (target["reach_um"], "; ".join(far)))
+
+    # ties and outputs
+    drivers = {}
+    loads = {}
+    pins_of = {}
+    for net, conns in design["nets"].items():
+        for inst, pin in conns:
+            pins_of[(inst, pin)] = net
+            if inst == "PIN" or inst not in design["components"]:
+                continue
+            direction = lefs[design["components"][inst]["master"]]["pins"].get(pin, "INPUT")
+            (drivers if direction == "OUTPUT" else loads).setdefault(net, []).append((inst, pin))
+    exempt = set(target["flop_free_pins"])
+    untied = []
+    driving = []
+    for name, comp in spares.items():
+        if name in ties:
+            continue
+        for pin, direction in lefs[comp["master"]]["pins"].items():
+            if pin in ("VDD", "VSS"):
+                continue
+            net = pins_of.get((name, pin))
+            if direction == "INPUT":
+                if comp["master"] == target["flop"] and pin in exempt:
+                    continue
+                source = [i for i, _ in drivers.get(net, [])] if net else []
+                if len(source) != 1 or source[0] not in ties:
+                    untied.append("%s/%s" % (name, pin))
+            elif net is not None:
+                others = [(i, p) for i, p in loads.get(net, []) + [c for c in design["nets"][net] if c[0] == "PIN"]]
+                for inst, pin_name in others:
+                    link = comp["master"] == target["flop"] and (pin_name == target["chain_pin"] or
+                        (inst != "PIN" and design["components"][inst]["master"].startswith(tuple(target["chain_cells"]))))
+                    if not link:
+                        driving.append("%s/%s drives %s/%s" % (name, pin, inst, pin_name))
+    if untied:
+        raise CheckError("%d spare inputs are not tied (first: %s)" % (len(untied), untied[:3]))
+    if driving:
+        raise CheckError("%d spare outputs drive logic (first: %s)" % (len(driving), driving[:3]))
+    report.append("every spare input tied, no spare output in use, every spare FIXED")
 
 
 def main():
@@ -489,7 +611,8 @@ def main():
     spine = None
     if "spine" in targets:
         spine = judge(check_spine, design, lefs, targets["spine"], report)
-    judge(check_utilization, design, start, lefs, targets["utilization"], report)
+    spare_prefix = targets["spares"]["prefix"] if "spares" in targets else None
+    judge(check_utilization, design, start, lefs, targets["utilization"], report, spare_prefix)
     judge(check_pins, design, targets["pins"], report)
     judge(check_layers, settings, design, targets["routing"], report)
     boxes = judge(check_macros, design, lefs, targets.get("macro", []), report, spine)
@@ -498,6 +621,8 @@ def main():
     if "channels" in targets:
         judge(check_channels, design, lefs, targets["channels"], report)
     judge(check_chains, design, lefs, targets["scan"], settings, report)
+    if "spares" in targets:
+        judge(check_spares, design, lefs, targets["spares"], report)
     for line in report:
         print("  " + line)
     if failures:
