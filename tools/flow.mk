@@ -136,18 +136,26 @@ congestion: $(BUILD_DIR)/placed.def flow/scripts/congestion.tcl
 	$(PNR) -exit flow/scripts/congestion.tcl > $(BUILD_DIR)/congestion.log 2>&1 || (tail -20 $(BUILD_DIR)/congestion.log; exit 1)
 	grep -E 'GRT-|^M[0-9] |^Total|Layer' $(BUILD_DIR)/congestion.log
 
+# The checks judge the top in TOP_BUILD and the tile in TILE_BUILD, as the Makefile sets them. Results
+# that lie in build/ for the default top go under the top's own folder for any other.
+export TOP_BUILD  ?= build/drnea
+export TILE_BUILD ?= build/drnea_tile
+CHECK_BUILD = $(if $(filter drnea,$(DESIGN_NAME)),$(TOP_BUILD),$(TILE_BUILD))
+TOP_RESULTS = $(if $(filter build/drnea,$(TOP_BUILD)),build,$(TOP_BUILD))
+
 # flat timing of the top with the tiles' routed netlists and parasitics (of the tile alone with its own), one
 # session for each mode and corner; a missing or empty report stops the target
-flat_reports = $(foreach mode,func shift,$(BUILD_DIR)/flat/$(mode)_ss_setup.rpt $(BUILD_DIR)/flat/$(mode)_ff_hold.rpt \
-                 $(BUILD_DIR)/flat/$(mode)_ss_ports.txt $(BUILD_DIR)/flat/$(mode)_ff_ports.txt)
+flat_reports = $(foreach mode,func shift,$(CHECK_BUILD)/flat/$(mode)_ss_setup.rpt $(CHECK_BUILD)/flat/$(mode)_ff_hold.rpt \
+                 $(CHECK_BUILD)/flat/$(mode)_ss_ports.txt $(CHECK_BUILD)/flat/$(mode)_ff_ports.txt)
 
-flat-timing: $(BUILD_DIR)/final.def scripts/flat_timing.tcl
-	rm -rf $(BUILD_DIR)/flat
+flat-timing: $(CHECK_BUILD)/final.def scripts/flat_timing.tcl
+	rm -rf $(CHECK_BUILD)/flat
 	for run in func:ss func:ff shift:ss shift:ff; do \
-	  mode=$${run%:*}; corner=$${run#*:}; \
-	  FLAT_MODE=$$mode FLAT_CORNER=$$corner $(PNR) -exit scripts/flat_timing.tcl > $(BUILD_DIR)/flat_$${mode}_$$corner.log 2>&1 \
-	    || { tail -20 $(BUILD_DIR)/flat_$${mode}_$$corner.log; exit 1; }; \
-	  tail -6 $(BUILD_DIR)/flat_$${mode}_$$corner.log; \
+	  mode=$${run%:*}; corner=$${run#*:}; log=$(CHECK_BUILD)/flat_$${mode}_$$corner.log; \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner $(PNR) -exit scripts/flat_timing.tcl > $$log 2>&1 \
+	    || { tail -20 $$log; exit 1; }; \
+	  grep '^flat timing: reads' $$log; \
+	  tail -6 $$log; \
 	done
 	for report in $(flat_reports); do \
 	  test -s $$report || { echo "missing $$report"; exit 1; }; \
@@ -156,10 +164,10 @@ flat-timing: $(BUILD_DIR)/final.def scripts/flat_timing.tcl
 # the level's hand-off views in a chip-level session of the open timer, one for each mode and corner, and the
 # flat run's port slack under the hand-off constraints, whose reference registers are sign-off's
 INTEGRATION_STA = openroad
-HANDOFF_DIR ?= build/handoff
-CHECK_DIR   ?= build/view_check
+HANDOFF_DIR ?= $(TOP_RESULTS)/handoff
+CHECK_DIR   ?= $(TOP_RESULTS)/view_check
 
-view-check: $(BUILD_DIR)/final.def scripts/view_check.tcl scripts/port_groups.tcl scripts/flat_timing.tcl
+view-check: $(CHECK_BUILD)/final.def scripts/view_check.tcl scripts/port_groups.tcl scripts/flat_timing.tcl
 	rm -rf $(CHECK_DIR)/$(DESIGN_NAME)
 	mkdir -p $(CHECK_DIR)/$(DESIGN_NAME)
 	for run in func:ss func:ff shift:ss shift:ff; do \
@@ -167,6 +175,7 @@ view-check: $(BUILD_DIR)/final.def scripts/view_check.tcl scripts/port_groups.tc
 	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=$(HANDOFF_DIR)/$(DESIGN_NAME).$$mode.sdc \
 	    FLAT_OUT=$(CHECK_DIR)/$(DESIGN_NAME)/flat $(PNR) -exit scripts/flat_timing.tcl > $${log}_flat.log 2>&1 \
 	    || { tail -20 $${log}_flat.log; exit 1; }; \
+	  grep '^flat timing: reads' $${log}_flat.log; \
 	  CHECK_LEVEL=$(DESIGN_NAME) CHECK_MODE=$$mode CHECK_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) \
 	    CHECK_DIR=$(CHECK_DIR)/$(DESIGN_NAME) $(INTEGRATION_STA) -no_splash -exit scripts/view_check.tcl > $$log.log 2>&1 \
 	    || { tail -20 $$log.log; exit 1; }; \
@@ -190,10 +199,10 @@ $(EQUIV_DIR)/pass: $(BUILD_DIR)/placed.v $(VERILOG_FILES) tools/equiv.sh
 
 # clock arrivals, skew and insertion delay of the level, flat at the top, and on the paths across the
 # tiles' ports
-clock-report: $(BUILD_DIR)/final.def scripts/clock_report.tcl
-	status=0; $(PNR) -exit scripts/clock_report.tcl > $(BUILD_DIR)/clock_report.log 2>&1 || status=1; \
-	grep -E '^FIGURE|^clock report|PASS' $(BUILD_DIR)/clock_report.log; \
-	if [ $$status -ne 0 ]; then tail -5 $(BUILD_DIR)/clock_report.log; fi; exit $$status
+clock-report: $(CHECK_BUILD)/final.def scripts/clock_report.tcl
+	status=0; $(PNR) -exit scripts/clock_report.tcl > $(CHECK_BUILD)/clock_report.log 2>&1 || status=1; \
+	grep -E '^FIGURE|^clock report|PASS' $(CHECK_BUILD)/clock_report.log; \
+	if [ $$status -ne 0 ]; then tail -5 $(CHECK_BUILD)/clock_report.log; fi; exit $$status
 
 # the top's censuses for a run record: hold buffers by class and stage, clock arrivals at SS and FF, and flops by
 # gating; CENSUS_BUILD holds the build's drnea/ and drnea_tile/, CENSUS_OUT is the prefix of the tables

@@ -10,7 +10,7 @@ level=${1:?usage: tools/reset_xsim.sh LEVEL [--netlist final|synth] [--break] [-
 shift
 kind=final
 broken=no
-out=build/$level/reset_xsim
+out=
 while [ $# -gt 0 ]; do
   case $1 in
     --netlist) kind=$2; shift 2 ;;
@@ -26,11 +26,19 @@ case $level in
   *) echo "reset xsim: no bench for level $level" >&2; exit 2 ;;
 esac
 
-# netlists: the top takes the tile's netlist of the same kind
-netlists=build/$level/$kind.v
+# netlists: the top takes the tile's netlist of the same kind; TOP_BUILD and TILE_BUILD name the
+# levels' build folders
+tile_build=${TILE_BUILD:-build/drnea_tile}
 if [ $level = drnea ]; then
-  netlists="build/drnea_tile/$kind.v $netlists"
+  build=${TOP_BUILD:-build/drnea}
+  netlists="$tile_build/$kind.v $build/$kind.v"
+else
+  build=$tile_build
+  netlists=$build/$kind.v
 fi
+netlist=$build/$kind.v
+out=${out:-$build/reset_xsim}
+echo "reset xsim: $level reads $netlists"
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
 for file in $netlists $bench sim/ICGx1_ASAP7_75t_R.sv rtl/drnea_pkg.sv; do
   if [ ! -s $file ]; then
@@ -63,7 +71,7 @@ if grep -q "^module ICGx1_ASAP7_75t_R\b" $out/cells/*.v; then
 fi
 
 if [ $broken = yes ]; then
-  python3 - build/$level/$kind.v $out/broken.v "$victim" <<'PY'
+  python3 - $netlist $out/broken.v "$victim" <<'PY'
 import re, sys
 source, target, victim = sys.argv[1:4]
 text = open(source).read()
@@ -80,7 +88,7 @@ print(f"reset xsim: D of {victim} joined to its output {output.group(1).strip()}
 cut = body[:data.start()] + f".D({output.group(1)})" + body[data.end():]
 open(target, "w").write(text[:match.start(1)] + cut + text[match.end(1):])
 PY
-  netlists=$(echo $netlists | sed "s#build/$level/$kind.v#$out/broken.v#")
+  netlists=$(echo $netlists | sed "s#$netlist\$#$out/broken.v#")
 fi
 
 # file list

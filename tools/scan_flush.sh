@@ -8,7 +8,7 @@ set -eu
 level=${1:?usage: tools/scan_flush.sh LEVEL [--break] [--out DIR]}
 shift
 broken=no
-out=build/$level/scan_flush
+out=
 while [ $# -gt 0 ]; do
   case $1 in
     --break) broken=yes; shift ;;
@@ -23,12 +23,20 @@ case $level in
   *) echo "scan flush: no bench for level $level" >&2; exit 2 ;;
 esac
 
-netlists=build/$level/final.v
+# TOP_BUILD and TILE_BUILD name the levels' build folders
+tile_build=${TILE_BUILD:-build/drnea_tile}
 if [ $level = drnea ]; then
-  netlists="build/drnea_tile/final.v $netlists"
+  build=${TOP_BUILD:-build/drnea}
+  netlists="$tile_build/final.v $build/final.v"
+else
+  build=$tile_build
+  netlists=$build/final.v
 fi
+netlist=$build/final.v
+out=${out:-$build/scan_flush}
+echo "scan flush: $level reads $netlists, chain lengths from $build/finish.log"
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
-for file in $netlists build/$level/finish.log $bench sim/ICGx1_ASAP7_75t_R.sv; do
+for file in $netlists $build/finish.log $bench sim/ICGx1_ASAP7_75t_R.sv; do
   if [ ! -s $file ]; then
     echo "scan flush: FAIL, $file is missing" >&2
     exit 2
@@ -63,9 +71,9 @@ chain=0
 while [ $chain -lt $chains ]; do
   length=$(sed -n -e "s/^scan: chain $chain, \([0-9]*\) flops.*/\1/p" \
                   -e "s/^scan: chain $chain, [0-9]* top flops, \([0-9]*\) in all\$/\1/p" \
-                  build/$level/finish.log | tail -1)
+                  $build/finish.log | tail -1)
   if [ -z "$length" ]; then
-    echo "scan flush: FAIL, no length of chain $chain in build/$level/finish.log" >&2
+    echo "scan flush: FAIL, no length of chain $chain in $build/finish.log" >&2
     exit 2
   fi
   lengths="$lengths +chain$chain=$length"
@@ -73,7 +81,7 @@ while [ $chain -lt $chains ]; do
 done
 
 if [ $broken = yes ]; then
-  python3 - build/$level/final.v $out/broken.v <<'PY'
+  python3 - $netlist $out/broken.v <<'PY'
 import re, sys
 source, target = sys.argv[1:3]
 text = open(source).read()
@@ -85,7 +93,7 @@ owner = re.findall(r"^\s*\w+\s+(\S+)\s*\(", text[:victim.start()], re.M)[-1]
 print(f"scan flush: SI of {owner} tied low (was {victim.group(1).strip()})")
 open(target, "w").write(text[:victim.start()] + ".SI(1'b0)" + text[victim.end():])
 PY
-  netlists=$(echo $netlists | sed "s#build/$level/final.v#$out/broken.v#")
+  netlists=$(echo $netlists | sed "s#$netlist\$#$out/broken.v#")
 fi
 
 # file list
