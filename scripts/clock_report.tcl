@@ -1,8 +1,7 @@
 set design $::env(DESIGN_NAME)
-set tile_dir [expr {[info exists ::env(CLOCK_TILE_DIR)] ? $::env(CLOCK_TILE_DIR) : "build/drnea_tile"}]
-set top_dir build/drnea
-set out build/$design/clock
-file mkdir $out
+set top_dir [expr {[info exists ::env(TOP_BUILD)] ? $::env(TOP_BUILD) : "build/drnea"}]
+set tile_dir [expr {[info exists ::env(TILE_BUILD)] ? $::env(TILE_BUILD) : "build/drnea_tile"}]
+set out [expr {$design eq "drnea" ? $top_dir : $tile_dir}]/clock
 set_thread_count $::env(NUM_CORES)
 
 # Skew limit of the tile's tree behind its root gate, and the balance of the top's registers against
@@ -33,19 +32,20 @@ foreach lib $::env(ADDITIONAL_LIBS) {
     read_liberty $lib
   }
 }
-foreach file [list $tile_dir/final.v $tile_dir/final.spef] {
+set inputs [list $tile_dir/final.v $tile_dir/final.spef]
+if {$design eq "drnea"} {
+  set inputs [list $top_dir/final.v $top_dir/final.spef {*}$inputs]
+}
+puts "clock report: reads [join $inputs {, }]"
+foreach file $inputs {
   if {![file exists $file]} {
     error "clock report: $file is missing"
   }
 }
+file mkdir $out
 read_verilog $tile_dir/final.v
 set tiles {}
 if {$design eq "drnea"} {
-  foreach file [list $top_dir/final.v $top_dir/final.spef] {
-    if {![file exists $file]} {
-      error "clock report: $file is missing"
-    }
-  }
   read_verilog $top_dir/final.v
   link_design -hier drnea
   for {set index 0} {$index < 12} {incr index} {

@@ -1,10 +1,23 @@
 set level $::env(DESIGN_NAME)
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
-set top_dir build/drnea
-set tile_dir build/drnea_tile
-set out [expr {[info exists ::env(FLAT_OUT)] ? $::env(FLAT_OUT) : "build/$level/flat"}]
+set top_dir [expr {[info exists ::env(TOP_BUILD)] ? $::env(TOP_BUILD) : "build/drnea"}]
+set tile_dir [expr {[info exists ::env(TILE_BUILD)] ? $::env(TILE_BUILD) : "build/drnea_tile"}]
+set level_dir [expr {$level eq "drnea" ? $top_dir : $tile_dir}]
+set out [expr {[info exists ::env(FLAT_OUT)] ? $::env(FLAT_OUT) : "$level_dir/flat"}]
 set sdc [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : "constraints/$level.$mode.sdc"}]
+
+# netlists and parasitics of the level, and of the tile under the top
+set inputs [list $tile_dir/final.v $tile_dir/final.spef]
+if {$level eq "drnea"} {
+  set inputs [list $top_dir/final.v $top_dir/final.spef {*}$inputs]
+}
+puts "flat timing: reads [join $inputs {, }]"
+foreach file [concat $inputs $sdc] {
+  if {![file exists $file] || [file size $file] == 0} {
+    error "flat timing: $file is missing or empty"
+  }
+}
 file mkdir $out
 set_thread_count $::env(NUM_CORES)
 
