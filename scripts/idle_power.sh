@@ -10,9 +10,15 @@
 # tile's in every cycle of the window, so each tile is counted from its own activity.
 set -euo pipefail
 
-top=build/drnea
-tile=build/drnea_tile
-work=${POWER_WORK:-build/idle_power}
+# TOP_BUILD and TILE_BUILD name the levels' build folders. The default top keeps its work folder in
+# build/, any other top has it in its own folder.
+top=${TOP_BUILD:-build/drnea}
+tile=${TILE_BUILD:-build/drnea_tile}
+if [ "$top" = build/drnea ]; then
+  work=${POWER_WORK:-build/idle_power}
+else
+  work=${POWER_WORK:-$top/idle_power}
+fi
 lib_dir=${LIB_DIR:-$FLOW_HOME/platforms/asap7/lib/NLDM}
 threads=${POWER_THREADS:-3}
 bench_source=${POWER_BENCH:-tb/drnea_tb.sv}
@@ -42,6 +48,8 @@ if [ -n "$idle_window" ] && ! [[ $idle_window =~ ^[0-9]+(\.[0-9]+)?:[0-9]+(\.[0-
 fi
 [ "$threads" -ge 1 ] 2>/dev/null || fail "POWER_THREADS must be a positive count"
 
+echo "idle power: reads $top/final.v, $top/final.spef, $tile/final.v, $tile/final.spef, $tile/views/drnea_tile.lef," \
+     "$tile/views/drnea_tile_tt.lib; work folder $work"
 for tool in verilator yosys openroad python3 timeout xargs; do
   command -v $tool > /dev/null || fail "$tool is not on the path"
 done
@@ -244,6 +252,13 @@ if [ $reuse = 1 ]; then
               $work/inputs/drnea_tile.lef $work/inputs/drnea_tile_tt.lib $work/full_pins.vcd $work/idle_pins.vcd \
               $work/windows.txt $work/tiles/jobs.txt; do
     [ -s $file ] || fail "$file is missing, so the dumps cannot be reused"
+  done
+
+  # dumps of another layout would be reported as this one's
+  for pair in drnea.v:$top/final.v drnea.spef:$top/final.spef drnea_tile.v:$tile/final.v \
+              drnea_tile.spef:$tile/final.spef drnea_tile.lef:$tile/views/drnea_tile.lef \
+              drnea_tile_tt.lib:$tile/views/drnea_tile_tt.lib; do
+    cmp -s $work/inputs/${pair%%:*} ${pair#*:} || fail "$work/inputs/${pair%%:*} differs from ${pair#*:}, so the dumps cannot be reused"
   done
   while read -r index window from to; do
     [ -s $work/tiles/${index}_${window}_pins.vcd ] || fail "no dump of tile $index in the $window window to reuse"

@@ -15,21 +15,33 @@ for argument in "$@"; do
   esac
 done
 
+# TOP_BUILD and TILE_BUILD name the levels' build folders; the work folder of a level in its default
+# folder stays in build/scan_shift, that of any other in the level's own folder
 lib_dir=${LIB_DIR:-$FLOW_HOME/platforms/asap7/lib/NLDM}
+tile_build=${TILE_BUILD:-build/drnea_tile}
 if [ $level = tile ]; then
-  build=build/drnea_tile
+  build=$tile_build
+  default=build/drnea_tile
   bench=drnea_tile_scan_tb
   chains=2
   sources="tb/scan/drnea_tile_scan_tb.sv tb/scan/ICGx1_ASAP7_75t_R.sv"
+  netlists=$build/final.v
 else
-  build=build/drnea
+  build=${TOP_BUILD:-build/drnea}
+  default=build/drnea
   bench=drnea_scan_tb
   chains=9
   sources="tb/scan/drnea_scan_tb.sv tb/scan/ICGx1_ASAP7_75t_R.sv sim/fakeram_256x64.v sim/fakeram_256x128.v
-           sim/fakeregfile_128x64.v build/drnea_tile/final.v"
+           sim/fakeregfile_128x64.v $tile_build/final.v"
+  netlists="$tile_build/final.v $build/final.v"
 fi
-work=${SCAN_WORK:-build/scan_shift/$level}
+if [ "$build" = $default ]; then
+  work=${SCAN_WORK:-build/scan_shift/$level}
+else
+  work=${SCAN_WORK:-$build/scan_shift}
+fi
 netlist=$build/final.v
+echo "scan shift: $level reads $netlists, chain lengths from $build/finish.log"
 
 for file in $netlist $build/finish.log $sources; do
   if [ ! -s $file ]; then
