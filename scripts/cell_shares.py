@@ -24,6 +24,9 @@ FLOP = ("DFF", "SDF", "DHL", "DLL")
 CLOCK_PASS = ("BUF", "INV", "CKINV", "HB")
 OUTPUTS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L"}
 
+# levels, and the variables that name their build folders
+LEVELS = {"drnea": "TOP_BUILD", "drnea_tile": "TILE_BUILD"}
+
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$\[\].]*)\s*\((.*?)\)\s*;", re.S | re.M)
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]*)\s*\)")
 PORT = re.compile(r"^\s*(input|output|inout)\s+(?:\[[^\]]*\]\s*)?([^;]+);", re.M)
@@ -124,16 +127,25 @@ def shares(instances):
     return logic, slvt, len(flops), gated, ungated
 
 
+def level_folder(level, build):
+    # BUILD/LEVEL with --build, else the level's folder from TOP_BUILD or TILE_BUILD
+    if build is not None or level not in LEVELS:
+        return os.path.join(build or "build", level)
+    return os.environ.get(LEVELS[level], f"build/{level}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("level")
-    parser.add_argument("--build", default="build")
+    parser.add_argument("--build", help="folder of the levels' build folders, in place of TOP_BUILD and TILE_BUILD")
     parser.add_argument("--netlist")
     parser.add_argument("--def", dest="def_file", help="the DEF of the netlist, final.def by default")
     args = parser.parse_args()
 
-    folder = os.path.join(args.build, args.level)
+    folder = level_folder(args.level, args.build)
     netlist = args.netlist or os.path.join(folder, "final.v")
+    def_file = args.def_file or os.path.join(folder, "final.def")
+    print(f"cell shares: {args.level} reads {netlist}, {def_file}")
     name, instances, _ = read_netlist(netlist)
     if name != args.level:
         raise CheckError(f"{netlist} holds module {name}, not {args.level}")
@@ -141,7 +153,6 @@ def main():
     if logic == 0 or flops == 0:
         raise CheckError(f"{netlist}: {logic} logic cells and {flops} flops")
 
-    def_file = args.def_file or os.path.join(folder, "final.def")
     components = count_def(def_file)
     tied = sum(1 for master, _, _ in instances if master.startswith(TIE))
     macros = sum(1 for master, _, _ in instances if flavour(master)[0] is None)
@@ -167,12 +178,14 @@ def main():
     # so a level with blocks is judged as a whole and its own shares are only printed.
     blocks = {}
     for master, _, _ in instances:
-        if flavour(master)[0] is None and os.path.isfile(os.path.join(args.build, master, "final.v")):
+        if flavour(master)[0] is None and master in LEVELS:
             blocks[master] = blocks.get(master, 0) + 1
     if blocks:
         failures = []
         for block, copies in sorted(blocks.items()):
-            _, block_instances, _ = read_netlist(os.path.join(args.build, block, "final.v"))
+            block_netlist = os.path.join(level_folder(block, args.build), "final.v")
+            print(f"cell shares: {block} reads {block_netlist}")
+            _, block_instances, _ = read_netlist(block_netlist)
             block_logic, block_slvt, block_flops, block_gated, _ = shares(block_instances)
             print(f"{block}: {copies} instances of {block_logic} logic cells and {block_flops} flops")
             logic += copies * block_logic

@@ -16,6 +16,17 @@ class CheckError(Exception):
     pass
 
 
+# The targets name files in the default build folders, which TOP_BUILD and TILE_BUILD can move.
+BUILD_FOLDERS = (("build/drnea/", "TOP_BUILD"), ("build/drnea_tile/", "TILE_BUILD"))
+
+
+def build_path(path):
+    for folder, variable in BUILD_FOLDERS:
+        if path.startswith(folder) and os.environ.get(variable):
+            return os.path.join(os.environ[variable], path[len(folder):])
+    return path
+
+
 def read_text(path):
     if not os.path.isfile(path):
         raise CheckError("missing file %s" % path)
@@ -455,17 +466,22 @@ def main():
     try:
         with open(args.targets, "rb") as handle:
             targets = tomllib.load(handle)
-        def_file = args.def_file or targets["def"]
+        def_file = args.def_file or build_path(targets["def"])
+        floorplan_def = args.floorplan_def or build_path(targets["utilization"]["floorplan_def"])
         config = args.config or targets["config"]
         lef_paths = []
+        built_lefs = []
         for pattern in targets["lefs"]:
-            found = sorted(glob.glob(os.path.expandvars(pattern)))
+            found = sorted(glob.glob(build_path(os.path.expandvars(pattern))))
             if not found:
-                raise CheckError("no LEF matches %s" % pattern)
+                raise CheckError("no LEF matches %s" % build_path(pattern))
             lef_paths += found
+            if pattern.startswith("build/"):
+                built_lefs += found
+        print("floorplan: reads %s" % ", ".join([def_file, floorplan_def] + built_lefs))
         lefs = read_lef_macros(lef_paths)
         design = read_def(def_file)
-        start = read_def(args.floorplan_def or targets["utilization"]["floorplan_def"])
+        start = read_def(floorplan_def)
         settings = read_config(config)
         unplaced = [n for n, c in design["components"].items() if not c["placed"]]
         if unplaced:

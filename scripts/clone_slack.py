@@ -48,7 +48,8 @@ def main():
             session = argparse.Namespace(out=os.path.join(checkout, "build/drnea/clone_slack"), threads=args.threads,
                                          period=None, timeout=args.timeout)
             _, placed = lane_report.parse_paths(
-                lane_report.run_session("drnea", "placed", settings, session, sorted(names)), strict=False)
+                lane_report.run_session("drnea", "placed", settings, session, sorted(names), folder="build/drnea"),
+                strict=False)
         finally:
             os.chdir(home)
         for row in selected:

@@ -52,6 +52,14 @@ def flow_settings(level):
     for name in missing:
         if name not in settings:
             raise CheckError(f"flow setting {name} not found")
+
+    # the top reads the tile's views from the tile's build folder
+    tile = cell_shares.level_folder("drnea_tile", None)
+    for name in ("ADDITIONAL_LEFS", "ADDITIONAL_LIBS"):
+        if name in missing:
+            settings[name] = " ".join(os.path.join(tile, word[len("build/drnea_tile/"):])
+                                      if word.startswith("build/drnea_tile/") else word
+                                      for word in settings[name].split())
     return settings
 
 
@@ -63,10 +71,10 @@ def lanes_in_rtl():
     return int(match.group(1))
 
 
-def copies(level):
+def copies(level, folder):
     # registers of the routed netlist against those that synthesis wrote
-    netlist = f"build/{level}/final.v"
-    table = f"build/{level}/synth_registers.tsv"
+    netlist = f"{folder}/final.v"
+    table = f"{folder}/synth_registers.tsv"
     for path in (netlist, table):
         if not os.path.isfile(path):
             raise CheckError(f"missing {path}")
@@ -148,10 +156,11 @@ def read_clone_table(path):
     return TABLE_COLUMNS, rows
 
 
-def run_session(level, database, settings, args, clones=None):
-    out = args.out or f"build/{level}/lane_report"
+def run_session(level, database, settings, args, clones=None, folder=None):
+    folder = folder or cell_shares.level_folder(level, None)
+    out = args.out or f"{folder}/lane_report"
     os.makedirs(out, exist_ok=True)
-    environment = dict(settings, LANE_LEVEL=level, LANE_DB=database, LANE_OUT=out,
+    environment = dict(settings, LANE_LEVEL=level, LANE_BUILD=folder, LANE_DB=database, LANE_OUT=out,
                        LANE_THREADS=str(args.threads), LANE_PERIOD=args.period or "", LANE_CLONES="")
     if clones:
         environment["LANE_CLONES"] = f"{out}/clones.txt"
@@ -216,24 +225,29 @@ def main():
     parser.add_argument("--period", help="clock period in ps, in place of the constraints' own")
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=1800)
-    parser.add_argument("--out", help="folder for the sessions' logs, build/LEVEL/lane_report by default")
+    parser.add_argument("--out", help="folder for the sessions' logs, lane_report in the level's build folder by default")
     parser.add_argument("--clones", default=CLONE_TABLE, help="clone table, runs/r04_clones.tsv by default")
     args = parser.parse_args()
     level = args.level
+    folder = cell_shares.level_folder(level, None)
     settings = flow_settings(level)
-    for name in ("final.def", "final.spef"):
-        if not os.path.isfile(f"build/{level}/{name}"):
-            raise CheckError(f"missing build/{level}/{name}")
+    views = [word for name in ("ADDITIONAL_LEFS", "ADDITIONAL_LIBS") for word in settings[name].split()
+             if os.path.basename(word).startswith("drnea_tile")]
+    inputs = [f"{folder}/{name}" for name in ("final.v", "final.def", "final.spef", "synth_registers.tsv", "placed.def")]
+    print(f"lane report: {level} reads {', '.join(inputs + views)}")
+    for path in inputs[1:3]:
+        if not os.path.isfile(path):
+            raise CheckError(f"missing {path}")
 
     # the clone table against the netlist, before the timing sessions
-    found, registers = copies(level)
+    found, registers = copies(level, folder)
     _, table = read_clone_table(args.clones)
     rows = [row for row in table if row["level"] == level]
     members = {}
     for row in rows:
         members[row["group"]] = [name for name in registers if row["regex"].search(name)]
         if not members[row["group"]]:
-            raise CheckError(f"clone table row '{row['group']}' matches no register of build/{level}/final.v")
+            raise CheckError(f"clone table row '{row['group']}' matches no register of {folder}/final.v")
     covered = set(name for names in members.values() for name in names)
     outside = sorted(name for name in found if name not in covered)
     copied = [row for row in rows if row["kind"] == "copy"]
@@ -270,10 +284,10 @@ def main():
     listed = sorted(set(clones) | set(outside))
     placed = {}
     if listed:
-        placed_def = f"build/{level}/placed.def"
+        placed_def = f"{folder}/placed.def"
         if not os.path.isfile(placed_def):
             raise CheckError(f"missing {placed_def} for the clones' placed slack")
-        if os.path.getmtime(placed_def) > os.path.getmtime(f"build/{level}/final.def"):
+        if os.path.getmtime(placed_def) > os.path.getmtime(f"{folder}/final.def"):
             print(f"note: {placed_def} is newer than final.def and may come from a later placement")
         _, placed = parse_paths(run_session(level, "placed", settings, args, listed), strict=False)
         for name in listed:

@@ -1,5 +1,5 @@
 # usage: scripts/lane_report.py runs this in openroad, with LANE_DB set to final or placed
-set build build/$::env(LANE_LEVEL)
+set build [expr {[info exists ::env(LANE_BUILD)] ? $::env(LANE_BUILD) : "build/$::env(LANE_LEVEL)"}]
 set database $::env(LANE_DB)
 set out $::env(LANE_OUT)
 set_thread_count $::env(LANE_THREADS)
