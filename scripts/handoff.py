@@ -1,7 +1,8 @@
 """Usage: handoff.py OUT
 
-Gathers both levels' views from build/ into OUT and writes OUT/manifest.txt. Stops on a missing or empty
-view, or on one older than its level's layout.
+Gathers both levels' views into OUT and writes OUT/manifest.txt, the top's from TOP_BUILD (build/drnea by
+default) and the tile's from TILE_BUILD (build/drnea_tile). Stops on a missing or empty view, or on one older
+than its level's layout.
 """
 
 import datetime
@@ -13,13 +14,15 @@ import subprocess
 import sys
 
 LEVELS = ("drnea_tile", "drnea")
+FOLDERS = {"drnea_tile": os.environ.get("TILE_BUILD") or "build/drnea_tile",
+           "drnea": os.environ.get("TOP_BUILD") or "build/drnea"}
 CORNERS = ("ss", "tt", "ff")
 MODES = ("func", "shift")
 
 
 def views_of(level):
     """(source, name in the hand-off, what made it) for each view of a level."""
-    build = f"build/{level}"
+    build = FOLDERS[level]
     views = f"{build}/views"
     rows = [(f"{build}/final.gds", f"{level}.gds", "layout stream of final.odb with the kit's cells merged (make gds)"),
             (f"{views}/{level}.lef", f"{level}.lef", "flow/scripts/views.tcl, write_abstract_lef")]
@@ -60,7 +63,7 @@ def committed_sha256(path):
 
 def synthesis_inputs(level):
     """Lines on the RTL and constraints that the level's synthesis read, against the commit."""
-    record_path = f"build/{level}/synth.record.json"
+    record_path = f"{FOLDERS[level]}/synth.record.json"
     if not os.path.exists(record_path):
         raise SystemExit(f"handoff: no synthesis record {record_path}")
     record = json.load(open(record_path))
@@ -79,9 +82,10 @@ def main():
     if len(sys.argv) != 2:
         raise SystemExit(__doc__)
     out = sys.argv[1]
+    print(f"handoff: reads the views of drnea_tile in {FOLDERS['drnea_tile']} and of drnea in {FOLDERS['drnea']}")
 
     for level in LEVELS:
-        layout = f"build/{level}/final.def"
+        layout = f"{FOLDERS[level]}/final.def"
         if not os.path.exists(layout):
             raise SystemExit(f"handoff: no layout {layout}")
         for source, _, _ in views_of(level):
@@ -106,14 +110,17 @@ def main():
     written = datetime.datetime.now(datetime.timezone.utc).strftime("%Y-%m-%d %H:%M UTC")
     lines = ["# hand-off views of tahoma-drnea, written by scripts/handoff.py (make handoff)",
              f"commit {commit} ({state}), written {written}"]
-    built = "build/built_at.txt"
+    lines.append(f"top views from {FOLDERS['drnea']}, tile views from {FOLDERS['drnea_tile']}")
+
+    # the layouts' commit, from built_at.txt beside the top's folder (make signoff writes build/built_at.txt)
+    built = os.path.join(os.path.dirname(FOLDERS["drnea"]), "built_at.txt")
     if os.path.exists(built):
         with open(built) as handle:
             lines.append(f"layouts built by make signoff at {handle.read().strip()}; views written after it at the commit above")
     else:
-        lines.append("layouts not built by make signoff (no build/built_at.txt)")
+        lines.append(f"layouts not built by make signoff (no {built})")
     for level in LEVELS:
-        layout = f"build/{level}/final.def"
+        layout = f"{FOLDERS[level]}/final.def"
         made = datetime.datetime.fromtimestamp(os.path.getmtime(layout), datetime.timezone.utc)
         lines.append(f"{level}: layout of {made.strftime('%Y-%m-%d %H:%M UTC')} ({layout}), {synthesis_inputs(level)}")
     lines += ["The kit has one RC rule set, which sign-off extracts for SS, TT and FF alike, so each level has one SPEF.",

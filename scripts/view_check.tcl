@@ -4,6 +4,31 @@ set corner $::env(CHECK_CORNER)
 set views $::env(HANDOFF_DIR)
 set out $::env(CHECK_DIR)
 set name [expr {$mode eq "func" ? "${level}_$corner" : "${level}_${mode}_$corner"}]
+set inputs [list $views/$level.lef $views/$name.lib $views/$name.arrival $views/$level.$mode.sdc]
+puts "view check: $level $mode $corner reads [join $inputs {, }]"
+foreach file $inputs {
+  if {![file exists $file] || [file size $file] == 0} {
+    error "view check: $file is missing or empty"
+  }
+}
+
+# The flat run beside this one times the build folders given, so the views must come from the same ones.
+# Views written before the manifest named its folders are taken as they are.
+set top_build [expr {[info exists ::env(TOP_BUILD)] ? $::env(TOP_BUILD) : "build/drnea"}]
+set tile_build [expr {[info exists ::env(TILE_BUILD)] ? $::env(TILE_BUILD) : "build/drnea_tile"}]
+set manifest $views/manifest.txt
+if {[file exists $manifest]} {
+  set handle [open $manifest]
+  set text [read $handle]
+  close $handle
+  if {[regexp -line {^top views from (\S+), tile views from (\S+)$} $text -> views_top views_tile]} {
+    if {$views_top ne $top_build || $views_tile ne $tile_build} {
+      error "view check: $manifest holds views of $views_top and $views_tile, not of $top_build and $tile_build"
+    }
+  } else {
+    puts "view check: $manifest names no build folders"
+  }
+}
 file mkdir $out
 set_thread_count $::env(NUM_CORES)
 

@@ -53,6 +53,8 @@ def main():
     if len(args) != 1:
         raise SystemExit(__doc__)
     check_dir = args[0]
+    print(f"view compare: reads the port slack in {check_dir}/LEVEL, flat (in flat/) and from the views, "
+          f"for {' and '.join(LEVELS)}")
 
     table = []
     failures = []
