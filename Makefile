@@ -37,13 +37,21 @@ gds-top: route-top
 views-top: gds-top
 	$(LEVEL_MAKE) DESIGN_CONFIG=flow/drnea/config.mk views
 
+# The own checks and the hand-off judge the top in TOP_BUILD and the tile in TILE_BUILD. Any other top is
+# judged as it stands, without the layout targets, and the results that lie in build/ for the default top
+# go under its own folder.
+export TOP_BUILD ?= build/drnea
+export TILE_BUILD ?= build/drnea_tile
+TOP_RESULTS = $(if $(filter build/drnea,$(TOP_BUILD)),build,$(TOP_BUILD))
+default_layout = $(if $(and $(filter build/drnea,$(TOP_BUILD)),$(filter build/drnea_tile,$(TILE_BUILD))),$(1))
+
 # the hand-off views of both levels, with a manifest, in one folder
-handoff: views-tile views-top
-	python3 scripts/handoff.py build/handoff
+handoff: $(call default_layout,views-tile views-top)
+	python3 scripts/handoff.py $(TOP_RESULTS)/handoff
 
 # the hand-off views read as integration would, in a chip-level session, against the flat run's port timing;
 # HANDOFF_DIR and CHECK_DIR point it at other views
-CHECK_DIR ?= build/view_check
+CHECK_DIR ?= $(TOP_RESULTS)/view_check
 view-check: handoff
 	$(LEVEL_MAKE) DESIGN_CONFIG=flow/drnea_tile/config.mk view-check
 	$(LEVEL_MAKE) DESIGN_CONFIG=flow/drnea/config.mk view-check
@@ -65,7 +73,7 @@ placement-pictures: gds-top
 census:
 	$(LEVEL_MAKE) DESIGN_CONFIG=flow/drnea/config.mk census
 
-flat-timing: gds-top
+flat-timing: $(call default_layout,gds-top)
 	$(LEVEL_MAKE) DESIGN_CONFIG=flow/drnea_tile/config.mk flat-timing
 	$(LEVEL_MAKE) DESIGN_CONFIG=flow/drnea/config.mk flat-timing
 
@@ -93,23 +101,23 @@ release:
 	$(MAKE) handoff
 
 # The project's own checks of what the sign-off command does not measure. Each one judges what is in
-# build/ and writes its log to build/checks/, every level of a check runs even when another fails, and
-# the target fails if any of them fails.
+# TOP_BUILD and TILE_BUILD and writes its log to build/checks/ (for another top to checks/ in its folder),
+# every level of a check runs even when another fails, and the target fails if any of them fails.
 OWN_CHECKS = floorplan-tile floorplan-top shares reset-xsim lane-report clock-report scan-flush idle-power
 .PHONY: checks $(OWN_CHECKS)
 checks:
-	@mkdir -p build/checks; failed=""; \
+	@mkdir -p $(TOP_RESULTS)/checks; failed=""; \
 	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check > build/checks/$$check.log 2>&1 || failed="$$failed $$check"; \
-	  grep -h '^FIGURE' build/checks/$$check.log || true; \
+	  $(MAKE) --no-print-directory $$check > $(TOP_RESULTS)/checks/$$check.log 2>&1 || failed="$$failed $$check"; \
+	  grep -h '^FIGURE' $(TOP_RESULTS)/checks/$$check.log || true; \
 	done; \
 	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; echo "checks passed"
 
 floorplan-tile:
-	python3 scripts/check_floorplan.py flow/drnea_tile/targets.toml --def build/drnea_tile/final.def
+	python3 scripts/check_floorplan.py flow/drnea_tile/targets.toml --def $(TILE_BUILD)/final.def
 
 floorplan-top:
-	python3 scripts/check_floorplan.py flow/drnea/targets.toml --def build/drnea/final.def
+	python3 scripts/check_floorplan.py flow/drnea/targets.toml --def $(TOP_BUILD)/final.def
 
 shares:
 	status=0; \
