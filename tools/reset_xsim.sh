@@ -38,7 +38,7 @@ else
 fi
 netlist=$build/$kind.v
 out=${out:-$build/reset_xsim}
-echo "reset xsim: $level reads $netlists"
+echo "reset xsim: $level reads $(echo $netlists | sed "s/ /, /g")"
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
 for file in $netlists $bench sim/ICGx1_ASAP7_75t_R.sv rtl/drnea_pkg.sv; do
   if [ ! -s $file ]; then

@@ -34,7 +34,7 @@ else
 fi
 netlist=$build/final.v
 out=${out:-$build/scan_flush}
-echo "scan flush: $level reads $netlists, chain lengths from $build/finish.log"
+echo "scan flush: $level reads $(echo $netlists | sed "s/ /, /g"), chain lengths from $build/finish.log"
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
 for file in $netlists $build/finish.log $bench sim/ICGx1_ASAP7_75t_R.sv; do
   if [ ! -s $file ]; then
