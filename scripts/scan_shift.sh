@@ -41,7 +41,7 @@ else
   work=${SCAN_WORK:-$build/scan_shift}
 fi
 netlist=$build/final.v
-echo "scan shift: $level reads $netlists, chain lengths from $build/finish.log"
+echo "scan shift: $level reads $(echo $netlists | sed "s/ /, /g"), chain lengths from $build/finish.log"
 
 for file in $netlist $build/finish.log $sources; do
   if [ ! -s $file ]; then
