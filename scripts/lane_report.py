@@ -235,7 +235,7 @@ def main():
              if os.path.basename(word).startswith("drnea_tile")]
     inputs = [f"{folder}/{name}" for name in ("final.v", "final.def", "final.spef", "synth_registers.tsv", "placed.def")]
     print(f"lane report: {level} reads {', '.join(inputs + views)}")
-    for path in inputs[1:3]:
+    for path in [f"{folder}/final.def", f"{folder}/final.spef"] + views:
         if not os.path.isfile(path):
             raise CheckError(f"missing {path}")
 
