@@ -216,3 +216,13 @@ One row for each run that decided something. ``signoff.csv`` holds the main figu
      - 
      - 
      - 
+   * - r21_build_setting
+     - both levels, a copy of the 9ad7760 build and a second top folder
+     - own checks, flat timing, hand-off and view check with the build folders as a setting
+     - +19.7 (flat, unchanged)
+     - 0
+     - +9.4 (flat, unchanged)
+     - 
+     - 
+     - 
+     - 
