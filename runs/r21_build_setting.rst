@@ -66,6 +66,8 @@ Each check ran once with ``TOP_BUILD`` set to an empty folder outside the checko
      - ``flat timing: EMPTY/final.v is missing or empty``
    * - ``make idle-power TOP_BUILD=EMPTY``, and with ``TILE_BUILD=EMPTY``
      - ``IDLE POWER FAIL: EMPTY/final.v is missing or empty``
+   * - ``scripts/idle_power.sh --reuse-dumps``, with a work folder whose saved inputs differ from the layout
+     - ``IDLE POWER FAIL: WORK/inputs/drnea.v differs from build/drnea/final.v, so the dumps cannot be reused``. With the layout's own files as saved inputs, the same run passed this check and went on to the power sessions, which a time-out of 5 s then stopped
    * - ``tools/scan_flush.sh drnea`` with ``TOP_BUILD=EMPTY``, and with ``TILE_BUILD=EMPTY``
      - ``scan flush: FAIL, EMPTY/final.v is missing``
    * - ``scripts/scan_shift.sh top`` with ``TOP_BUILD=EMPTY``, and ``tile`` with ``TILE_BUILD=EMPTY``
