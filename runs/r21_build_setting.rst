@@ -86,6 +86,8 @@ Each check ran once with ``TOP_BUILD`` set to an empty folder outside the checko
      - ``flat timing: EMPTY/final.v is missing or empty``
    * - ``scripts/view_check.tcl`` with ``HANDOFF_DIR=EMPTY``
      - ``view check: EMPTY/drnea.lef is missing or empty``
+   * - ``scripts/view_check.tcl`` with ``HANDOFF_DIR=build/handoff`` (the default top's views) and ``TOP_BUILD=build/other/drnea``
+     - ``view check: build/handoff/manifest.txt holds views of build/drnea and build/drnea_tile, not of build/other/drnea and build/drnea_tile``
    * - ``scripts/view_compare.py EMPTY``
      - ``view compare: no EMPTY/drnea_tile/flat/func_ss_ports.txt``
 
