@@ -47,7 +47,7 @@ SYNTH  = gatesyn
 PNR    = laypnr
 VIEWER = openroad
 
-.PHONY: synth place image image-final density-picture views congestion cts groute route eco finish flat-timing clock-report census spare-cost
+.PHONY: synth place image image-final density-picture views congestion cts groute route eco finish flat-timing clock-report census spare-cost spare-picture
 
 synth: $(BUILD_DIR)/synth.v
 
@@ -221,3 +221,9 @@ census:
 spare-cost: $(BUILD_DIR)/final.def scripts/spare_cost.tcl
 	$(PNR) -exit scripts/spare_cost.tcl > $(BUILD_DIR)/spare_cost.log 2>&1 || { tail -5 $(BUILD_DIR)/spare_cost.log; exit 1; }
 	grep -E '^spare cost|^FIGURE' $(BUILD_DIR)/spare_cost.log
+
+# the level's final layout with its spare cells marked, and the wires of the nets in SPARE_NETS, if given
+SPARE_SCALE ?= 0.5
+spare-picture: $(BUILD_DIR)/final.def flow/scripts/spare_map.py
+	python3 flow/scripts/spare_map.py $(BUILD_DIR)/final.def $(SPARE_PNG) $(SPARE_SCALE) \
+	  $(if $(SPARE_NETS),--nets $(SPARE_NETS)) $(SC_LEF_FILES) $(ADDITIONAL_LEFS)
