@@ -1,6 +1,6 @@
 LEVEL_MAKE = $(MAKE) -f tools/flow.mk
 
-.PHONY: synth-tile place-tile route-tile gds-tile views-tile signoff-tile synth-top place-top route-top gds-top views-top handoff view-check layout-picture placement-pictures \
+.PHONY: synth-tile place-tile route-tile gds-tile views-tile signoff-tile synth-top place-top route-top gds-top views-top handoff view-check layout-picture placement-pictures spare-pictures \
         flat-timing signoff-top signoff
 
 synth-tile:
@@ -66,6 +66,11 @@ layout-picture: gds-top
 placement-pictures: gds-top
 	$(LEVEL_MAKE) DESIGN_CONFIG=flow/drnea/config.mk density-picture DENSITY_PNG=runs/placement_top.png
 	$(LEVEL_MAKE) DESIGN_CONFIG=flow/drnea_tile/config.mk density-picture DENSITY_PNG=runs/placement_tile.png DENSITY_BIN=1.08
+
+# the run records' pictures of both levels with their spare cells, from the final DEFs
+spare-pictures: gds-top
+	$(LEVEL_MAKE) DESIGN_CONFIG=flow/drnea/config.mk spare-picture SPARE_PNG=runs/spares_top.png SPARE_SCALE=0.5
+	$(LEVEL_MAKE) DESIGN_CONFIG=flow/drnea_tile/config.mk spare-picture SPARE_PNG=runs/spares_tile.png SPARE_SCALE=0.15
 
 # the top's censuses of hold buffers, clock arrivals and gated flops for a run record; CENSUS_BUILD names
 # another build folder, CENSUS_OUT the prefix of the tables
