@@ -130,10 +130,18 @@ def copies(level, folder):
         if len(group) > 1:
             for name in group:
                 found[name] = "twin"
-    for name, _ in flops:
-        if name not in synthesized:
+    # spare flops come from the layout with D tied low, and belong to no lane
+    spares = []
+    for name, connections in flops:
+        if name.startswith("spare_"):
+            driver = drivers.get(connections.get("D", ""))
+            if driver is None or not driver[0].startswith("TIE"):
+                raise CheckError(f"spare flop {name} has no tie cell on D")
+            spares.append(name)
+        elif name not in synthesized:
             found[name] = "layout"
-    return found, [name for name, _ in flops]
+    print(f"lane report: {len(spares)} spare flops with D tied, outside the clone table")
+    return found, [name for name, _ in flops if name not in spares]
 
 
 def read_clone_table(path):
