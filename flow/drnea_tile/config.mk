@@ -35,6 +35,12 @@ export PLACE_DENSITY = 0.66
 export NUM_CORES     = 8
 export SYNTH_THREADS = 8
 
+# clock tree: the spare flops, scattered over the tile behind the root gate, drew clusters 35 um and
+# more across with one to four sinks, which arrived up to 20 ps early and lengthened the whole tree
+# (30.6 ps of skew behind the root gate against the limit of 25). Clusters of at most 20 um keep
+# them on short branches: 15.6 ps (r23).
+export CTS_ARGS = -max_skew 25 -max_slew 70 -sink_clustering_max_diameter 20
+
 # spare cells (plan, Spare cells): staggered rows a quarter of the core apart, flops behind the root
 # clock gate
 export SPARE_MIX = INVx1_ASAP7_75t_R 2 NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2 AOI21x1_ASAP7_75t_R 1 \
