@@ -78,11 +78,30 @@ proc read_report {file} {
 }
 
 # Loads take their driver's activity, so the dumps name driving pins only, and the reader counts every
-# input pin as unannotated. Coverage is judged on the output pins of the netlist's cells.
-set drivers [llength [get_pins -hierarchical * -filter "direction == output"]]
+# input pin as unannotated. Coverage is judged on the output pins of the netlist's cells that drive a
+# load. An output that drives nothing, such as a spare gate's, has no net in the dumps to annotate it.
+proc drives_load {pin} {
+  foreach net [get_nets -quiet -of_objects $pin] {
+    if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] ||
+        [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]} {
+      return 1
+    }
+  }
+  return 0
+}
+set drivers 0
+set open_outputs 0
+foreach pin [get_pins -hierarchical * -filter "direction == output"] {
+  if {[drives_load $pin]} {
+    incr drivers
+  } else {
+    incr open_outputs
+  }
+}
 if {$drivers == 0} {
   error "idle power: no output pin in the $level"
 }
+puts "idle power: $level, $drivers output pins drive a load, $open_outputs drive none and stay out of the annotation share"
 
 proc unannotated_drivers {prefix} {
   with_output_to_variable listing {report_activity_annotation -report_unannotated}
@@ -102,7 +121,7 @@ proc unannotated_drivers {prefix} {
     incr names
     set pin [get_pins -quiet $name]
     if {[llength $pin] == 1} {
-      if {[get_property $pin direction] eq "output"} {
+      if {[get_property $pin direction] eq "output" && [drives_load $pin]} {
         incr outputs
       }
     } elseif {[llength [get_ports -quiet $name]] != 1} {
