@@ -493,14 +493,18 @@ def check_spares(design, lefs, target, report):
     kinds = {kind: [] for kind in target["kinds"] + [target["flop"]]}
     ties = []
     for name, comp in spares.items():
-        if comp["master"] in kinds:
-            kinds[comp["master"]].append(name)
+        kind = next((k for k in kinds if fnmatch.fnmatchcase(comp["master"], k)), None)
+        if kind is not None:
+            kinds[kind].append(name)
         elif any(fnmatch.fnmatchcase(comp["master"], p) for p in target["ties"]):
             ties.append(name)
         else:
             raise CheckError("spare %s is a %s, which the targets do not list" % (name, comp["master"]))
+    def label(kind):
+        return "scan flops" if kind == target["flop"] else kind.split("_")[0]
+
     report.append("%d spare cells: %s, %d ties" % (len(spares), ", ".join(
-        "%d %s" % (len(names), kind.split("_")[0]) for kind, names in kinds.items()), len(ties)))
+        "%d %s" % (len(names), label(kind)) for kind, names in kinds.items()), len(ties)))
     empty = [kind for kind, names in kinds.items() if not names]
     if empty:
         raise CheckError("no spare of kind %s" % ", ".join(empty))
@@ -530,8 +534,8 @@ def check_spares(design, lefs, target, report):
             if distance > worst[kind][0]:
                 worst[kind] = (distance, name)
     report.append("spare reach over %d cells and %d registers, worst um: %s" % (cells, registers, ", ".join(
-        "%s %.1f" % (kind.split("_")[0], worst[kind][0]) for kind in kinds)))
-    far = ["%s is %.1f um from a spare %s" % (worst[kind][1], worst[kind][0], kind.split("_")[0])
+        "%s %.1f" % (label(kind), worst[kind][0]) for kind in kinds)))
+    far = ["%s is %.1f um from a spare %s" % (worst[kind][1], worst[kind][0], label(kind))
            for kind in kinds if worst[kind][0] > target["reach_um"]]
     if far:
         raise CheckError("beyond the reach of %.1f um: %s" % (target["reach_um"], "; ".join(far)))
@@ -558,7 +562,7 @@ def check_spares(design, lefs, target, report):
                 continue
             net = pins_of.get((name, pin))
             if direction == "INPUT":
-                if comp["master"] == target["flop"] and pin in exempt:
+                if fnmatch.fnmatchcase(comp["master"], target["flop"]) and pin in exempt:
                     continue
                 source = [i for i, _ in drivers.get(net, [])] if net else []
                 if len(source) != 1 or source[0] not in ties:
@@ -566,7 +570,7 @@ def check_spares(design, lefs, target, report):
             elif net is not None:
                 others = [(i, p) for i, p in loads.get(net, []) + [c for c in design["nets"][net] if c[0] == "PIN"]]
                 for inst, pin_name in others:
-                    link = comp["master"] == target["flop"] and (pin_name == target["chain_pin"] or
+                    link = fnmatch.fnmatchcase(comp["master"], target["flop"]) and (pin_name == target["chain_pin"] or
                         (inst != "PIN" and design["components"][inst]["master"].startswith(tuple(target["chain_cells"]))))
                     if not link:
                         driving.append("%s/%s drives %s/%s" % (name, pin, inst, pin_name))
