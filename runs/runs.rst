@@ -226,3 +226,13 @@ One row for each run that decided something. ``signoff.csv`` holds the main figu
      - 
      - 
      - 
+   * - r23_release_1_3
+     - both levels with spare cells, make signoff at 9bac042 from an empty build folder
+     - GDS, whole sign-off of both levels, own checks
+     - +29.1 tile, +34.8 top (sign-off); +19.2 (flat)
+     - 0
+     - +9.2 tile, +4.8 top; +5.4 (flat)
+     - 
+     - router clean
+     - tile 225 spares, top 420; clock report misses by 0.8 ps at u_tile_7
+     - tile 3,302, top 18,512 (sign-off)
