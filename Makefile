@@ -181,3 +181,25 @@ model:
 	python3 model/ucode.py
 	python3 model/make_cases.py
 	git diff --exit-code rtl/drnea_ucode_pkg.sv tests/cases
+
+# Release 1.4's change as patches of the frozen tree (eco/series), applied to a copy in build/eco/src. The
+# bench, the register-block unit bench and synthesis run on the copy; the tile's views stay those of
+# build/drnea_tile.
+ECO_SRC ?= build/eco/src
+ECO_BENCH_JOBS ?= 3
+ECO_UNIT_JOBS ?= 2
+ECO_RTL = python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+            $(ECO_SRC)/designs/drnea.json
+.PHONY: eco-src eco-unit eco-bench eco-synth
+eco-src:
+	python3 scripts/eco_src.py --out $(ECO_SRC)
+
+eco-unit: eco-src
+	cd $(ECO_SRC) && UNIT_JOBS=$(ECO_UNIT_JOBS) tb/unit/run_units.sh lint io io_mutants
+
+eco-bench: eco-src
+	signoff run signoff/drnea_eco.toml --only lock,design,bench --out build/ci/eco_bench -j $(ECO_BENCH_JOBS)
+
+# the top's synthesis script and settings on the copy's RTL, in the order of the copy's design file
+eco-synth: eco-src
+	$(LEVEL_MAKE) DESIGN_CONFIG=flow/drnea/config.mk BUILD_DIR=build/eco/drnea VERILOG_FILES="$$($(ECO_RTL))" synth
