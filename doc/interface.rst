@@ -267,7 +267,7 @@ Registers are 32 bits at word-aligned byte addresses. Reads of unmapped addresse
      - ``ERROR``
      - RW1C
      - 0
-     - bit 0 ``busy_write`` (a table or table-valid write to a context in use was discarded), bit 1 ``bad_message``, bit 2 ``refused`` (a pass was refused)
+     - bit 0 ``busy_write`` (a table or table-valid write to a context in use was discarded), bit 1 ``bad_message``, bit 2 ``refused`` (a pass was refused), bit 3 ``saturated`` (from release 1.4, a pass counted in ``PASS_COUNT`` saw saturation or overflow; reads 0 up to release 1.3)
    * - 0x000C
      - ``PASS_COUNT``
      - RO
@@ -308,6 +308,8 @@ A context is in use from the moment a pass on it enters the pass queue until tha
 
 ``BASE_ACC_*`` is copied when a pass starts, so a write takes effect from the next pass that starts after it.
 
+From release 1.4, ``ERROR.saturated`` is set when an accepted pass whose result header has saturation seen (bit 40) or accumulator overflow seen (bit 41) is counted in ``PASS_COUNT``, and in the same cycle. A pass is counted once the last beat of its result message has been taken, so a host that reads ``PASS_COUNT`` and then ``ERROR`` sees the bit for every pass counted up to its first read. Refused passes never set it. Like the other bits of ``ERROR`` it is cleared by writing 1 to it, and an event wins over a clear in the same cycle. Up to release 1.3 the bit reads 0 and writes to it are ignored.
+
 Register handshake
 ~~~~~~~~~~~~~~~~~~
 
@@ -337,6 +339,12 @@ Outcomes where requests meet
      - its backward sweep waits until the previous result message has been sent
    * - ``ERROR`` write of 1 to a bit in the same cycle as an event sets it
      - the bit stays set
+   * - ``ERROR`` write of 1 to ``saturated`` in the cycle in which a pass that sets it is counted
+     - the bit stays set, and ``PASS_COUNT`` includes the pass
+   * - ``ERROR`` write of 1 to ``saturated`` after such a pass was counted
+     - the bit is cleared, so the pass shows in ``ERROR`` only to a read between its count and the write
+   * - ``out_ready`` low during the result message of a pass with saturation or overflow seen
+     - the pass is neither counted nor sets ``ERROR.saturated`` until its last beat is taken, and then does both in the same cycle
    * - reads and writes of the same register from the host
      - completed in the order of the handshakes
 
@@ -345,9 +353,9 @@ Resets
 
 ``rst_n`` and ``cfg_rst_n`` are asynchronous and active low. Each is released to its domain through a two-flop synchronizer. ``rst_n`` must be held low for at least 16 ``clk`` cycles, and ``cfg_rst_n`` for at least 4 ``cfg_clk`` cycles. Both may be asserted together or in any order.
 
-While ``rst_n`` is low, ``in_ready`` and ``out_valid`` are low, from the falling edge of ``rst_n`` without waiting for a clock edge. A reset of the compute domain clears the pass queue, abandons a running pass and its result message, and clears every register to its reset value, including both table-valid bits. The link memories keep their contents, which the host must reload before use. ``in_ready`` rises no earlier than the fourth ``clk`` edge after ``rst_n`` rises, and a beat offered in the first cycle after the reset is accepted once it does. While ``rst_n`` is low, ``cfg_ack`` is low from the falling edge of ``rst_n`` and does not rise. A request that was not acknowledged before the reset has no lasting effect; if the host still holds it after the reset, it is performed again and acknowledged.
+While ``rst_n`` is low, ``in_ready`` and ``out_valid`` are low, from the falling edge of ``rst_n`` without waiting for a clock edge. A reset of the compute domain clears the pass queue, abandons a running pass and its result message, and clears every register to its reset value, including both table-valid bits. The link memories keep their contents, which the host must reload before use. ``in_ready`` rises no earlier than the fourth ``clk`` edge after ``rst_n`` rises, and a beat offered in the first cycle after the reset is accepted once it does. While ``rst_n`` is low, ``cfg_ack`` is low from the falling edge of ``rst_n`` and does not rise. A request that was not acknowledged before the reset has no lasting effect; if the host still holds it after the reset, it is performed again and acknowledged. A pass whose last beat was not taken before ``rst_n`` fell is abandoned, so it is never counted and never sets ``ERROR.saturated``. A read of ``ERROR`` performed again after the reset returns the reset value with any bit set since.
 
-While ``cfg_rst_n`` is low, ``cfg_ack`` is low from the falling edge of ``cfg_rst_n``. A reset of the configuration domain alone changes no register and no pass. A request in flight completes on the compute side at most once. If the host keeps ``cfg_req`` high through the reset, ``cfg_ack`` rises again after the reset for that same request. If the host drops it, the next request may be raised in the first cycle after the reset ends and is acknowledged normally.
+While ``cfg_rst_n`` is low, ``cfg_ack`` is low from the falling edge of ``cfg_rst_n``. A reset of the configuration domain alone changes no register and no pass. ``ERROR`` keeps its bits, and passes counted during the reset set ``saturated`` as usual. A request in flight completes on the compute side at most once. If the host keeps ``cfg_req`` high through the reset, ``cfg_ack`` rises again after the reset for that same request, and a read returns the value taken when the compute side performed it, which may miss a pass counted during the reset. If the host drops it, the next request may be raised in the first cycle after the reset ends and is acknowledged normally.
 
 Scan
 ----
