@@ -17,7 +17,12 @@ if {[info exists ::env(FAST_ADDITIONAL_LIBS)]} {
     read_liberty -corner fast $lib
   }
 }
-read_db $build/$::env(STAGE_INPUT).odb
+# STAGE_FILE reads a database from elsewhere, such as the routed level that a metal ECO starts from
+if {[info exists ::env(STAGE_FILE)]} {
+  read_db $::env(STAGE_FILE)
+} else {
+  read_db $build/$::env(STAGE_INPUT).odb
+}
 
 if {$::env(STAGE_INPUT) ne "placed"} {
   set ::clock_tree_built 1
