@@ -47,7 +47,7 @@ SYNTH  = gatesyn
 PNR    = laypnr
 VIEWER = openroad
 
-.PHONY: synth place image image-final density-picture views congestion cts groute route eco finish flat-timing clock-report census
+.PHONY: synth place image image-final density-picture views congestion cts groute route eco finish eco-metal eco-timing flat-timing clock-report census
 
 synth: $(BUILD_DIR)/synth.v
 
@@ -127,6 +127,36 @@ $(BUILD_DIR)/final.def: $(BUILD_DIR)/eco.odb flow/scripts/finish.tcl flow/script
 	$(PNR) -exit tools/gds.tcl > $(BUILD_DIR)/gds.log 2>&1 || (tail -20 $(BUILD_DIR)/gds.log; exit 1)
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD_DIR)/final.def IMAGE_PNG=$(BUILD_DIR)/final.png \
 	  $(VIEWER) -exit flow/scripts/save_image.tcl > $(BUILD_DIR)/final_image.log 2>&1
+
+# Metal-only ECO on a routed level (flow/scripts/eco_metal.tcl): ECO_EDIT, sourced, changes connections only
+# (empty for none), and ECO_OUT gets the level's final files. The scratch route runs in a second session
+# of the same tool.
+ECO_START     ?= $(BUILD_DIR)/final.odb
+ECO_START_DEF ?= $(basename $(ECO_START)).def
+ECO_EDIT      ?=
+ECO_OUT       ?= build/eco/$(DESIGN_NAME)
+
+eco-metal:
+	test "$(abspath $(ECO_OUT))" != "$(abspath $(BUILD_DIR))" || { echo "ECO_OUT must not be $(BUILD_DIR)"; exit 1; }
+	mkdir -p $(ECO_OUT)
+	BUILD_DIR=$(ECO_OUT) STAGE_INPUT=final STAGE_FILE=$(ECO_START) ECO_START_DEF=$(ECO_START_DEF) ECO_EDIT=$(ECO_EDIT) \
+	  $(PNR) -exit flow/scripts/eco_metal.tcl > $(ECO_OUT)/eco_metal.log 2>&1 || (tail -40 $(ECO_OUT)/eco_metal.log; exit 1)
+	BUILD_DIR=$(ECO_OUT) $(PNR) -exit tools/gds.tcl > $(ECO_OUT)/gds.log 2>&1 || (tail -20 $(ECO_OUT)/gds.log; exit 1)
+	grep '^eco:' $(ECO_OUT)/eco_metal.log
+	for report in eco_drc final_drc; do \
+	  test ! -s $(ECO_OUT)/$$report.rpt || { echo "router markers in $(ECO_OUT)/$$report.rpt"; exit 1; }; \
+	done
+
+# timing of an extracted level in one session a corner (setup at SS, hold at FF) with the tiles' views, for
+# each mode; TIMING_DIR holds its final.v and final.spef
+TIMING_DIR ?= $(ECO_OUT)
+eco-timing:
+	for run in func:ss func:ff shift:ss shift:ff; do \
+	  mode=$${run%:*}; corner=$${run#*:}; log=$(TIMING_DIR)/timing_$${mode}_$$corner.log; \
+	  TIMING_DIR=$(TIMING_DIR) TIMING_MODE=$$mode TIMING_CORNER=$$corner \
+	    $(PNR) -exit flow/scripts/eco_timing.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	  echo "$$mode mode, $$corner corner"; cat $(TIMING_DIR)/timing_$${mode}_$$corner.txt; \
+	done
 
 # global route and its repair alone, to judge a placement or tree before detailed routing
 groute: $(BUILD_DIR)/cts.odb $(ROUTE_TCL) flow/scripts/load_corners.tcl
