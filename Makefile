@@ -181,3 +181,14 @@ model:
 	python3 model/ucode.py
 	python3 model/make_cases.py
 	git diff --exit-code rtl/drnea_ucode_pkg.sv tests/cases
+
+# eco-layout, eco-null: the metal-only ECO of the routed top, with ECO_EDIT into build/eco/drnea and with no edit
+# into build/eco_null/drnea, each timed after extraction; the thread count is fixed so that runs repeat
+ECO_EDIT  ?= flow/drnea/eco/relink_scan.tcl
+ECO_CORES ?= 3
+.PHONY: eco-layout eco-null
+eco-layout:
+	$(LEVEL_MAKE) DESIGN_CONFIG=flow/drnea/config.mk NUM_CORES=$(ECO_CORES) ECO_EDIT=$(ECO_EDIT) ECO_OUT=build/eco/drnea eco-metal eco-timing
+
+eco-null:
+	$(LEVEL_MAKE) DESIGN_CONFIG=flow/drnea/config.mk NUM_CORES=$(ECO_CORES) ECO_EDIT= ECO_OUT=build/eco_null/drnea eco-metal eco-timing
