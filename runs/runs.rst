@@ -216,3 +216,13 @@ One row for each run that decided something. ``signoff.csv`` holds the main figu
      - 
      - 
      - 
+   * - r22_eco_route
+     - top, metal-only ECO on the release 1.2.1 layout, a test edit of three scan links and a null ECO
+     - final database, DEF, SPEF and GDS of the ECO; frozen and routing checks of the test edit
+     - +56.6 (func, SS), as the start
+     - 0
+     - +9.4 (FF), as the start
+     - 
+     - router clean, 0 rule violations in the sign-off's routing check
+     - no cell added, removed, moved or resized; 6 nets rerouted, 6 touched
+     - as r19
