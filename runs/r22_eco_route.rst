@@ -50,7 +50,7 @@ pin_order and outline; ``-D eco_dir=FOLDER`` chooses the ECO's folder. Times are
    * - Run
      - Edit
      - Touched
-     - Rerouted
+     - Routed
      - Stage
      - Whole target
      - Frozen check
@@ -58,15 +58,15 @@ pin_order and outline; ``-D eco_dir=FOLDER`` chooses the ECO's folder. Times are
      - none
      - 0
      - 0
-     - 20 s (scratch session 3 s)
+     - 24 s (scratch session 3 s)
      - 53 s
      - refused: "frozen.start is the final layout itself"
    * - ``make eco-layout``
      - ``flow/drnea/eco/relink_scan.tcl``, three scan links
      - 6
      - 3
-     - 37 s (scratch route 18 s)
-     - 66 s
+     - 35 s (scratch route 15 s)
+     - 65 s
      - pass, nets_rerouted = 6, 274 s; routing pass, 690 s
    * - twenty links (scratch copy of the test edit)
      - twenty scan links of 20 to 80 um
@@ -89,7 +89,7 @@ and says more: no net was rerouted and every layer is unchanged.
     eco: no edit
     eco: 0 nets touched
     eco: scratch route, 3 s
-    eco: 0 nets rerouted
+    eco: 0 of 0 touched nets routed, 0 removed or left with fewer than two pins
 
 Test edit
 ---------
@@ -107,8 +107,8 @@ and cells stay as they were, but the three new nets have no wire and must be rou
     eco: touched net37692, removed
     eco: touched net39342, removed
     eco: touched net39347, removed
-    eco: scratch route, 18 s
-    eco: 3 nets rerouted
+    eco: scratch route, 15 s
+    eco: 3 of 6 touched nets routed, 3 removed or left with fewer than two pins
 
 The frozen check counts the three new nets and the three deleted ones as rerouted, which equals the six
 printed touched nets.

@@ -224,5 +224,5 @@ One row for each run that decided something. ``signoff.csv`` holds the main figu
      - +9.4 (FF), as the start
      - 
      - router clean, 0 rule violations in the sign-off's routing check
-     - no cell added, removed, moved or resized; 6 nets rerouted, 6 touched
+     - no cell added, removed, moved or resized; nets_rerouted 6, the six touched nets
      - as r19

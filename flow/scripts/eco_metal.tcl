@@ -263,7 +263,8 @@ foreach name $to_route {
     error "eco: $name was not routed"
   }
 }
-puts "eco: [llength $rerouted] nets rerouted"
+puts "eco: [llength $rerouted] of [llength $touched] touched nets routed,\
+      [expr {[llength $touched] - [llength $rerouted]}] removed or left with fewer than two pins"
 
 if {[cell_states] ne $cells_start} {
   error "eco: cells changed during the route"
