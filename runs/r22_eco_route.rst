@@ -75,6 +75,13 @@ pin_order and outline; ``-D eco_dir=FOLDER`` chooses the ECO's folder. Times are
      - 33 s (scratch route 16 s)
      - 44 s, without timing
      - pass, nets_rerouted = 40
+   * - pin swap (scratch edit)
+     - inputs A and B of ``_090472_`` (``NAND2x1``) swapped, two nets of six pins
+     - 2
+     - 2
+     - 35 s (scratch route 16 s)
+     - without timing
+     - pass, nets_rerouted = 2, 240 s
 
 Null ECO
 --------
@@ -133,6 +140,12 @@ final database (``final_drc.rpt`` empty). A comparison of the two DEF files net 
 outside ``NETS`` identical, 123,935 nets in each, the three old nets gone, the three new ones added and no
 other net changed, clock nets included. The new wires are 16.95, 10.12 and 7.10 um long, against 16.51, 9.92
 and 6.64 um before. A second run of ``make eco-layout`` wrote the same ``final.def``.
+
+The test edit only makes new nets and deletes old ones. A spare-cell ECO mostly changes the pins of nets
+that stay, so a second scratch edit swapped the like inputs of one two-input NAND, whose two nets have six
+pins each. The stage printed both as touched with 6 pins before and after, routed both whole, and the frozen
+check gave nets_rerouted = 2 with every item passed and no cell changed. Both router reports were empty, and
+no other net changed.
 
 Twenty links and the plain incremental route
 --------------------------------------------
