@@ -3,14 +3,17 @@
 # must break a structure rule or fail the unit bench io_tb, and fail on the named check where the list gives
 # one. A module that rtl/ lacks is taken from
 # build/unit_io/standin/ and named in the output; with neither the run fails. The bench itself runs from
-# tb/unit/run_units.sh.
+# tb/unit/run_units.sh, and a mutant's bench builds on that build of io_tb, with the mutated unit in place
+# of its file, and fails where that build is missing or stale.
 # Usage: tb/unit/run_io.sh [structure]
 #        tb/unit/run_io.sh mutants [--list] [NAME...]
-# IO_BUILD=DIR builds into DIR instead of build/unit_io.
+# IO_BUILD=DIR builds into DIR instead of build/unit_io, IO_BENCH=DIR takes the build of io_tb from DIR
+# instead of build/unit/io_tb.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build="${IO_BUILD:-$root/build/unit_io}"
+bench="${IO_BENCH:-$root/build/unit/io_tb}"
 standin="$build/standin"
 sim=$root/tools/unit_sim.sh
 mkdir -p "$build"
@@ -29,7 +32,6 @@ resolve() {
 }
 
 own="drnea_cfg drnea_stream_in drnea_stream_out drnea_sram_sp256x64 drnea_sram_sp256x128 drnea_rf_1r1w128x64"
-models="$root/sim/fakeram_256x64.v $root/sim/fakeram_256x128.v $root/sim/fakeregfile_128x64.v $root/sim/INVx1_ASAP7_75t_R.sv $root/sim/OA22x2_ASAP7_75t_R.sv"
 
 sync=$(resolve drnea_sync)
 reset_sync=$(resolve drnea_reset_sync)
@@ -93,15 +95,15 @@ YS
   return $result
 }
 
-# build io_tb from the own units in a folder and run it
+# build io_tb with one unit taken from a folder and run it
 simulate() {
-  local dir=$1 out=$2
-  local units=""
-  for module in $own; do
-    units="$units $dir/$module.sv"
-  done
-  "$sim" build "$out" io_tb --one-file "$root/tb/unit/io_tb.sv" "$root/tb/unit/gate_watch.sv" $sync $reset_sync $gate \
-    $units $models || return 2
+  local dir=$1 out=$2 unit=$3 status=0
+  "$sim" mutant "$out" "$bench" "$(resolve "$unit")" "$dir/$unit.sv" 2>> "$out/build.log" || status=$?
+  case $status in
+    0) ;;
+    3) return 3 ;;
+    *) return 2 ;;
+  esac
   "$sim" run "$out" "$out/sim.log" 1 || return 1
   grep -q "io_tb: [0-9]* checks, 0 errors" "$out/sim.log" || return 1
 }
@@ -232,11 +234,12 @@ PY
       *) echo "mutant $name ($unit): structure check did not run, see $folder/structure.log"; status=1; continue ;;
     esac
     result=0
-    simulate "$folder" "$folder" || result=$?
+    simulate "$folder" "$folder" "$unit" || result=$?
     rm -rf "$folder/obj"
     case $result in
       0) ;;
       1) killed="${killed:+$killed, }simulation ($(grep -m1 -E 'FAIL|fatal' "$folder/sim.log" || true))" ;;
+      3) echo "mutant $name ($unit): no current build of io_tb (see $folder/build.log)"; status=1; continue ;;
       *) echo "mutant $name ($unit): build failed, see $folder/build.log"; status=1; continue ;;
     esac
     if [ -n "$message" ] && ! grep -qF "$message" "$folder/sim.log"; then

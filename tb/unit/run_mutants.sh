@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Hand mutants of the lane, the tile, the sequencer, the state unit, the coefficient bank and the broadcast:
-# each one, applied to a copy of the sources, must make its bench fail, and fail on the named check where
-# the list gives one. The benches themselves run from tb/unit/run_units.sh.
+# each one, applied to a copy of its file, must make its bench fail, and fail on the named check where the
+# list gives one. A mutant builds on the build of its bench in build/unit (tb/unit/run_units.sh), with the
+# copy in place of the file, and fails where that build is missing or stale.
 # tb/unit/run_mutants.sh [BENCH|NAME...] runs the mutants of the named benches, and the named mutants, only;
 # with --list first it prints their names and benches instead. Every mutant has its own folder, so that several runs
 # can go side by side.
@@ -12,38 +13,6 @@ cd "$root"
 out="$root/build/unit/mutants"
 sim=$root/tools/unit_sim.sh
 mkdir -p "$out"
-
-gate="rtl/drnea_clock_gate.sv sim/ICGx1_ASAP7_75t_R.sv"
-models="sim/INVx1_ASAP7_75t_R.sv sim/OA22x2_ASAP7_75t_R.sv sim/fakeram_256x64.v sim/fakeram_256x128.v
-        sim/fakeregfile_128x64.v"
-
-# sources of a bench, copied for every mutant, and the bench's own files
-sources_of() {
-  case $1 in
-    lane_tb|tile_tb|tile_prog_tb)
-      echo "rtl/drnea_pkg.sv $gate rtl/drnea_lane.sv rtl/drnea_vstore.sv rtl/drnea_tile.sv" ;;
-    seq_tb)
-      echo "rtl/drnea_pkg.sv rtl/drnea_ucode_pkg.sv $gate rtl/drnea_seq_walk.sv rtl/drnea_seq.sv" ;;
-    state_tb)
-      echo "rtl/drnea_pkg.sv rtl/drnea_ucode_pkg.sv rtl/drnea_lane.sv $gate rtl/drnea_coef.sv rtl/drnea_state.sv" ;;
-    top_smoke_tb)
-      local files="rtl/drnea_pkg.sv rtl/drnea_ucode_pkg.sv" file
-      for file in rtl/*.sv; do
-        case " $files " in
-          *" $file "*) ;;
-          *) files="$files $file" ;;
-        esac
-      done
-      echo "$files sim/ICGx1_ASAP7_75t_R.sv $models" ;;
-  esac
-}
-
-bench_files_of() {
-  case $1 in
-    lane_tb|tile_tb|tile_prog_tb) echo "tb/unit/$1.sv" ;;
-    *) echo "tb/unit/gate_watch.sv tb/unit/$1.sv" ;;
-  esac
-}
 
 names=()
 benches=()
@@ -181,36 +150,47 @@ for index in "${!names[@]}"; do
   folder="$out/$name"
   rm -rf "$folder"
   mkdir -p "$folder"
-  sources=()
+  if ! sources=$("$sim" sources "$root/build/unit/$bench" 2> "$folder/build.log"); then
+    echo "mutant $name ($file): no current build of $bench (see $folder/build.log)"
+    status=1
+    continue
+  fi
   target=""
-  for source in $(sources_of "$bench"); do
-    cp "$root/$source" "$folder/"
-    sources+=("$folder/$(basename "$source")")
-    [ "$(basename "$source")" = "$file" ] && target=$source
+  for source in $sources; do
+    if [ "$(basename "$source")" = "$file" ]; then
+      target=$source
+      break
+    fi
   done
   if [ -z "$target" ]; then
     echo "mutant $name ($file): not among the sources of $bench"
     status=1
     continue
   fi
+  cp "$target" "$folder/$file"
   sed -i "$expression" "$folder/$file"
-  if cmp -s "$folder/$file" "$root/$target"; then
+  if cmp -s "$folder/$file" "$target"; then
     echo "mutant $name ($file): expression did not apply"
     status=1
     continue
   fi
-  bench_files=()
-  for source in $(bench_files_of "$bench"); do
-    bench_files+=("$root/$source")
-  done
-  if ! "$sim" build "$folder" "$bench" "${sources[@]}" "${bench_files[@]}"; then
+  # the lane's sweep runs for minutes without optimization, far longer than the optimized build takes
+  options=()
+  [ "$bench" = lane_tb ] && options=(--optimize)
+  "$sim" mutant "$folder" "$root/build/unit/$bench" "$target" "$folder/$file" "${options[@]}" 2>> "$folder/build.log"
+  result=$?
+  if [ $result -eq 3 ]; then
+    echo "mutant $name ($file): no current build of $bench (see $folder/build.log)"
+    status=1
+    continue
+  elif [ $result -ne 0 ]; then
     echo "mutant $name ($file): build failed, see $folder/build.log"
     status=1
     continue
   fi
   "$sim" run "$folder" "$folder/run.log" 1 ${plusargs_of[$index]} +period_ns=1
   result=$?
-  rm -rf "$folder/obj"
+  rm -rf "$folder/obj" "$folder"/library.*
   if [ $result -ne 124 ] && grep -q "^$bench: [0-9]* checks, 0 errors\$" "$folder/run.log" \
       && ! grep -q '%Error\|FAIL\|ERROR' "$folder/run.log"; then
     echo "mutant $name ($file, $expression): SURVIVED"

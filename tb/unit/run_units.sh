@@ -5,6 +5,8 @@
 # A run passes when it ends normally and prints "NAME: N checks, 0 errors" with N above zero, and no
 # error. A bad-input run passes when the bench fails on it with the named check, and a hand mutant when
 # its bench fails on it.
+# Every bench links the simulator's runtime, built once into build/unit/runtime. A hand mutant builds on
+# the build of its bench, from this run or an earlier one, and fails where that build is missing or stale.
 # UNIT_JOBS (6 by default) lint runs, builds, runs and mutants go side by side, each build with
 # UNIT_THREADS threads (1 by default here). Results print in the order of the steps, whatever the order
 # in which they finish.
@@ -38,6 +40,7 @@ models="sim/ICGx1_ASAP7_75t_R.sv sim/INVx1_ASAP7_75t_R.sv sim/OA22x2_ASAP7_75t_R
         sim/fakeram_256x128.v sim/fakeregfile_128x64.v"
 gate="rtl/drnea_clock_gate.sv sim/ICGx1_ASAP7_75t_R.sv"
 tile_rtl="rtl/drnea_pkg.sv $gate rtl/drnea_lane.sv rtl/drnea_vstore.sv rtl/drnea_tile.sv"
+runtime=$build/runtime
 core="rtl/drnea_pkg.sv rtl/drnea_ucode_pkg.sv rtl/drnea_lane.sv $gate"
 spine="rtl/drnea_state.sv rtl/drnea_coef.sv rtl/drnea_bcast.sv rtl/drnea_fstore_stream.sv rtl/drnea_fstore.sv
        rtl/drnea_result.sv"
@@ -86,12 +89,18 @@ structure() {
   result $? "structure of the register port and the streams"
 }
 
+# the shared runtime prints a result only when it fails
+build_runtime() {
+  $sim runtime "$runtime" || result 1 "the simulator's runtime builds (see $runtime/build.log)"
+}
+
 # build a bench; later runs of a bench that did not build fail
 build_bench() {
   local name=$1
   shift
-  rm -f "$build/$name.built"
-  if $sim build "$build/$name" "$name" "$@"; then
+  rm -f "$build/$name.built" "$build/$name/build.log"
+  mkdir -p "$build/$name"
+  if $sim build "$build/$name" "$name" --runtime "$runtime" "$@" 2>> "$build/$name/build.log"; then
     touch "$build/$name.built"
   else
     result 1 "$name builds (see $build/$name/build.log)"
@@ -178,7 +187,7 @@ mutant_list() {
 }
 
 # tasks: when to start it (build, heavy, run, mutant or lint, in that order), the group it belongs to, the
-# group it waits for, and its command; the order in which they are added is the order of the results
+# groups it waits for, and its command; the order in which they are added is the order of the results
 classes=()
 groups=()
 afters=()
@@ -195,6 +204,16 @@ task() {
   commands+=("$command")
   group_size[$group]=$((${group_size[$group]:-0} + 1))
 }
+
+# the simulator's runtime, before every bench build
+for step in "${steps[@]}"; do
+  case $step in
+    lane|tile|tile_prog|fstore|state|seq|io|top_smoke)
+      task build runtime "" build_runtime
+      break
+      ;;
+  esac
+done
 
 for step in "${steps[@]}"; do
   case $step in
@@ -216,16 +235,16 @@ for step in "${steps[@]}"; do
       task lint lint "" structure
       ;;
     lane)
-      task build build:lane_tb "" build_bench lane_tb $tile_rtl tb/unit/lane_tb.sv
+      task build build:lane_tb runtime build_bench lane_tb $tile_rtl tb/unit/lane_tb.sv
       task run lane_tb build:lane_tb run_bench lane_tb sweep
       ;;
     tile)
-      task build build:tile_tb "" build_bench tile_tb $tile_rtl tb/unit/tile_tb.sv
+      task build build:tile_tb runtime build_bench tile_tb $tile_rtl tb/unit/tile_tb.sv
       task run tile_tb build:tile_tb run_bench tile_tb random
       ;;
     tile_prog)
       # the runs of the tile's sign-off configuration
-      task build build:tile_prog_tb "" build_bench tile_prog_tb $tile_rtl tb/unit/tile_prog_tb.sv
+      task build build:tile_prog_tb runtime build_bench tile_prog_tb $tile_rtl tb/unit/tile_prog_tb.sv
       for run in "test=program seed=1" "test=program seed=2" "test=stops seed=3" "test=resets seed=4" \
                  "test=resets seed=5"; do
         task run tile_prog_tb build:tile_prog_tb run_bench tile_prog_tb "${run// /,}" $(printf '+%s ' $run) +period_ns=1
@@ -234,29 +253,29 @@ for step in "${steps[@]}"; do
         "ERROR [a-z_]* [0-9a-f]*, expected" +test=program +seed=1 +bad_two_writers
       ;;
     fstore)
-      task build build:fstore_tb "" build_bench fstore_tb $gate rtl/drnea_fstore_stream.sv rtl/drnea_fstore.sv \
+      task build build:fstore_tb runtime build_bench fstore_tb $gate rtl/drnea_fstore_stream.sv rtl/drnea_fstore.sv \
         tb/unit/fstore_tb.sv
       task run fstore_tb build:fstore_tb run_bench fstore_tb records
       task run fstore_tb build:fstore_tb expect_failure fstore_tb bad_collision "stream beside a push" +bad_collision
       ;;
     state)
-      task build build:state_tb "" build_bench state_tb $core rtl/drnea_coef.sv rtl/drnea_state.sv $watch \
+      task build build:state_tb runtime build_bench state_tb $core rtl/drnea_coef.sv rtl/drnea_state.sv $watch \
         tb/unit/state_tb.sv
       task run state_tb build:state_tb run_bench state_tb steps
       task run state_tb build:state_tb expect_failure state_tb bad_swap "swap before the loader finished" +bad_swap
       ;;
     seq)
-      task build build:seq_tb "" build_bench seq_tb $seq_rtl $watch tb/unit/seq_tb.sv
+      task build build:seq_tb runtime build_bench seq_tb $seq_rtl $watch tb/unit/seq_tb.sv
       task run seq_tb build:seq_tb run_bench seq_tb passes
       task run seq_tb build:seq_tb expect_failure seq_tb bad_held_pass "after a reset in the walks" +bad_held_pass
       task run seq_tb build:seq_tb expect_failure seq_tb bad_no_flips "tile template [A-Z_]* never issued" +bad_no_flips
       ;;
     io)
-      task build build:io_tb "" build_bench io_tb --one-file tb/unit/io_tb.sv $watch $io_rtl $models
+      task build build:io_tb runtime build_bench io_tb --one-file tb/unit/io_tb.sv $watch $io_rtl $models
       task run io_tb build:io_tb run_bench io_tb handshakes
       ;;
     top_smoke)
-      task build build:top_smoke_tb "" build_bench top_smoke_tb $top_rtl $models $watch tb/unit/top_smoke_tb.sv
+      task build build:top_smoke_tb runtime build_bench top_smoke_tb $top_rtl $models $watch tb/unit/top_smoke_tb.sv
       for name in chain12 star12 quad_legs12 branch2_nested robot18_a robot18_b chain24 rand_00 rand_01 rand_02 \
                   rand_03 rand_04 rand_05 sat_intermediate fan6x2 refuse_counts refuse_order refuse_open \
                   refuse_table; do
@@ -273,7 +292,7 @@ for step in "${steps[@]}"; do
         [ -n "$name" ] || continue
         class=mutant
         [ "$bench" = top_smoke_tb ] && class=heavy
-        task $class mutants "" mutant "$folder" "$name" tb/unit/run_mutants.sh "$name"
+        task $class mutants "build:$bench" mutant "$folder" "$name" tb/unit/run_mutants.sh "$name"
         names="$names $name"
       done <<< "$list"
       task run mutants.list mutants mutant_list "$build/mutants.log" "$folder" $names
@@ -284,7 +303,7 @@ for step in "${steps[@]}"; do
       mkdir -p "$folder"
       names=$(tb/unit/run_io.sh mutants --list) || task mutant io_mutants "" result 1 "list of io hand mutants"
       for name in $names; do
-        task mutant io_mutants "" mutant "$folder" "$name" tb/unit/run_io.sh mutants "$name"
+        task mutant io_mutants build:io_tb mutant "$folder" "$name" tb/unit/run_io.sh mutants "$name"
       done
       task run io_mutants.list io_mutants mutant_list "$build/io_mutants.log" "$folder" $names
       ;;
@@ -316,8 +335,10 @@ failed=0
 failures=()
 
 ready() {
-  local after=${afters[$1]}
-  [ -z "$after" ] || [ "${group_done[$after]:-0}" -eq "${group_size[$after]:-0}" ]
+  local after
+  for after in ${afters[$1]}; do
+    [ "${group_done[$after]:-0}" -eq "${group_size[$after]:-0}" ] || return 1
+  done
 }
 
 # results of the finished tasks at the head of the list
