@@ -5,8 +5,9 @@
 # A run passes when it ends normally and prints "NAME: N checks, 0 errors" with N above zero, and no
 # error. A bad-input run passes when the bench fails on it with the named check, and a hand mutant when
 # its bench fails on it.
-# Every bench links the simulator's runtime, built once into build/unit/runtime. A hand mutant builds on
-# the build of its bench, from this run or an earlier one, and fails where that build is missing or stale.
+# Every bench links the simulator's runtime, built once into build/unit/runtime, and top_smoke_tb the
+# tile's compiled library. A hand mutant builds on the build of its bench, from this run or an earlier
+# one, and fails where that build is missing or stale.
 # UNIT_JOBS (6 by default) lint runs, builds, runs and mutants go side by side, each build with
 # UNIT_THREADS threads (1 by default here). Results print in the order of the steps, whatever the order
 # in which they finish.
@@ -41,6 +42,7 @@ models="sim/ICGx1_ASAP7_75t_R.sv sim/INVx1_ASAP7_75t_R.sv sim/OA22x2_ASAP7_75t_R
 gate="rtl/drnea_clock_gate.sv sim/ICGx1_ASAP7_75t_R.sv"
 tile_rtl="rtl/drnea_pkg.sv $gate rtl/drnea_lane.sv rtl/drnea_vstore.sv rtl/drnea_tile.sv"
 runtime=$build/runtime
+tile_library=$build/drnea_tile.library
 core="rtl/drnea_pkg.sv rtl/drnea_ucode_pkg.sv rtl/drnea_lane.sv $gate"
 spine="rtl/drnea_state.sv rtl/drnea_coef.sv rtl/drnea_bcast.sv rtl/drnea_fstore_stream.sv rtl/drnea_fstore.sv
        rtl/drnea_result.sv"
@@ -53,6 +55,11 @@ for file in rtl/*.sv; do
     *" $file "*) ;;
     *) top_rtl="$top_rtl $file" ;;
   esac
+done
+# the top's bench takes the tile from its library
+top_bench_rtl=""
+for file in $top_rtl; do
+  [ "$file" = rtl/drnea_tile.sv ] || top_bench_rtl="$top_bench_rtl $file"
 done
 for file in $tile_rtl $core $spine $seq_rtl $io_rtl $top_rtl $models $watch; do
   if [ ! -f "$file" ]; then
@@ -89,9 +96,15 @@ structure() {
   result $? "structure of the register port and the streams"
 }
 
-# the shared runtime prints a result only when it fails
+# the shared builds print a result only when they fail
 build_runtime() {
   $sim runtime "$runtime" || result 1 "the simulator's runtime builds (see $runtime/build.log)"
+}
+
+build_library() {
+  local top=$1 dir=$2
+  shift 2
+  $sim library "$dir" "$top" "$@" || result 1 "the library of $top builds (see $dir/build.log)"
 }
 
 # build a bench; later runs of a bench that did not build fail
@@ -275,7 +288,9 @@ for step in "${steps[@]}"; do
       task run io_tb build:io_tb run_bench io_tb handshakes
       ;;
     top_smoke)
-      task build build:top_smoke_tb runtime build_bench top_smoke_tb $top_rtl $models $watch tb/unit/top_smoke_tb.sv
+      task build library:drnea_tile "" build_library drnea_tile "$tile_library" $tile_rtl
+      task build build:top_smoke_tb "runtime library:drnea_tile" build_bench top_smoke_tb --library "$tile_library" \
+        $top_bench_rtl $models $watch tb/unit/top_smoke_tb.sv
       for name in chain12 star12 quad_legs12 branch2_nested robot18_a robot18_b chain24 rand_00 rand_01 rand_02 \
                   rand_03 rand_04 rand_05 sat_intermediate fan6x2 refuse_counts refuse_order refuse_open \
                   refuse_table; do
