@@ -6,8 +6,9 @@
 # error. A bad-input run passes when the bench fails on it with the named check, and a hand mutant when
 # its bench fails on it.
 # Every bench links the simulator's runtime, built once into build/unit/runtime, and top_smoke_tb the
-# tile's compiled library. A hand mutant builds on the build of its bench, from this run or an earlier
-# one, and fails where that build is missing or stale.
+# tile's compiled library. The benches whose runs take seconds build quickly, without optimization, and
+# lane_tb, whose sweep takes minutes, with it. A hand mutant builds on the build of its bench, from this
+# run or an earlier one, and fails where that build is missing or stale.
 # UNIT_JOBS (6 by default) lint runs, builds, runs and mutants go side by side, each build with
 # UNIT_THREADS threads (1 by default here). Results print in the order of the steps, whatever the order
 # in which they finish.
@@ -252,12 +253,12 @@ for step in "${steps[@]}"; do
       task run lane_tb build:lane_tb run_bench lane_tb sweep
       ;;
     tile)
-      task build build:tile_tb runtime build_bench tile_tb $tile_rtl tb/unit/tile_tb.sv
+      task build build:tile_tb runtime build_bench tile_tb --quick $tile_rtl tb/unit/tile_tb.sv
       task run tile_tb build:tile_tb run_bench tile_tb random
       ;;
     tile_prog)
       # the runs of the tile's sign-off configuration
-      task build build:tile_prog_tb runtime build_bench tile_prog_tb $tile_rtl tb/unit/tile_prog_tb.sv
+      task build build:tile_prog_tb runtime build_bench tile_prog_tb --quick $tile_rtl tb/unit/tile_prog_tb.sv
       for run in "test=program seed=1" "test=program seed=2" "test=stops seed=3" "test=resets seed=4" \
                  "test=resets seed=5"; do
         task run tile_prog_tb build:tile_prog_tb run_bench tile_prog_tb "${run// /,}" $(printf '+%s ' $run) +period_ns=1
@@ -266,30 +267,30 @@ for step in "${steps[@]}"; do
         "ERROR [a-z_]* [0-9a-f]*, expected" +test=program +seed=1 +bad_two_writers
       ;;
     fstore)
-      task build build:fstore_tb runtime build_bench fstore_tb $gate rtl/drnea_fstore_stream.sv rtl/drnea_fstore.sv \
+      task build build:fstore_tb runtime build_bench fstore_tb --quick $gate rtl/drnea_fstore_stream.sv rtl/drnea_fstore.sv \
         tb/unit/fstore_tb.sv
       task run fstore_tb build:fstore_tb run_bench fstore_tb records
       task run fstore_tb build:fstore_tb expect_failure fstore_tb bad_collision "stream beside a push" +bad_collision
       ;;
     state)
-      task build build:state_tb runtime build_bench state_tb $core rtl/drnea_coef.sv rtl/drnea_state.sv $watch \
+      task build build:state_tb runtime build_bench state_tb --quick $core rtl/drnea_coef.sv rtl/drnea_state.sv $watch \
         tb/unit/state_tb.sv
       task run state_tb build:state_tb run_bench state_tb steps
       task run state_tb build:state_tb expect_failure state_tb bad_swap "swap before the loader finished" +bad_swap
       ;;
     seq)
-      task build build:seq_tb runtime build_bench seq_tb $seq_rtl $watch tb/unit/seq_tb.sv
+      task build build:seq_tb runtime build_bench seq_tb --quick $seq_rtl $watch tb/unit/seq_tb.sv
       task run seq_tb build:seq_tb run_bench seq_tb passes
       task run seq_tb build:seq_tb expect_failure seq_tb bad_held_pass "after a reset in the walks" +bad_held_pass
       task run seq_tb build:seq_tb expect_failure seq_tb bad_no_flips "tile template [A-Z_]* never issued" +bad_no_flips
       ;;
     io)
-      task build build:io_tb runtime build_bench io_tb --one-file tb/unit/io_tb.sv $watch $io_rtl $models
+      task build build:io_tb runtime build_bench io_tb --quick tb/unit/io_tb.sv $watch $io_rtl $models
       task run io_tb build:io_tb run_bench io_tb handshakes
       ;;
     top_smoke)
-      task build library:drnea_tile "" build_library drnea_tile "$tile_library" $tile_rtl
-      task build build:top_smoke_tb "runtime library:drnea_tile" build_bench top_smoke_tb --library "$tile_library" \
+      task build library:drnea_tile "" build_library drnea_tile "$tile_library" --quick $tile_rtl
+      task build build:top_smoke_tb "runtime library:drnea_tile" build_bench top_smoke_tb --quick --library "$tile_library" \
         $top_bench_rtl $models $watch tb/unit/top_smoke_tb.sv
       for name in chain12 star12 quad_legs12 branch2_nested robot18_a robot18_b chain24 rand_00 rand_01 rand_02 \
                   rand_03 rand_04 rand_05 sat_intermediate fan6x2 refuse_counts refuse_order refuse_open \
