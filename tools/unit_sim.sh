@@ -79,7 +79,7 @@ globals_of() {
 }
 
 command_of() {
-  echo "command $(make -n -s --no-print-directory -C "$1" -f "V$2.mk" "$3.o")"
+  echo "command $(make -n -B -s --no-print-directory -C "$1" -f "V$2.mk" "$3.o")"
 }
 
 # the shared runtime serves a model only where it was compiled with exactly those commands
@@ -91,6 +91,17 @@ check_runtime() {
     grep -qxF "$(command_of "$mdir" "$top" "$name")" "$runtime/record" \
       || stale "the runtime in $runtime was compiled with other options than $mdir needs for $name.o"
     objects+=("$runtime/obj/$name.o")
+  done
+}
+
+# the runtime is kept while its record is current and its objects are there and still compiled with the
+# commands that it recorded, so that a second run in the same build folder leaves it alone
+runtime_current() {
+  local dir=$1 name
+  (check_record "$dir/record") 2> /dev/null || return 1
+  for name in $(field object "$dir/record"); do
+    [ -f "$dir/obj/$name.o" ] || return 1
+    grep -qxF "$(command_of "$dir/obj" unit_runtime "$name")" "$dir/record" || return 1
   done
 }
 
@@ -149,11 +160,8 @@ case $step in
     timeout 600 yosys -q -l "$log" -p "read_slang $* --top $top; hierarchy -check -top $top" > /dev/null 2>&1
     ;;
   runtime)
-    # kept while it is current, so that a second run in the same build folder leaves it alone
     dir=$(realpath -m "$1")
-    if (check_record "$dir/record") 2> /dev/null; then
-      exit 0
-    fi
+    runtime_current "$dir" && exit 0
     rm -rf "$dir"
     mkdir -p "$dir"
     # a delay and a DPI import, so that the runtime has the timing and DPI objects that benches and the
