@@ -129,7 +129,7 @@
        reg_check(R_PASS_COUNT, '1, 0, "PASS_COUNT after reset");
        reg_check(R_REFUSED_COUNT, '1, 0, "REFUSED_COUNT after reset");
        reg_check(R_STATUS, 32'hF, 0, "STATUS after reset");
-@@ -1182,6 +1195,243 @@
+@@ -1182,6 +1195,249 @@
        if (!ok) fail($sformatf("normal pass on %s after reset did not complete", c.name));
      endtask
  
@@ -348,8 +348,8 @@
 +      clear_at_count(c, early, 1'b0, 1'b0, "ERROR after a clear in the cycle after a saturating pass was counted");
 +    endtask
 +
-+    // each reset alone: a configuration reset with a saturating result held at its last beat, which is counted
-+    // after it, another with bit 3 set, then a compute reset
++    // each reset alone: a configuration reset during which a saturating pass is counted, another with bit 3
++    // set, then a compute reset
 +    static task automatic resets_with_saturation();
 +      drnea_case c;
 +      int tag;
@@ -357,9 +357,15 @@
 +      need_case("tile_saturate_only", c);
 +      if (err_sh[3]) fail("bench: ERROR.saturated is expected clear before the resets");
 +      hold_last_beat(c, 0, 1'b0, tag);
-+      pulse_resets(1'b0, 1'b1, 0, RST_MIN_CFG, 0.5);
 +      check_counters();
-+      let_beats(1);
++      fork
++        pulse_resets(1'b0, 1'b1, 0, RST_MIN_CFG, 0.5);
++        begin
++          repeat (8) @(posedge clk);
++          if (cfg_rst_n !== 1'b0) fail("bench: the last beat was not released during the configuration reset");
++          let_beats(1);
++        end
++      join
 +      wait_done(tag, ok);
 +      check_counters();
 +      pulse_resets(1'b0, 1'b1, 0, RST_MIN_CFG, 0.5);
@@ -373,7 +379,7 @@
      // ---------------------------------------------------------------- tests
  
      static task automatic test_workload();
-@@ -1326,11 +1576,11 @@
+@@ -1326,11 +1582,11 @@
  
        // write-one-to-clear, bit by bit
        reg_write(R_ERROR, 32'h2);
@@ -389,7 +395,7 @@
      endtask
  
      static task automatic test_saturate();
-@@ -1338,6 +1588,8 @@
+@@ -1338,6 +1594,8 @@
        drnea_case w;
        drnea_case t;
        drnea_case f;
@@ -398,7 +404,7 @@
        need_case("sat_intermediate", s);
        need_case("sat_wide", w);
        need_case("tile_saturate_only", t);
-@@ -1356,8 +1608,10 @@
+@@ -1356,8 +1614,10 @@
        seq_add_full("tile_saturate_only");
        seq_add_full("tile_accumulate_wide");
        seq_add_full("chain12");
@@ -411,7 +417,7 @@
        check_quiet();
  
        // the state clamps in the first step of sat_first, which waits in the queue behind chain12
-@@ -1366,11 +1620,14 @@
+@@ -1366,11 +1626,14 @@
        seq_add_full("chain12");
        seq_add_full("sat_first");
        seq_add_full("chain12");
@@ -428,7 +434,7 @@
      endtask
  
      static task automatic test_backpressure();
-@@ -1381,13 +1638,14 @@
+@@ -1381,13 +1644,14 @@
        bit ok;
        logic [31:0] status;
        int n;
@@ -445,7 +451,7 @@
        check_quiet();
  
        // a result held back while out_ready stays low
-@@ -1411,6 +1669,29 @@
+@@ -1411,6 +1675,29 @@
        out_mode = 1;
        wait_idle();
        check_quiet();
@@ -475,7 +481,7 @@
      endtask
  
      static task automatic test_races();
-@@ -1450,19 +1731,19 @@
+@@ -1450,19 +1737,19 @@
        old = joint_sh[0][3];
        reg_write(joint_addr(0, 3), old ^ 32'h10A);
        reg_check(joint_addr(0, 3), 32'h11F, old, "JOINT of a context in use");
@@ -499,7 +505,7 @@
        reg_write(R_ERROR, 32'h7);
        program_acc(other);
        if (hdr_cycle.exists(t1)) fail("bench: the pass ended before the writes were done");
-@@ -1532,7 +1813,7 @@
+@@ -1532,7 +1819,7 @@
        old = joint_sh[1][6];
        reg_write(joint_addr(1, 6), 32'h5);
        reg_check(joint_addr(1, 6), 32'h11F, old, "JOINT of the quadruped's context while it runs");
@@ -508,7 +514,7 @@
        reg_write(R_ERROR, 32'h1);
        if (hdr_cycle.exists(t1)) fail("bench: the quadruped's pass ended before the writes were done");
        wait_idle();
-@@ -1552,7 +1833,7 @@
+@@ -1552,7 +1839,7 @@
        reg_write(R_STATUS, 32'hF);
        reg_write(R_PASS_COUNT, 32'h5);
        reg_write(R_REFUSED_COUNT, 32'h5);
@@ -517,7 +523,7 @@
        check_all_regs(1'b1);
  
        // back-to-back write and read of one register
-@@ -1791,7 +2072,7 @@
+@@ -1791,7 +2078,7 @@
            begin
              reg_check(R_PASS_COUNT, '1, pass_cnt_sh, "PASS_COUNT after reset");
              reg_check(R_REFUSED_COUNT, '1, refused_cnt_sh, "REFUSED_COUNT after reset");
@@ -526,7 +532,7 @@
              if (late_addr != 0) reg_check(late_addr, 32'h11F, joint_shadow(late_addr), "JOINT written after the reset");
            end
          join
-@@ -1808,7 +2089,7 @@
+@@ -1808,7 +2095,7 @@
                while (cycle < target) @(posedge clk);
                reg_write(late_addr, $urandom);
              end
