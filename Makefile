@@ -168,7 +168,8 @@ idle-power:
 	bash scripts/idle_power.sh
 
 # the test command of every landing: bench, coverage and mutants, the unit benches, the tile through global
-# placement with its equivalence to the RTL, the early sign-off of both levels and the floorplan targets.
+# placement with its equivalence to the RTL, the early sign-off of both levels, the floorplan targets, and
+# the bench on release 1.4's patched copy, so that the patches keep applying and the patched bench passing.
 # The bench run, the unit runner and the layout steps share no files and go side by side
 # (scripts/ci_parts.sh), the tile's steps one after another as before. A part that waits for another runs
 # only once that one passed. The job counts are fixed so that times repeat: three cores for the bench run
@@ -176,6 +177,7 @@ idle-power:
 CI_BENCH_JOBS ?= 3
 CI_UNIT_JOBS ?= 4
 CI_EARLY_JOBS ?= 2
+CI_ECO_JOBS ?= 2
 .PHONY: ci model unit
 ci:
 	scripts/ci_parts.sh build/ci \
@@ -189,7 +191,9 @@ ci:
 	  views-tile floorplan "$(MAKE) --no-print-directory views-tile" \
 	  synth-top "" "$(MAKE) --no-print-directory synth-top" \
 	  early-top "views-tile synth-top" \
-	    "signoff run signoff/drnea.toml --early build/drnea/synth.v --out build/ci/early_top -j $(CI_EARLY_JOBS)"
+	    "signoff run signoff/drnea.toml --early build/drnea/synth.v --out build/ci/early_top -j $(CI_EARLY_JOBS)" \
+	  eco-src "" "$(MAKE) --no-print-directory eco-src" \
+	  eco-bench eco-src "signoff run signoff/drnea_eco.toml --only lock,design,bench --out build/ci/eco_bench -j $(CI_ECO_JOBS)"
 
 # lint and parse of every unit, and every unit bench with its bad-input runs and hand mutants, UNIT_JOBS
 # of them at a time

@@ -1,4 +1,4 @@
 # patches of the frozen tree, applied in this order; "optional" lets a patch be absent
 rtl.patch
-bench.patch optional
-unit.patch optional
+bench.patch
+unit.patch

@@ -1,6 +1,8 @@
+diff --git a/tb/unit/io_tb.sv b/tb/unit/io_tb.sv
+index f7be13c..d2447a8 100644
 --- a/tb/unit/io_tb.sv
 +++ b/tb/unit/io_tb.sv
-@@ -62,8 +62,10 @@
+@@ -62,8 +62,10 @@ module io_tb;
    logic         ev_bad_tb = 1'b0;
    logic         ev_refused = 1'b0;
    logic         ev_pass_tb = 1'b0;
@@ -11,7 +13,7 @@
    logic         load_waiting;
    logic         q_valid;
    logic [1:0]   ctx_pending;
-@@ -91,7 +93,8 @@
+@@ -91,7 +93,8 @@ module io_tb;
      .status_bits    ({load_waiting, out_busy, q_valid, 1'b0}),
      .ev_bad_message (ev_bad_message || ev_bad_tb),
      .ev_refused     (ev_refused),
@@ -21,7 +23,7 @@
    );
  
    // clock gate of the register file, open exactly while a transfer is out of IDLE
-@@ -221,7 +224,8 @@
+@@ -221,7 +224,8 @@ module io_tb;
      .rm1_rd_en    (rm_rd_en[1]),
      .rm1_rd_addr  (rm_rd_addr[1]),
      .rm1_rd_data  (rm_rd_data[1]),
@@ -31,7 +33,7 @@
    );
  
    drnea_rf_1r1w128x64 u_res_mem_0 (
-@@ -259,10 +263,23 @@
+@@ -259,10 +263,23 @@ module io_tb;
    longint       out_cycles [$];
    longint       cycle = 0;
  
@@ -55,7 +57,7 @@
      if (rm_rd_en[0]) result_reads++;
      if (u_cfg.write) cfg_writes++;
      if (lm_wr_en) begin
-@@ -440,7 +457,8 @@
+@@ -440,7 +457,8 @@ module io_tb;
      return {16'hBEEF, 8'(mem), 8'(addr), 32'h1234_0000 + 32'(addr * 3 + mem)};
    endfunction
  
@@ -65,7 +67,7 @@
      @(negedge clk);
      done_valid = 1'b1;
      done_ctx = ctx;
-@@ -448,17 +466,19 @@
+@@ -448,17 +466,19 @@ module io_tb;
      done_col0 = 5'd3;
      done_ncols = 4'd7;
      done_reason = reason;
@@ -88,7 +90,7 @@
      logic [127:0] header;
      header = '0;
      header[127:124] = 4'd3;
-@@ -467,13 +487,14 @@
+@@ -467,13 +487,14 @@ module io_tb;
      header[108:104] = 5'd3;
      header[99:96] = 4'd7;
      header[50:48] = reason;
@@ -105,7 +107,7 @@
      int beats;
      int waited;
      logic [127:0] beat;
-@@ -491,7 +512,7 @@
+@@ -491,7 +512,7 @@ module io_tb;
        end
        void'(out_cycles.pop_front());
        beat = out_beats.pop_front();
@@ -114,7 +116,7 @@
        for (int a = 0; a < beats - 1; a++) begin
          void'(out_cycles.pop_front());
          beat = out_beats.pop_front();
-@@ -517,6 +538,43 @@
+@@ -517,6 +538,43 @@ module io_tb;
      ev_pass_tb = 1'b0;
    endtask
  
@@ -158,7 +160,7 @@
    int ready_edges;
    int ack_high_cycles;
    int rd_before;
-@@ -618,6 +676,68 @@
+@@ -618,6 +676,68 @@ module io_tb;
      cfg_write(16'h0008, 32'h7);
      cfg_expect(16'h0008, 32'h0);
  
@@ -227,7 +229,7 @@
      // configuration reset while the host holds its request
      cfg_writes = 0;
      @(posedge cfg_clk);
-@@ -666,6 +786,7 @@
+@@ -666,6 +786,7 @@ module io_tb;
      cfg_rst_n = 1'b1;
      cfg_expect(16'h0028, 32'h0000_0066);
      cfg_expect(16'h0004, 32'h0);
@@ -235,7 +237,7 @@
  
      // compute reset before the acknowledge: none while low, one after
      @(posedge cfg_clk);
-@@ -699,6 +820,8 @@
+@@ -699,6 +820,8 @@ module io_tb;
      cfg_expect(16'h0014, 32'h2);
      cfg_expect(16'h0028, 32'h0);
      cfg_expect(16'h0114, 32'h0);
@@ -244,7 +246,7 @@
  
      // compute reset after the acknowledge: cfg_ack falls within three cycles
      @(posedge cfg_clk);
-@@ -818,23 +941,28 @@
+@@ -818,23 +941,28 @@ module io_tb;
      repeat (3) @(posedge clk);
      check(result_reads - rd_before == 15, $sformatf("%0d result reads for 3 links", result_reads - rd_before));
      check(pass_events - ev_before == 1 && !out_busy, "pass sent once");
@@ -279,7 +281,7 @@
  
      // reset during a message
      send_done(1'b1, 5'd20, 3'd0, 16'h5555);
-@@ -849,6 +977,7 @@
+@@ -849,6 +977,7 @@ module io_tb;
      check(!out_valid && !out_busy && done_ready, "message abandoned by reset");
      out_beats.delete();
      out_cycles.delete();
@@ -287,9 +289,11 @@
  
      // Transfer time at the nominal clock ratio and at two close ones. With a
      // 2250 ps cfg_clk, one more clk cycle anywhere on the path breaks the limit
+diff --git a/tb/unit/run_io.sh b/tb/unit/run_io.sh
+index 578b38d..ebf94af 100755
 --- a/tb/unit/run_io.sh
 +++ b/tb/unit/run_io.sh
-@@ -130,6 +130,9 @@
+@@ -132,6 +132,9 @@ import os
  import shutil
  import sys
  
@@ -299,7 +303,7 @@
  mutants = [
      ("ack_raw", "drnea_cfg", "assign cfg_ack = ack_sync && ack_seen && cfg_rst_n_clear;",
       "assign cfg_ack = ack_sync && ack_seen;"),
-@@ -180,6 +183,28 @@
+@@ -182,6 +185,28 @@ mutants = [
       "transfer differs from a handshake state out of IDLE"),
      ("transfer_reset", "drnea_cfg", "transfer <= 1'b0;", "transfer <= 1'b1;",
       "transfer differs from a handshake state out of IDLE"),
