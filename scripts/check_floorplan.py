@@ -470,6 +470,7 @@ def check_chains(design, lefs, target, settings, report):
     report.append("%d of %d scan flops on the chains" % (len(chained), len(scan_flops)))
     if off:
         raise CheckError("%d scan flops are on no chain (first: %s)" % (len(off), off[:3]))
+    return chained
 
 
 def centre(comp, master, units):
@@ -482,14 +483,28 @@ def centre(comp, master, units):
 # Every register within the reach of a spare flop, and every standard cell within the reach of each
 # spare gate kind, in Manhattan distance between cell centres. Each spare input but the flop's clock,
 # scan enable and scan input is on a tie cell's net, no spare output drives anything but a chain
-# link, and every spare is fixed.
-def check_spares(design, lefs, target, report):
+# link, and every spare is fixed. Spares that an ECO took into the logic (in_use) are exempt from the
+# tie and output rules only, and a flop among them must still be on a chain.
+def check_spares(design, lefs, target, report, in_use=(), chained=None):
     units = design["units"]
     prefix = target["prefix"]
     excluded = target["exclude_masters"]
     spares = {n: c for n, c in design["components"].items() if n.startswith(prefix)}
     if not spares:
         raise CheckError("no spare cells (prefix %s)" % prefix)
+    tie_cells = [n for n in spares if any(fnmatch.fnmatchcase(spares[n]["master"], p) for p in target["ties"])]
+    strangers = [n for n in in_use if n not in spares or n in tie_cells]
+    if strangers:
+        raise CheckError("the spares in use name %d cells that are no spare gate or flop (first: %s)"
+                         % (len(strangers), strangers[:3]))
+    in_use = set(in_use)
+    flops_in_use = sorted(n for n in in_use if spares[n]["master"] == target["flop"])
+    if flops_in_use:
+        if chained is None:
+            raise CheckError("the chains could not be traced, so spare flops in use are not known to be on one")
+        off = [n for n in flops_in_use if n not in chained]
+        if off:
+            raise CheckError("%d spare flops in use are on no chain (first: %s)" % (len(off), off[:3]))
     kinds = {kind: [] for kind in target["kinds"] + [target["flop"]]}
     ties = []
     for name, comp in spares.items():
@@ -551,7 +566,7 @@ def check_spares(design, lefs, target, report):
     untied = []
     driving = []
     for name, comp in spares.items():
-        if name in ties:
+        if name in ties or name in in_use:
             continue
         for pin, direction in lefs[comp["master"]]["pins"].items():
             if pin in ("VDD", "VSS"):
@@ -574,7 +589,11 @@ def check_spares(design, lefs, target, report):
         raise CheckError("%d spare inputs are not tied (first: %s)" % (len(untied), untied[:3]))
     if driving:
         raise CheckError("%d spare outputs drive logic (first: %s)" % (len(driving), driving[:3]))
-    report.append("every spare input tied, no spare output in use, every spare FIXED")
+    if in_use:
+        report.append("every spare input tied and no spare output in use but those of the %d spares in use"
+                      " (flops among them on a chain: %d), every spare FIXED" % (len(in_use), len(flops_in_use)))
+    else:
+        report.append("every spare input tied, no spare output in use, every spare FIXED")
 
 
 def main():
@@ -583,6 +602,7 @@ def main():
     parser.add_argument("--def", dest="def_file", help="placed DEF; default from the targets file")
     parser.add_argument("--floorplan-def", help="DEF of the floorplan, before scan; default from the targets file")
     parser.add_argument("--config", help="flow configuration; default from the targets file")
+    parser.add_argument("--spares-in-use", help="spare cells that an ECO took into the logic, one name a line")
     args = parser.parse_args()
     report = []
     try:
@@ -605,6 +625,13 @@ def main():
         design = read_def(def_file)
         start = read_def(floorplan_def)
         settings = read_config(config)
+        in_use = []
+        if args.spares_in_use:
+            in_use = [line.strip() for line in read_text(args.spares_in_use).splitlines() if line.strip()]
+            if not in_use:
+                raise CheckError("%s names no spare" % args.spares_in_use)
+            if "spares" not in targets:
+                raise CheckError("spares in use are given, but the targets have no spares")
         unplaced = [n for n, c in design["components"].items() if not c["placed"]]
         if unplaced:
             raise CheckError("%d components are not placed (first %s)" % (len(unplaced), unplaced[0]))
@@ -636,9 +663,9 @@ def main():
         judge(check_keepouts, design, lefs, boxes, report)
     if "channels" in targets:
         judge(check_channels, design, lefs, targets["channels"], report)
-    judge(check_chains, design, lefs, targets["scan"], settings, report)
+    chained = judge(check_chains, design, lefs, targets["scan"], settings, report)
     if "spares" in targets:
-        judge(check_spares, design, lefs, targets["spares"], report)
+        judge(check_spares, design, lefs, targets["spares"], report, in_use, chained)
     for line in report:
         print("  " + line)
     if failures:
