@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
 """Draws a level's layout from its DEF with the spare cells marked: macros dark, standard cells grey,
-unused spares green, and spares and the wires of the nets named in NETS (one a line) red.
+unused spares green, and spares and the wires of the nets named in NETS (one a line) red. With SPARES
+(one a line), the spares drawn red are exactly those, as an ECO lists them, and not every spare on a tie
+net that the ECO touched.
 
-usage: spare_map.py LAYOUT.def OUT.png UM_PER_PIXEL [--nets NETS] LEF...
+usage: spare_map.py LAYOUT.def OUT.png UM_PER_PIXEL [--nets NETS] [--spares SPARES] LEF...
 """
 import argparse
 import re
@@ -44,6 +46,7 @@ def main():
     parser.add_argument("png")
     parser.add_argument("scale", type=float, help="um per pixel")
     parser.add_argument("--nets", help="file of net names whose wires and cells are drawn red")
+    parser.add_argument("--spares", help="file of the spare cells in use, drawn red in place of those on NETS")
     parser.add_argument("lefs", nargs="+")
     args = parser.parse_args()
 
@@ -101,6 +104,11 @@ def main():
             fill(box, (70, 70, 80))
         else:
             fill(box, (200, 200, 200))
+    if args.spares:
+        used = {line.strip() for line in open(args.spares) if line.strip()}
+        strangers = sorted(used - {n for n, _ in spares})
+        if strangers:
+            raise SystemExit(f"spare map: {args.spares} names cells that are no spares: {', '.join(strangers[:3])}")
     for (x0, y0), (x1, y1) in wires:
         fill((min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)), (220, 30, 30))
     for name, box in spares:
