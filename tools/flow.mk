@@ -252,8 +252,11 @@ spare-cost: $(BUILD_DIR)/final.def scripts/spare_cost.tcl
 	$(PNR) -exit scripts/spare_cost.tcl > $(BUILD_DIR)/spare_cost.log 2>&1 || { tail -5 $(BUILD_DIR)/spare_cost.log; exit 1; }
 	grep -E '^spare cost|^FIGURE' $(BUILD_DIR)/spare_cost.log
 
-# the level's final layout with its spare cells marked, and the wires of the nets in SPARE_NETS, if given
+# the level's final layout with its spare cells marked, and the wires of the nets in SPARE_NETS, if given.
+# It draws the final DEF that BUILD_DIR holds and remakes nothing: an ECO's folder holds a synthesized netlist
+# but no stages, and a rule on final.def would place and route that netlist over the ECO's layout.
 SPARE_SCALE ?= 0.5
-spare-picture: $(BUILD_DIR)/final.def flow/scripts/spare_map.py
+spare-picture: flow/scripts/spare_map.py
+	test -s $(BUILD_DIR)/final.def || { echo "spare picture: no $(BUILD_DIR)/final.def"; exit 1; }
 	python3 flow/scripts/spare_map.py $(BUILD_DIR)/final.def $(SPARE_PNG) $(SPARE_SCALE) \
-	  $(if $(SPARE_NETS),--nets $(SPARE_NETS)) $(SC_LEF_FILES) $(ADDITIONAL_LEFS)
+	  $(if $(SPARE_NETS),--nets $(SPARE_NETS)) $(if $(SPARE_CELLS),--spares $(SPARE_CELLS)) $(SC_LEF_FILES) $(ADDITIONAL_LEFS)
