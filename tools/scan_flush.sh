@@ -34,9 +34,14 @@ else
 fi
 netlist=$build/final.v
 out=${out:-$build/scan_flush}
-echo "scan flush: $level reads $(echo $netlists | sed "s/ /, /g"), chain lengths from $build/finish.log"
+# a metal-only ECO's folder has no finishing log; its stage walks the chains again after the edit
+walk=$build/finish.log
+if [ -e $build/eco_metal.log ]; then
+  walk=$build/eco_metal.log
+fi
+echo "scan flush: $level reads $(echo $netlists | sed "s/ /, /g"), chain lengths from $walk"
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
-for file in $netlists $build/finish.log $bench sim/ICGx1_ASAP7_75t_R.sv; do
+for file in $netlists $walk $bench sim/ICGx1_ASAP7_75t_R.sv; do
   if [ ! -s $file ]; then
     echo "scan flush: FAIL, $file is missing" >&2
     exit 2
@@ -71,9 +76,9 @@ chain=0
 while [ $chain -lt $chains ]; do
   length=$(sed -n -e "s/^scan: chain $chain, \([0-9]*\) flops.*/\1/p" \
                   -e "s/^scan: chain $chain, [0-9]* top flops, \([0-9]*\) in all\$/\1/p" \
-                  $build/finish.log | tail -1)
+                  $walk | tail -1)
   if [ -z "$length" ]; then
-    echo "scan flush: FAIL, no length of chain $chain in $build/finish.log" >&2
+    echo "scan flush: FAIL, no length of chain $chain in $walk" >&2
     exit 2
   fi
   lengths="$lengths +chain$chain=$length"
