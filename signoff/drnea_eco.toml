@@ -10,6 +10,34 @@ synth = "build/eco/drnea/synth.v"
 def = "build/eco/drnea/final.def"
 gds = "build/eco/drnea/final.gds"
 
+# release 1.4 is a metal-only change of the routed release 1.3 top
+[frozen]
+start = "build/drnea/final.def"
+keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
+reason = "ERROR.saturated is mapped onto the spare cells of the release 1.3 top, so only connections and the wires of the touched nets may change"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# the nets that the ECO stage printed as touched, routed again or left with one pin
+[[goal]]
+figure = "nets_rerouted"
+min = 21
+max = 21
+
 [[mode]]
 name = "func"
 sdc = ["constraints/drnea.func.sdc"]
