@@ -159,4 +159,65 @@ the unchanged files is not shared, and each mutant is parsed again (0.2 s to 5 s
 how the benches' models are compiled, not what they check, and the identical result lists are the only
 evidence that they behave alike. A bench whose runs grow long has to leave ``--quick``. A record holds the
 files that a build is given and would miss a file read through an include, which no unit source uses.
-``make ci`` was not run, the other CI parts were not timed, and no run was made on an idle machine.
+No run was made on an idle machine.
+
+CI on six cores
+---------------
+
+With the unit builds and release 1.4's bench part (``eco-src`` and ``eco-bench``, the sign-off's lock, design
+and bench groups on the patched copy at two jobs), ``.ci/run`` ran from an empty build folder at ``5237411``
+on cores 9 to 14 under ``taskset``, with an empty ``HOME``, beside the release 1.3 build's whole sign-off of
+the top, which was not pinned (load 11.8 to 12.4 over the run). Times in seconds, beside the fastest run of
+r20:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - r20, 4 unit jobs, ``8fccaa5``
+     - this run, ``5237411``
+   * - sign-off bench, coverage and mutants
+     - 1,071
+     - 930
+   * - unit runner (131 results)
+     - 1,219
+     - 489
+   * - tile synthesis and placement
+     - 28
+     - 25
+   * - tile equivalence
+     - 28
+     - 25
+   * - tile early sign-off
+     - 297
+     - 294
+   * - tile floorplan targets
+     - 2
+     - 3
+   * - tile route, finish and views
+     - 85
+     - 82
+   * - top synthesis
+     - 50
+     - 39
+   * - top early sign-off
+     - 376
+     - 263
+   * - ECO copy
+     - 
+     - 1
+   * - ECO bench on the patched copy
+     - 
+     - 190
+   * - ``.ci/run`` in all
+     - 1,219
+     - 931
+   * - CPU time, user and system
+     - 6,886
+     - 4,406
+
+``ci parts: 11 passed, 0 failed``. CI now ends within 20 minutes on six cores, with the sign-off's bench run
+as its last part. The ECO part adds 191 s of wall time beside the rest, and about 300 CPU seconds, which the
+unit builds more than win back. The patched copy's unit bench and its 36 mutants (``make eco-unit``, 63
+results, 204 s at two jobs) are not in CI; ``make signoff`` runs them for release 1.4.
+
