@@ -236,3 +236,13 @@ One row for each run that decided something. ``signoff.csv`` holds the main figu
      - router clean, 0 rule violations in the sign-off's routing check
      - no cell added, removed, moved or resized; nets_rerouted 6, the six touched nets
      - as r19
+   * - r23_eco_saturated
+     - top, release 1.4's ERROR.saturated as a metal-only ECO on the release 1.3 layout, eight spares
+     - final database, DEF, SPEF and GDS of the ECO; equiv, rtl, structure, frozen, goals, routing, slack and electrical groups
+     - +27.2 (sign-off, func, SS), as 1.3
+     - 0
+     - +9.5 (sign-off, FF), as 1.3
+     - 
+     - router clean, 0 rule violations in the sign-off's routing check
+     - no cell added, removed, moved or resized; nets_rerouted 21, the 21 touched nets
+     - as release 1.3
