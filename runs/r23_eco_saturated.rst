@@ -229,7 +229,9 @@ Floorplan and spare targets
 ``scripts/check_floorplan.py`` on the ECO's ``final.def`` (with release 1.3's floorplan DEF) fails, as the
 used spares break the tie rule. With ``--spares-in-use build/eco/drnea/spares_in_use.txt`` it passes, the
 eight spares FIXED and the flop on a chain. A list with ``u_cfg.rdata_clk[3]$_DFFE_PP_`` added fails, and so
-does an empty list. Release 1.3's placed and final DEFs still pass without the option.
+does an empty list, and so does a scratch copy of the ECO's DEF whose chain bypasses ``spare_21_flop``
+("1 scan flops are on no chain" and "the chain check failed, so the spare flops in use are not known to be
+on a chain"). Release 1.3's placed and final DEFs still pass without the option.
 
 ::
 

@@ -501,7 +501,7 @@ def check_spares(design, lefs, target, report, in_use=(), chained=None):
     flops_in_use = sorted(n for n in in_use if spares[n]["master"] == target["flop"])
     if flops_in_use:
         if chained is None:
-            raise CheckError("the chains could not be traced, so spare flops in use are not known to be on one")
+            raise CheckError("the chain check failed, so the spare flops in use are not known to be on a chain")
         off = [n for n in flops_in_use if n not in chained]
         if off:
             raise CheckError("%d spare flops in use are on no chain (first: %s)" % (len(off), off[:3]))
