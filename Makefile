@@ -91,6 +91,8 @@ signoff: built-at
 	$(MAKE) signoff-tile
 	$(MAKE) signoff-top
 	$(MAKE) flat-timing checks
+	$(MAKE) signoff-eco
+	$(MAKE) checks-eco
 
 .PHONY: built-at
 built-at:
@@ -103,7 +105,10 @@ built-at:
 release:
 	signoff run signoff/drnea_tile.toml --out build/release_tile -j $(SIGNOFF_JOBS) --release
 	signoff run signoff/drnea.toml --out build/release_top -j $(SIGNOFF_JOBS) --release
-	$(MAKE) handoff
+	signoff run signoff/drnea_eco.toml --out build/release_eco -j $(SIGNOFF_JOBS) --release
+	$(MAKE) views-eco
+	$(MAKE) handoff TOP_BUILD=$(ECO_TOP)
+	$(MAKE) view-check TOP_BUILD=$(ECO_TOP)
 
 # The project's own checks of what the sign-off command does not measure. Each one judges what is in
 # TOP_BUILD and TILE_BUILD and writes its log to build/checks/ (for another top to checks/ in its folder),
@@ -126,11 +131,19 @@ floorplan-tile:
 	python3 scripts/spare_faults.py flow/drnea_tile/targets.toml $(TILE_BUILD)/final.def $(TILE_BUILD)/spare_faults || status=1; \
 	exit $$status
 
+# An ECO top (SPARES_IN_USE names the spares that its edit took) has no placement of its own: its final
+# layout is checked against the base's floorplan, with those spares out of the tie and open-output rules.
+SPARES_IN_USE ?=
 floorplan-top:
 	status=0; \
-	python3 scripts/check_floorplan.py flow/drnea/targets.toml --def $(TOP_BUILD)/placed.def || status=1; \
-	python3 scripts/check_floorplan.py flow/drnea/targets.toml --def $(TOP_BUILD)/final.def || status=1; \
-	python3 scripts/spare_faults.py flow/drnea/targets.toml $(TOP_BUILD)/final.def $(TOP_BUILD)/spare_faults || status=1; \
+	if [ -n "$(SPARES_IN_USE)" ]; then \
+	  python3 scripts/check_floorplan.py flow/drnea/targets.toml --def $(TOP_BUILD)/final.def \
+	    --floorplan-def build/drnea/floorplan.def --spares-in-use $(SPARES_IN_USE) || status=1; \
+	else \
+	  python3 scripts/check_floorplan.py flow/drnea/targets.toml --def $(TOP_BUILD)/placed.def || status=1; \
+	  python3 scripts/check_floorplan.py flow/drnea/targets.toml --def $(TOP_BUILD)/final.def || status=1; \
+	  python3 scripts/spare_faults.py flow/drnea/targets.toml $(TOP_BUILD)/final.def $(TOP_BUILD)/spare_faults || status=1; \
+	fi; \
 	exit $$status
 
 shares:
@@ -230,9 +243,10 @@ eco-bench: eco-src
 eco-synth: eco-src
 	$(LEVEL_MAKE) DESIGN_CONFIG=flow/drnea/config.mk BUILD_DIR=build/eco/drnea VERILOG_FILES="$$($(ECO_RTL))" synth
 
-# eco-layout, eco-null: the metal-only ECO of the routed top, with ECO_EDIT into build/eco/drnea and with no edit
+# eco-layout, eco-null: the metal-only ECO of the routed top, with ECO_EDIT (release 1.4's change by default,
+# flow/drnea/eco/relink_scan.tcl the test edit of r22) into build/eco/drnea and with no edit
 # into build/eco_null/drnea, each timed after extraction; the thread count is fixed so that runs repeat
-ECO_EDIT  ?= flow/drnea/eco/relink_scan.tcl
+ECO_EDIT  ?= flow/drnea/eco/saturated.tcl
 ECO_CORES ?= 3
 .PHONY: eco-layout eco-null
 eco-layout:
@@ -240,3 +254,27 @@ eco-layout:
 
 eco-null:
 	$(LEVEL_MAKE) DESIGN_CONFIG=flow/drnea/config.mk NUM_CORES=$(ECO_CORES) ECO_EDIT= ECO_OUT=build/eco_null/drnea eco-metal eco-timing
+
+# Release 1.4: the ECO of release 1.3's routed top into ECO_TOP, the null ECO beside it (byte for byte the
+# base), the sign-off of the ECO, the own checks on the ECO top with 1.3's tiles, and its views
+ECO_TOP = build/eco/drnea
+ECO_CHECKS = floorplan-top shares reset-xsim clock-report scan-flush idle-power
+.PHONY: eco signoff-eco checks-eco views-eco
+eco: gds-top
+	$(MAKE) eco-src eco-unit eco-synth
+	$(MAKE) eco-layout eco-null
+	for file in final.def final.v final.spef final.gds; do \
+	  cmp build/eco_null/drnea/$$file build/drnea/$$file || { echo "the null ECO changed $$file"; exit 1; }; \
+	done
+	if [ -z "$$(git status --porcelain)" ]; then state=clean; else state="with uncommitted changes"; fi; \
+	{ echo "commit $$(git rev-parse HEAD) ($$state)"; sed 's/^/base: /' build/built_at.txt; } > $(dir $(ECO_TOP))built_at.txt
+
+signoff-eco: eco
+	signoff run signoff/drnea_eco.toml --out build/signoff_eco -j $(SIGNOFF_JOBS) --record
+
+checks-eco:
+	$(MAKE) flat-timing checks TOP_BUILD=$(ECO_TOP) SPARES_IN_USE=$(ECO_TOP)/spares_in_use.txt OWN_CHECKS="$(ECO_CHECKS)"
+
+# The ECO folder's final.def has no rule of its own: -o keeps the flow from remaking it from a placement.
+views-eco:
+	$(LEVEL_MAKE) DESIGN_CONFIG=flow/drnea/config.mk BUILD_DIR=$(ECO_TOP) -o $(ECO_TOP)/final.def views

@@ -276,3 +276,38 @@ The recovery of release 1.2 (clock balance, scan order, copies and clock gates a
      - The target is judged as ``idle_cell_power_mw`` against 9.35 mW, with the full load beside it.
      - ``make idle-power`` before (10.89 mW, r14) and after, on the release 1.2 layouts: 5.86 mW over the macro against 76.82 mW at full load (7.63%), once the dumps' pin names left out the bench's real variables that stopped the timer's reader (r19)
      - closed (r19)
+
+Spare cells and the first metal-only ECO
+----------------------------------------
+
+The spare cells of release 1.3 and the metal-only ECO of release 1.4 were reviewed against the requirements, the job, and the top's scan, clock-tree, routing and check scripts, and worked through the flow's own checks and the sign-off's frozen comparison. The review found four points (E1 to E4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 7 36 21 8
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - E1. A spare flop with every input tied stops both levels at placement: the flow's scan check fails on a scan flop off a chain or with its enable off ``scan_en``, and a tied clock enters the top tree script's mean of the scan flops' arrivals.
+     - high
+     - Each spare flop is clocked from an ungated leaf (in the tile behind the root gate), has its enable on ``scan_en``, is stitched by location and has D tied. The reach rule exempts clock, scan enable, scan input and the chain's output, and the chain lengths follow the spares (tile 1,268 and 1,267).
+     - the flow's scan check and the scan flush on the 1.3 layouts, and the floorplan and scan target check failing on a floating D, a removed cluster and a spare flop off its chain (r23)
+     - closed (r23)
+   * - E2. A plain incremental route changes untouched nets: extraction drops the router's patches, the router moves neighbours and clock trunks, and a pin-access stop forces untouched nets' wires off.
+     - high
+     - The ECO writes its database and DEF before extraction, holds every untouched net as special wiring, routes only the touched nets and splices their wiring into the DEF. The goal on rerouted nets is the count that the script prints as touched.
+     - the null ECO and a test edit on the 1.2.1 top (r22); on the release 1.3 top the null ECO came out byte for byte as the base, and the real ECO's 20 rerouted nets equal its printed list, with cells added, removed, moved and resized all 0 (r24)
+     - closed (r24)
+   * - E3. The own checks and the hand-off writer named the top's build folder, so they would have judged 1.3's top as the ECO's.
+     - high
+     - Every own check and the hand-off writer take the top's build folder (``TOP_BUILD``) and the tile's (``TILE_BUILD``), by default the current ones, and print the netlist and database that they read. Release 1.3 is built and judged by these scripts.
+     - each check pointed at an empty folder fails, and a second top folder gets its own results (r21); release 1.3's ``make signoff`` (r23)
+     - closed (r23)
+   * - E4. CI is already at its aim, and a second top bench has no budget.
+     - medium
+     - The ECO's CI part is budgeted before it lands, and the time is won back from the hand mutants' builds. The simulator cannot rebuild one module of a bench alone, so the runner compiles its runtime once and the tile once as a library, builds each mutant from its bench's record of sources, and builds without optimization where the runs take seconds.
+     - a timed ``.ci/run`` on six cores, part by part beside r20: 931 s with the ECO's bench part, against 1,219 s before, and 4,406 CPU seconds against 6,886 (r25)
+     - closed (r25)

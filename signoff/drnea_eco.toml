@@ -35,8 +35,8 @@ max = 0
 # the nets that the ECO stage printed as touched, routed again or left with one pin
 [[goal]]
 figure = "nets_rerouted"
-min = 21
-max = 21
+min = 20
+max = 20
 
 [[mode]]
 name = "func"

@@ -241,6 +241,26 @@ proc find_by_function {label cones names wanted} {
       lappend found [list $net 1]
     }
   }
+  # Nets of one signal through buffers all match; the one nearest the cones, which no other match
+  # lies behind, is taken.
+  if {[llength $found] > 1} {
+    set nearest {}
+    foreach candidate $found {
+      set behind 0
+      foreach other $found {
+        if {[lindex $other 0] ne [lindex $candidate 0] && [lindex $candidate 0] in [cone [lindex $other 0]]} {
+          set behind 1
+        }
+      }
+      if {!$behind} {
+        lappend nearest $candidate
+      }
+    }
+    if {[llength $nearest] == 1} {
+      puts "eco edit: $label, [llength $found] nets of one signal through buffers, the last of them taken"
+      set found $nearest
+    }
+  }
   if {[llength $found] != 1} {
     set names [join [lmap candidate $found {[lindex $candidate 0] getName}] ", "]
     stop "$label: [llength $found] nets of the wanted function among the [llength $common] common to the\
