@@ -5,7 +5,7 @@ Release 1.4 adds ``ERROR`` bit 3, ``saturated`` (interface specification, sectio
 metal-only change of the routed release 1.3 top. The edit ``flow/drnea/eco/saturated.tcl`` maps the change
 of ``eco/rtl.patch`` onto the top's spare cells, and ``make eco-layout
 ECO_EDIT=flow/drnea/eco/saturated.tcl`` (three threads) routes the touched nets with every other net held,
-extracts and writes ``build/eco/drnea``. Every run below read a copy of the release 1.3 build in ``build/``.
+extracts and writes ``build/eco/drnea``. The runs of the sections up to Own checks read a copy of a release 1.3 build made before the tile's clock tree got its cluster bound and the spare targets their flop sizes; the last section repeats the ECO on the release 1.3 build itself (``make signoff`` at ``9bac042``).
 The bit's RTL is synthesized from the patched copy by ``make eco-src eco-synth`` into
 ``build/eco/drnea/synth.v``, which is the sign-off's ``files.synth`` of ``signoff/drnea_eco.toml``.
 
@@ -262,8 +262,83 @@ groups. The tile's parts were not run again, since the tile did not change.
    * - reset simulation
      - pass, reset_unknown_cycles 0
    * - idle power
-     - not run, for lack of time: the build of its top netlist bench alone was put at over an hour on one
-       job in r21
+     - failed the annotation floor in the tiles (98.90% of output pins, against 99.3%), with the top at
+       99.34%, exactly as the copy's release 1.3 did, with power within 0.001 mW; the spare gates' open
+       outputs caused it, and idle power now counts only output pins that drive a load (r23). Not run again
+       on the ECO
+
+On the release 1.3 build
+------------------------
+
+The same edit ran on a copy of the release build's ``build/drnea`` and ``build/drnea_tile`` (``make eco-src
+eco-synth eco-layout eco-null``, three threads). Its tile has the bounded clock clusters, so the top differs
+from the copy above. There the reset and the read select each matched on two nets, one behind the other
+through a repair buffer, and the edit stopped, as it must on a net that is not unique. It now takes the last
+net of a signal that buffers repeat, the one that no other match lies behind::
+
+    eco edit: the clk domain's reset, 2 nets of one signal through buffers, the last of them taken
+    eco edit: the clk domain's reset is net29969, driven by rebuffer29969 (BUFx5_ASAP7_75t_L), confirmed on all 8 values of 3 leaves
+    eco edit: select of ERROR is net35096, inverted, driven by rebuffer35096 (BUFx16f_ASAP7_75t_R), confirmed on all 65536 values of 16 leaves
+    eco: 20 nets touched
+    eco: 19 of 20 touched nets routed, 1 removed or left with fewer than two pins
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Spare
+     - Distance (um)
+   * - read term (OAI21)
+     - ``spare_21_oai21_0``
+     - 14.84
+   * - set term (AOI21)
+     - ``spare_21_aoi21_0``
+     - 31.40
+   * - ``req_wdata[3]`` (INV)
+     - ``spare_14_inv_1``
+     - 27.32
+   * - clear, inverted (NAND2)
+     - ``spare_14_nand2_0``
+     - 39.54
+   * - clear (INV)
+     - ``spare_14_inv_0``
+     - 0.41
+   * - next state (AO22)
+     - ``spare_21_ao22_0``
+     - 32.80
+   * - hold term (NOR2)
+     - ``spare_14_nor2_0``
+     - 31.29
+   * - ``error_bits[3]`` (flop)
+     - ``spare_21_flop``
+     - 21.10
+
+The null ECO wrote ``final.def``, ``final.v``, ``final.spef`` and ``final.gds`` byte for byte as release 1.3's
+(``cmp``). ``signoff/drnea_eco.toml`` holds nets_rerouted at 20, the printed count. Each group ran with its
+own ``--out`` at ``-j 2`` beside the release build's own sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Groups
+     - Result
+   * - ``frozen,goals,placement``
+     - frozen 6 of 6 (base_layers, clock_tree, ports, pins, pin_order, outline unchanged; cells added, removed,
+       moved and resized 0; nets_rerouted 20); goals 7 of 8, the one left being the locked
+       ``bench_pass_cycles``, which needs the bench group in the same run (CI's ECO part ran the bench)
+   * - ``equiv,rtl,structure``
+     - pass
+   * - ``slack,electrical``
+     - pass, 48 of 48 slack items; setup +34.7 ps at SS and hold +4.81 ps at FF, against release 1.3's own
+       sign-off of +34.8 and +4.8 ps
+   * - ``routing``
+     - ROUTING_RESULT
+
+On the touched nets the least setup slack is 68.6 ps (``_081276_``, the old read value that now also feeds
+the read term) and the least hold slack 38.2 ps, and the slowest edge is 235.4 ps, on the spare flop's chain
+link, against the library's 320 ps. No repair was needed. ``runs/eco_top.png`` is drawn from this ECO. The
+ECO's views were written (``make views-eco``) and gathered with 1.3's tile views by ``make handoff
+TOP_BUILD=build/eco/drnea``; the view check and idle power were not run on it, nor a whole sign-off.
 
 What failed or was left out
 ---------------------------

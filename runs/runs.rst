@@ -236,13 +236,23 @@ One row for each run that decided something. ``signoff.csv`` holds the main figu
      - router clean, 0 rule violations in the sign-off's routing check
      - no cell added, removed, moved or resized; nets_rerouted 6, the six touched nets
      - as r19
-   * - r23_eco_saturated
+   * - r24_eco_saturated
      - top, release 1.4's ERROR.saturated as a metal-only ECO on the release 1.3 layout, eight spares
-     - final database, DEF, SPEF and GDS of the ECO; equiv, rtl, structure, frozen, goals, routing, slack and electrical groups
-     - +27.2 (sign-off, func, SS), as 1.3
+     - final database, DEF, SPEF and GDS of the ECO on a pre-release copy of 1.3 and on the release 1.3 build; equiv, rtl, structure, frozen, goals, routing, slack and electrical groups
+     - SLACK_SETUP
      - 0
-     - +9.5 (sign-off, FF), as 1.3
+     - SLACK_HOLD
      - 
-     - router clean, 0 rule violations in the sign-off's routing check
-     - no cell added, removed, moved or resized; nets_rerouted 21, the 21 touched nets
+     - router clean
+     - no cell added, removed, moved or resized; nets_rerouted 20 on the release build, the 20 touched nets (21 on the copy)
      - as release 1.3
+   * - r25_unit_builds
+     - unit runner and CI, six cores
+     - ``make unit`` and ``.ci/run`` from empty build folders
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 131 unit results as before; CI 931 s against 1,219 s
+     - 
