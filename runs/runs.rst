@@ -226,6 +226,36 @@ One row for each run that decided something. ``signoff.csv`` holds the main figu
      - 
      - 
      - 
+   * - r22_eco_route
+     - top, metal-only ECO on the release 1.2.1 layout, a test edit of three scan links and a null ECO
+     - final database, DEF, SPEF and GDS of the ECO; frozen and routing checks of the test edit
+     - +56.6 (func, SS), as the start
+     - 0
+     - +9.4 (FF), as the start
+     - 
+     - router clean, 0 rule violations in the sign-off's routing check
+     - no cell added, removed, moved or resized; nets_rerouted 6, the six touched nets
+     - as r19
+   * - r24_eco_saturated
+     - top, release 1.4's ERROR.saturated as a metal-only ECO on the release 1.3 layout, eight spares
+     - final database, DEF, SPEF and GDS of the ECO on a pre-release copy of 1.3 and on the release 1.3 build; equiv, rtl, structure, frozen, goals, routing, slack and electrical groups
+     - SLACK_SETUP
+     - 0
+     - SLACK_HOLD
+     - 
+     - router clean
+     - no cell added, removed, moved or resized; nets_rerouted 20 on the release build, the 20 touched nets (21 on the copy)
+     - as release 1.3
+   * - r25_unit_builds
+     - unit runner and CI, six cores
+     - ``make unit`` and ``.ci/run`` from empty build folders
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 131 unit results as before; CI 931 s against 1,219 s
+     - 
    * - r23_release_1_3
      - both levels with spare cells, make signoff at 9bac042 from an empty build folder
      - GDS, whole sign-off of both levels, own checks
