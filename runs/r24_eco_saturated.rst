@@ -332,7 +332,7 @@ own ``--out`` at ``-j 2`` beside the release build's own sign-off:
      - pass, 48 of 48 slack items; setup +34.7 ps at SS and hold +4.81 ps at FF, against release 1.3's own
        sign-off of +34.8 and +4.8 ps
    * - ``routing``
-     - ROUTING_RESULT
+     - pass, 6 of 6 items
 
 On the touched nets the least setup slack is 68.6 ps (``_081276_``, the old read value that now also feeds
 the read term) and the least hold slack 38.2 ps, and the slowest edge is 235.4 ps, on the spare flop's chain

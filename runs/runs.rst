@@ -236,12 +236,22 @@ One row for each run that decided something. ``signoff.csv`` holds the main figu
      - router clean, 0 rule violations in the sign-off's routing check
      - no cell added, removed, moved or resized; nets_rerouted 6, the six touched nets
      - as r19
+   * - r23_release_1_3
+     - both levels with spare cells, make signoff at 9bac042 from an empty build folder
+     - GDS, whole sign-off of both levels, own checks
+     - +29.1 tile, +34.8 top (sign-off); +19.2 (flat)
+     - 0
+     - +9.2 tile, +4.8 top; +5.4 (flat)
+     - 
+     - router clean
+     - tile 225 spares, top 420; clock report misses by 0.8 ps at u_tile_7
+     - tile 3,302, top 18,512 (sign-off)
    * - r24_eco_saturated
      - top, release 1.4's ERROR.saturated as a metal-only ECO on the release 1.3 layout, eight spares
      - final database, DEF, SPEF and GDS of the ECO on a pre-release copy of 1.3 and on the release 1.3 build; equiv, rtl, structure, frozen, goals, routing, slack and electrical groups
-     - SLACK_SETUP
+     - +34.7 (sign-off, func, SS), as 1.3's +34.8
      - 0
-     - SLACK_HOLD
+     - +4.81 (sign-off, FF), as 1.3's +4.8
      - 
      - router clean
      - no cell added, removed, moved or resized; nets_rerouted 20 on the release build, the 20 touched nets (21 on the copy)
@@ -256,13 +266,3 @@ One row for each run that decided something. ``signoff.csv`` holds the main figu
      - 
      - 131 unit results as before; CI 931 s against 1,219 s
      - 
-   * - r23_release_1_3
-     - both levels with spare cells, make signoff at 9bac042 from an empty build folder
-     - GDS, whole sign-off of both levels, own checks
-     - +29.1 tile, +34.8 top (sign-off); +19.2 (flat)
-     - 0
-     - +9.2 tile, +4.8 top; +5.4 (flat)
-     - 
-     - router clean
-     - tile 225 spares, top 420; clock report misses by 0.8 ps at u_tile_7
-     - tile 3,302, top 18,512 (sign-off)
