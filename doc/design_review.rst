@@ -37,7 +37,7 @@ First review
      - closed
    * - R5. ``in_ready`` and ``cfg_ack`` completed a beat after reset was asserted.
      - low
-     - ``in_ready``, ``out_valid`` and ``cfg_ack`` are ANDed with their domain's raw reset pin; the path has a written timing reason.
+     - ``in_ready`` and ``out_valid`` are ANDed with the output of the compute reset synchronizer, and ``cfg_ack`` with those of the configuration reset synchronizer and of the synchronizer that brings ``rst_n`` to ``cfg_clk``. Each falls with its reset pin, without a clock edge. The constraints hold no exception of their own for these outputs.
      - ``reset_sweep_reg`` and ``reset_sweep_stream`` runs, which assert each reset in every cycle of a transfer
      - closed
    * - R6. Saturation of an intermediate inside a tile was never reported.
@@ -95,7 +95,7 @@ Second review
      - closed
    * - S2. A star needed ten 24-cycle restores, and the 13 correction products a link were left out of the count, about 1,250 cycles in all.
      - high
-     - A link writes its partials to the half that its parent did not, so a restore is needed only when that half was overwritten; the star and the leg-by-leg quadruped need none. Corrections are scheduled in the microprogram and counted. A tree whose branch link has several legs of two or more links still restores for every leg after the first: link 0 with six legs of two took 1,266 cycles, until the overlapped steps of I3 brought it to 1,114 (r10).
+     - A link writes its partials to the half that its parent did not, so a restore is needed only when that half was overwritten; the star and the leg-by-leg quadruped need none. Corrections are scheduled in the microprogram and counted. A tree whose branch link has several legs of two or more links still restores for every leg after the first: link 0 with six children, five of which have one child each (``fan6x2``, parents 31, 0, 1, 0, 3, 0, 5, 0, 7, 0, 9, 0), took 1,266 cycles, until the overlapped steps of I3 brought it to 1,114 (r10).
      - cycle model; ``FIGURE pass_cycles``
      - closed
    * - S3. A tile stopped in a narrower second pass kept reporting the first pass's saturation.
@@ -136,7 +136,7 @@ Found during implementation
      - A third reset synchronizer brings ``rst_n`` to ``cfg_clk`` and holds ``cfg_ack`` low.
      - ``reset_sweep_stream`` run
      - closed
-   * - I3. A branch link with several legs of two or more links needs a 36-cycle restore before every leg after the first, because each leg's second link overwrites the half that holds the branch link's partials. Saves and leaf loads add 24 cycles each, and the state unit is idle in all three. Link 0 with six legs of two links takes 1,266 cycles between result headers, and ``nest12``, the slowest accepted 12-link tree, takes 1,494 (1,493 a pass), over the limit of 1,200.
+   * - I3. A branch link with several legs of two or more links needs a 36-cycle restore before every leg after the first, because each leg's second link overwrites the half that holds the branch link's partials. Saves and leaf loads add 24 cycles each, and the state unit is idle in all three. Link 0 with six children, five of which have one child each (``fan6x2``, parents 31, 0, 1, 0, 3, 0, 5, 0, 7, 0, 9, 0), takes 1,266 cycles between result headers, and ``nest12``, the slowest accepted 12-link tree, takes 1,494 (1,493 a pass), over the limit of 1,200.
      - high
      - Overlapped steps: restores and saves are played inside ``FWD`` and leaf loads inside ``BWD``, which brings every accepted 12-link tree to 1,186 cycles or less between result headers (``nest12`` 1,186, ``fan6x2`` 1,114, r10).
      - ``model/all_trees.py`` over all 8,573,260 accepted trees; ``FIGURE pass_cycles`` 1,186 of the ``workload`` run, which sends ``nest12`` and ``fan6x2`` back to back with the four other trees; ``seq_tb``
@@ -183,7 +183,7 @@ The review of the change found four faults (O1 to O4) and five points that the p
      - closed
    * - O3. Every interval in the table was one cycle above the pass length that the stated rules give, and the search quoted the pass length.
      - low
-     - The cycle budget states that an interval is the pass length plus one, because the next pass is taken in the cycle after the hand-off.
+     - The cycle budget states that the next pass is taken in the cycle after the hand-off, so with ``out_ready`` high an interval is the larger of the pass length plus one and the previous result message's beat count plus 3.
      - ``model/cycles.py``; ``FIGURE pass_cycles`` equal to the model's interval for ``nest12``
      - closed (r10)
    * - O4. The tile row table grows from 231 rows to 615, which the plan did not size.

@@ -25,7 +25,7 @@ Ports
      - in
      - 1
      -
-     - configuration clock, 200 MHz, asynchronous to ``clk``
+     - configuration clock, 200 MHz, asynchronous to ``clk``; may stop between transfers
    * - ``rst_n``
      - in
      - 1
@@ -157,7 +157,7 @@ Every message starts with a header beat whose bits 127:124 give its type.
 
 Bits not listed are ignored. A header of any other type is dropped, and sets ``ERROR.bad_message``.
 
-A load header is followed by ``ceil(count / 2)`` data beats. Data beat ``k`` carries word ``first + 2k`` in bits 63:0 and word ``first + 2k + 1`` in bits 127:64. When the count is odd, bits 127:64 of the last beat are ignored. Word addresses wrap at 256.
+A load header is followed by ``ceil(count / 2)`` data beats. Data beat ``k`` carries word ``first + 2k`` in bits 63:0 and word ``first + 2k + 1`` in bits 127:64. When the count is odd, bits 127:64 of the last beat are ignored. Word addresses wrap at 256. A load takes at most one data beat every two cycles, with or without a pass running.
 
 A pass header enters the pass queue, which holds one pending pass besides the running one. A pass header that finds a pass pending is taken into the input register and held there, and ``in_ready`` stays low until the pending pass starts. The input register takes a beat before its type is known, because ``in_ready`` cannot depend on ``in_data`` within the port budgets.
 
@@ -219,7 +219,7 @@ Every pass, accepted or refused, gives exactly one result message, in the order 
 
 All other bits are 0. A refused pass gives the header alone. An accepted pass follows it with five beats for each link, in link order. Beat ``k`` (0 to 4) of link ``i`` carries word ``k`` of the dtau/dq row in bits 63:0 and word ``k`` of the dtau/dqd row in bits 127:64. A row holds 12 values back to back in 320 bits (value ``c`` at bits ``24c + 23`` to ``24c``, word ``k`` at bits ``64k + 63`` to ``64k``). Value ``c`` is the derivative of link ``i``'s joint torque with respect to the position (or velocity) of joint ``first column + c``. Values for ``c`` at or above the column count, and bits 319:288, are 0.
 
-Saturation is seen when any value written back by a multiply-accumulate lane of the state unit or of a tile that has a column in the pass is clamped to the Q8.16 range. Accumulator overflow is seen when any 32-bit accumulation of those lanes wraps. Both are counted from the pass's first operation to its last, and never from another pass.
+Saturation is seen when any value written back by a multiply-accumulate lane of the state unit or of a tile that has a column in the pass is clamped to the Q8.16 range. Write-backs include the negated copies that the microprogram forms, so an input or intermediate value of exactly -128 can set saturation seen. Accumulator overflow is seen when any 32-bit accumulation of those lanes wraps. Both are counted from the pass's first operation to its last, and never from another pass.
 
 Refusal reasons
 ~~~~~~~~~~~~~~~
@@ -234,16 +234,16 @@ Refusal reasons
    * - 2
      - link count is 0 or above 24, column count is 0 or above 12, or first column plus column count exceeds the link count
    * - 3
-     - a link's parent is neither the base, nor the link before it, nor an open branch link
+     - a link's parent is neither the base, nor the link before it, nor an open branch link of lower index
    * - 4
      - more than two branch links would be open at once
 
-A branch link is a link with two or more children. Links are checked in index order. A branch link opens after its own step and closes after the step of its last (highest-index) child. At the step of link ``i``, both ``i`` itself (if it is a branch link) and every branch link not yet closed count as open, so a branch link whose last child is itself a branch link still counts while that child opens. Chains, fixed-base legs numbered leg by leg, stars and trees with two nested branch links are accepted. A quadruped numbered joint by joint (all hips, then all thighs, then all knees) is refused with reason 3, because its sweeps would need more partials than the tiles hold.
+When several reasons apply, the lowest code is given. Only entries 0 to link count - 1 of the table form the tree. A branch link is a link with two or more children. Steps are taken in index order: a branch link opens after its own step and closes after the step of its last (highest-index) child. At the step of link ``i``, both ``i`` itself (if it is a branch link) and every branch link not yet closed count as open, so a branch link whose last child is itself a branch link still counts while that child opens. Chains, fixed-base legs numbered leg by leg, stars and trees with two nested branch links are accepted. A quadruped numbered joint by joint (all hips, then all thighs, then all knees) is refused with reason 3, because its sweeps would need more partials than the tiles hold.
 
 Registers
 ---------
 
-Registers are 32 bits at word-aligned byte addresses. Reads of unmapped addresses return 0, and writes to them are ignored. Every request is acknowledged.
+Registers are 32 bits at word-aligned byte addresses. Reads of unmapped addresses return 0, and writes to them are ignored. An address that is not a multiple of 4 is unmapped. Bits that the table does not name read 0 and are ignored on write. Every request is acknowledged.
 
 .. list-table::
    :header-rows: 1
@@ -304,7 +304,7 @@ Registers are 32 bits at word-aligned byte addresses. Reads of unmapped addresse
      - 0
      - joint ``i`` (0 to 23) of context ``c``: bits 4:0 parent (a link index, or 31 for the base), bit 8 joint type (0 revolute, 1 prismatic)
 
-A context is in use from the moment a pass on it enters the pass queue until that pass's result message has been sent. A write to ``JOINT[c][i]`` or to ``TABLE_VALID`` bit ``c`` while context ``c`` is in use is acknowledged and discarded, and sets ``ERROR.busy_write``. A write whose handshake overlaps the moment its context stops being in use is either applied or discarded, and ``ERROR.busy_write`` shows which. A ``TABLE_VALID`` write changes only the bits of contexts not in use.
+A context is in use from the moment a pass on it enters the pass queue until that pass's result message has been sent. A write to ``JOINT[c][i]`` or to ``TABLE_VALID`` bit ``c`` while context ``c`` is in use is acknowledged and discarded, and sets ``ERROR.busy_write``. A write whose handshake overlaps the moment its context stops being in use is either applied or discarded, and ``ERROR.busy_write`` shows which. A ``TABLE_VALID`` write changes only the bits of contexts not in use. It sets ``busy_write`` only when it would change the bit of a context in use.
 
 ``BASE_ACC_*`` is copied when a pass starts, so a write takes effect from the next pass that starts after it.
 
@@ -313,7 +313,7 @@ From release 1.4, ``ERROR.saturated`` is set when an accepted pass whose result 
 Register handshake
 ~~~~~~~~~~~~~~~~~~
 
-The host raises ``cfg_req`` with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` stable, and holds them until ``cfg_ack`` rises. It then drops ``cfg_req``, and the block drops ``cfg_ack``. A new request may be raised once ``cfg_ack`` is low. A write takes effect before ``cfg_ack`` rises, and read data is valid on ``cfg_rdata`` while ``cfg_ack`` is high. A transfer takes at most 4 ``cfg_clk`` cycles plus 4 ``clk`` cycles from ``cfg_req`` to ``cfg_ack``.
+The host raises ``cfg_req`` with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` stable, and holds them until ``cfg_ack`` rises. It then drops ``cfg_req``, and the block drops ``cfg_ack``. A new request may be raised once ``cfg_ack`` is low. A write takes effect before ``cfg_ack`` rises, and read data is valid on ``cfg_rdata`` while ``cfg_ack`` is high. With ``cfg_clk`` at most 200 MHz, a transfer takes at most 4 ``cfg_clk`` cycles plus 4 ``clk`` cycles from ``cfg_req`` to ``cfg_ack``. ``cfg_clk`` may stop between transfers.
 
 Outcomes where requests meet
 ----------------------------
@@ -326,7 +326,7 @@ Outcomes where requests meet
    * - load of a context that a running or queued pass uses
      - the load header is accepted, and its data beats wait (``in_ready`` low) until the context is no longer in use
    * - load of the other context during a pass
-     - proceeds at once
+     - proceeds at once, at most one data beat every two cycles
    * - pass header while a pass is pending
      - taken into the input register; the next beat waits (``in_ready`` low) until the pending pass starts
    * - table or table-valid write to a context in use
