@@ -78,9 +78,20 @@ spare-pictures: gds-top
 census:
 	$(LEVEL_MAKE) DESIGN_CONFIG=flow/drnea/config.mk census
 
+# flat timing of each level; both run, and the target fails if either fails
 flat-timing: $(call default_layout,gds-top)
-	$(LEVEL_MAKE) DESIGN_CONFIG=flow/drnea_tile/config.mk flat-timing
-	$(LEVEL_MAKE) DESIGN_CONFIG=flow/drnea/config.mk flat-timing
+	status=0; \
+	$(LEVEL_MAKE) DESIGN_CONFIG=flow/drnea_tile/config.mk flat-timing || status=1; \
+	$(LEVEL_MAKE) DESIGN_CONFIG=flow/drnea/config.mk flat-timing || status=1; \
+	exit $$status
+
+# the flat timing check on its bad inputs, at each level; passes when every one of them fails the check
+.PHONY: flat-timing-faults
+flat-timing-faults: $(call default_layout,gds-top)
+	status=0; \
+	$(LEVEL_MAKE) DESIGN_CONFIG=flow/drnea_tile/config.mk flat-timing-faults || status=1; \
+	$(LEVEL_MAKE) DESIGN_CONFIG=flow/drnea/config.mk flat-timing-faults || status=1; \
+	exit $$status
 
 signoff-top: gds-top
 	signoff run signoff/drnea.toml --out build/signoff_top -j $(SIGNOFF_JOBS) --record

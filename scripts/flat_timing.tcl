@@ -78,28 +78,59 @@ read_parasitics $level
 
 set report $out/${mode}_${corner}_$name.rpt
 set summary $out/${mode}_${corner}_$name.txt
+set limits $out/${mode}_${corner}_limits.txt
 report_checks -path_delay $check -group_path_count 10 -fields {slew cap} -digits 1 > $report
-puts "flat timing, $mode mode, $corner corner, $name"
 report_worst_slack -$check -digits 1 > $summary
 report_tns -$check -digits 1 >> $summary
-report_check_types -max_slew -max_capacitance -violators >> $summary
+report_check_types -max_slew -max_capacitance -violators > $limits
 
 foreach file [list $report $summary] {
   if {![file exists $file] || [file size $file] == 0} {
     error "flat timing: $file is missing or empty"
   }
 }
-set handle [open $report]
-set text [read $handle]
-close $handle
-if {![regexp {slack \((MET|VIOLATED)\)} $text]} {
+proc read_text {file} {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  return $text
+}
+if {![regexp {slack \((MET|VIOLATED)\)} [read_text $report]]} {
   error "flat timing: $report holds no path"
 }
-set handle [open $summary]
-puts [read $handle]
-close $handle
+
+# The verdict: the worst slack of the mode's check at its corner is at least zero, and no pin breaks its
+# slew or load limit. A summary that does not give a number is a failure, never a pass.
+set text [read_text $summary]
+if {![regexp -line {^worst slack (max|min) (-?[0-9]+\.[0-9]+)$} $text -> - worst]} {
+  error "flat timing: no worst slack in $summary:\n$text"
+}
+if {![regexp -line {^tns (max|min) (-?[0-9]+\.[0-9]+)$} $text -> - tns]} {
+  error "flat timing: no total negative slack in $summary:\n$text"
+}
+set violators [string trim [read_text $limits]]
+set violator_pins [regexp -all -line {^\S+\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+\s+\(VIOLATED\)} $violators]
+if {$violators ne "" && $violator_pins == 0} {
+  error "flat timing: unparsed slew and load report $limits:\n$violators"
+}
+set failures {}
+if {$worst < 0} {
+  lappend failures "worst $name slack $worst ps is below zero (total $tns ps)"
+}
+if {$violator_pins > 0} {
+  lappend failures "$violator_pins pins break their slew or load limit ($limits)"
+}
+puts "FIGURE flat_${mode}_${corner}_${name}_ps $worst"
+puts "flat timing: $mode mode, $corner corner, worst $name slack $worst ps, total negative slack $tns ps,\
+  slew and load violators $violator_pins"
 
 # worst setup and hold at each port group, for the check of the hand-off views
 source scripts/port_groups.tcl
 set memories [lmap cell [get_cells -hierarchical -filter "ref_name =~ fake*"] {get_full_name $cell}]
 write_port_slack $level $out/${mode}_${corner}_ports.txt $memories
+
+if {[llength $failures] > 0} {
+  puts $violators
+  error "FLAT TIMING FAIL: $level, $mode mode, $corner corner: [join $failures {; }]"
+}
+puts "flat timing: $level, $mode mode, $corner corner: met"
