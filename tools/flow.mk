@@ -47,7 +47,7 @@ SYNTH  = gatesyn
 PNR    = laypnr
 VIEWER = openroad
 
-.PHONY: synth place image image-final density-picture views congestion cts groute route eco finish eco-metal eco-timing flat-timing clock-report census spare-cost spare-picture
+.PHONY: synth place image image-final density-picture views congestion cts groute route eco finish eco-metal eco-timing flat-timing flat-timing-faults clock-report census spare-cost spare-picture
 
 synth: $(BUILD_DIR)/synth.v
 
@@ -174,22 +174,53 @@ CHECK_BUILD = $(if $(filter drnea,$(DESIGN_NAME)),$(TOP_BUILD),$(TILE_BUILD))
 TOP_RESULTS = $(if $(filter build/drnea,$(TOP_BUILD)),build,$(TOP_BUILD))
 
 # flat timing of the top with the tiles' routed netlists and parasitics (of the tile alone with its own), one
-# session for each mode and corner; a missing or empty report stops the target
+# session for each mode and corner. Each session fails when its worst slack is below zero, when a pin breaks
+# its slew or load limit, or when a report is missing or unparsed; every session runs, and the target then
+# fails if any did.
 flat_reports = $(foreach mode,func shift,$(CHECK_BUILD)/flat/$(mode)_ss_setup.rpt $(CHECK_BUILD)/flat/$(mode)_ff_hold.rpt \
                  $(CHECK_BUILD)/flat/$(mode)_ss_ports.txt $(CHECK_BUILD)/flat/$(mode)_ff_ports.txt)
 
 flat-timing: $(CHECK_BUILD)/final.def scripts/flat_timing.tcl
 	rm -rf $(CHECK_BUILD)/flat
+	failed=""; \
 	for run in func:ss func:ff shift:ss shift:ff; do \
 	  mode=$${run%:*}; corner=$${run#*:}; log=$(CHECK_BUILD)/flat_$${mode}_$$corner.log; \
-	  FLAT_MODE=$$mode FLAT_CORNER=$$corner $(PNR) -exit scripts/flat_timing.tcl > $$log 2>&1 \
-	    || { tail -20 $$log; exit 1; }; \
-	  grep '^flat timing: reads' $$log; \
-	  tail -6 $$log; \
-	done
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner $(PNR) -exit scripts/flat_timing.tcl > $$log 2>&1 || failed="$$failed $$mode:$$corner"; \
+	  grep -E '^flat timing|^FIGURE|FLAT TIMING FAIL' $$log || tail -20 $$log; \
+	done; \
+	test -z "$$failed" || { echo "FLAT TIMING FAIL: $(DESIGN_NAME):$$failed"; exit 1; }
 	for report in $(flat_reports); do \
 	  test -s $$report || { echo "missing $$report"; exit 1; }; \
 	done
+	echo "FLAT TIMING PASS: $(DESIGN_NAME), setup at SS and hold at FF met in both modes"
+
+# The flat timing check's bad inputs, run by hand and kept in the run record: the level's func constraints
+# with the setup uncertainty of clk raised to FLAT_FAULT_SETUP ps (SS), with its hold uncertainty raised to
+# FLAT_FAULT_HOLD ps (FF), and with a FLAT_FAULT_SLEW ps slew limit on every output port (SS). Each session
+# must stop with the check's failure; one that passes, or stops for another reason, fails the target.
+FLAT_FAULT_SETUP ?= 80
+FLAT_FAULT_HOLD  ?= 25
+FLAT_FAULT_SLEW  ?= 5
+FLAT_FAULTS = $(CHECK_BUILD)/flat_faults
+
+flat-timing-faults: $(CHECK_BUILD)/final.def scripts/flat_timing.tcl
+	rm -rf $(FLAT_FAULTS)
+	mkdir -p $(FLAT_FAULTS)
+	status=0; \
+	for fault in setup:ss:"set_clock_uncertainty -setup $(FLAT_FAULT_SETUP) [get_clocks clk]" \
+	             hold:ff:"set_clock_uncertainty -hold $(FLAT_FAULT_HOLD) [get_clocks clk]" \
+	             slew:ss:"set_max_transition $(FLAT_FAULT_SLEW) [all_outputs]"; do \
+	  name=$${fault%%:*}; rest=$${fault#*:}; corner=$${rest%%:*}; line=$${rest#*:}; \
+	  { cat constraints/$(DESIGN_NAME).func.sdc; echo "$$line"; } > $(FLAT_FAULTS)/$$name.sdc; \
+	  log=$(FLAT_FAULTS)/$$name.log; \
+	  echo "flat timing bad input $$name: $$line"; \
+	  if FLAT_MODE=func FLAT_CORNER=$$corner FLAT_SDC=$(FLAT_FAULTS)/$$name.sdc FLAT_OUT=$(FLAT_FAULTS)/$$name \
+	       $(PNR) -exit scripts/flat_timing.tcl > $$log 2>&1; then \
+	    echo "flat timing bad input $$name passed the check"; status=1; \
+	  elif grep -h 'FLAT TIMING FAIL' $$log; then :; \
+	  else tail -5 $$log; echo "flat timing bad input $$name stopped for another cause"; status=1; fi; \
+	done; \
+	exit $$status
 
 # the level's hand-off views in a chip-level session of the open timer, one for each mode and corner, and the
 # flat run's port slack under the hand-off constraints, whose reference registers are sign-off's
