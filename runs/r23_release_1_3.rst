@@ -88,7 +88,7 @@ Against release 1.2.1
      - 6.07 mW, 7.62% of 79.64 mW; the top's own cells 5.49 mW idle and 31.95 mW at full load (30.43 in 1.2.1, above the 31.53 that release 1.2 brought it below)
    * - scan flush, reset simulation, clock report, flat timing
      - pass
-     - scan flush, reset simulation, flat timing, shares, lane report, floorplan and spare targets and idle power pass; the clock report fails on ``u_tile_7`` (see Open). The view check was not run, since ``make release`` was not
+     - scan flush, reset simulation, flat timing (func +19.2 / +5.4 ps, shift +778.3 / +5.4 ps, tile alone +22.1 / +9.3 ps, the figures that the mended check of r26 gives on this candidate rebuilt), shares, lane report, floorplan and spare targets and idle power pass; the clock report fails on ``u_tile_7`` (see Open). The view check was not run, since ``make release`` was not
 
 Setup at the top fell from +66.2 to +34.8 ps and hold from +9.1 to +4.8 ps, both met. The worst setup path of 1.2.1 ran inside a lane of the state unit; with the spares in, it is an ``out_ready`` port path into the result queue's clock gates, which carries four hold buffers because the port's minimum delay is 0. The worst hold path is a scan link inside the input stream (``u_stream_in.lm_wr_data[0]`` to ``[16]``). Flat across both levels, setup is within 0.5 ps of 1.2.1's and hold 4.0 ps lower. The top's tree came out less even than 1.2.1's (its registers over 68.5 ps against 45.7 ps, the memories about 40 ps ahead of them in the build before the tile's cluster bound), and neither the cause nor a fix was looked for in this build.
 

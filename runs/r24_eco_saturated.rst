@@ -251,7 +251,7 @@ groups. The tile's parts were not run again, since the tile did not change.
    * - Check
      - Verdict on the ECO top
    * - flat timing with release 1.3's tiles
-     - pass, as in the table above
+     - pass on the copy, +16.4 ps setup and +10.0 ps hold (func), as in the table above; on the release 1.3 build itself the mended check of r26 gives +16.3 / +5.4 ps (func) and +778.3 / +5.4 ps (shift)
    * - cell shares
      - pass, every figure as release 1.3's
    * - clock report

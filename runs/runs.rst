@@ -266,3 +266,13 @@ One row for each run that decided something. ``signoff.csv`` holds the main figu
      - 
      - 131 unit results as before; CI 931 s against 1,219 s
      - 
+   * - r26_flat_timing_verdict
+     - both levels of release 1.2.1, the release 1.3 candidate and the release 1.4 ECO top, built again; flat timing judged by its figures
+     - GDS, flat timing with its bad inputs, view check
+     - +19.7 (1.2.1), +19.2 (1.3), +16.3 (ECO) flat; tile alone +19.7, +22.1
+     - 0
+     - +9.4, +5.4, +5.4 flat; tile alone +11.0, +9.3
+     - 
+     - 
+     - bad inputs fail at -27.9 / -30.8 ps setup, -7.7 / -11.6 ps hold and 76 / 172 slew violators (tile / top)
+     - 
