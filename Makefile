@@ -96,12 +96,13 @@ flat-timing-faults: $(call default_layout,gds-top)
 signoff-top: gds-top
 	signoff run signoff/drnea.toml --out build/signoff_top -j $(SIGNOFF_JOBS) --record
 
-# one whole sign-off at a time: the tile's first, then the top's, then the project's own checks; the
-# commit that builds the layouts goes to build/built_at.txt for the hand-off manifest
+# one whole sign-off at a time: the tile's first, then the top's, then flat timing and the project's own
+# checks, which both run when either fails (-k); the commit that builds the layouts goes to
+# build/built_at.txt for the hand-off manifest
 signoff: built-at
 	$(MAKE) signoff-tile
 	$(MAKE) signoff-top
-	$(MAKE) flat-timing checks
+	$(MAKE) -k flat-timing checks
 	$(MAKE) signoff-eco
 	$(MAKE) checks-eco
 
@@ -284,7 +285,7 @@ signoff-eco: eco
 	signoff run signoff/drnea_eco.toml --out build/signoff_eco -j $(SIGNOFF_JOBS) --record
 
 checks-eco:
-	$(MAKE) flat-timing checks TOP_BUILD=$(ECO_TOP) SPARES_IN_USE=$(ECO_TOP)/spares_in_use.txt OWN_CHECKS="$(ECO_CHECKS)"
+	$(MAKE) -k flat-timing checks TOP_BUILD=$(ECO_TOP) SPARES_IN_USE=$(ECO_TOP)/spares_in_use.txt OWN_CHECKS="$(ECO_CHECKS)"
 
 # The ECO folder's final.def has no rule of its own: -o keeps the flow from remaking it from a placement.
 views-eco:
