@@ -276,3 +276,13 @@ One row for each run that decided something. ``signoff.csv`` holds the main figu
      - 
      - bad inputs fail at -27.9 / -30.8 ps setup, -7.7 / -11.6 ps hold and 76 / 172 slew violators (tile / top)
      - 
+   * - r27_interval_behind_long_message
+     - the whole design in the simulator, one copy of the bench
+     - one simulator run outside the bench's runs
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 178 cycles between headers for a prismatic 1-link pass behind a 24-link result, against 176 by the stated rule
+     - 
