@@ -183,9 +183,9 @@ The review of the change found four faults (O1 to O4) and five points that the p
      - closed
    * - O3. Every interval in the table was one cycle above the pass length that the stated rules give, and the search quoted the pass length.
      - low
-     - The cycle budget states that the next pass is taken in the cycle after the hand-off, so with ``out_ready`` high an interval is the larger of the pass length plus one and the previous result message's beat count plus 3.
-     - ``model/cycles.py``; ``FIGURE pass_cycles`` equal to the model's interval for ``nest12``
-     - closed (r10)
+     - The cycle budget states that the next pass is taken in the cycle after the hand-off, so with ``out_ready`` high an interval is the larger of the pass length plus one and the previous result message's beat count plus 3, and that the wait of ``FORM(n - 1)`` for the previous result message adds 2 cycles to a 1-link pass with a prismatic joint behind a 24-link result.
+     - ``model/cycles.py``; ``FIGURE pass_cycles`` equal to the model's interval for ``nest12``; the 178-cycle interval in the simulator (r27)
+     - closed (r10, r27)
    * - O4. The tile row table grows from 231 rows to 615, which the plan did not size.
      - medium
      - Trial synthesis of the table alone, untimed: 1,632 cells (145 um2) at 231 rows and 6,100 cells (466 um2) at 615. The spine's utilization is derived again with the change.
