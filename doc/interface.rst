@@ -25,7 +25,7 @@ Ports
      - in
      - 1
      -
-     - configuration clock, 200 MHz, asynchronous to ``clk``; may stop between transfers
+     - configuration clock, 200 MHz, asynchronous to ``clk``
    * - ``rst_n``
      - in
      - 1
@@ -326,7 +326,7 @@ Outcomes where requests meet
    * - load of a context that a running or queued pass uses
      - the load header is accepted, and its data beats wait (``in_ready`` low) until the context is no longer in use
    * - load of the other context during a pass
-     - proceeds at once, at most one data beat every two cycles
+     - proceeds at once
    * - pass header while a pass is pending
      - taken into the input register; the next beat waits (``in_ready`` low) until the pending pass starts
    * - table or table-valid write to a context in use
@@ -335,8 +335,8 @@ Outcomes where requests meet
      - refused with reason 1
    * - ``BASE_ACC_*`` write during a pass
      - takes effect from the next pass
-   * - a pass would overwrite result rows not yet sent
-     - its backward sweep waits until the previous result message has been sent
+   * - a pass reaches the first step of its backward sweep before the previous result message has been sent
+     - that step waits until the message has been sent
    * - ``ERROR`` write of 1 to a bit in the same cycle as an event sets it
      - the bit stays set
    * - ``ERROR`` write of 1 to ``saturated`` in the cycle in which a pass that sets it is counted
