@@ -4,25 +4,68 @@
 # clock buffers inserted after its driver, from the root down, until no branch gains.
 #
 # Sinks are the top's register and memory clock pins, and each tile's clock pin taken at the arrival of its
-# registers, which is the pin's arrival plus the tile's own insertion delay from its timing view's arrival file.
+# registers, which is the pin's arrival plus the tile's own insertion delay.
 
-# The tiles' registers are taken at the arrival of the register nearest their mean, which the view's
-# arrival file gives (written with the view, at SS).
+# The tiles' registers are taken at the arrival of the register nearest their mean, which the view's arrival
+# file gives (written with the view, at SS), together with the slew at the clock pin that it was taken with. The
+# tile's tree is slower behind a slower edge: the top's leaves reach the tiles' pins with 30 to 55 ps, against
+# the 20 ps of the tile's own constraints, and the tiles' registers then came up to 7 ps later than the file's
+# arrival (r28). The view's clock tree delay (max_clock_tree_path, by input slew) gives that change, so each
+# tile's insertion is the file's arrival plus the view's delay at the pin's slew less its delay at the file's.
 proc tile_insertion_ps {} {
   set tile_lib [lsearch -inline $::env(ADDITIONAL_LIBS) build/*_ss.lib]
   set file [file rootname $tile_lib].arrival
   set handle [open $file]
   set insertion ""
+  set slew ""
   foreach line [split [read $handle] \n] {
     if {[lindex $line 0] eq "clk"} {
       set insertion [lindex $line 2]
+      set slew [lindex $line 4]
     }
   }
   close $handle
-  if {![string is double -strict $insertion]} {
-    error "clock balance: no clk arrival in $file"
+  if {![string is double -strict $insertion] || ![string is double -strict $slew]} {
+    error "clock balance: no clk arrival and slew in $file"
   }
-  return $insertion
+
+  # the rising max_clock_tree_path table of the view's clk pin and its template's slews
+  set handle [open $tile_lib]
+  set text [read $handle]
+  close $handle
+  set start [string first {pin("clk")} $text]
+  set at [expr {$start < 0 ? -1 : [string first max_clock_tree_path $text $start]}]
+  if {$at < 0 || ![regexp -start $at {cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)} $text -> template values]} {
+    error "clock balance: no max_clock_tree_path on clk in $tile_lib"
+  }
+  set pattern [format {lu_table_template\(%s\)\s*\{[^\}]*?index_1\("([^"]+)"\)} $template]
+  if {![regexp $pattern $text -> index]} {
+    error "clock balance: no index of $template in $tile_lib"
+  }
+  set index [split [string map {" " ""} $index] ,]
+  set values [split [string map {" " ""} $values] ,]
+  if {[llength $index] < 2 || [llength $index] != [llength $values]} {
+    error "clock balance: the clock tree table of $tile_lib does not match its template"
+  }
+  set table [list $index $values]
+  return [dict create insertion $insertion slew $slew table $table base [table_value $table $slew]]
+}
+
+# linear in the slew between the table's points, and beyond its ends along their last segment
+proc table_value {table slew} {
+  lassign $table index values
+  set last [expr {[llength $index] - 2}]
+  for {set at 0} {$at < $last && $slew > [lindex $index [expr {$at + 1}]]} {incr at} {}
+  set x0 [lindex $index $at]
+  set x1 [lindex $index [expr {$at + 1}]]
+  set y0 [lindex $values $at]
+  set y1 [lindex $values [expr {$at + 1}]]
+  return [expr {$y0 + ($slew - $x0) * ($y1 - $y0) / ($x1 - $x0)}]
+}
+
+# a tile's insertion delay behind a clock pin with the given slew
+proc tile_insertion_at {tile slew} {
+  return [expr {[dict get $tile insertion] + [table_value [dict get $tile table] $slew] - [dict get $tile base]}]
 }
 
 proc balance_sinks {block tile_insertion} {
@@ -41,11 +84,19 @@ proc balance_sinks {block tile_insertion} {
       } elseif {$name in $::env(MEMORIES) && $pin in {clk rclk wclk}} {
         set offset 0.0
       } elseif {[$master isBlock] && $pin eq "clk"} {
-        set offset $tile_insertion
+        set offset tile
       } else {
         continue
       }
-      set arrival [get_property [get_pins [string map {[ \\[ ] \\]} "[$inst getName]/$pin"]] arrival_max_rise]
+      set sta_pin [get_pins [string map {[ \\[ ] \\]} "[$inst getName]/$pin"]]
+      set arrival [get_property $sta_pin arrival_max_rise]
+      if {$offset eq "tile"} {
+        set slew [get_property $sta_pin slew_max_rise]
+        if {![string is double -strict $slew] || $slew <= 0.0} {
+          error "clock balance: no clock slew at [$inst getName]/$pin"
+        }
+        set offset [tile_insertion_at $tile_insertion $slew]
+      }
       if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
         error "clock balance: no clock arrival at [$inst getName]/$pin"
       }
@@ -259,9 +310,87 @@ proc balance_clock_tree {root_name tile_insertion buffer_cell rounds} {
   return $step
 }
 
+# Whether a clock net leads, through buffers inserted on global routes only, to tiles' clock pins only.
+proc balance_tiles_only {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      if {[$master getName] in $::env(MEMORIES) || [[$iterm getMTerm] getName] ne "clk"} {
+        return 0
+      }
+    } elseif {![string match clkbuf_balance* [$inst getName]] || ![balance_tiles_only [[$inst findITerm Y] getNet]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# A buffer inserted on global routes (balance_apply) ahead of tiles' clock pins alone, when it is the only load
+# of its input net, with its input and output arrivals.
+proc balance_buffer_of {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1} {
+    return ""
+  }
+  set buffer [[lindex $loads 0] getInst]
+  if {![string match clkbuf_balance* [$buffer getName]]} {
+    return ""
+  }
+  if {![balance_tiles_only [[$buffer findITerm Y] getNet]]} {
+    return ""
+  }
+  set name [string map {[ \\[ ] \\]} [$buffer getName]]
+  set input [get_property [get_pins $name/A] arrival_max_rise]
+  set output [get_property [get_pins $name/Y] arrival_max_rise]
+  if {![string is double -strict $input] || ![string is double -strict $output]} {
+    error "clock balance: no clock arrival at [$buffer getName]"
+  }
+  return [list $buffer [expr {$output - $input}]]
+}
+
+# Takes a buffer out, its loads going back to the net that fed it; returns that net's name.
+proc balance_remove {buffer} {
+  set input_net [[$buffer findITerm A] getNet]
+  set output_net [[$buffer findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength [$output_net getBTerms]]} {
+    error "clock balance: [$buffer getName] drives a port"
+  }
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm Y] disconnect
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input_net
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output_net
+  return [$input_net getName]
+}
+
 # On routed wires every change costs new routes, which move the neighbouring branches by a few ps, so only the
 # branches whose sinks all lie 18 ps or more from the mean are resized, one step each. Returns the nets whose
 # pins changed.
+#
+# The estimate on global routes puts the top's deep branches later than routing does (the sinks' mean fell from
+# 705.8 ps there to 661.6 ps routed) and the tiles' short leaves about where routing does, so the tile leaves that
+# were delayed there came out late: routed, one tile's registers reached 25.8 ps after the top's on the mean, and a
+# driver one step larger cannot take back a buffer's delay (r28). A buffer inserted on global routes ahead of tiles
+# alone is therefore taken out again where every tile behind it lies later than the mean by half the buffer's delay
+# or more. Register leaves keep theirs: the specification bounds no skew between the top's own registers.
 proc balance_routed {root_name tile_insertion {apply 1}} {
   global balance_cache
   set block [ord::get_db_block]
@@ -283,6 +412,19 @@ proc balance_routed {root_name tile_insertion {apply 1}} {
       }
       set branch_min [tcl::mathfunc::min {*}$values]
       set branch_max [tcl::mathfunc::max {*}$values]
+      # a chain of such buffers loses one after another while the branch stays late enough
+      set removed 0.0
+      while {[llength [set inserted [balance_buffer_of $net]]]
+             && $branch_min - $removed - $mean >= [lindex $inserted 1] / 2.0} {
+        lassign $inserted buffer delay
+        puts [format "clock balance, routed: %s taken out (%.1f ps), %d sinks, %.1f to %.1f ps" [$buffer getName] \
+          $delay [llength $values] [expr {$branch_min - $removed}] [expr {$branch_max - $removed}]]
+        lappend touched [balance_remove $buffer]
+        set removed [expr {$removed + $delay}]
+      }
+      if {$removed > 0.0} {
+        continue
+      }
       set resized ""
       if {$branch_max <= $mean - 18.0} {
         set resized [balance_resize $net down]

@@ -64,18 +64,20 @@ for {set round 1} {$round <= 4} {incr round} {
 # A level asks for it with CLOCK_BALANCE; the tiles, balanced behind their root gate, do not.
 if {[info exists ::env(CLOCK_BALANCE)] && $::env(CLOCK_BALANCE)} {
   source [file join [file dirname [info script]] clock_balance.tcl]
+  # by name, since the balance can take a buffer out
   set locked {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
-      lappend locked $inst
+      lappend locked [$inst getName]
     }
   }
   global_route -start_incremental
   set touched [balance_routed clk [tile_insertion_ps]]
   detailed_placement
-  foreach inst $locked {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
+  foreach name $locked {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"} {
       $inst setPlacementStatus PLACED
     }
   }

@@ -78,7 +78,8 @@ exec python3 [file join [file dirname [info script]] view_arcs.py] $views/$name.
 # beside it for the chip's port constraints. The register is the one that the mode's written constraints name
 # (chosen at SS), so that every corner's arrival goes with the same file. It is read where the register
 # captures, early from a setup path and late from a hold path, as the port delays see it. The tree's delay
-# follows the slew at the clock pin, so it is taken with the constraints' own clock drivers, read again for that.
+# follows the slew at the clock pin, so it is taken with the constraints' own clock drivers, read again for that,
+# and the slew that they give at the pin goes beside it.
 proc capture_time {report name} {
   set time ""
   foreach line [split $report \n] {
@@ -96,7 +97,7 @@ set ::drnea_timing_view 0
 read_sdc constraints/$design.$mode.sdc
 set arrivals [open $views/$name.arrival w]
 puts $arrivals "# clock arrival in ps from the clock pin to the register nearest the mean, $mode mode, $corner corner, written by flow/scripts/views.tcl"
-puts $arrivals "# clock early late reference"
+puts $arrivals "# clock early late reference slew (the rising slew in ps at the clock pin that the arrivals were taken with)"
 set handle [open $views/$design.$mode.sdc]
 set written [read $handle]
 close $handle
@@ -111,6 +112,10 @@ foreach clock [lmap object [all_clocks] {get_name $object}] {
     with_output_to_variable report [list report_checks -to $register -path_delay $delay -format full_clock_expanded -digits 3]
     lappend times [expr {[capture_time $report $pin] - [capture_time $report $clock]}]
   }
-  puts $arrivals [format "%s %.3f %.3f %s" $clock {*}$times $pin]
+  set slew [get_property [get_ports $clock] slew_max_rise]
+  if {![string is double -strict $slew] || $slew <= 0.0} {
+    error "views: no slew at the clock pin $clock"
+  }
+  puts $arrivals [format "%s %.3f %.3f %s %.3f" $clock {*}$times $pin $slew]
 }
 close $arrivals
