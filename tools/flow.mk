@@ -106,9 +106,14 @@ $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/placed.def $(CTS_TCL) flow/scripts/load_corne
 
 ROUTE_TCL ?= flow/scripts/route.tcl
 
+# a level that balances its clock branches (CLOCK_BALANCE) reads the balance script and the tile's SS arrival
+# file in its route and ECO stages
+BALANCE_INPUTS = $(if $(filter 1,$(CLOCK_BALANCE)),flow/scripts/clock_balance.tcl \
+                   $(patsubst %.lib,%.arrival,$(filter build/%_ss.lib,$(ADDITIONAL_LIBS))))
+
 route: $(BUILD_DIR)/routed.odb
 
-$(BUILD_DIR)/routed.odb: $(BUILD_DIR)/cts.odb $(ROUTE_TCL) flow/scripts/load_corners.tcl flow/scripts/upsize.tcl
+$(BUILD_DIR)/routed.odb: $(BUILD_DIR)/cts.odb $(ROUTE_TCL) flow/scripts/load_corners.tcl flow/scripts/upsize.tcl $(BALANCE_INPUTS)
 	STAGE_INPUT=cts $(PNR) -exit $(ROUTE_TCL) > $(BUILD_DIR)/route.log 2>&1 || (tail -40 $(BUILD_DIR)/route.log; exit 1)
 
 # margins of the setup and hold repair on the routed database, in ps
@@ -117,7 +122,7 @@ export ECO_HOLD_MARGIN  ?= 10
 
 eco: $(BUILD_DIR)/eco.odb
 
-$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/routed.odb flow/scripts/eco.tcl flow/scripts/upsize.tcl flow/scripts/load_corners.tcl
+$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/routed.odb flow/scripts/eco.tcl flow/scripts/upsize.tcl flow/scripts/load_corners.tcl $(BALANCE_INPUTS)
 	STAGE_INPUT=routed $(PNR) -exit flow/scripts/eco.tcl > $(BUILD_DIR)/eco.log 2>&1 || (tail -40 $(BUILD_DIR)/eco.log; exit 1)
 
 finish: $(BUILD_DIR)/final.def
