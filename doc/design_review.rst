@@ -263,7 +263,7 @@ The recovery of release 1.2 (clock balance, scan order, copies and clock gates a
      - closed (r18)
    * - P3. Editing the tile view's clock pin alone moves no measured insertion figure.
      - medium
-     - The tile's view stays that of its 1.1 layout. The top's tree is balanced against the tile's registers, taken at the arrival in the view's arrival file, on global routes and again on routed wires.
+     - The tile's view stays that of its 1.1 layout. The top's tree is balanced against the tile's registers, taken at the arrival in the view's arrival file changed by the view's clock-tree delay for the slew at the tile's pin, on global routes and again on routed wires.
      - the clock report's insertion rows, all twelve tiles inside their ranges (``make clock-report``, r18); the view check on the release 1.2 views, 112 group and 5,584 port checks, none better in the view than flat (``make view-check``, r18)
      - closed (r18)
    * - P4. The balance is judged at SS, while hold is repaired at FF, and each figure must stand against its limit with 1.1's beside it.

@@ -53,7 +53,7 @@ The chip reads ``NAME.lef`` with the kit's LEFs, and in each timing session the 
 - ``rst_n`` in functional mode takes ``set_max_delay 1000 -ignore_clock_latency`` from its source to the macro's pin and ``set_false_path -hold`` (see Exceptions). In shift mode it is held high.
 - The clock crossings' exceptions need nothing at the chip.
 
-Each Liberty view has its ``.arrival`` file beside it, which gives for each clock the early and late arrival, in ps, from the clock pin to the register that the port delays count from, and that register's name. The chip must take the arrivals from the files handed off with the views it reads. The arrival is taken with the SDC's ``BUFx4_ASAP7_75t_R`` driving the clock pin. A slower clock edge at the pin lengthens the macro's tree a little, so the chip's clock should reach the pin with a slew of about 20 ps at SS, as that driver gives. On the layouts of r09, which are older than those of the release, the files gave:
+Each Liberty view has its ``.arrival`` file beside it, which gives for each clock the early and late arrival, in ps, from the clock pin to the register that the port delays count from, that register's name, and the rising slew in ps at the clock pin that the arrivals were taken with. The chip must take the arrivals from the files handed off with the views it reads. The arrival is taken with the SDC's ``BUFx4_ASAP7_75t_R`` driving the clock pin. A slower clock edge at the pin lengthens the macro's tree a little, so the chip's clock should reach the pin with about the file's slew (20.5 ps for the tile's ``clk`` at SS, r28). In the tile the tree grows by about 0.18 ps for each ps of slew between 20 and 55 ps at SS, as its view's ``max_clock_tree_path`` gives (r28). On the layouts of r09, which are older than those of the release, the files gave:
 
 .. list-table::
    :header-rows: 1
