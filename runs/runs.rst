@@ -286,3 +286,13 @@ One row for each run that decided something. ``signoff.csv`` holds the main figu
      - 
      - 178 cycles between headers for a prismatic 1-link pass behind a 24-link result, against 176 by the stated rule
      - 
+   * - r28_tile_clock_balance
+     - both levels and the release 1.4 ECO top, the top's clock balance mended
+     - ``make signoff`` from an empty build folder: both sign-offs, flat timing, own checks, the ECO and its sign-off
+     - +29.1 tile, +18.5 top (sign-off); +11.4 flat
+     - 0
+     - +9.2 tile, +3.4 top (sign-off); +3.9 flat
+     - 
+     - 
+     - tiles -2.7 to +13.3 ps from the top's registers on the mean (limit 25 ps), top registers over 60.0 ps
+     - 
